@@ -63,10 +63,13 @@ The beat with ``grid_tlast`` closes the grid and marks the half full.
 ``grid_tready`` is low while the half next in turn is still full or in use, and while the core is in reset.
 
 When an occasion starts on a full half, the sequencer checks the grid against the shape of the pending configuration.
-The grid is accepted when the beat count equals ``N / 4``, the overrun flag is clear, and the shape is valid
-(``M`` a multiple of 4 and at least 4, ``NSYM`` from 1 to 12, ``N`` at most 4,096).
+The grid is accepted when the beat count equals ``N / 4``, the overrun flag is clear, and the configuration is valid:
+``M`` a multiple of 4, ``NSYM`` from 1 to 12, ``N`` from 16 to 4,096, ``NCAND`` at most 16, the first PRS symbol plus ``NSYM`` at most 14,
+``COMB`` from 1 to 12, and every used symbol's k' below ``COMB``.
 Otherwise the occasion does not run. The grid error count in status goes up by one, the half is released, and the pending configuration is consumed,
 so that the next grid waits for the next commit. No record is sent for a rejected grid.
+
+Every closed grid takes an occasion number, rejected ones and those with ``NCAND = 0`` too, so a gap in the numbers of the records shows a grid that sent none.
 
 Examples: a grid of 1,020 beats for a 1,024-beat shape is rejected; so is a 1,124-beat stream made of the last 100 beats of a grid cut by a demodulator reset
 followed by a complete grid, because its 1,025th beat sets the overrun flag.
@@ -125,7 +128,8 @@ Register ring
 -------------
 
 The ring carries 16-bit words on ``ring_clk``. A frame is two words on consecutive cycles with valid high: a header and a data word.
-Frames may follow each other without a gap; a cycle with valid low starts the pairing afresh.
+Frames may follow each other without a gap, and a cycle with valid low starts the pairing afresh.
+The ring master sends at least one idle cycle after power-up and after it resets the ring.
 
 Header word:
 
@@ -145,7 +149,8 @@ Other frames, and refused ones, pass unchanged, so the ring master sees a frame 
 
 A frame is refused when its register address is not in the table, when it writes a read-only register,
 when it writes a configuration register or ``COMMIT`` while a commit is in progress (``COMMIT`` bit 0 reads 1),
-and when the ring is in reset.
+and when either of its words arrives while the ring node is in reset.
+After a ring reset the node executes nothing until it has seen an idle cycle, so a data word is never taken for a header.
 
 =======  ===========  ======  ========================================================
 address  name         access  contents
@@ -161,9 +166,13 @@ address  name         access  contents
 0x08     THR_LO       R/W     tap threshold, bits 15:0
 0x09     THR_HI       R/W     tap threshold, bits 31:16
 0x0A     GAIN_SCALE   R/W     unsigned gain scale
+0x0B     COMB         R/W     3:0 comb size, 1 to 12
+0x0C     KOFF0        R/W     subcarrier offset k' of symbols 0 to 3, four bits each, symbol 0 in 3:0
+0x0D     KOFF1        R/W     k' of symbols 4 to 7
+0x0E     KOFF2        R/W     k' of symbols 8 to 11
 0x20+4i  CAND_ID      R/W     11:0 PRS sequence ID of candidate i (i = 0 to 15)
-0x21+4i  CAND_INC     R/W     phase increment per element of delay bin 0
-0x22+4i  CAND_STEP    R/W     phase increment step from one bin to the next
+0x21+4i  CAND_INC     R/W     phase increment per subcarrier of delay bin 0
+0x22+4i  CAND_STEP    R/W     phase increment per subcarrier from one bin to the next
 =======  ===========  ======  ========================================================
 
 Unused bits read as 0 and are ignored on writes. Writing a value out of range (``NCAND`` above 16, say) is taken as written, and the occasion check decides.
@@ -181,6 +190,8 @@ bits      field
 ========  =====================================================
 
 STATUS reads 0 after a ring reset until the first refresh, and after a core reset it shows the core unconfigured.
+A refresh can be under way when a commit completes, so STATUS shows the new pending set at most 32 ``ring_clk`` cycles after ``COMMIT`` bit 0 has cleared.
+A host that polls STATUS after a commit waits that long.
 
 Configuration and occasions
 ---------------------------
@@ -194,6 +205,7 @@ Requests that can meet are settled as follows.
 - A configuration write during a commit is refused, so the shadow that the core copies is the one that the commit found.
 - An occasion starts only when a full half and a pending set are both present. A grid that arrives first waits for the commit, and a commit that arrives first waits for the grid.
 - A rejected grid consumes the pending set, as described under grid ingest.
+- An occasion start or a grid rejection in the same cycle as a commit uses the pending set as it stood before that cycle, and the commit becomes the new pending set.
 
 Within an occasion the block detects every candidate on the untouched grid, ranks them by peak power (ties by the lower candidate index),
 reports the strongest, and cancels it. Each further candidate is redetected on the cleaned residual, reported, and cancelled unless it is the last or has no tap.
@@ -224,11 +236,15 @@ Each reset is synchronized in its own clock domain. The block may see it up to t
 ``grid_tready`` and ``res_tvalid`` go low first, and the core's datapath is reset one cycle later.
 On release the datapath leaves reset first, and the handshakes may rise from the fourth ``clk`` cycle after ``rst_n`` rises.
 A core reset ends any record in progress and any grid being ingested, empties both halves, clears the pending and active sets,
-and the status then shows the core unconfigured. A grid whose start was cut off by the reset is taken as a new grid and is rejected by the occasion check.
-A commit in progress at the core reset completes after it, with the shadow that the ring still holds.
+and the status then shows the core unconfigured. The tail of a grid cut by the reset is taken as a new grid. The occasion check rejects it when its length differs from the shape of the next configuration,
+but a tail that happens to match is accepted, so the demodulator's stream must be restarted with the block's core reset (see the integration notes).
+The core side of the commit and status handshakes is not reset, so a handshake in flight always completes its four phases.
+A commit copied before or during a core reset is lost with the pending set. STATUS bit 2 then reads 0, and the host commits again.
 
 ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles resets the ring node.
-It clears the shadow to zeros and STATUS, and drops a commit request, which the core answers without copying anything.
+It clears the shadow to zeros and STATUS, and drops a commit request.
+A commit that the core had already copied stays in the pending set. One that it had not yet seen is not copied, so a commit is copied whole or not at all.
+The core copies within a few ``clk`` cycles of the request, while the shadow stays unchanged for at least one ``ring_clk`` cycle after the reset stops execution.
 Words keep passing from ``ring_in`` to ``ring_out`` during a ring reset, but no frame is executed.
 
 Both resets may be applied together or apart, in any order.

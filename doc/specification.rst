@@ -53,11 +53,13 @@ Reported gains therefore have the phase that TS 38.211's symbols give, not one r
 Rotator
 ~~~~~~~
 
-A phase is a 16-bit unsigned number, a full turn being 65,536. For element ``k`` of a symbol and a per-element increment ``inc``::
+A phase is a 16-bit unsigned number, a full turn being 65,536. A delay bin has a phase increment ``f`` per subcarrier.
+Element ``k`` of symbol ``s`` lies on subcarrier ``COMB * k + k'_s`` of the de-staggered grid, where ``k'_s`` is the symbol's comb offset, so its phase is::
 
-    P = (8192 + k * inc) mod 65536
+    P = (8192 + (COMB * k + k'_s) * f) mod 65536
 
-The phase restarts at every symbol.
+The phase restarts at every symbol with its start phase ``8192 + k'_s * f`` and steps by ``COMB * f`` from element to element.
+Without the offset term, a staggered comb (for example comb 4 with offsets 0, 2, 1, 3) would give the symbols of one path phases 45 degrees apart and leave about 18% of the cell's power after cancellation.
 Sine and cosine come from a quarter-wave table of 256 16-bit entries, ``T[i] = round(32767 * sin(2 pi i / 1024))``,
 with ``Q(i) = T[i]`` for i below 256 and ``Q(256) = 32767``.
 With ``a10 = P[15:6]``, quadrant ``q = a10[9:8]`` and index ``i = a10[7:0]``:
@@ -75,7 +77,7 @@ Detection
 ~~~~~~~~~
 
 A candidate has a sequence ID ``nid``, a bin-0 increment ``inc0`` and a bin step ``step``.
-Bin ``b`` (0 to 31) uses ``inc_b = (inc0 + b * step) mod 65536``. For each element ``e`` in order, with ``c``, ``s`` the cosine and sine of the element's phase::
+Bin ``b`` (0 to 31) uses ``f_b = (inc0 + b * step) mod 65536``. For each element ``e`` in order, with ``c``, ``s`` the cosine and sine of the element's phase for ``f_b``::
 
     pI = (dI*c + dQ*s + 1024) >>> 11
     pQ = (dQ*c - dI*s + 1024) >>> 11
@@ -104,7 +106,7 @@ For example a full grid of 4,096 elements uses 256.
 Cancellation
 ~~~~~~~~~~~~
 
-For each element and each tap ``t`` with gain ``G_t`` and increment ``inc_t = inc0 + b_t * step``, with ``c``, ``s`` from the element's phase for ``inc_t``::
+For each element and each tap ``t`` with gain ``G_t`` and increment ``f_t = (inc0 + b_t * step) mod 65536``, with ``c``, ``s`` from the element's phase for ``f_t``::
 
     reI_t = (GI*c - GQ*s + 16384) >>> 15
     reQ_t = (GI*s + GQ*c + 16384) >>> 15
@@ -174,3 +176,41 @@ the core side gives a one-cycle ``cfg_commit`` pulse in the ``clk`` domain, on w
 The shadow cannot change while the request or the acknowledge is high, so the copy is a qualified crossing.
 The status crossing works the same way in the other direction: the ring side requests, the core side captures ``core_status[15:0]`` into a held register and acknowledges,
 and the ring side copies the held register into STATUS on the rising synchronized acknowledge.
+
+Reference model
+---------------
+
+``model/sic_model.py`` follows the Arithmetic section bit for bit in Python integers and numpy int64 arrays.
+Floating point is used only to fill the quarter-wave table and to synthesize test grids.
+The Gold generator jumps both registers ahead with power-of-two GF(2) matrices, the way the sequence generator does,
+and ``model/test_model.py`` checks it against the bit-by-bit definition of TS 38.211 for several values of ``c_init``, ``m0`` and ``M``.
+The self-tests also cover the rotator at every phase, the descrambler, the tap rule, the occasion order, the record layout,
+and a channel of true TS 38.211 QPSK symbols whose reported gain must match the channel gain within 1 degree and 2%.
+With a start phase of 0 that test fails by 45 degrees. ``python3 model/test_model.py`` runs them and exits non-zero on a failure.
+
+The model writes the records as ``interface.rst`` lays them out, with the cycle counts of beat 1 (bits 31:0) as 0 because it does not predict timing.
+It also counts every clamp of an accumulator, a tap gain and a residual component, so that a case can show that it exercises saturation.
+
+``model/gen_cases.py`` writes the testbench cases into ``tests/cases/`` from fixed seeds, and two runs give identical files.
+``tests/cases/MANIFEST.txt`` lists each case with its shape, configuration, ranking and saturation counts.
+
+============  ======  ==========  =======  ============================================================
+case          N       candidates  records  purpose
+============  ======  ==========  =======  ============================================================
+small_a       60      3           3        ``m0`` = 24, symbol boundaries inside 16-element rows
+small_b       60      2           2        ``m0`` = 0, another configuration
+small_c       60      3           3        ``m0`` = 100, a third configuration
+tiny          16      3           3        redetection inside the 6-cycle hazard window
+notap         40      2           2        a candidate below ``THR``, reported with no tap
+gain          256     1           1        single path of known gain over true TS 38.211 symbols
+workload      4,096   4           4        four multipath cells, four-tap cancellations
+saturate      4,096   2           2        accumulator saturation in detection, residual saturation in cancellation
+============  ======  ==========  =======  ============================================================
+
+Where the text above leaves a choice, the model reads it as follows.
+
+- Every rank after the first is redetected, even when nothing was cancelled before it, so beat 1 bit 32 is set only in the record of rank 0.
+- The tap sum ``Y`` is kept at full width (19 bits for four taps) before the unit multiply, and only the residual is clamped.
+- The phase of element ``k`` restarts at every symbol in cancellation as well as in detection.
+- For N = 16 the rule ``round(2^20 / N)`` gives 65,536, which does not fit the 16-bit ``GAIN_SCALE``, so the tiny case uses 65,535 and its gains come out 0.002% low. Smaller grids report gains scaled down accordingly.
+- The expected records of a case carry occasion number 0, the first occasion after a core reset, and a testbench that plays a case later puts its own count there.

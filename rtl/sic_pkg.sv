@@ -23,6 +23,8 @@ package sic_pkg;
     logic [4:0]  ncand;
     logic [31:0] thr;
     logic [15:0] gain_scale;
+    logic [3:0]  comb;
+    logic [11:0][3:0] koff;
   } cfg_t;
 
 endpackage

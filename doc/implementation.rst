@@ -1,0 +1,103 @@
+Dulcimer-SIC implementation plan
+================================
+
+The block is hardened flat as one ASAP7 macro. Synthesis keeps the module hierarchy, so that register names carry their unit and lane
+(``u_lane_2/acc_i_q[31]``), which the slice placement script needs. This page derives the outline, the clocking, the power grid and the
+timing budgets. Figures measured on the layout are in ``runs/`` and are quoted there with the run that made them.
+
+Outline
+-------
+
+The outline comes from 54% starting utilization (standard cells, taps and macros over the core) at an aspect ratio of about 1.6 to 1,
+wider than tall so that data flows from west to east. The plan's estimate of 50,000 cells at about 0.12 um2 each gives 6,000 um2 of logic.
+The eight SRAMs add 8 x 16.72 x 84.0 = 11,236 um2, so the core needs about 17,240 / 0.54 = 31,900 um2, or about 226 x 141 um.
+The floorplan script repeats this sum with the synthesized cell area and snaps the result to the row and site grid.
+The outline is fixed at RTL freeze.
+
+======================  ==========  ======================================================================
+region                  size        contents
+======================  ==========  ======================================================================
+SRAM row                84 um high  four pairs side by side, flush with the south core edge, pair p under lane p
+pair channel            14 um wide  the pair's read and write slices, half select, subtract and saturate
+north band              about 59 um  lane arithmetic above its own pair, generator and descrambler in the middle, sequencer and ring node near the north pins
+west strip              about 20 um  ingest flops, skid buffer, write bus to the idle half
+east strip              about 19 um  peak detector, result formatter
+======================  ==========  ======================================================================
+
+A pair is 16.72 + 14 + 16.72 = 47.44 um wide, so four pairs take 189.8 um, and with the two strips the core is about 229 um wide.
+In each pair the left SRAM (half A) is placed S and the right one (half B) FS. Both then face the channel with ``rd_out`` at the top, near the lane arithmetic,
+and bit i of both SRAMs' ``rd_out`` sits at the same height. Address, enable and clock pins end up at the south end of the channel.
+
+Slices
+~~~~~~
+
+The SRAM pins are 0.288 um apart and the rows 0.27 um, so the 128 pins of a bus span 36.9 um, or about 137 rows.
+A fixed step of one row per bit would drift 0.018 um a bit and leave bits 111 to 127 more than 2 um from their pins.
+The slice placement script therefore reads each pin's shape from the placed macro and puts bit i in the row that holds the centre of that pin.
+Lane p's read register ``rd_word_q`` and write-back register ``wr_word_q`` sit in pair p's channel, and its accumulators and phase registers
+form bit-ordered columns in the north band above the channel. The registers are found by bus and bit name, placed and fixed before global placement,
+and checked again after clock tree synthesis, repair and any ECO: no sliced register may sit more than one row or 2 um from its slot.
+
+Pins
+~~~~
+
+======================================================  =====
+ports                                                   edge
+======================================================  =====
+``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, ``grid_tready``  west
+``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tready``      east
+ring, clocks, resets and scan                           north
+======================================================  =====
+
+Signals route on M2 to M7. M8 and M9 belong to the chip's power grid.
+
+Clocks
+------
+
+``clk`` enters on the north edge and feeds one tree for the flops and the eight SRAMs. ``ring_clk`` has its own small tree.
+The SRAM view is typical only, and its 50 ps hold on ``wd_in``, ``addr_in``, ``we_in`` and ``ce_in`` holds at the fast corner too.
+A write register within 2 um of its pin gives only 30 to 40 ps of data delay, so we schedule the SRAM clock pins about 60 ps ahead of the channel registers.
+This costs setup margin on the write path, which has most of a cycle to spare, and adds it to the read path.
+
+Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that load rarely.
+Flops are swapped to scan flops and stitched by location in the flow into eight chains, seven on ``clk`` and one on ``ring_clk``, so that no chain crosses clocks.
+No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10.0 ns.
+
+Power grid
+----------
+
+Supply nets are ``VDD`` and ``VSS``. M1 rails with M2 followpins serve the rows, M5 and M6 stripes cross the core and the SRAMs
+(whose supply pins are M4 straps under an M1 to M4 obstruction), and M7 straps are the macro's supply pins.
+The block draws nothing from M8 or M9. The static drop is at most 3% of the supply on each net, with each SRAM counted at 4 mW.
+
+Timing budgets
+--------------
+
+=========================================  ==============================================================
+budget                                     figure
+=========================================  ==============================================================
+``clk`` period at SS (0.63 V, 100 C)       1,000 ps, setup uncertainty 30 ps, hold uncertainty 8 ps, hold also at FF
+derates                                    5% early and late on cells and nets, 10% on the SRAMs
+SRAM read                                  218 ps clock to ``rd_out``, 240 ps derated
+ingest inside the block                    1,000 - 650 - 30 = 320 ps, pin to flop and flop to ``grid_tready``
+result stream inside the block             1,000 - 450 - 30 = 520 ps, including ``res_tready`` to the output load enable
+ring ports                                 5.0 ns of the 10.0 ns ``ring_clk`` period outside the block
+SRAM hold                                  50 ps at every corner, met by scheduling the SRAM clocks early
+=========================================  ==============================================================
+
+One cycle holds the SRAM read and the pair's half select into the read register, no more: 1,000 - 240 - 30 leaves about 700 ps for the mux,
+the wire to the channel register and its setup.
+
+Cycle budgets
+-------------
+
+=======================================  =========  ========================================
+operation (4,096 elements)               limit      plan at four lanes
+=======================================  =========  ========================================
+detection                                32,800     8 passes x 4,096 = 32,768, plus at most 32
+four-tap cancellation                    4,200      4,096 plus the pipeline fill
+cancellation and the next redetection    37,000     the sum of the two
+residual read to write-back              6          3
+=======================================  =========  ========================================
+
+Four is the only lane count from 3 to 6 that divides 32 bins evenly. Three lanes would need 4,096 x 4 / 3 = 5,461 cycles for a four-tap cancellation.

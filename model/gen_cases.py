@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/ (or the folder given as the only argument)."""
+
+import cmath
+import math
+import os
+import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sic_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def polar(magnitude, degrees):
+    return magnitude * cmath.exp(1j * math.radians(degrees))
+
+
+# grid synthesis
+
+def build_grid(config, cells, noise_sigma, seed):
+    """Sum the cells' multipath signals over true TS 38.211 PRS symbols, add noise and clip to 16 bits.
+
+    A cell is (candidate index, list of (bin, complex gain), optional per-symbol factors).
+    """
+    rng = np.random.default_rng(seed)
+    k = np.arange(config.n) % config.m
+    symbol = np.arange(config.n) // config.m
+    signal = np.zeros(config.n, dtype=complex)
+    for index, paths, *extra in cells:
+        candidate = config.candidates[index]
+        symbols = model.prs_symbols(*model.prs_bits(config, candidate.nid))
+        if extra:
+            symbols = symbols * np.asarray(extra[0])[symbol]
+        for b, gain in paths:
+            ramp = np.exp(2j * np.pi * k * model.bin_increment(candidate, b) / 65536)
+            signal += gain * symbols * ramp
+
+    if noise_sigma:
+        signal += noise_sigma * (rng.standard_normal(config.n) + 1j * rng.standard_normal(config.n))
+
+    grid_i = np.round(signal.real).astype(np.int64)
+    grid_q = np.round(signal.imag).astype(np.int64)
+    clipped = int(np.count_nonzero(np.abs(grid_i) > 32767) + np.count_nonzero(np.abs(grid_q) > 32767))
+    return np.clip(grid_i, -32768, 32767), np.clip(grid_q, -32768, 32767), clipped
+
+
+# case definitions
+
+def case_small_a():
+    config = model.Config(m=20, nsym=3, m0=24, n_slot=5, l_start=2, thr=1500, gain_scale=round(2**20 / 60),
+                          candidates=[model.Candidate(101, 0, 1638),
+                                      model.Candidate(2050, 40000, 1200),
+                                      model.Candidate(3333, 12000, 2000)])
+    cells = [(0, [(4, polar(7000, 30)), (20, polar(3000, -70))]),
+             (1, [(10, polar(4000, 200))]),
+             (2, [(7, polar(10000, -120)), (15, polar(4000, 60)), (27, polar(2000, 150))])]
+    return config, build_grid(config, cells, 40, 11), "three candidates, m0 = 24, symbol boundaries inside 16-element rows"
+
+
+def case_small_b():
+    config = model.Config(m=20, nsym=3, m0=0, n_slot=0, l_start=7, thr=2500, gain_scale=round(2**20 / 60),
+                          candidates=[model.Candidate(7, 60000, 1000),
+                                      model.Candidate(1500, 20000, 2500)])
+    cells = [(0, [(12, polar(6000, 75)), (25, polar(2500, -10))]),
+             (1, [(3, polar(12000, -45)), (9, polar(5000, 120))])]
+    return config, build_grid(config, cells, 40, 12), "two candidates, m0 = 0, another configuration"
+
+
+def case_small_c():
+    config = model.Config(m=20, nsym=3, m0=100, n_slot=150, l_start=9, thr=1000, gain_scale=round(2**20 / 60),
+                          candidates=[model.Candidate(4000, 5000, 1800),
+                                      model.Candidate(512, 33000, 1400),
+                                      model.Candidate(1023, 50000, 2200)])
+    cells = [(0, [(6, polar(5000, -150)), (14, polar(2500, 20))]),
+             (1, [(2, polar(11000, 100)), (22, polar(3000, -60))]),
+             (2, [(18, polar(7500, 0))])]
+    return config, build_grid(config, cells, 40, 13), "three candidates, m0 = 100, a third configuration"
+
+
+def case_tiny():
+    # The largest 16-bit scale, because round(2^20 / 16) does not fit the register.
+    config = model.Config(m=16, nsym=1, m0=8, n_slot=2, l_start=0, thr=100, gain_scale=65535,
+                          candidates=[model.Candidate(55, 0, 2048),
+                                      model.Candidate(1800, 9000, 2048),
+                                      model.Candidate(3001, 21000, 2048)])
+    cells = [(0, [(4, polar(9000, 45))]),
+             (1, [(10, polar(5000, -90))]),
+             (2, [(20, polar(15000, 170))])]
+    return config, build_grid(config, cells, 0, 14), "three candidates with taps on 16 elements, redetection inside the 6-cycle hazard window"
+
+
+def case_notap():
+    config = model.Config(m=20, nsym=2, m0=12, n_slot=40, l_start=1, thr=12000, gain_scale=round(2**20 / 40),
+                          candidates=[model.Candidate(900, 7000, 1500),
+                                      model.Candidate(2600, 61000, 1700)])
+    cells = [(0, [(11, polar(600, 30))]),
+             (1, [(5, polar(16000, -20)), (17, polar(6000, 80))])]
+    return config, build_grid(config, cells, 20, 15), "candidate 0 stays below THR and is reported with no tap"
+
+
+def case_gain():
+    config = model.Config(m=64, nsym=4, m0=72, n_slot=17, l_start=5, thr=100000, gain_scale=round(2**20 / 256),
+                          candidates=[model.Candidate(2718, 52000, 1024)])
+    cells = [(0, [(9, polar(6000, 135))])]
+    return config, build_grid(config, cells, 0, 16), "single path of gain 6000 at 135 degrees on bin 9 over true TS 38.211 QPSK symbols"
+
+
+def case_workload():
+    config = model.Config(m=512, nsym=8, m0=72, n_slot=13, l_start=3, thr=2000, gain_scale=round(2**20 / 4096),
+                          candidates=[model.Candidate(310, 64000, 96),
+                                      model.Candidate(1021, 2000, 128),
+                                      model.Candidate(2047, 30000, 64),
+                                      model.Candidate(3500, 50000, 160)])
+    cells = [(0, [(5, polar(1800, 40)), (9, polar(1000, -100)), (14, polar(600, 170))]),
+             (1, [(2, polar(3500, -30)), (8, polar(2200, 75)), (15, polar(1500, 190)), (23, polar(900, -150))]),
+             (2, [(4, polar(1200, 10)), (12, polar(700, 250))]),
+             (3, [(3, polar(600, 0)), (10, polar(420, 60)), (18, polar(300, -45)), (27, polar(200, 100))])]
+    return config, build_grid(config, cells, 60, 17), "full grid, four multipath cells, four-tap cancellations"
+
+
+def case_saturate():
+    # Symbols 6 and 7 flip the strong cell's sign. Its accumulators clamp during the first six
+    # symbols, the gain comes out low, and cancelling it pushes the flipped symbols past 16 bits.
+    config = model.Config(m=512, nsym=8, m0=36, n_slot=60, l_start=0, thr=1000000, gain_scale=round(2**20 / 4096),
+                          candidates=[model.Candidate(1234, 65536 - 3 * 128, 128),
+                                      model.Candidate(77, 20000, 200)])
+    flip = [1, 1, 1, 1, 1, 1, -1, -1]
+    cells = [(0, [(3, 46340)], flip),
+             (1, [(12, polar(2000, 60))])]
+    return config, build_grid(config, cells, 0, 18), "full-scale coherent cell, accumulator and residual saturation"
+
+
+# output
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, name, config, grid, purpose):
+    grid_i, grid_q, clipped = grid
+    assert config.shape_valid()
+    occasion = model.run_occasion(config, grid_i, grid_q)
+
+    writes = model.register_writes(config)
+    beats = model.grid_beats(grid_i, grid_q)
+    records = []
+    for record in occasion.records:
+        records.extend(model.record_beats(record))
+
+    write_lines(os.path.join(folder, f"{name}.cfg.hex"), [f"{address:02X}{data:04X}" for address, data in writes] + ["FFFFFF"])
+    write_lines(os.path.join(folder, f"{name}.grid.hex"), [f"{beat:032X}" for beat in beats])
+    write_lines(os.path.join(folder, f"{name}.rec.hex"), [f"{beat:016X}" for beat in records])
+    write_lines(os.path.join(folder, f"{name}.meta.hex"), [f"{value:08X}" for value in (len(beats), len(records), len(occasion.records), len(writes))])
+    return occasion, clipped, len(beats), len(records)
+
+
+def check_case(name, config, occasion):
+    """Hold every case to the property it was built for."""
+    tap_counts = [len(record.taps) for record in occasion.records]
+    peaks = occasion.first_pass_peaks
+    ranked = sorted(peaks, reverse=True)
+    assert len(set(peaks)) == len(peaks), f"{name}: equal first-pass peaks"
+    assert all(count > 0 for count in tap_counts[:-1]), f"{name}: a cell before the last has no tap"
+
+    if name == "workload":
+        assert tap_counts == [4] * 4, f"workload tap counts {tap_counts}"
+        assert all(ranked[i] > 2 * ranked[i + 1] for i in range(3)), "workload peaks too close"
+    if name == "tiny":
+        assert all(count > 0 for count in tap_counts), f"tiny tap counts {tap_counts}"
+    if name == "notap":
+        assert tap_counts[-1] == 0 and occasion.records[-1].index == 0, "notap: candidate 0 has taps"
+        assert peaks[0] < config.thr, "notap: candidate 0 qualifies in the first pass"
+    if name == "saturate":
+        assert occasion.saturated_bins > 0 and occasion.saturated_residual > 0, "saturate: no saturation"
+    if name == "gain":
+        bin_index, gain_i, gain_q = occasion.records[0].taps[0]
+        reported = complex(gain_i, gain_q)
+        expected = polar(6000, 135)
+        assert bin_index == 9
+        assert abs(reported - expected) < 0.01 * abs(expected), f"gain case reports {reported}"
+
+
+def describe(name, config, occasion, clipped, grid_beats, record_beats, purpose):
+    shape = f"M = {config.m}, NSYM = {config.nsym}, N = {config.n}, m0 = {config.m0}, n_slot = {config.n_slot}, l_start = {config.l_start}"
+    order = ", ".join(f"{record.index}({len(record.taps)})" for record in occasion.records)
+    lines = [
+        f"{name}: {purpose}",
+        f"    shape: {shape}",
+        f"    candidates: {len(config.candidates)}, THR = {config.thr}, GAIN_SCALE = {config.gain_scale}",
+        "    ID/inc0/step: " + ", ".join(f"{c.nid}/{c.inc0}/{c.step}" for c in config.candidates),
+        f"    ranked candidates (taps): {order}",
+        f"    grid beats {grid_beats}, records {len(occasion.records)}, record beats {record_beats}, cancellations {occasion.cancellations}",
+        f"    saturation: accumulator bins {occasion.saturated_bins}, gains {occasion.saturated_gains}, "
+        f"residual components {occasion.saturated_residual}, grid components clipped at synthesis {clipped}",
+    ]
+    if name == "gain":
+        _, gain_i, gain_q = occasion.records[0].taps[0]
+        lines.append(f"    channel gain {polar(6000, 135):.1f}, reported ({gain_i}, {gain_q})")
+    return lines
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+
+    cases = [("small_a", case_small_a), ("small_b", case_small_b), ("small_c", case_small_c),
+             ("tiny", case_tiny), ("notap", case_notap), ("gain", case_gain),
+             ("workload", case_workload), ("saturate", case_saturate)]
+
+    manifest = [
+        "Testbench cases, generated by model/gen_cases.py (python3 model/gen_cases.py). Do not edit by hand.",
+        "",
+        "NAME.cfg.hex   register writes AADDDD, closed by FFFFFF, without the COMMIT write",
+        "NAME.grid.hex  grid beats, 32 hex digits each, bit 127 first",
+        "NAME.rec.hex   expected result beats of the occasion, 16 hex digits each",
+        "NAME.meta.hex  grid beats, record beats, records and register writes, in hex",
+        "",
+        "Beat 1 bits 31:0 (cycle counts) are 0 and must be masked. Beat 0 bits 39:32 hold occasion number 0,",
+        "so a run that plays a case as a later occasion must put its own count there.",
+        "",
+    ]
+    for name, build in cases:
+        config, grid, purpose = build()
+        occasion, clipped, grid_count, record_count = write_case(folder, name, config, grid, purpose)
+        check_case(name, config, occasion)
+        manifest.extend(describe(name, config, occasion, clipped, grid_count, record_count, purpose))
+        manifest.append("")
+        print(f"{name}: {len(occasion.records)} records, {record_count} record beats")
+
+    write_lines(os.path.join(folder, "MANIFEST.txt"), manifest[:-1])
+
+
+if __name__ == "__main__":
+    main()
