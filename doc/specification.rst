@@ -184,28 +184,43 @@ Reference model
 Floating point is used only to fill the quarter-wave table and to synthesize test grids.
 The Gold generator jumps both registers ahead with power-of-two GF(2) matrices, the way the sequence generator does,
 and ``model/test_model.py`` checks it against the bit-by-bit definition of TS 38.211 for several values of ``c_init``, ``m0`` and ``M``.
-The self-tests also cover the rotator at every phase, the descrambler, the tap rule, the occasion order, the record layout,
-and a channel of true TS 38.211 QPSK symbols whose reported gain must match the channel gain within 1 degree and 2%.
-With a start phase of 0 that test fails by 45 degrees. ``python3 model/test_model.py`` runs them and exits non-zero on a failure.
+The rotator phase of every element is taken from its subcarrier ``COMB * k + k'_s``, in detection and in cancellation alike,
+and a self-test checks it against a 16-bit accumulator that starts each symbol at ``8192 + k'_s * f`` and steps by ``COMB * f``.
+
+The self-tests also cover the rotator at every phase, the descrambler, the tap rule, the occasion check, the packing of ``COMB`` and ``KOFF0`` to ``KOFF2``,
+the occasion numbers, the occasion order and the record layout. Two of them synthesize grids from true TS 38.211 QPSK symbols,
+with each element on its physical subcarrier of a staggered comb:
+
+- A single path must be reported with the channel gain within 1 degree and 2%. With a start phase of 0 the test fails by 45 degrees.
+- A three-path cell on comb 4 with k' = 0, 2, 1, 3, 0, 2, 1, 3 must be cancelled by more than 25 dB. The same grid detected and cancelled with every k' taken as 0 must stay below 15 dB and at least 10 dB short of that. The model reaches 55 dB with the offset term and 8 dB without it.
+
+``python3 model/test_model.py`` runs them and exits non-zero on a failure.
 
 The model writes the records as ``interface.rst`` lays them out, with the cycle counts of beat 1 (bits 31:0) as 0 because it does not predict timing.
 It also counts every clamp of an accumulator, a tap gain and a residual component, so that a case can show that it exercises saturation.
 
-``model/gen_cases.py`` writes the testbench cases into ``tests/cases/`` from fixed seeds, and two runs give identical files.
-``tests/cases/MANIFEST.txt`` lists each case with its shape, configuration, ranking and saturation counts.
+``config_faults`` returns the rules of the occasion check that a configuration breaks, and ``OccasionSequence`` gives the occasion numbers from a core reset on.
+A testbench hands it every closed grid in order, rejected ones too, and gets back the grid's occasion number and its expected result beats.
+The number goes up by one for every grid, modulo 256, and ``core_reset`` starts it again at 0. The sequence also counts grid errors.
 
-============  ======  ==========  =======  ============================================================
-case          N       candidates  records  purpose
-============  ======  ==========  =======  ============================================================
-small_a       60      3           3        ``m0`` = 24, symbol boundaries inside 16-element rows
-small_b       60      2           2        ``m0`` = 0, another configuration
-small_c       60      3           3        ``m0`` = 100, a third configuration
-tiny          16      3           3        redetection inside the 6-cycle hazard window
-notap         40      2           2        a candidate below ``THR``, reported with no tap
-gain          256     1           1        single path of known gain over true TS 38.211 symbols
-workload      4,096   4           4        four multipath cells, four-tap cancellations
-saturate      4,096   2           2        accumulator saturation in detection, residual saturation in cancellation
-============  ======  ==========  =======  ============================================================
+``model/gen_cases.py`` writes the testbench cases into ``tests/cases/`` from fixed seeds, and two runs give identical files.
+Every case writes ``COMB`` and ``KOFF0`` to ``KOFF2``, and its records carry occasion number 0, as for the first grid after a core reset.
+``tests/cases/MANIFEST.txt`` lists each case with its shape, comb, configuration, ranking and saturation counts.
+Each case is held to the property in its purpose, and a case with a nonzero k' on a used symbol must give other records when the offset term is dropped.
+
+============  ======  =====  ===============================  ==========  =======  ===========================================================
+case          N       COMB   k' of the used symbols           candidates  records  purpose
+============  ======  =====  ===============================  ==========  =======  ===========================================================
+small_a       60      2      0, 1, 0                          3           3        ``m0`` = 24, symbol boundaries inside 16-element rows
+small_b       60      1      0, 0, 0                          2           2        ``m0`` = 0, another configuration
+small_c       60      6      3, 0, 5                          3           3        ``m0`` = 100, k' = 9 on unused symbol 3, which the check ignores
+tiny          16      1      0                                3           3        redetection inside the 6-cycle hazard window
+notap         40      3      2, 0                             2           2        a candidate below ``THR``, reported with no tap
+gain          256     4      1, 3, 0, 2                       1           1        single path of known gain over true TS 38.211 symbols
+workload      4,096   4      0, 2, 1, 3, 0, 2, 1, 3           4           4        four multipath cells, four-tap cancellations
+saturate      4,096   12     11, 5, 0, 7, 2, 9, 4, 1          2           2        accumulator saturation in detection, residual saturation in cancellation
+badshape      48      2      0, 1, 2                          2           0        a grid of the right length rejected by the occasion check
+============  ======  =====  ===============================  ==========  =======  ===========================================================
 
 Where the text above leaves a choice, the model reads it as follows.
 
@@ -213,4 +228,9 @@ Where the text above leaves a choice, the model reads it as follows.
 - The tap sum ``Y`` is kept at full width (19 bits for four taps) before the unit multiply, and only the residual is clamped.
 - The phase of element ``k`` restarts at every symbol in cancellation as well as in detection.
 - For N = 16 the rule ``round(2^20 / N)`` gives 65,536, which does not fit the 16-bit ``GAIN_SCALE``, so the tiny case uses 65,535 and its gains come out 0.002% low. Smaller grids report gains scaled down accordingly.
-- The expected records of a case carry occasion number 0, the first occasion after a core reset, and a testbench that plays a case later puts its own count there.
+- A reported gain is the channel at subcarrier 0 of the de-staggered grid, the one that element 0 of a symbol with k' = 0 would occupy.
+- The occasion check reads the k' of symbols 0 to ``NSYM`` - 1 only. A check on all twelve would reject small_c.
+- ``COMB = 0`` breaks both the ``COMB`` range and the k' rule, so badshape breaks the k' rule alone, with k' = 2 on symbol 2 at ``COMB = 2``. Its grid has the configured length, and with k' = 0 on symbol 2 the same grid gives records.
+- Grids take their occasion numbers in the order in which they close, which is the order in which halves are consumed. A grid still waiting at a core reset is emptied and takes no number.
+- ``NCAND`` above 16 reads the candidates beyond 15 as zeros, since they have no registers, and the occasion check rejects the grid anyway.
+- The expected records of a case carry occasion number 0. A testbench that plays a case later puts the number from ``OccasionSequence`` there, so a case played right after badshape carries 1.

@@ -2,6 +2,7 @@
 """Write the testbench cases into tests/cases/ (or the folder given as the only argument)."""
 
 import cmath
+import dataclasses
 import math
 import os
 import sys
@@ -30,6 +31,11 @@ def build_grid(config, cells, noise_sigma, seed):
     rng = np.random.default_rng(seed)
     k = np.arange(config.n) % config.m
     symbol = np.arange(config.n) // config.m
+
+    # A path's gain is its channel at subcarrier 0 of the de-staggered grid.
+    offsets = np.array([config.offset(s) for s in range(config.nsym)])
+    subcarrier = config.comb * k + offsets[symbol]
+
     signal = np.zeros(config.n, dtype=complex)
     for index, paths, *extra in cells:
         candidate = config.candidates[index]
@@ -37,7 +43,7 @@ def build_grid(config, cells, noise_sigma, seed):
         if extra:
             symbols = symbols * np.asarray(extra[0])[symbol]
         for b, gain in paths:
-            ramp = np.exp(2j * np.pi * k * model.bin_increment(candidate, b) / 65536)
+            ramp = np.exp(2j * np.pi * subcarrier * model.bin_increment(candidate, b) / 65536)
             signal += gain * symbols * ramp
 
     if noise_sigma:
@@ -55,31 +61,35 @@ def case_small_a():
     config = model.Config(m=20, nsym=3, m0=24, n_slot=5, l_start=2, thr=1500, gain_scale=round(2**20 / 60),
                           candidates=[model.Candidate(101, 0, 1638),
                                       model.Candidate(2050, 40000, 1200),
-                                      model.Candidate(3333, 12000, 2000)])
+                                      model.Candidate(3333, 12000, 2000)],
+                          comb=2, koff=[0, 1, 0])
     cells = [(0, [(4, polar(7000, 30)), (20, polar(3000, -70))]),
              (1, [(10, polar(4000, 200))]),
              (2, [(7, polar(10000, -120)), (15, polar(4000, 60)), (27, polar(2000, 150))])]
-    return config, build_grid(config, cells, 40, 11), "three candidates, m0 = 24, symbol boundaries inside 16-element rows"
+    return config, build_grid(config, cells, 40, 11), "three candidates, m0 = 24, comb 2, symbol boundaries inside 16-element rows"
 
 
 def case_small_b():
     config = model.Config(m=20, nsym=3, m0=0, n_slot=0, l_start=7, thr=2500, gain_scale=round(2**20 / 60),
                           candidates=[model.Candidate(7, 60000, 1000),
-                                      model.Candidate(1500, 20000, 2500)])
+                                      model.Candidate(1500, 20000, 2500)],
+                          comb=1, koff=[0, 0, 0])
     cells = [(0, [(12, polar(6000, 75)), (25, polar(2500, -10))]),
              (1, [(3, polar(12000, -45)), (9, polar(5000, 120))])]
-    return config, build_grid(config, cells, 40, 12), "two candidates, m0 = 0, another configuration"
+    return config, build_grid(config, cells, 40, 12), "two candidates, m0 = 0, comb 1, another configuration"
 
 
 def case_small_c():
+    # Symbol 3 is not used, so its k' of 9 lies above COMB without breaking the occasion check.
     config = model.Config(m=20, nsym=3, m0=100, n_slot=150, l_start=9, thr=1000, gain_scale=round(2**20 / 60),
                           candidates=[model.Candidate(4000, 5000, 1800),
                                       model.Candidate(512, 33000, 1400),
-                                      model.Candidate(1023, 50000, 2200)])
+                                      model.Candidate(1023, 50000, 2200)],
+                          comb=6, koff=[3, 0, 5, 9])
     cells = [(0, [(6, polar(5000, -150)), (14, polar(2500, 20))]),
              (1, [(2, polar(11000, 100)), (22, polar(3000, -60))]),
              (2, [(18, polar(7500, 0))])]
-    return config, build_grid(config, cells, 40, 13), "three candidates, m0 = 100, a third configuration"
+    return config, build_grid(config, cells, 40, 13), "three candidates, m0 = 100, comb 6 with k' 3, 0, 5 and 9 on unused symbol 3"
 
 
 def case_tiny():
@@ -87,7 +97,8 @@ def case_tiny():
     config = model.Config(m=16, nsym=1, m0=8, n_slot=2, l_start=0, thr=100, gain_scale=65535,
                           candidates=[model.Candidate(55, 0, 2048),
                                       model.Candidate(1800, 9000, 2048),
-                                      model.Candidate(3001, 21000, 2048)])
+                                      model.Candidate(3001, 21000, 2048)],
+                          comb=1, koff=[0])
     cells = [(0, [(4, polar(9000, 45))]),
              (1, [(10, polar(5000, -90))]),
              (2, [(20, polar(15000, 170))])]
@@ -97,17 +108,22 @@ def case_tiny():
 def case_notap():
     config = model.Config(m=20, nsym=2, m0=12, n_slot=40, l_start=1, thr=12000, gain_scale=round(2**20 / 40),
                           candidates=[model.Candidate(900, 7000, 1500),
-                                      model.Candidate(2600, 61000, 1700)])
+                                      model.Candidate(2600, 61000, 1700)],
+                          comb=3, koff=[2, 0])
     cells = [(0, [(11, polar(600, 30))]),
              (1, [(5, polar(16000, -20)), (17, polar(6000, 80))])]
-    return config, build_grid(config, cells, 20, 15), "candidate 0 stays below THR and is reported with no tap"
+    return config, build_grid(config, cells, 20, 15), "candidate 0 stays below THR and is reported with no tap, comb 3"
+
+
+GAIN_CHANNEL = polar(6000, 135)
 
 
 def case_gain():
     config = model.Config(m=64, nsym=4, m0=72, n_slot=17, l_start=5, thr=100000, gain_scale=round(2**20 / 256),
-                          candidates=[model.Candidate(2718, 52000, 1024)])
-    cells = [(0, [(9, polar(6000, 135))])]
-    return config, build_grid(config, cells, 0, 16), "single path of gain 6000 at 135 degrees on bin 9 over true TS 38.211 QPSK symbols"
+                          candidates=[model.Candidate(2718, 52000, 1024)],
+                          comb=4, koff=[1, 3, 0, 2])
+    cells = [(0, [(9, GAIN_CHANNEL)])]
+    return config, build_grid(config, cells, 0, 16), "single path of gain 6000 at 135 degrees on bin 9 over true TS 38.211 QPSK symbols, staggered comb 4"
 
 
 def case_workload():
@@ -115,12 +131,13 @@ def case_workload():
                           candidates=[model.Candidate(310, 64000, 96),
                                       model.Candidate(1021, 2000, 128),
                                       model.Candidate(2047, 30000, 64),
-                                      model.Candidate(3500, 50000, 160)])
-    cells = [(0, [(5, polar(1800, 40)), (9, polar(1000, -100)), (14, polar(600, 170))]),
+                                      model.Candidate(3500, 50000, 160)],
+                          comb=4, koff=[0, 2, 1, 3, 0, 2, 1, 3])
+    cells = [(0, [(5, polar(1800, 40)), (9, polar(1000, -100)), (14, polar(600, 170)), (21, polar(350, 60))]),
              (1, [(2, polar(3500, -30)), (8, polar(2200, 75)), (15, polar(1500, 190)), (23, polar(900, -150))]),
-             (2, [(4, polar(1200, 10)), (12, polar(700, 250))]),
+             (2, [(4, polar(1100, 10)), (12, polar(700, 250)), (19, polar(450, -80)), (26, polar(250, 130))]),
              (3, [(3, polar(600, 0)), (10, polar(420, 60)), (18, polar(300, -45)), (27, polar(200, 100))])]
-    return config, build_grid(config, cells, 60, 17), "full grid, four multipath cells, four-tap cancellations"
+    return config, build_grid(config, cells, 60, 17), "full grid, four multipath cells, four-tap cancellations, staggered comb 4"
 
 
 def case_saturate():
@@ -128,11 +145,29 @@ def case_saturate():
     # symbols, the gain comes out low, and cancelling it pushes the flipped symbols past 16 bits.
     config = model.Config(m=512, nsym=8, m0=36, n_slot=60, l_start=0, thr=1000000, gain_scale=round(2**20 / 4096),
                           candidates=[model.Candidate(1234, 65536 - 3 * 128, 128),
-                                      model.Candidate(77, 20000, 200)])
+                                      model.Candidate(77, 20000, 200)],
+                          comb=12, koff=[11, 5, 0, 7, 2, 9, 4, 1])
     flip = [1, 1, 1, 1, 1, 1, -1, -1]
     cells = [(0, [(3, 46340)], flip),
-             (1, [(12, polar(2000, 60))])]
-    return config, build_grid(config, cells, 0, 18), "full-scale coherent cell, accumulator and residual saturation"
+             (1, [(12, polar(4000, 60))])]
+    return config, build_grid(config, cells, 0, 18), "full-scale coherent cell, accumulator and residual saturation, comb 12"
+
+
+def case_badshape():
+    # Symbol 2's k' equals COMB, which breaks only the offset rule. COMB = 0 would break the
+    # COMB range and the offset rule at once.
+    config = model.Config(m=16, nsym=3, m0=4, n_slot=9, l_start=4, thr=1000, gain_scale=round(2**20 / 48),
+                          candidates=[model.Candidate(640, 3000, 1500),
+                                      model.Candidate(2900, 41000, 2100)],
+                          comb=2, koff=[0, 1, 2])
+    cells = [(0, [(8, polar(8000, -30))]),
+             (1, [(19, polar(5000, 120))])]
+    return config, build_grid(config, cells, 40, 19), "valid 12-beat grid, k' of used symbol 2 equal to COMB, rejected by the occasion check"
+
+
+CASES = [("small_a", case_small_a), ("small_b", case_small_b), ("small_c", case_small_c),
+         ("tiny", case_tiny), ("notap", case_notap), ("gain", case_gain),
+         ("workload", case_workload), ("saturate", case_saturate), ("badshape", case_badshape)]
 
 
 # output
@@ -142,31 +177,51 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(folder, name, config, grid, purpose):
-    grid_i, grid_q, clipped = grid
-    assert config.shape_valid()
-    occasion = model.run_occasion(config, grid_i, grid_q)
+def write_case(folder, name, config, grid):
+    grid_i, grid_q, _ = grid
+    played = model.OccasionSequence().play(config, grid_i, grid_q)
 
     writes = model.register_writes(config)
     beats = model.grid_beats(grid_i, grid_q)
-    records = []
-    for record in occasion.records:
-        records.extend(model.record_beats(record))
+    records = len(played.occasion.records) if played.accepted else 0
 
     write_lines(os.path.join(folder, f"{name}.cfg.hex"), [f"{address:02X}{data:04X}" for address, data in writes] + ["FFFFFF"])
     write_lines(os.path.join(folder, f"{name}.grid.hex"), [f"{beat:032X}" for beat in beats])
-    write_lines(os.path.join(folder, f"{name}.rec.hex"), [f"{beat:016X}" for beat in records])
-    write_lines(os.path.join(folder, f"{name}.meta.hex"), [f"{value:08X}" for value in (len(beats), len(records), len(occasion.records), len(writes))])
-    return occasion, clipped, len(beats), len(records)
+    write_lines(os.path.join(folder, f"{name}.rec.hex"), [f"{beat:016X}" for beat in played.beats])
+    write_lines(os.path.join(folder, f"{name}.meta.hex"), [f"{value:08X}" for value in (len(beats), len(played.beats), records, len(writes))])
+    return played
 
 
-def check_case(name, config, occasion):
+def without_offsets(config):
+    return dataclasses.replace(config, koff=[])
+
+
+def check_case(name, config, grid, played):
     """Hold every case to the property it was built for."""
+    grid_i, grid_q, _ = grid
+    assert played.number == 0, f"{name}: occasion number {played.number}"
+
+    if name == "badshape":
+        repaired = dataclasses.replace(config, koff=[0, 1, 0])
+        assert model.config_faults(config) == ["KOFF"], f"badshape breaks {model.config_faults(config)}"
+        assert not played.accepted and played.beats == [], "badshape: grid accepted"
+        assert len(grid_i) // 4 == config.n // 4, "badshape: grid length differs from the shape"
+        assert model.run_occasion(repaired, grid_i, grid_q).records, "badshape: no record even with a valid offset"
+        return
+
+    occasion = played.occasion
+    assert played.accepted and not model.config_faults(config), f"{name}: grid rejected"
     tap_counts = [len(record.taps) for record in occasion.records]
     peaks = occasion.first_pass_peaks
     ranked = sorted(peaks, reverse=True)
     assert len(set(peaks)) == len(peaks), f"{name}: equal first-pass peaks"
     assert all(count > 0 for count in tap_counts[:-1]), f"{name}: a cell before the last has no tap"
+
+    # A staggered case must give other records when the offset term is dropped.
+    if any(config.offset(symbol) for symbol in range(config.nsym)):
+        flat = model.run_occasion(without_offsets(config), grid_i, grid_q)
+        assert [(r.index, r.taps, r.peak) for r in flat.records] != [(r.index, r.taps, r.peak) for r in occasion.records], \
+            f"{name}: records do not depend on k'"
 
     if name == "workload":
         assert tap_counts == [4] * 4, f"workload tap counts {tap_counts}"
@@ -181,37 +236,47 @@ def check_case(name, config, occasion):
     if name == "gain":
         bin_index, gain_i, gain_q = occasion.records[0].taps[0]
         reported = complex(gain_i, gain_q)
-        expected = polar(6000, 135)
         assert bin_index == 9
-        assert abs(reported - expected) < 0.01 * abs(expected), f"gain case reports {reported}"
+        assert abs(reported - GAIN_CHANNEL) < 0.01 * abs(GAIN_CHANNEL), f"gain case reports {reported}"
 
 
-def describe(name, config, occasion, clipped, grid_beats, record_beats, purpose):
+def describe(name, config, grid, played, purpose):
+    _, _, clipped = grid
+    offsets = ", ".join(str(config.offset(symbol)) for symbol in range(12))
     shape = f"M = {config.m}, NSYM = {config.nsym}, N = {config.n}, m0 = {config.m0}, n_slot = {config.n_slot}, l_start = {config.l_start}"
-    order = ", ".join(f"{record.index}({len(record.taps)})" for record in occasion.records)
     lines = [
         f"{name}: {purpose}",
         f"    shape: {shape}",
+        f"    comb: COMB = {config.comb}, k' of symbols 0 to 11 = {offsets}",
         f"    candidates: {len(config.candidates)}, THR = {config.thr}, GAIN_SCALE = {config.gain_scale}",
         "    ID/inc0/step: " + ", ".join(f"{c.nid}/{c.inc0}/{c.step}" for c in config.candidates),
+    ]
+    if not played.accepted:
+        lines += [
+            f"    occasion check fails on: {', '.join(model.config_faults(config))}",
+            f"    grid beats {len(grid[0]) // 4}, records 0, record beats 0, grid error count +1",
+            f"    occasion number {played.number} is used up without a record, so the next grid's records carry {played.number + 1}",
+        ]
+        return lines
+
+    occasion = played.occasion
+    order = ", ".join(f"{record.index}({len(record.taps)})" for record in occasion.records)
+    lines += [
         f"    ranked candidates (taps): {order}",
-        f"    grid beats {grid_beats}, records {len(occasion.records)}, record beats {record_beats}, cancellations {occasion.cancellations}",
+        f"    grid beats {len(grid[0]) // 4}, records {len(occasion.records)}, record beats {len(played.beats)}, cancellations {occasion.cancellations}",
+        f"    occasion number in the records: {played.number}",
         f"    saturation: accumulator bins {occasion.saturated_bins}, gains {occasion.saturated_gains}, "
         f"residual components {occasion.saturated_residual}, grid components clipped at synthesis {clipped}",
     ]
     if name == "gain":
         _, gain_i, gain_q = occasion.records[0].taps[0]
-        lines.append(f"    channel gain {polar(6000, 135):.1f}, reported ({gain_i}, {gain_q})")
+        lines.append(f"    channel gain {GAIN_CHANNEL:.1f} at subcarrier 0, reported ({gain_i}, {gain_q})")
     return lines
 
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
-
-    cases = [("small_a", case_small_a), ("small_b", case_small_b), ("small_c", case_small_c),
-             ("tiny", case_tiny), ("notap", case_notap), ("gain", case_gain),
-             ("workload", case_workload), ("saturate", case_saturate)]
 
     manifest = [
         "Testbench cases, generated by model/gen_cases.py (python3 model/gen_cases.py). Do not edit by hand.",
@@ -221,17 +286,19 @@ def main():
         "NAME.rec.hex   expected result beats of the occasion, 16 hex digits each",
         "NAME.meta.hex  grid beats, record beats, records and register writes, in hex",
         "",
-        "Beat 1 bits 31:0 (cycle counts) are 0 and must be masked. Beat 0 bits 39:32 hold occasion number 0,",
-        "so a run that plays a case as a later occasion must put its own count there.",
+        "Every cfg.hex writes COMB and KOFF0 to KOFF2. Beat 1 bits 31:0 (cycle counts) are 0 and must be masked.",
+        "The records carry occasion number 0 in beat 0 bits 39:32, as for the first grid after a core reset.",
+        "Every closed grid uses up one number, a rejected one too, so a run that plays a case later puts its own",
+        "count there (OccasionSequence in model/sic_model.py follows the rule).",
         "",
     ]
-    for name, build in cases:
+    for name, build in CASES:
         config, grid, purpose = build()
-        occasion, clipped, grid_count, record_count = write_case(folder, name, config, grid, purpose)
-        check_case(name, config, occasion)
-        manifest.extend(describe(name, config, occasion, clipped, grid_count, record_count, purpose))
+        played = write_case(folder, name, config, grid)
+        check_case(name, config, grid, played)
+        manifest.extend(describe(name, config, grid, played, purpose))
         manifest.append("")
-        print(f"{name}: {len(occasion.records)} records, {record_count} record beats")
+        print(f"{name}: {len(played.beats)} record beats, occasion number {played.number}")
 
     write_lines(os.path.join(folder, "MANIFEST.txt"), manifest[:-1])
 

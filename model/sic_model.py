@@ -9,6 +9,7 @@ START_PHASE = 8192
 GOLD_OFFSET = 1600
 NBINS = 32
 NTAPS = 4
+NCAND_MAX = 16
 GOLD_MASK = (1 << 31) - 1
 
 
@@ -31,16 +32,51 @@ class Config:
     thr: int
     gain_scale: int
     candidates: list = field(default_factory=list)
+    comb: int = 1
+    koff: list = field(default_factory=list)
 
     @property
     def n(self):
         return self.m * self.nsym
 
-    def shape_valid(self):
-        return self.m % 4 == 0 and self.m >= 4 and 1 <= self.nsym <= 12 and self.n <= 4096
+    def offset(self, symbol):
+        return self.koff[symbol] if symbol < len(self.koff) else 0
 
+
+def config_faults(config):
+    """Return the occasion check rules that the configuration breaks, empty when it is valid."""
+    faults = []
+    if config.m % 4 != 0:
+        faults.append("M")
+    if not 1 <= config.nsym <= 12:
+        faults.append("NSYM")
+    if not 16 <= config.n <= 4096:
+        faults.append("N")
+    if len(config.candidates) > NCAND_MAX:
+        faults.append("NCAND")
+    if config.l_start + config.nsym > 14:
+        faults.append("l_start")
+    if not 1 <= config.comb <= 12:
+        faults.append("COMB")
+    if any(config.offset(symbol) >= config.comb for symbol in range(min(config.nsym, 12))):
+        faults.append("KOFF")
+    return faults
+
+
+# A stream of more than 1,024 beats sets the overrun flag, but it can never match N / 4
+# either, so the beat count of the whole stream decides alone.
+
+def grid_accepted(config, beat_count):
+    return beat_count == config.n // 4 and not config_faults(config)
+
+
+# NCAND can be written up to 31 while only candidates 0 to 15 have registers. We write
+# the registers of the first 16 and read any candidate beyond them back as zeros.
 
 def register_writes(config):
+    koff = 0
+    for symbol in range(12):
+        koff |= (config.offset(symbol) & 0xF) << (4 * symbol)
     writes = [
         (0x03, config.m & 0x1FFF),
         (0x04, config.nsym & 0xF),
@@ -50,12 +86,34 @@ def register_writes(config):
         (0x08, config.thr & 0xFFFF),
         (0x09, (config.thr >> 16) & 0xFFFF),
         (0x0A, config.gain_scale & 0xFFFF),
+        (0x0B, config.comb & 0xF),
+        (0x0C, koff & 0xFFFF),
+        (0x0D, (koff >> 16) & 0xFFFF),
+        (0x0E, (koff >> 32) & 0xFFFF),
     ]
-    for index, candidate in enumerate(config.candidates):
+    for index, candidate in enumerate(config.candidates[:NCAND_MAX]):
         writes.append((0x20 + 4 * index, candidate.nid & 0xFFF))
         writes.append((0x21 + 4 * index, candidate.inc0 & 0xFFFF))
         writes.append((0x22 + 4 * index, candidate.step & 0xFFFF))
     return writes
+
+
+def config_from_registers(registers):
+    """Build a configuration from register contents, as a dict of address to 16-bit value."""
+    def read(address):
+        return registers.get(address, 0)
+
+    candidates = []
+    for index in range(read(0x07) & 0x1F):
+        if index < NCAND_MAX:
+            candidates.append(Candidate(read(0x20 + 4 * index) & 0xFFF, read(0x21 + 4 * index), read(0x22 + 4 * index)))
+        else:
+            candidates.append(Candidate(0, 0, 0))
+    koff = read(0x0C) | (read(0x0D) << 16) | (read(0x0E) << 32)
+    return Config(m=read(0x03) & 0x1FFF, nsym=read(0x04) & 0xF, m0=read(0x05) & 0x7FF,
+                  n_slot=read(0x06) & 0xFF, l_start=(read(0x06) >> 8) & 0xF,
+                  thr=(read(0x09) << 16) | read(0x08), gain_scale=read(0x0A), candidates=candidates,
+                  comb=read(0x0B) & 0xF, koff=[(koff >> (4 * symbol)) & 0xF for symbol in range(12)])
 
 
 # saturation helpers
@@ -212,9 +270,15 @@ def sin_cos(phase):
     return sine, cosine
 
 
+def subcarriers(config):
+    """Return the subcarrier COMB * k + k'_s of every grid element in the de-staggered grid."""
+    element = np.arange(config.n, dtype=np.int64)
+    offsets = np.array([config.offset(symbol) for symbol in range(config.nsym)], dtype=np.int64)
+    return config.comb * (element % config.m) + offsets[element // config.m]
+
+
 def element_phases(config, increment):
-    k = np.arange(config.n, dtype=np.int64) % config.m
-    return (START_PHASE + k * (increment % 65536)) % 65536
+    return (START_PHASE + subcarriers(config) * (increment % 65536)) % 65536
 
 
 def bin_increment(candidate, bin_index):
@@ -394,6 +458,41 @@ def record_beats(record, occasion_number=0):
     for b, gain_i, gain_q in record.taps:
         beats.append(((b & 0x1F) << 32) | ((gain_q & 0xFFFF) << 16) | (gain_i & 0xFFFF))
     return beats
+
+
+# occasion sequence
+
+@dataclass
+class Played:
+    number: int
+    accepted: bool
+    occasion: Occasion
+    beats: list
+
+
+class OccasionSequence:
+    """Occasion numbers, grid errors and expected result beats from one core reset on."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.closed_grids = 0
+        self.grid_errors = 0
+
+    def play(self, config, grid_i, grid_q):
+        """Take the next closed grid, given as the elements of every beat that the stream carried."""
+        number = self.closed_grids % 256
+        self.closed_grids += 1
+
+        # Rejected grids and those with NCAND = 0 use up a number too.
+        if not grid_accepted(config, len(grid_i) // 4):
+            self.grid_errors += 1
+            return Played(number, False, None, [])
+
+        occasion = run_occasion(config, grid_i, grid_q)
+        beats = [beat for record in occasion.records for beat in record_beats(record, number)]
+        return Played(number, True, occasion, beats)
 
 
 # grid beats

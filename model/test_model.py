@@ -2,6 +2,7 @@
 """Self-tests of the reference model."""
 
 import cmath
+import dataclasses
 import math
 import os
 import sys
@@ -126,17 +127,127 @@ def test_tap_rule():
     assert model.find_taps(powers, 1000) == []
 
 
+def test_phase_with_comb_offset():
+    config = model.Config(m=24, nsym=5, m0=0, n_slot=0, l_start=0, thr=0, gain_scale=0, comb=7, koff=[6, 0, 3, 5, 1])
+    for increment in (0, 1, 9362, 40000, 65535):
+        phases = model.element_phases(config, increment).tolist()
+
+        # 16-bit accumulator: symbol start phase, then COMB * f per element
+        expected = []
+        for symbol in range(config.nsym):
+            phase = (8192 + config.koff[symbol] * increment) & 0xFFFF
+            for _ in range(config.m):
+                expected.append(phase)
+                phase = (phase + config.comb * increment) & 0xFFFF
+        assert phases == expected, f"phases for f = {increment}"
+
+    plain = model.Config(m=24, nsym=2, m0=0, n_slot=0, l_start=0, thr=0, gain_scale=0)
+    k = np.arange(48) % 24
+    assert np.array_equal(model.element_phases(plain, 5000), (8192 + k * 5000) % 65536)
+
+
+def valid_config(**changes):
+    settings = dict(m=16, nsym=3, m0=0, n_slot=0, l_start=11, thr=0, gain_scale=0,
+                    candidates=[model.Candidate(1, 0, 0)] * 16, comb=12, koff=[11, 0, 11, 15])
+    settings.update(changes)
+    return model.Config(**settings)
+
+
+def test_occasion_check_rules():
+    assert model.config_faults(valid_config()) == []
+    assert model.config_faults(valid_config(m=4, nsym=4, l_start=0, koff=[])) == []
+    assert model.config_faults(valid_config(m=4096, nsym=1, candidates=[])) == []
+    assert model.config_faults(valid_config(comb=1, koff=[])) == []
+
+    single_faults = [
+        (dict(m=18), "M"),
+        (dict(m=4, nsym=13, l_start=0, koff=[]), "NSYM"),
+        (dict(m=0, nsym=1, koff=[]), "N"),
+        (dict(m=4, nsym=3, l_start=0), "N"),
+        (dict(m=344, nsym=12, l_start=0, koff=[]), "N"),
+        (dict(candidates=[model.Candidate(1, 0, 0)] * 17), "NCAND"),
+        (dict(l_start=12), "l_start"),
+        (dict(comb=13), "COMB"),
+        (dict(koff=[11, 12, 11]), "KOFF"),
+        (dict(comb=11, koff=[0, 0, 11]), "KOFF"),
+    ]
+    for changes, rule in single_faults:
+        faults = model.config_faults(valid_config(**changes))
+        assert faults == [rule], f"{changes} breaks {faults}, expected {rule}"
+
+    assert model.config_faults(valid_config(comb=0, koff=[])) == ["COMB", "KOFF"]
+    assert model.grid_accepted(valid_config(), 12)
+    assert not model.grid_accepted(valid_config(), 11)
+    assert not model.grid_accepted(valid_config(comb=0), 12)
+
+
+def test_register_round_trip():
+    config = model.Config(m=340, nsym=12, m0=1234, n_slot=201, l_start=2, thr=0x89ABCDEF, gain_scale=3084,
+                          candidates=[model.Candidate(4000 - i, 1000 * i, 65535 - i) for i in range(16)],
+                          comb=12, koff=list(range(12)))
+    registers = dict(model.register_writes(config))
+    assert registers[0x0B] == 12
+    assert (registers[0x0C], registers[0x0D], registers[0x0E]) == (0x3210, 0x7654, 0xBA98)
+    assert registers[0x06] == 0x02C9
+    assert model.config_from_registers(registers) == config
+
+    registers[0x07] = 17
+    wide = model.config_from_registers(registers)
+    assert len(wide.candidates) == 17 and wide.candidates[16] == model.Candidate(0, 0, 0)
+    assert model.config_faults(wide) == ["NCAND"]
+
+
+def test_occasion_sequence():
+    empty = model.Config(m=4, nsym=4, m0=0, n_slot=0, l_start=0, thr=0, gain_scale=0)
+    rejected = dataclasses.replace(empty, comb=13)
+    cell = model.Config(m=64, nsym=2, m0=3, n_slot=4, l_start=5, thr=100, gain_scale=round(2**20 / 128),
+                        candidates=[model.Candidate(99, 7000, 2048)], comb=2, koff=[1, 0])
+    cell_i, cell_q = single_path_grid(cell, cell.candidates[0], 12, 4000)
+    zeros = np.zeros(16, dtype=np.int64)
+
+    sequence = model.OccasionSequence()
+    first = sequence.play(cell, cell_i, cell_q)
+    assert (first.number, first.accepted) == (0, True) and first.beats
+    assert [sequence.play(*grid).number for grid in [(rejected, zeros, zeros), (empty, zeros, zeros), (cell, cell_i[:-4], cell_q[:-4])]] == [1, 2, 3]
+    assert sequence.grid_errors == 2
+
+    fourth = sequence.play(cell, cell_i, cell_q)
+    assert fourth.number == 4
+    assert [(beat >> 32) & 0xFF for beat in fourth.beats if beat >> 63] == [4]
+    assert [beat & ~(0xFF << 32) for beat in fourth.beats] == [beat & ~(0xFF << 32) for beat in first.beats]
+
+    for _ in range(251):
+        sequence.play(empty, zeros, zeros)
+    assert sequence.play(empty, zeros, zeros).number == 0
+
+    sequence.core_reset()
+    assert sequence.grid_errors == 0
+    assert sequence.play(rejected, zeros, zeros).number == 0
+    assert sequence.play(cell, cell_i, cell_q).beats[0] >> 32 & 0xFF == 1
+
+
 def single_path_grid(config, candidate, bin_index, gain):
+    return multipath_grid(config, candidate, [(bin_index, gain)])
+
+
+def multipath_grid(config, candidate, paths):
     a, b = model.prs_bits(config, candidate.nid)
     symbols = model.prs_symbols(a, b)
+
+    # Subcarrier of each element, counted from subcarrier 0 of the de-staggered grid
     k = np.arange(config.n) % config.m
-    ramp = np.exp(2j * np.pi * k * model.bin_increment(candidate, bin_index) / 65536)
-    values = gain * symbols * ramp
+    symbol = np.arange(config.n) // config.m
+    offsets = np.array([config.koff[s] if s < len(config.koff) else 0 for s in range(config.nsym)])
+    subcarrier = config.comb * k + offsets[symbol]
+
+    values = np.zeros(config.n, dtype=complex)
+    for bin_index, gain in paths:
+        values += gain * symbols * np.exp(2j * np.pi * subcarrier * model.bin_increment(candidate, bin_index) / 65536)
     return np.round(values.real).astype(np.int64), np.round(values.imag).astype(np.int64)
 
 
 def test_gain_of_true_qpsk_channel():
-    config = model.Config(m=64, nsym=2, m0=72, n_slot=7, l_start=4, thr=1, gain_scale=round(2**20 / 128))
+    config = model.Config(m=64, nsym=2, m0=72, n_slot=7, l_start=4, thr=1, gain_scale=round(2**20 / 128), comb=3, koff=[2, 0])
     candidate = model.Candidate(nid=301, inc0=60000, step=1024)
     gain = 2000 * cmath.exp(1j * math.radians(110))
     grid_i, grid_q = single_path_grid(config, candidate, 6, gain)
@@ -163,6 +274,31 @@ def test_cancellation_removes_path():
     after = np.sum(residual_i.astype(float) ** 2 + residual_q.astype(float) ** 2)
     assert clamped == 0
     assert after < before * 1e-3, f"residual energy only fell by {10 * math.log10(before / after):.1f} dB"
+
+
+def cancellation_depth(config, candidate, grid_i, grid_q):
+    units = model.qpsk_units(*model.prs_bits(config, candidate.nid))
+    detection = model.detect(config, grid_i, grid_q, units, candidate)
+    residual_i, residual_q, _ = model.cancel(config, grid_i, grid_q, units, candidate, detection.taps)
+    before = np.sum(grid_i.astype(float) ** 2 + grid_q.astype(float) ** 2)
+    after = np.sum(residual_i.astype(float) ** 2 + residual_q.astype(float) ** 2)
+    return 10 * math.log10(before / after), detection.taps
+
+
+def test_staggered_comb_cancellation():
+    config = model.Config(m=64, nsym=8, m0=18, n_slot=3, l_start=2, thr=10000, gain_scale=round(2**20 / 512),
+                          comb=4, koff=[0, 2, 1, 3, 0, 2, 1, 3])
+    candidate = model.Candidate(nid=1717, inc0=3000, step=256)
+    paths = [(2, cmath.rect(6000, 0.7)), (5, cmath.rect(3000, -1.7)), (11, cmath.rect(1500, 2.8))]
+    grid_i, grid_q = multipath_grid(config, candidate, paths)
+
+    depth, taps = cancellation_depth(config, candidate, grid_i, grid_q)
+    assert [tap[0] for tap in taps] == [2, 5, 11], f"taps {taps}"
+    assert depth > 25, f"staggered comb cancelled by {depth:.1f} dB only"
+
+    # The same occasion with every k' taken as 0, which drops the offset term from the phase
+    flat_depth, _ = cancellation_depth(dataclasses.replace(config, koff=[]), candidate, grid_i, grid_q)
+    assert flat_depth < 15 and flat_depth < depth - 10, f"without k' still cancelled by {flat_depth:.1f} dB"
 
 
 def test_occasion_order_and_records():
@@ -205,11 +341,8 @@ def config_from_writes(writes):
     for word in writes[:-1]:
         registers[word >> 16] = word & 0xFFFF
     assert writes[-1] == 0xFFFFFF
-    candidates = [model.Candidate(registers[0x20 + 4 * i] & 0xFFF, registers[0x21 + 4 * i], registers[0x22 + 4 * i])
-                  for i in range(registers[0x07] & 0x1F)]
-    return model.Config(m=registers[0x03] & 0x1FFF, nsym=registers[0x04] & 0xF, m0=registers[0x05] & 0x7FF,
-                        n_slot=registers[0x06] & 0xFF, l_start=(registers[0x06] >> 8) & 0xF,
-                        thr=(registers[0x09] << 16) | registers[0x08], gain_scale=registers[0x0A], candidates=candidates)
+    assert all(address in registers for address in (0x0B, 0x0C, 0x0D, 0x0E)), "COMB or KOFF not written"
+    return model.config_from_registers(registers)
 
 
 def signed16(value):
@@ -219,7 +352,8 @@ def signed16(value):
 def test_cases_round_trip():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = [name[:-len(".meta.hex")] for name in sorted(os.listdir(folder)) if name.endswith(".meta.hex")]
-    assert len(names) == 8, f"expected 8 cases, found {names}"
+    assert len(names) == 9, f"expected 9 cases, found {names}"
+    staggered = 0
     for name in names:
         grid_count, record_beats, record_count, write_count = read_hex(os.path.join(folder, f"{name}.meta.hex"))
         writes = read_hex(os.path.join(folder, f"{name}.cfg.hex"))
@@ -228,15 +362,19 @@ def test_cases_round_trip():
         assert (len(writes) - 1, len(beats), len(expected)) == (write_count, grid_count, record_beats), name
 
         config = config_from_writes(writes)
-        assert grid_count == config.n // 4, name
+        staggered += any(config.koff[symbol] for symbol in range(config.nsym))
         elements = [(beat >> (32 * position)) & 0xFFFFFFFF for beat in beats for position in range(4)]
         grid_i = np.array([signed16(element & 0xFFFF) for element in elements], dtype=np.int64)
         grid_q = np.array([signed16(element >> 16) for element in elements], dtype=np.int64)
-        occasion = model.run_occasion(config, grid_i, grid_q)
-        produced = [beat for record in occasion.records for beat in model.record_beats(record)]
-        assert len(occasion.records) == record_count, name
-        assert produced == expected, f"{name}: records differ from the case file"
+        played = model.OccasionSequence().play(config, grid_i, grid_q)
+        assert played.beats == expected, f"{name}: records differ from the case file"
         assert sum(beat >> 63 for beat in expected) == record_count, name
+        if name == "badshape":
+            assert grid_count == config.n // 4 and model.config_faults(config) == ["KOFF"], name
+            assert record_count == 0, name
+        else:
+            assert played.accepted and record_count > 0, name
+    assert staggered >= 4, f"only {staggered} cases with a nonzero k'"
 
 
 def main():
