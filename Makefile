@@ -1,0 +1,57 @@
+# Dulcimer-SIC build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+FLOW_VARIANT ?= base
+
+export TMPDIR = /tmp
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/dulcimer_sic/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/dulcimer_sic/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/dulcimer_sic/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan global-place place cts route finish
+.PHONY: synth-timing model-test clean-flow
+
+all: place
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Cells per unit and worst paths on the floorplan database
+synth-timing:
+	$(ORFS) $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/synth_timing.tcl RUN_LOG_NAME_STEM=synth_timing
+
+# Reference model
+model-test:
+	python3 model/test_model.py
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/dulcimer_sic/$(FLOW_VARIANT)

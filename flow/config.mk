@@ -1,0 +1,62 @@
+# ORFS design configuration of dulcimer_sic
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = dulcimer_sic
+export DESIGN_NICKNAME = dulcimer_sic
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/dulcimer_sic.sdc
+
+# SRAM macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Libraries and corners
+# RVT comes first, so flops, ties and clock buffers are RVT. LVT and SLVT serve timing repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so we override it. DFFHQx4 has
+# no scan twin, and without it the flops map to DFFHQN, which the scan step swaps for SDFH.
+# SDF cells stay usable so that repair can size the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Each lane's quarter-wave table is a constant 512 x 15 ROM that maps to gates, above the
+# flow's 4,096-bit guard against memories built from flops.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Floorplan and placement
+# floorplan.tcl sizes the core itself from the synthesized cell area at this utilization and
+# aspect ratio (height over width), so ORFS's first outline is only a starting point.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1.08
+export SRAM_CHANNEL_WIDTH = 14.04
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_place.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60

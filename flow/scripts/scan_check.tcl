@@ -1,0 +1,136 @@
+# Scan chain check on a placed or later database (ODB_FILE, else 3_place.odb)
+
+source [file join [file dirname [info script]] scan_util.tcl]
+
+if {[info exists ::env(ODB_FILE)] && $::env(ODB_FILE) ne ""} {
+  set odb_file $::env(ODB_FILE)
+} else {
+  set odb_file $::env(RESULTS_DIR)/3_place.odb
+}
+read_db $odb_file
+set block [ord::get_db_block]
+
+set domain [::scan::flop_domains $block]
+set captures_foreign [::scan::foreign_captures $domain]
+set failures {}
+
+# Flops that one functional load only follows
+proc ::scan::functional_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set targets {}
+  foreach sink [sinks_of $net] {
+    if {[string match port:* $sink]} {
+      return ""
+    }
+    set load [$sink getInst]
+    set pin [[$sink getMTerm] getName]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
+      if {$pin eq "SI"} {
+        continue
+      }
+      lappend targets $load
+      continue
+    }
+    foreach iterm [$load getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach gate_sink [sinks_of [$iterm getNet]] {
+          if {[string match port:* $gate_sink]} {
+            return ""
+          }
+          lappend targets [$gate_sink getInst]
+        }
+      }
+    }
+  }
+  set targets [lsort -unique $targets]
+  if {[llength $targets] == 1 && [string match SDFH* [[[lindex $targets 0] getMaster] getName]]} {
+    return [lindex $targets 0]
+  }
+  return ""
+}
+
+# Scan enable on every flop
+dict for {inst clock} $domain {
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [::scan::clock_root $net] ne "scan_en"} {
+    lappend failures "[$inst getName]: SE is not driven from scan_en"
+  }
+}
+
+# Trace from each scan input to its scan output
+set visited [dict create]
+set lengths {}
+for {set index 0} {$index < 8} {incr index} {
+  set expected_clock [expr {$index < 7 ? "clk" : "ring_clk"}]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set last ""
+  while {$net ne "NULL"} {
+    set sinks [::scan::sinks_of $net]
+    set scan_inputs {}
+    foreach sink $sinks {
+      if {![string match port:* $sink] && [[$sink getMTerm] getName] eq "SI"} {
+        lappend scan_inputs $sink
+      }
+    }
+    if {[llength $scan_inputs] == 0} {
+      if {"port:scan_out\[$index\]" ni $sinks} {
+        lappend failures "chain $index: ends after $length flops without reaching scan_out\[$index\]"
+      }
+      break
+    }
+    if {[llength $scan_inputs] > 1} {
+      lappend failures "chain $index: splits into [llength $scan_inputs] SI pins after $length flops"
+      break
+    }
+    set inst [[lindex $scan_inputs 0] getInst]
+    if {[dict exists $visited $inst]} {
+      lappend failures "chain $index: [$inst getName] is already in chain [dict get $visited $inst]"
+      break
+    }
+    dict set visited $inst $index
+    if {[dict get $domain $inst] ne $expected_clock} {
+      lappend failures "chain $index: [$inst getName] is on [dict get $domain $inst], not $expected_clock"
+    }
+    if {$last ne ""} {
+      set wanted [::scan::functional_successor $last]
+      if {$wanted ne "" && $wanted ne $inst && [dict exists $captures_foreign $last]} {
+        lappend failures "chain $index: [$last getName] shifts into [$inst getName] but feeds only [$wanted getName]"
+      }
+    }
+    set last $inst
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$last ne "" && [dict exists $captures_foreign $last]} {
+    lappend failures "chain $index: ends on [$last getName], which captures another domain"
+  }
+  if {$length == 0} {
+    lappend failures "chain $index: scan_in\[$index\] reaches no flop"
+  }
+  lappend lengths $length
+  puts [format "chain %d  %-8s  %6d flops" $index $expected_clock $length]
+}
+
+# Coverage and balance
+set missing [expr {[dict size $domain] - [dict size $visited]}]
+if {$missing > 0} {
+  lappend failures "$missing of [dict size $domain] scan flops are in no chain"
+}
+set clk_lengths [lrange $lengths 0 6]
+set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+if {$spread > 8} {
+  lappend failures "clk chains differ by $spread flops"
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  utl::error FLW 930 "scan_check: [llength $failures] failures in $odb_file"
+}
+puts "scan_check: 8 chains, [dict size $domain] flops, clk chains within $spread flops, PASS"

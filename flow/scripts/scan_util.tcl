@@ -1,0 +1,167 @@
+# Netlist queries shared by scan stitching and the scan chain check
+
+namespace eval ::scan {
+  variable root_cache [dict create]
+}
+
+# Instances that only pass a signal on
+proc ::scan::is_repeater {master_name} {
+  return [regexp {^(BUF|INV|HB|CKINV)} $master_name]
+}
+
+proc ::scan::driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ::scan::input_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The port that a clock net comes from, through buffers and clock gates
+proc ::scan::clock_root {net} {
+  variable root_cache
+  set start $net
+  if {[dict exists $root_cache $start]} {
+    return [dict get $root_cache $start]
+  }
+  set root ""
+  for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $master_name]} {
+      set net [input_net_of $inst]
+    } else {
+      break
+    }
+  }
+  dict set root_cache $start $root
+  return $root
+}
+
+# Input pins that a net reaches through repeaters, and output ports as port:NAME
+proc ::scan::sinks_of {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks port:[$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_of [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Registers and ports in the fan-in of a net, up to a few gates deep
+proc ::scan::sources_of {net depth} {
+  set sources {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend sources port:[$bterm getName]
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return $sources
+  }
+  set inst [$driver getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend sources $inst
+  } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend sources {*}[sources_of [$iterm getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $sources
+}
+
+proc ::scan::port_domain {name} {
+  if {$name in {rst_n ring_rst_n}} {
+    return async
+  }
+  if {[string match ring_in_* $name]} {
+    return ring_clk
+  }
+  if {[string match scan_* $name]} {
+    return ""
+  }
+  return clk
+}
+
+proc ::scan::center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+
+# Scan flops and the clock port of each
+proc ::scan::flop_domains {block} {
+  set domain [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root ni {clk ring_clk}} {
+      utl::error FLW 911 "scan: [$inst getName] is clocked from '$root', not from clk or ring_clk"
+    }
+    dict set domain $inst $root
+  }
+  return $domain
+}
+
+# Flops whose D pin sees a register or port of another domain
+proc ::scan::foreign_captures {domain} {
+  set captures [dict create]
+  dict for {inst own} $domain {
+    foreach source [sources_of [[$inst findITerm D] getNet] 3] {
+      if {[string match port:* $source]} {
+        set source_domain [port_domain [string range $source 5 end]]
+      } else {
+        set source_domain [dict get $domain $source]
+      }
+      if {$source_domain ne "" && $source_domain ne $own} {
+        dict set captures $inst 1
+      }
+    }
+  }
+  return $captures
+}

@@ -1,0 +1,57 @@
+include = "signoff/dulcimer_sic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/dulcimer_sic/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dulcimer_sic/base/6_final.odb"
+gds = "build/flow/results/asap7/dulcimer_sic/base/6_final.gds"
+
+# The netlist is held to 1.5 x 50,000 cells, the planned size of the statement of work.
+[limits]
+size_ratio = 0.75
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/dulcimer_sic.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/dulcimer_sic.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by sic_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_en is 1 in shift, so every synchronizer flop loads its SI pin and the reset pins reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_req", "u_ring.commit_ack", "u_ring.status_req", "u_ring.status_ack"]
+reason = "four-phase commit and status handshakes, each level through a two-flop sic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shape_m", "u_ring.shape_nsym", "u_ring.m0", "u_ring.n_slot", "u_ring.l_start", "u_ring.ncand",
+        "u_ring.thr_lo", "u_ring.thr_hi", "u_ring.gain_scale", "u_ring.comb", "u_ring.koff0", "u_ring.koff1",
+        "u_ring.koff2", "u_ring.g_candidate*"]
+reason = "configuration shadow, held while the commit request or acknowledge is high and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+reason = "core status word, held while the status acknowledge is high and copied on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
