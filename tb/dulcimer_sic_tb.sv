@@ -973,7 +973,7 @@ module dulcimer_sic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Shared steps of the tests
+  // Common steps of the tests
 
   longint ref_start  [CASES][16];
   logic [31:0] ref_figure [CASES][16];
