@@ -186,7 +186,7 @@ bits      field
 1         an occasion is running
 2         configured: a commit has been copied since the last core reset
 7:4       grid error count, modulo 16
-15:8      grids closed since the last core reset, modulo 256: occasions ended, with or without records, and rejected grids
+15:8      occasions run since the last core reset, modulo 256, those with ``NCAND = 0`` included (rejected grids count in bits 7:4)
 ========  =====================================================
 
 STATUS reads 0 after a ring reset until the first refresh, and after a core reset it shows the core unconfigured.

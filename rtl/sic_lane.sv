@@ -92,7 +92,7 @@ module sic_lane #(
 
   // tag pipeline
   tag_t tag_in;
-  tag_t tag_q [1:7];
+  tag_t tag_q [1:8];
 
   always_comb begin
     tag_in.valid = det_valid | canc_valid;
@@ -107,12 +107,12 @@ module sic_lane #(
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      for (int stage = 1; stage <= 7; stage++) begin
+      for (int stage = 1; stage <= 8; stage++) begin
         tag_q[stage] <= '0;
       end
     end else begin
       tag_q[1] <= tag_in;
-      for (int stage = 2; stage <= 7; stage++) begin
+      for (int stage = 2; stage <= 8; stage++) begin
         tag_q[stage] <= tag_q[stage-1];
       end
     end
@@ -155,6 +155,9 @@ module sic_lane #(
   logic [15:0] offset_inc;
   logic [3:0]  offset_koff;
   logic [15:0] restart_term;
+  logic [15:0] offset_product_q;
+  logic [15:0] restart_term_q;
+  logic [15:0] offset_step_q;
   logic [15:0] start_phase_q;
   logic [15:0] step_q;
 
@@ -173,12 +176,18 @@ module sic_lane #(
   end
 
   always_ff @(posedge run_clk) begin
-    start_phase_q <= START_PHASE + offset_inc * {12'd0, offset_koff} + restart_term;
+    offset_product_q <= offset_inc * {12'd0, offset_koff};
+    restart_term_q <= restart_term;
     if (canc_valid) begin
-      step_q <= (canc_elem == 2'd0) ? canc_step13 : canc_step;
+      offset_step_q <= (canc_elem == 2'd0) ? canc_step13 : canc_step;
     end else begin
-      step_q <= bin_step;
+      offset_step_q <= bin_step;
     end
+  end
+
+  always_ff @(posedge run_clk) begin
+    start_phase_q <= START_PHASE + offset_product_q + restart_term_q;
+    step_q <= offset_step_q;
   end
 
   // phase stage
@@ -187,15 +196,15 @@ module sic_lane #(
   logic [15:0]      phase_base;
   logic [15:0]      phase_next;
 
-  assign phase_base = tag_q[1].canc ? tap_phase_q[tag_q[1].tap] : phase_q;
-  assign phase_next = tag_q[1].restart ? start_phase_q : (phase_base + step_q);
+  assign phase_base = tag_q[2].canc ? tap_phase_q[tag_q[2].tap] : phase_q;
+  assign phase_next = tag_q[2].restart ? start_phase_q : (phase_base + step_q);
 
   always_ff @(posedge run_clk) begin
-    if (tag_q[1].valid) begin
+    if (tag_q[2].valid) begin
       phase_q <= phase_next;
     end
-    if (tag_q[1].valid && tag_q[1].canc) begin
-      tap_phase_q[tag_q[1].tap] <= phase_next;
+    if (tag_q[2].valid && tag_q[2].canc) begin
+      tap_phase_q[tag_q[2].tap] <= phase_next;
     end
   end
 
@@ -213,7 +222,7 @@ module sic_lane #(
   always_ff @(posedge run_clk) begin
     sin_mag_q <= phase_q[14] ? falling : rising;
     cos_mag_q <= phase_q[14] ? rising : falling;
-    sin_neg_q <= phase_q[15] ^ tag_q[2].canc;
+    sin_neg_q <= phase_q[15] ^ tag_q[3].canc;
     cos_neg_q <= phase_q[15] ^ phase_q[14];
   end
 
@@ -222,56 +231,63 @@ module sic_lane #(
   logic signed [15:0] cos_q;
   logic signed [16:0] x_i_q;
   logic signed [16:0] x_q_q;
+  logic signed [16:0] x_i_neg_q;
+  logic signed [16:0] x_i;
+  logic signed [16:0] x_q;
+
+  assign x_i = tag_q[4].canc ? 17'(canc_gain_i) : det_d_i;
+  assign x_q = tag_q[4].canc ? 17'(canc_gain_q) : det_d_q;
 
   always_ff @(posedge run_clk) begin
     sin_q <= sin_neg_q ? -$signed({1'b0, sin_mag_q}) : $signed({1'b0, sin_mag_q});
     cos_q <= cos_neg_q ? -$signed({1'b0, cos_mag_q}) : $signed({1'b0, cos_mag_q});
-    if (tag_q[3].canc) begin
-      x_i_q <= 17'(canc_gain_i);
-      x_q_q <= 17'(canc_gain_q);
-    end else begin
-      x_i_q <= det_d_i;
-      x_q_q <= det_d_q;
-    end
+    x_i_q <= x_i;
+    x_q_q <= x_q;
+    x_i_neg_q <= -x_i;
   end
 
   // multiplier, first stage
-  // Each 17 x 16 product is split at bit 8 of the sine or cosine, and the halves are summed in the
-  // second stage together with the other product and the rounding constant.
-  logic signed [25:0] ic_low_q;
-  logic signed [24:0] ic_high_q;
-  logic signed [25:0] qs_low_q;
-  logic signed [24:0] qs_high_q;
-  logic signed [25:0] qc_low_q;
-  logic signed [24:0] qc_high_q;
-  logic signed [25:0] is_low_q;
-  logic signed [24:0] is_high_q;
+  // Each 17 x 16 product is reduced to a sum and a carry vector. The products are x_i cos, x_q sin,
+  // x_q cos and -x_i sin, so that the second stage only adds, and the rounding constant rides in the
+  // first and third product's constant row.
+  logic [31:0] round_half;
+  logic [3:0][31:0] product_sum_q;
+  logic [3:0][31:0] product_carry_q;
+  logic [1:0][31:0] ic_tree;
+  logic [1:0][31:0] qs_tree;
+  logic [1:0][31:0] qc_tree;
+  logic [1:0][31:0] is_tree;
+
+  assign round_half = tag_q[5].canc ? 32'd16384 : 32'd1024;
+  assign ic_tree = carry_save(product_rows(x_i_q, cos_q, round_half));
+  assign qs_tree = carry_save(product_rows(x_q_q, sin_q, '0));
+  assign qc_tree = carry_save(product_rows(x_q_q, cos_q, round_half));
+  assign is_tree = carry_save(product_rows(x_i_neg_q, sin_q, '0));
 
   always_ff @(posedge run_clk) begin
-    ic_low_q <= x_i_q * $signed({1'b0, cos_q[7:0]});
-    ic_high_q <= x_i_q * $signed(cos_q[15:8]);
-    qs_low_q <= x_q_q * $signed({1'b0, sin_q[7:0]});
-    qs_high_q <= x_q_q * $signed(sin_q[15:8]);
-    qc_low_q <= x_q_q * $signed({1'b0, cos_q[7:0]});
-    qc_high_q <= x_q_q * $signed(cos_q[15:8]);
-    is_low_q <= x_i_q * $signed({1'b0, sin_q[7:0]});
-    is_high_q <= x_i_q * $signed(sin_q[15:8]);
+    product_sum_q <= {is_tree[1], qc_tree[1], qs_tree[1], ic_tree[1]};
+    product_carry_q <= {is_tree[0], qc_tree[0], qs_tree[0], ic_tree[0]};
   end
 
   // multiplier, second stage and rounding
   // Both sums fit in 32 bits, since |x| is at most 32768 and |sin| and |cos| at most 32767.
-  logic signed [31:0] round_half;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
   logic signed [20:0] prod_i_q;
   logic signed [20:0] prod_q_q;
 
-  assign round_half = tag_q[5].canc ? 32'sd16384 : 32'sd1024;
-  assign sum_i = (32'(ic_high_q) <<< 8) + 32'(ic_low_q) + (32'(qs_high_q) <<< 8) + 32'(qs_low_q) + round_half;
-  assign sum_q = (32'(qc_high_q) <<< 8) + 32'(qc_low_q) - (32'(is_high_q) <<< 8) - 32'(is_low_q) + round_half;
+  assign sum_i = product_sum_q[0] + product_carry_q[0] + product_sum_q[1] + product_carry_q[1];
+  assign sum_q = product_sum_q[2] + product_carry_q[2] + product_sum_q[3] + product_carry_q[3];
+
+  // A bubble enters the accumulators as zero, so that they need no load enable.
+  logic acc_clear_q;
 
   always_ff @(posedge run_clk) begin
-    if (tag_q[5].canc) begin
+    acc_clear_q <= tag_q[6].valid & tag_q[6].first;
+    if (!tag_q[6].valid) begin
+      prod_i_q <= '0;
+      prod_q_q <= '0;
+    end else if (tag_q[6].canc) begin
       prod_i_q <= 21'(sum_i >>> 15);
       prod_q_q <= 21'(sum_q >>> 15);
     end else begin
@@ -281,37 +297,22 @@ module sic_lane #(
   end
 
   // saturating accumulators
+  // The first element of a pass, or tap 0 of an element, adds to zero, which never clamps.
   logic signed [31:0] acc_i_q;
   logic signed [31:0] acc_q_q;
+  logic signed [31:0] acc_i_base;
+  logic signed [31:0] acc_q_base;
   logic signed [32:0] acc_i_sum;
   logic signed [32:0] acc_q_sum;
-  logic signed [31:0] acc_i_next;
-  logic signed [31:0] acc_q_next;
 
-  assign acc_i_sum = 33'(acc_i_q) + 33'(prod_i_q);
-  assign acc_q_sum = 33'(acc_q_q) + 33'(prod_q_q);
-
-  always_comb begin
-    acc_i_next = acc_i_sum[31:0];
-    if (acc_i_sum[32] != acc_i_sum[31]) begin
-      acc_i_next = acc_i_sum[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
-    end
-    acc_q_next = acc_q_sum[31:0];
-    if (acc_q_sum[32] != acc_q_sum[31]) begin
-      acc_q_next = acc_q_sum[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
-    end
-  end
+  assign acc_i_base = acc_clear_q ? '0 : acc_i_q;
+  assign acc_q_base = acc_clear_q ? '0 : acc_q_q;
+  assign acc_i_sum = 33'(acc_i_base) + 33'(prod_i_q);
+  assign acc_q_sum = 33'(acc_q_base) + 33'(prod_q_q);
 
   always_ff @(posedge run_clk) begin
-    if (tag_q[6].valid) begin
-      if (tag_q[6].first) begin
-        acc_i_q <= 32'(prod_i_q);
-        acc_q_q <= 32'(prod_q_q);
-      end else begin
-        acc_i_q <= acc_i_next;
-        acc_q_q <= acc_q_next;
-      end
-    end
+    acc_i_q <= saturate32(acc_i_sum);
+    acc_q_q <= saturate32(acc_q_sum);
   end
 
   // pass result
@@ -319,7 +320,7 @@ module sic_lane #(
   logic signed [31:0] res_q_q;
   logic               res_valid_q;
 
-  assign res_load = tag_q[7].valid & ~tag_q[7].canc & tag_q[7].last;
+  assign res_load = tag_q[8].valid & ~tag_q[8].canc & tag_q[8].last;
 
   always_ff @(posedge res_clk) begin
     res_i_q <= acc_i_q;
@@ -349,23 +350,23 @@ module sic_lane #(
   assign sum_tap_q = acc_q_q[18:0];
 
   always_ff @(posedge run_clk) begin
-    if (tag_q[7].valid && tag_q[7].canc && tag_q[7].last) begin
-      case (tag_q[7].unit)
+    if (tag_q[8].valid && tag_q[8].canc && tag_q[8].last) begin
+      case (tag_q[8].unit)
         2'd0: begin
-          regen_i_q[tag_q[7].elem] <= sum_tap_i;
-          regen_q_q[tag_q[7].elem] <= sum_tap_q;
+          regen_i_q[tag_q[8].elem] <= sum_tap_i;
+          regen_q_q[tag_q[8].elem] <= sum_tap_q;
         end
         2'd1: begin
-          regen_i_q[tag_q[7].elem] <= -sum_tap_q;
-          regen_q_q[tag_q[7].elem] <= sum_tap_i;
+          regen_i_q[tag_q[8].elem] <= -sum_tap_q;
+          regen_q_q[tag_q[8].elem] <= sum_tap_i;
         end
         2'd2: begin
-          regen_i_q[tag_q[7].elem] <= -sum_tap_i;
-          regen_q_q[tag_q[7].elem] <= -sum_tap_q;
+          regen_i_q[tag_q[8].elem] <= -sum_tap_i;
+          regen_q_q[tag_q[8].elem] <= -sum_tap_q;
         end
         default: begin
-          regen_i_q[tag_q[7].elem] <= sum_tap_q;
-          regen_q_q[tag_q[7].elem] <= -sum_tap_i;
+          regen_i_q[tag_q[8].elem] <= sum_tap_q;
+          regen_q_q[tag_q[8].elem] <= -sum_tap_i;
         end
       endcase
     end
@@ -387,6 +388,59 @@ module sic_lane #(
   end
 
   assign wr_word = wr_word_q;
+
+  // partial product rows
+  // Row 15 carries the negative weight of y[15] as ~(x << 15), and the constant row adds its one.
+  function automatic logic [16:0][31:0] product_rows(input logic signed [16:0] x, input logic signed [15:0] y,
+                                                     input logic [31:0] constant);
+    logic [16:0][31:0] rows;
+    for (int row = 0; row < 15; row++) begin
+      rows[row] = y[row] ? (32'(x) << row) : '0;
+    end
+    rows[15] = y[15] ? ~(32'(x) << 15) : '0;
+    rows[16] = constant | {31'd0, y[15]};
+    return rows;
+  endfunction
+
+  // one level of 3:2 counters over the first count rows
+  function automatic logic [16:0][31:0] reduce_level(input logic [16:0][31:0] rows, input int count);
+    logic [16:0][31:0] result;
+    int groups;
+    groups = count / 3;
+    result = '0;
+    for (int group = 0; group < 5; group++) begin
+      if (group < groups) begin
+        result[2*group] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+        result[2*group+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2])
+                            | (rows[3*group+1] & rows[3*group+2])) << 1;
+      end
+    end
+    for (int rest = 0; rest < 2; rest++) begin
+      if (3*groups + rest < count) begin
+        result[2*groups+rest] = rows[3*groups+rest];
+      end
+    end
+    return result;
+  endfunction
+
+  // 17 rows to 2 in six levels
+  function automatic logic [1:0][31:0] carry_save(input logic [16:0][31:0] rows);
+    logic [16:0][31:0] level;
+    level = reduce_level(rows, 17);
+    level = reduce_level(level, 12);
+    level = reduce_level(level, 8);
+    level = reduce_level(level, 6);
+    level = reduce_level(level, 4);
+    level = reduce_level(level, 3);
+    return {level[0], level[1]};
+  endfunction
+
+  function automatic logic [31:0] saturate32(input logic signed [32:0] value);
+    if (value[32] != value[31]) begin
+      return value[32] ? 32'h8000_0000 : 32'h7fff_ffff;
+    end
+    return value[31:0];
+  endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [19:0] value);
     if (value > 20'sd32767) begin

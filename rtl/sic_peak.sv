@@ -20,8 +20,9 @@ module sic_peak (
   output logic [31:0]         peak_power
 );
 
-  // Only the input register has a load enable. The stages behind it run free, so they hold the
-  // last bin for as long as the input register does, which the hold stage relies on for the gains.
+  // Of the arithmetic stages only the input register has a load enable. The stages behind it run free,
+  // so they hold the last bin for as long as the input register does, which the hold stage relies on
+  // for the gains.
 
   // stage valids
   logic       in_valid;

@@ -2,7 +2,7 @@
 // A preparation unit advances each symbol's c_init by 1600 + 2 m0 steps with constant 64-step and 2-step GF(2)
 // jumps into one of two banks of start states, while the generator steps x1 and x2 two bits per element from the other.
 // In detection we follow the sequencer's element issue, pick the element from the four pair read registers,
-// descramble it and broadcast it, with its flags and comb offset three cycles ahead of the data.
+// descramble it and broadcast it, with its flags and comb offset four cycles ahead of the data.
 // In cancellation the generator runs one 16-element row ahead into a row register for the lanes.
 module sic_prs_gen (
   input  logic                clk,
@@ -428,6 +428,8 @@ module sic_prs_gen (
   logic signed [16:0] element_q;
   logic signed [16:0] d_i_q;
   logic signed [16:0] d_q_q;
+  logic signed [16:0] bcast_d_i_q;
+  logic signed [16:0] bcast_d_q_q;
 
   always_ff @(posedge clk) begin
     select_q <= rd_words[pick_elem_q[3:2]][32*pick_elem_q[1:0] +: 32];
@@ -459,7 +461,13 @@ module sic_prs_gen (
     endcase
   end
 
-  assign bcast_d_i = d_i_q;
-  assign bcast_d_q = d_q_q;
+  // one more stage, so that the lanes take the data four cycles after its flags
+  always_ff @(posedge clk) begin
+    bcast_d_i_q <= d_i_q;
+    bcast_d_q_q <= d_q_q;
+  end
+
+  assign bcast_d_i = bcast_d_i_q;
+  assign bcast_d_q = bcast_d_q_q;
 
 endmodule

@@ -1,4 +1,4 @@
-// Ping-pong residual buffer: half A is u_sram_a0..a3, half B is u_sram_b0..b3, slot p of both halves forms pair p
+// Ping-pong residual buffer of eight SRAMs, in which slot p of halves A and B forms pair p
 module sic_residual_ram (
   input  logic                clk,
   input  logic                rst_core,

@@ -56,7 +56,7 @@ module sic_result (
 
   // output register
   assign load = res_tready | ~res_tvalid;
-  assign pop  = load & ~rst_port & (count != 4'd0);
+  assign pop  = load & (count != 4'd0);
 
   always_ff @(posedge clk) begin
     if (load) begin

@@ -270,13 +270,14 @@ module sic_ring #(
   );
 
   // The request runs free: it rises once the last acknowledge has fallen and falls once it is seen.
+  // STATUS loads for as long as the acknowledge is seen high, since status_hold cannot change then.
   always_ff @(posedge ring_clk) begin
     if (ring_rst_core) begin
       status_req <= 1'b0;
       status     <= '0;
     end else begin
       status_req <= ~status_ack_sync;
-      if (status_req & status_ack_sync) begin
+      if (status_ack_sync) begin
         status <= status_hold;
       end
     end

@@ -85,6 +85,7 @@ module sic_seq
     S_IDLE,
     S_SIZE,
     S_CHECK,
+    S_SELECT,
     S_FETCH,
     S_DETECT,
     S_RANK,
@@ -186,6 +187,8 @@ module sic_seq
                   && (act_q.ncand <= 5'd16);
 
   // candidate order
+  // The candidate of the next operation and the one after it are registered in S_SELECT, ahead of the bank
+  // lookup in S_FETCH.
   logic [3:0]       cand_index_q;
   logic [3:0]       rank_index_q;
   logic             ranked_q;
@@ -195,10 +198,15 @@ module sic_seq
   logic             ahead_valid;
   logic [3:0]       ahead;
 
-  assign target = ranked_q ? order_q[rank_index_q] : cand_index_q;
   assign ahead_index = ranked_q ? ({1'b0, rank_index_q} + 5'd1) : ({1'b0, cand_index_q} + 5'd1);
-  assign ahead_valid = ahead_index < act_q.ncand;
-  assign ahead = ranked_q ? order_q[ahead_index[3:0]] : ahead_index[3:0];
+
+  always_ff @(posedge clk) begin
+    if (state_q == S_SELECT) begin
+      target <= ranked_q ? order_q[rank_index_q] : cand_index_q;
+      ahead <= ranked_q ? order_q[ahead_index[3:0]] : ahead_index[3:0];
+      ahead_valid <= ahead_index < act_q.ncand;
+    end
+  end
 
   // generator banks
   logic [1:0]      bank_ok_q;
@@ -278,7 +286,7 @@ module sic_seq
 
   // cancellation schedule
   // The generator fills row 0 in the 17 cycles after canc_start, then the lanes take one tap a cycle. A row's
-  // words are read 5 cycles after its last tap, when the lanes' regenerated word is complete, and written back
+  // words are read 6 cycles after its last tap, when the lanes' regenerated word is complete, and written back
   // 3 cycles after the read.
   typedef struct packed {
     logic       valid;
@@ -291,9 +299,9 @@ module sic_seq
   logic [4:0]  lead_q;
   logic        tap_valid_q;
   logic [11:0] tap_index_q;
-  logic [1:0]  gain_tap_q [1:2];
-  logic        gain_valid_q [1:2];
-  row_event_t  read_pipe_q [1:5];
+  logic [1:0]  gain_tap_q [1:3];
+  logic        gain_valid_q [1:3];
+  row_event_t  read_pipe_q [1:6];
   row_event_t  write_pipe_q [1:3];
   row_event_t  row_end;
   logic        canc_first_read;
@@ -319,11 +327,11 @@ module sic_seq
       lead_q <= '0;
       tap_valid_q <= 1'b0;
       tap_index_q <= '0;
-      gain_valid_q[1] <= 1'b0;
-      gain_valid_q[2] <= 1'b0;
-      gain_tap_q[1] <= '0;
-      gain_tap_q[2] <= '0;
-      for (int stage = 1; stage <= 5; stage++) begin
+      for (int stage = 1; stage <= 3; stage++) begin
+        gain_valid_q[stage] <= 1'b0;
+        gain_tap_q[stage] <= '0;
+      end
+      for (int stage = 1; stage <= 6; stage++) begin
         read_pipe_q[stage] <= '0;
       end
       for (int stage = 1; stage <= 3; stage++) begin
@@ -348,13 +356,15 @@ module sic_seq
       end
       gain_valid_q[1] <= tap_valid_q;
       gain_tap_q[1] <= tap_index_q[1:0];
-      gain_valid_q[2] <= gain_valid_q[1];
-      gain_tap_q[2] <= gain_tap_q[1];
+      for (int stage = 2; stage <= 3; stage++) begin
+        gain_valid_q[stage] <= gain_valid_q[stage-1];
+        gain_tap_q[stage] <= gain_tap_q[stage-1];
+      end
       read_pipe_q[1] <= row_end;
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 2; stage <= 6; stage++) begin
         read_pipe_q[stage] <= read_pipe_q[stage-1];
       end
-      write_pipe_q[1] <= read_pipe_q[5];
+      write_pipe_q[1] <= read_pipe_q[6];
       for (int stage = 2; stage <= 3; stage++) begin
         write_pipe_q[stage] <= write_pipe_q[stage-1];
       end
@@ -362,8 +372,8 @@ module sic_seq
     end
   end
 
-  assign canc_first_read = read_pipe_q[5].valid && (read_pipe_q[5].row == 8'd0);
-  assign canc_last_read = read_pipe_q[5].valid && (read_pipe_q[5].row == rows_q[7:0] - 8'd1);
+  assign canc_first_read = read_pipe_q[6].valid && (read_pipe_q[6].row == 8'd0);
+  assign canc_last_read = read_pipe_q[6].valid && (read_pipe_q[6].row == rows_q[7:0] - 8'd1);
 
   // cancellation cycle count
   always_ff @(posedge clk) begin
@@ -479,7 +489,7 @@ module sic_seq
   end
 
   // tap buses
-  // Increments travel with the tag and gains three cycles later, when the lane's multiplier takes them.
+  // Increments travel with the tag and gains four cycles later, when the lane's multiplier takes them.
   assign next_tap = (lead_q == 5'd1) ? 2'd0 : (tap_index_q[1:0] + 2'd1);
 
   always_ff @(posedge clk) begin
@@ -487,9 +497,9 @@ module sic_seq
     canc_step_q <= tap_step_q[next_tap];
     canc_step12_q <= tap_step12_q[next_tap];
     canc_step13_q <= tap_step13_q[next_tap];
-    if (gain_valid_q[2] && ({1'b0, gain_tap_q[2]} < cur_tap_count_q)) begin
-      canc_gain_i_q <= cur_gain_i_q[gain_tap_q[2]];
-      canc_gain_q_q <= cur_gain_q_q[gain_tap_q[2]];
+    if (gain_valid_q[3] && ({1'b0, gain_tap_q[3]} < cur_tap_count_q)) begin
+      canc_gain_i_q <= cur_gain_i_q[gain_tap_q[3]];
+      canc_gain_q_q <= cur_gain_q_q[gain_tap_q[3]];
     end else begin
       canc_gain_i_q <= '0;
       canc_gain_q_q <= '0;
@@ -512,9 +522,9 @@ module sic_seq
       if (rst_core) begin
         hazard_age_q[slot] <= 3'd7;
         hazard_row_q[slot] <= '0;
-      end else if (read_pipe_q[5].valid && read_pipe_q[5].in_range[slot]) begin
+      end else if (read_pipe_q[6].valid && read_pipe_q[6].in_range[slot]) begin
         hazard_age_q[slot] <= 3'd0;
-        hazard_row_q[slot] <= read_pipe_q[5].row;
+        hazard_row_q[slot] <= read_pipe_q[6].row;
       end else if (hazard_age_q[slot] != 3'd7) begin
         hazard_age_q[slot] <= hazard_age_q[slot] + 3'd1;
       end
@@ -550,7 +560,7 @@ module sic_seq
   assign read_slot = elem_q[3:2];
   assign read_row = elem_q[11:4];
   assign slot_write = write_pipe_q[3].valid && write_pipe_q[3].in_range[read_slot];
-  assign slot_read = read_pipe_q[5].valid && read_pipe_q[5].in_range[read_slot];
+  assign slot_read = read_pipe_q[6].valid && read_pipe_q[6].in_range[read_slot];
   assign slot_hazard = (hazard_age_q[read_slot] < 3'd6) && (hazard_row_q[read_slot] == read_row);
   assign stall = need_read && (slot_write || slot_read || slot_hazard);
   assign issue = issuing_q && !stall;
@@ -609,9 +619,9 @@ module sic_seq
         eng_ce[slot] = 1'b1;
         eng_we[slot] = 1'b1;
         eng_addr[slot] = write_pipe_q[3].row;
-      end else if (read_pipe_q[5].valid && read_pipe_q[5].in_range[slot]) begin
+      end else if (read_pipe_q[6].valid && read_pipe_q[6].in_range[slot]) begin
         eng_ce[slot] = 1'b1;
-        eng_addr[slot] = read_pipe_q[5].row;
+        eng_addr[slot] = read_pipe_q[6].row;
       end else if (issue && need_read && (read_slot == 2'(slot))) begin
         eng_ce[slot] = 1'b1;
       end
@@ -843,9 +853,12 @@ module sic_seq
             if (act_q.ncand == 5'd0) begin
               state_q <= S_FINISH;
             end else begin
-              state_q <= S_FETCH;
+              state_q <= S_SELECT;
             end
           end
+        end
+        S_SELECT: begin
+          state_q <= S_FETCH;
         end
         S_FETCH: begin
           if (fetch_hit) begin
@@ -861,7 +874,7 @@ module sic_seq
               state_q <= S_RANK;
             end else begin
               cand_index_q <= cand_index_q + 4'd1;
-              state_q <= S_FETCH;
+              state_q <= S_SELECT;
             end
           end
         end
@@ -884,7 +897,7 @@ module sic_seq
             cancel_before_q <= will_cancel;
             if (will_cancel) begin
               op_cancel_q <= 1'b1;
-              state_q <= S_FETCH;
+              state_q <= S_SELECT;
             end else begin
               state_q <= S_NEXT;
             end
@@ -906,7 +919,7 @@ module sic_seq
           if ({1'b0, rank_index_q} == act_q.ncand - 5'd1) begin
             state_q <= S_FINISH;
           end else begin
-            state_q <= S_FETCH;
+            state_q <= S_SELECT;
           end
         end
         default: begin
