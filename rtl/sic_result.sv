@@ -1,7 +1,7 @@
 // Result stream: an eight-beat record buffer in front of the east-edge output register.
-// res_tready is used as it arrives, with no flop in between, as the load enable of the output register,
-// which loads whenever the engine takes the beat or the register is empty. A core reset empties the buffer,
-// and the receiver recognises the cut record by the start marker of the next one.
+// res_tready is used as it arrives, with no flop in between, in the load enable of the output register,
+// which takes the next beat whenever the engine takes the current one or the register is empty.
+// A core reset empties the buffer, and the receiver recognises the cut record by the start marker of the next one.
 module sic_result (
   input  logic        clk,
   input  logic        rst_port,
@@ -38,6 +38,13 @@ module sic_result (
     end
   end
 
+  // Both counts are formed ahead, so that pop, which follows res_tready, only selects between them.
+  logic [3:0] count_kept;
+  logic [3:0] count_taken;
+
+  assign count_kept  = count + {3'b0, push};
+  assign count_taken = count_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
       wr_ptr <= '0;
@@ -50,25 +57,30 @@ module sic_result (
       if (pop) begin
         rd_ptr <= rd_ptr + 3'd1;
       end
-      count <= count + {3'b0, push} - {3'b0, pop};
+      count <= pop ? count_taken : count_kept;
     end
   end
 
   // output register
+  // It loads only when a beat moves up, so an empty buffer never puts unknown data on res_tlast.
   assign load = res_tready | ~res_tvalid;
   assign pop  = load & (count != 4'd0);
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      {res_tlast, res_tdata} <= buffer[rd_ptr];
+    if (pop) begin
+      res_tdata <= buffer[rd_ptr][63:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
       res_tvalid <= 1'b0;
+      res_tlast  <= 1'b0;
     end else if (load) begin
       res_tvalid <= count != 4'd0;
+      if (pop) begin
+        res_tlast <= buffer[rd_ptr][64];
+      end
     end
   end
 
