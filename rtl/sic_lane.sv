@@ -138,10 +138,15 @@ module sic_lane #(
     end
   end
 
+  // The comb size is fixed for the whole occasion, so we copy it into every lane ahead of the step products
+  // to keep the sequencer's broadcast net off their carry chains.
+  logic [3:0] comb_q;
+
   always_ff @(posedge run_clk) begin
+    comb_q <= comb;
     lane_inc0_q <= cand_inc0 + cand_step * LANE_FACTOR;
-    lane_step0_q <= lane_inc0_q * {12'd0, comb};
-    next_step_q <= next_inc_q * {12'd0, comb};
+    lane_step0_q <= lane_inc0_q * {12'd0, comb_q};
+    next_step_q <= next_inc_q * {12'd0, comb_q};
     if (det_valid && det_pass_first) begin
       det_inc_q <= bin_inc;
       det_step_q <= bin_step;
@@ -155,7 +160,8 @@ module sic_lane #(
   logic [15:0] offset_inc;
   logic [3:0]  offset_koff;
   logic [15:0] restart_term;
-  logic [15:0] offset_product_q;
+  logic [15:0] offset_low_q;
+  logic [15:0] offset_high_q;
   logic [15:0] restart_term_q;
   logic [15:0] offset_step_q;
   logic [15:0] start_phase_q;
@@ -175,8 +181,11 @@ module sic_lane #(
     end
   end
 
+  // The product offset_inc k' is registered as two partial sums, one per pair of k' bits, and the start
+  // phase adds both. This keeps the mode select from canc_valid ahead of a single short carry chain.
   always_ff @(posedge run_clk) begin
-    offset_product_q <= offset_inc * {12'd0, offset_koff};
+    offset_low_q <= (offset_koff[0] ? offset_inc : '0) + (offset_koff[1] ? {offset_inc[14:0], 1'b0} : '0);
+    offset_high_q <= (offset_koff[2] ? {offset_inc[13:0], 2'b00} : '0) + (offset_koff[3] ? {offset_inc[12:0], 3'b000} : '0);
     restart_term_q <= restart_term;
     if (canc_valid) begin
       offset_step_q <= (canc_elem == 2'd0) ? canc_step13 : canc_step;
@@ -186,7 +195,7 @@ module sic_lane #(
   end
 
   always_ff @(posedge run_clk) begin
-    start_phase_q <= START_PHASE + offset_product_q + restart_term_q;
+    start_phase_q <= START_PHASE + offset_low_q + offset_high_q + restart_term_q;
     step_q <= offset_step_q;
   end
 
