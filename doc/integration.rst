@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The modem carries one ``dulcimer_sic`` macro. This page lists what the chip's integration must provide and what it can rely on.
-The hand-off views are built by ``make views`` into ``build/views/``: GDS, LEF, Liberty for each corner, the netlist, SPEF and the SDC of each mode.
+The hand-off views (GDS, LEF, Liberty for each corner, the netlist, SPEF and the SDC of each mode) come from the routed database, which no run has produced yet.
 
 Placement and pins
 ------------------
@@ -40,4 +40,4 @@ Scan
 ----
 
 There are eight chains, seven on ``clk`` and one on ``ring_clk``, between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` selects shift and also enables the clock gates.
-ASAP7's scan flops have only an inverted output, so every chain inverts its data an odd or even number of times according to its length, which the chain table in ``runs/`` states.
+ASAP7's scan flops have only an inverted output, so a chain inverts its data once per flop, and a chain of odd length returns the complement of what went in.

@@ -1,0 +1,73 @@
+# Dulcimer-SIC
+
+Dulcimer-SIC is the PRS successive interference canceller of an LTE/NR handset modem's positioning subsystem, built as one ASAP7 hard macro for 1.0 GHz.
+It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stream port, correlates each candidate cell against 32 delay bins in four rotator-MAC lanes,
+picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream.
+Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
+
+![placed layout of run r02](runs/images/r02_placed.png)
+
+Placed layout of run r02 (SRAM pairs along the south edge, read and write slices highlighted in the channels, accumulator and phase columns above them).
+
+**Status: not signed off.** The RTL, testbench and flow through placement are in place; clock tree, routing, GDS and the full sign-off have not been run yet.
+Figures below come from commit `2735d99` and earlier runs as named; `runs/` has the records.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, `2735d99` |
+| four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, `2735d99` |
+| cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, `2735d99` |
+| residual read to write-back | at most 6 cycles | 3 | by construction, bench `test=hazard` |
+| testbench runs on RTL | all pass | 12 of 12 | `signoff --only bench`, `2735d99` |
+| line and branch coverage | 90% | passed | `signoff --only coverage`, `773b493` |
+| mutants caught | 85% of 30, 70% of 20 | 80% of 30 (open) | `signoff --only mutants`, `773b493` |
+| placed cells | about 50,000 | 108,039 instances (open) | r02 |
+| starting utilization | 54% | 54% | r02 |
+| outline | about 1.6:1 | 278.0 x 174.7 um (1.59:1) | r02 |
+| placed WNS at SS | no worse than -50 ps | -78 ps (open, netlist before the lane fixes) | r02 |
+| setup and hold at SS and FF, routed | 0 | not run | |
+| SLVT share | at most 32% | 25.1% at synthesis | r01 |
+| static IR drop | 3% per rail | not run | |
+| slice placement after the tree | 1 row or 2 um | not run after the tree; placed before global placement | r02 |
+| DRC, LVS | clean | not run | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the bit-exact reference model and its cases, the full RTL at four lanes, the twelve-run testbench (all passing on RTL, 16 s of simulation),
+the four-state check, coverage, the constraints of both modes, synthesis, the floorplan, power grid, slice placement and scan stitching through global placement.
+
+Open (each with its figure in `signoff/pending` or `tb/pending`):
+- The netlist has about 104,000 cells, twice the statement of work's 50,000. Four lanes are the only count that meets the cycle bounds, so the outline follows the measured area. The locked `cells = 100000` is twice the statement of work's figure; our configuration tightens `size_ratio` so that the size check holds the netlist to 1.5 x 50,000, and that check fails.
+- Mutants: 24 of 30 caught over all modules against 26 needed; better tests are being added.
+- Placed timing of the current RTL (run r03), then clock tree, routing, GDS and the whole sign-off.
+- Global placement spreads lanes 0 to 2 beyond their SRAM pairs (floorplan check).
+- The design is flat, so flat timing across a hierarchy does not apply.
+
+## Using it
+
+Tools: the installed `signoff` command (the project's sign-off), OpenROAD with ORFS at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
+
+    python3 model/test_model.py                      # reference model self-tests
+    python3 model/gen_cases.py                       # regenerate tests/cases
+    signoff run signoff/dulcimer_sic.toml --only lock,design,bench   # testbench on RTL
+    make xcheck                                      # four-state check in Icarus
+    make place                                       # synthesis through placement into build/flow
+    make check-floorplan                             # floorplan and scan targets on the placed design
+    bash .ci/run                                     # what CI runs
+
+`build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `dulcimer_sic` |
+| `tb/` | top-level testbench, four-state check, cell model for our own simulations |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/cases/` | generated testbench cases (`MANIFEST.txt`) |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, slice placement, scan and check scripts |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, implementation plan, integration notes, design review |
+| `runs/` | run table and records |
