@@ -165,9 +165,40 @@ def case_badshape():
     return config, build_grid(config, cells, 40, 19), "valid 12-beat grid, k' of used symbol 2 equal to COMB, rejected by the occasion check"
 
 
+# Sixteen candidates on a 128-element grid, one path each. Every first-pass peak differs, so the
+# ranking reads each candidate's own power register.
+CROWD_CANDIDATES = [(17, 3000, 700), (333, 41000, 1100), (1024, 12000, 900), (2047, 60000, 1500),
+                    (4000, 25000, 1300), (95, 7000, 2100), (777, 50000, 800), (1500, 33000, 1700),
+                    (2222, 18000, 1000), (3071, 45000, 1900), (600, 9000, 1200), (1234, 28000, 2300),
+                    (2900, 55000, 1400), (3500, 2000, 1600), (48, 38000, 2000), (4095, 14000, 1800)]
+CROWD_PATHS = [(5, 40), (12, -70), (20, 150), (8, 10), (26, -120), (3, 95), (15, 200), (22, -30),
+               (10, 60), (28, 170), (6, -150), (18, 30), (13, 110), (24, -80), (9, 0), (16, 135)]
+
+
+def crowd_case(amplitudes, seed):
+    config = model.Config(m=32, nsym=4, m0=40, n_slot=33, l_start=2, thr=150, gain_scale=round(2**20 / 128),
+                          candidates=[model.Candidate(*entry) for entry in CROWD_CANDIDATES],
+                          comb=2, koff=[0, 1, 1, 0])
+    cells = [(index, [(b, polar(amplitudes[index], degrees))]) for index, (b, degrees) in enumerate(CROWD_PATHS)]
+    return config, build_grid(config, cells, 30, seed)
+
+
+def case_crowd_a():
+    amplitudes = [2400, 1250, 3100, 1000, 1900, 2800, 1150, 1500, 3600, 1350, 2100, 1050, 1700, 3300, 2600, 6000]
+    config, grid = crowd_case(amplitudes, 21)
+    return config, grid, "sixteen candidates with distinct first-pass peaks, candidate 15 strongest"
+
+
+def case_crowd_b():
+    amplitudes = [2400, 1250, 3100, 1000, 1900, 2800, 1150, 1500, 3600, 1350, 2100, 1050, 6000, 3300, 1700, 2600]
+    config, grid = crowd_case(amplitudes, 22)
+    return config, grid, "sixteen candidates with distinct first-pass peaks, candidate 15 ranked in the middle"
+
+
 CASES = [("small_a", case_small_a), ("small_b", case_small_b), ("small_c", case_small_c),
          ("tiny", case_tiny), ("notap", case_notap), ("gain", case_gain),
-         ("workload", case_workload), ("saturate", case_saturate), ("badshape", case_badshape)]
+         ("workload", case_workload), ("saturate", case_saturate), ("badshape", case_badshape),
+         ("crowd_a", case_crowd_a), ("crowd_b", case_crowd_b)]
 
 
 # output
@@ -233,6 +264,16 @@ def check_case(name, config, grid, played):
         assert peaks[0] < config.thr, "notap: candidate 0 qualifies in the first pass"
     if name == "saturate":
         assert occasion.saturated_bins > 0 and occasion.saturated_residual > 0, "saturate: no saturation"
+    if name.startswith("crowd"):
+        # Candidate 14 ranks inside both orders, and candidate 15 leads crowd_a and ranks inside crowd_b, so a
+        # power register that never loads, or one that takes the last detection's peak, moves a record.
+        order = [record.index for record in occasion.records]
+        assert len(order) == 16 and all(count > 0 for count in tap_counts), f"{name}: tap counts {tap_counts}"
+        assert 0 < order.index(14) < 15, f"{name}: candidate 14 ranked {order.index(14)}"
+        if name == "crowd_a":
+            assert order[0] == 15, f"crowd_a: candidate 15 ranked {order.index(15)}"
+        else:
+            assert 0 < order.index(15) < 15, f"{name}: candidate 15 ranked {order.index(15)}"
     if name == "gain":
         bin_index, gain_i, gain_q = occasion.records[0].taps[0]
         reported = complex(gain_i, gain_q)

@@ -352,7 +352,7 @@ def signed16(value):
 def test_cases_round_trip():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = [name[:-len(".meta.hex")] for name in sorted(os.listdir(folder)) if name.endswith(".meta.hex")]
-    assert len(names) == 9, f"expected 9 cases, found {names}"
+    assert len(names) == 11, f"expected 11 cases, found {names}"
     staggered = 0
     for name in names:
         grid_count, record_beats, record_count, write_count = read_hex(os.path.join(folder, f"{name}.meta.hex"))

@@ -28,7 +28,9 @@ module dulcimer_sic_tb;
   localparam int SATURATE = 5;
   localparam int NOTAP    = 6;
   localparam int GAIN     = 7;
-  localparam int CASES    = 8;
+  localparam int CROWD_A  = 8;
+  localparam int CROWD_B  = 9;
+  localparam int CASES    = 10;
 
   localparam int MAX_BEATS  = 1024;
   localparam int MAX_RESULT = 128;
@@ -120,7 +122,8 @@ module dulcimer_sic_tb;
   // ---------------------------------------------------------------------------
   // Case files
 
-  string        case_name [CASES] = '{"workload", "small_a", "small_b", "small_c", "tiny", "saturate", "notap", "gain"};
+  string        case_name [CASES] = '{"workload", "small_a", "small_b", "small_c", "tiny", "saturate", "notap", "gain",
+                                      "crowd_a", "crowd_b"};
   logic [127:0] case_grid   [CASES][MAX_BEATS];
   logic [63:0]  case_result [CASES][MAX_RESULT];
   logic [23:0]  case_write  [CASES][MAX_WRITES];
@@ -1081,6 +1084,27 @@ module dulcimer_sic_tb;
     end
   endtask
 
+  // A core reset leaves nothing of the occasion that it cut, so a case played after it with res_tready high
+  // reports the cycle counts of its reference play.
+  function automatic void check_figures(int c, int first, int records, string what);
+    for (int k = 0; k < records; k++) begin
+      if (!record_figures.exists(first + k)) begin
+        fail($sformatf("%s: record %0d of %s never reported its cycle counts", what, k, case_name[c]));
+      end else if (record_figures[first + k] != ref_figure[c][k]) begin
+        fail($sformatf("%s: record %0d reports %0d cancellation and %0d detection cycles, the reference play %0d and %0d",
+                       what, k, record_figures[first + k][31:16], record_figures[first + k][15:0],
+                       ref_figure[c][k][31:16], ref_figure[c][k][15:0]));
+      end
+    end
+  endfunction
+
+  task automatic play_checked(int c, string what);
+    int first;
+    first = next_serial;
+    play_case(c, 200000);
+    check_figures(c, first, case_records[c], what);
+  endtask
+
   function automatic void add_offset(int slot, int offset, int earliest);
     if (offset >= earliest && sweep_count[slot] < 256) begin
       sweep_offset[slot][sweep_count[slot]] = offset;
@@ -1306,6 +1330,10 @@ module dulcimer_sic_tb;
     play_case(SMALL_B, 400000);
     play_case(SMALL_C, 400000);
     play_case(GAIN, 400000);
+
+    // sixteen candidates, so that every power register and rank takes part
+    play_case(CROWD_A, 400000);
+    play_case(CROWD_B, 400000);
   endtask
 
   task automatic test_hazard();
@@ -1463,15 +1491,18 @@ module dulcimer_sic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // core_reset: minimum-length core resets in mid-traffic and on every beat of a stalled record
+  // core_reset: minimum-length core resets in mid-traffic, around a cancellation and on every beat of a stalled record
 
   task automatic test_core_reset();
     int first;
     int released;
     int tail;
     int length;
+    int cancel_read;
     longint deadline;
+    longint last;
 
+    measure_case(TINY);
     ring_chatter = 1'b1;
     for (int round = 0; round < 6; round++) begin
       ready_mode = READY_RANDOM;
@@ -1495,10 +1526,27 @@ module dulcimer_sic_tb;
       tail = grid_accepted - released;
       wait_status(STATUS_CONFIGURED | STATUS_PENDING | STATUS_RUNNING, 16'h0000, 120, "core reset in mid-traffic");
       settle_tail(GAIN, tail, "core reset in mid-traffic");
-      play_case(TINY, 200000);
+      play_checked(TINY, "tiny after a core reset in mid-traffic");
     end
     ring_chatter = 1'b0;
     wait_ring_idle();
+
+    // A core reset in every cycle around the read of tiny's second cancellation. Records 0 and 1 of each cut
+    // occasion carry the counts of the first cancellation after the previous reset.
+    cancel_read = int'(ref_start[TINY][2]) - int'(ref_figure[TINY][2][15:0]) - int'(ref_figure[TINY][2][31:16]);
+    for (int offset = cancel_read - 32; offset < cancel_read + 8; offset++) begin
+      commit_shadow();
+      first = expect_case(TINY);
+      queue_grid(TINY);
+      wait_grid_sent(20000, "tiny before a core reset in its cancellation");
+      last = grid_accept_cycle[grid_accepted - 1];
+      while (core_cycle < last + longint'(offset)) begin
+        @(negedge clk);
+      end
+      core_reset_now(4);
+      check_figures(TINY, first, 2, $sformatf("tiny cut %0d cycles after its grid", offset));
+    end
+    play_checked(TINY, "tiny after the cancellation sweep");
 
     // a core reset on every beat of a record held by res_tready
     write_shadow(TINY);
@@ -1521,7 +1569,7 @@ module dulcimer_sic_tb;
       ready_mode = READY_ALWAYS;
       wait_quiet(100);
       wait_status(STATUS_CONFIGURED | STATUS_PENDING | STATUS_RUNNING, 16'h0000, 120, "core reset in a stalled record");
-      play_case(TINY, 200000);
+      play_checked(TINY, "tiny after a core reset in a stalled record");
     end
   endtask
 
@@ -1758,6 +1806,28 @@ module dulcimer_sic_tb;
         ring_read(8'(address), value, acked);
         if (value != 16'(register_mask(8'(address)))) begin
           fail($sformatf("register %h reads %h after writing FFFF", address, value));
+        end
+      end
+    end
+
+    // Writing from the top address down, STEP ahead of INC and ID, shows a write that lands in a neighbouring field.
+    for (int address = 8'h5F; address >= 3; address--) begin
+      if (config_register(8'(address))) begin
+        tags.push_back(queue_frame(1'b1, 8'(address), 16'(random_word())));
+      end
+    end
+    foreach (tags[i]) begin
+      ring_wait(tags[i]);
+      if (!ring_acked[tags[i]]) begin
+        fail("configuration write refused in the descending sweep");
+      end
+    end
+    tags.delete();
+    for (int address = 3; address < 8'h60; address++) begin
+      if (config_register(8'(address))) begin
+        ring_read(8'(address), value, acked);
+        if (!acked || value != shadow[address]) begin
+          fail($sformatf("register %h reads %h after the descending sweep, expected %h", 8'(address), value, shadow[address]));
         end
       end
     end
