@@ -220,6 +220,8 @@ gain          256     4      1, 3, 0, 2                       1           1     
 workload      4,096   4      0, 2, 1, 3, 0, 2, 1, 3           4           4        four multipath cells, four-tap cancellations
 saturate      4,096   12     11, 5, 0, 7, 2, 9, 4, 1          2           2        accumulator saturation in detection, residual saturation in cancellation
 badshape      48      2      0, 1, 2                          2           0        a grid of the right length rejected by the occasion check
+crowd_a       128     2      0, 1, 1, 0                       16          16       sixteen candidates, candidate 15 strongest
+crowd_b       128     2      0, 1, 1, 0                       16          16       the same IDs and windows, candidate 15 ranked in the middle
 ============  ======  =====  ===============================  ==========  =======  ===========================================================
 
 Where the text above leaves a choice, the model reads it as follows.

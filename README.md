@@ -22,7 +22,7 @@ Figures below come from commit `2735d99` and earlier runs as named; `runs/` has 
 | residual read to write-back | at most 6 cycles | 3 | by construction, bench `test=hazard` |
 | testbench runs on RTL | all pass | 12 of 12 | `signoff --only bench`, `2735d99` |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, `773b493` |
-| mutants caught | 85% of 30, 70% of 20 | 80% of 30 (open) | `signoff --only mutants`, `773b493` |
+| mutants caught | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | `signoff --only bench,mutants`, `7dc4dec` |
 | placed cells | about 50,000 | 108,039 instances (open) | r02 |
 | starting utilization | 54% | 54% | r02 |
 | outline | about 1.6:1 | 278.0 x 174.7 um (1.59:1) | r02 |
@@ -36,11 +36,10 @@ Figures below come from commit `2735d99` and earlier runs as named; `runs/` has 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the bit-exact reference model and its cases, the full RTL at four lanes, the twelve-run testbench (all passing on RTL, 16 s of simulation),
-the four-state check, coverage, the constraints of both modes, synthesis, the floorplan, power grid, slice placement and scan stitching through global placement.
+the four-state check, coverage, mutants (28 of 30 and 18 of 20 caught), the constraints of both modes, synthesis, the floorplan, power grid, slice placement and scan stitching through global placement.
 
 Open (each with its figure in `signoff/pending` or `tb/pending`):
 - The netlist has about 104,000 cells, twice the statement of work's 50,000. Four lanes are the only count that meets the cycle bounds, so the outline follows the measured area. The locked `cells = 100000` is twice the statement of work's figure; our configuration tightens `size_ratio` so that the size check holds the netlist to 1.5 x 50,000, and that check fails.
-- Mutants: 24 of 30 caught over all modules against 26 needed; better tests are being added.
 - Placed timing of the current RTL (run r03), then clock tree, routing, GDS and the whole sign-off.
 - Global placement spreads lanes 0 to 2 beyond their SRAM pairs (floorplan check).
 - The design is flat, so flat timing across a hierarchy does not apply.
