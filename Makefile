@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global-place place cts route finish
-.PHONY: synth-timing model-test clean-flow
+.PHONY: synth-timing scan-check check-floorplan model-test xcheck clean-flow
 
 all: place
 
@@ -49,9 +49,20 @@ synth-timing:
 	$(ORFS) $(RESULTS)/2_1_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/synth_timing.tcl RUN_LOG_NAME_STEM=synth_timing
 
-# Reference model
+# Scan chains on the placed database, or on ODB_FILE
+scan-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_check.tcl RUN_LOG_NAME_STEM=scan_check
+
+# Floorplan, pin, macro, layer and scan targets
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Reference model and four-state check
 model-test:
 	python3 model/test_model.py
+
+xcheck:
+	tb/run_xcheck.sh
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/dulcimer_sic/$(FLOW_VARIANT)

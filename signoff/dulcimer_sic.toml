@@ -18,6 +18,42 @@ sdc = ["flow/sdc/dulcimer_sic.sdc"]
 name = "shift"
 sdc = ["flow/sdc/dulcimer_sic.sdc"]
 
+# Port drivers and loads as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# The stream and ring budgets stand in shift as in func, so every port stays constrained.
+[[timing.port]]
+name = "grid_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# In func the scan ports carry half a core period, as they do in shift at the shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "fakeram_256x128"
 

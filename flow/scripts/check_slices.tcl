@@ -67,7 +67,9 @@ dict for {name slot} $slots {
     lappend misses "$name is not placed"
     continue
   }
-  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
   set dy [expr {abs($y - $slot_y)}]
   set distance [expr {hypot($x - $slot_x, $y - $slot_y)}]
   if {![dict exists $worst $key] || $distance > [dict get $worst $key]} {
@@ -83,11 +85,15 @@ dict for {key bits} $expected {
     lappend misses "no register for $key bit $bit"
   }
 }
+set ingest [llength [lsearch -all -glob [dict keys $summary] "ing_word_q *"]]
 dict for {lane halves} $srams {
-  foreach {bus kind -} $::slice_buses {
+  foreach {bus kind} $::slice_buses {
     if {![dict exists $summary "$bus $lane"]} {
       lappend misses "no register of $bus in lane $lane"
     }
+  }
+  if {$ingest > 0 && ![dict exists $summary "ing_word_q $lane"]} {
+    lappend misses "no ingest register of pair $lane"
   }
 }
 

@@ -16,11 +16,13 @@ set scan_area 0.0
 set macro_area 0.0
 set flop_count 0
 set macro_count 0
+set sram_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set sram_height [expr {max($sram_height, [um [$master getHeight]])}]
     incr macro_count
     continue
   }
@@ -57,7 +59,6 @@ set tap_pitch 50.0
 # Outline
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
-set sram_height 84.0
 set taps 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $utilization}]
@@ -68,11 +69,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_width [expr {round($core_width * $dbu / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+puts [format "Outline from the netlist: core %.3f x %.3f um" [um $core_width] [um $core_height]]
+
+# Frozen outline
+# From RTL freeze on, FIXED_CORE_SIZE (width and height in um) holds the outline, and the
+# sum above is only reported.
+if {[env_var_exists_and_non_empty FIXED_CORE_SIZE]} {
+  lassign $::env(FIXED_CORE_SIZE) fixed_width fixed_height
+  set core_width [expr {round($fixed_width * $dbu / $site_width) * $site_width}]
+  set core_height [expr {round($fixed_height * $dbu / $row_height) * $row_height}]
+  set core_area [expr {[um $core_width] * [um $core_height]}]
+  set utilization [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $core_area}]
+  puts "Outline fixed by FIXED_CORE_SIZE"
+}
 
 # Core margin
-# The margin keeps pins off the rows. It is a whole number of rows, so the M2 tracks stay
-# on the cells, and it puts the flipped SRAMs' M4 pins on M4 tracks (1.08 um).
-set margin [expr {round($::env(CORE_MARGIN) * $dbu / (4 * $row_height)) * 4 * $row_height}]
+# The margin keeps the pins off the rows. It is 4 + 8k rows: whole rows keep the M2 tracks on
+# the cells, and since 8 rows make 45 M4 pitches, this phase puts the M4 pins of the flipped
+# SRAMs, which sit flush with the core edge, on M4 tracks.
+set margin_rows [expr {max(4, 8 * round(($::env(CORE_MARGIN) * $dbu / $row_height - 4) / 8.0) + 4)}]
+set margin [expr {$margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -162,7 +178,8 @@ place_edge_pins $west_pins west M4 $core_south $core_north
 set east_pins [ports_matching {res_tdata* res_tvalid res_tlast res_tready}]
 place_edge_pins $east_pins east M4 $north_band $core_north
 
-# Clock in the middle of the north edge, the ring to its west and scan at both ends
+# Clock in the middle of the north edge, ring input to its west, ring output to its east and
+# scan at both ends
 set north_pins [ports_matching {scan_in* scan_en ring_rst_n ring_clk ring_in_valid ring_in_data*
   clk rst_n ring_out_valid ring_out_data* scan_out*}]
 set north_span [expr {2.0 * [llength $north_pins]}]

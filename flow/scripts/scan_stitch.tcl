@@ -79,37 +79,46 @@ foreach inst $flops {
 }
 
 # Segments: runs of linked flops, placed at their mean location
-set segments {}
-foreach inst $flops {
-  if {[dict exists $predecessor $inst]} {
-    continue
-  }
-  set members [list $inst]
-  set current $inst
+proc ::scan::segment {domain successor head} {
+  set members [list $head]
+  set current $head
   while {[dict exists $successor $current]} {
     set current [dict get $successor $current]
-    if {$current in $members} {
-      break
-    }
     lappend members $current
   }
   set x 0
   set y 0
   foreach member $members {
-    lassign [::scan::center $member] member_x member_y
+    lassign [center $member] member_x member_y
     incr x $member_x
     incr y $member_y
   }
   set count [llength $members]
-  lappend segments [list [dict get $domain $inst] [expr {$x / $count}] [expr {$y / $count}] $members]
+  return [list [dict get $domain $head] [expr {$x / $count}] [expr {$y / $count}] $members]
 }
 
-set placed 0
-foreach segment $segments {
-  incr placed [llength [lindex $segment 3]]
+set heads {}
+foreach inst $flops {
+  if {![dict exists $predecessor $inst]} {
+    lappend heads $inst
+  }
 }
-if {$placed != [llength $flops]} {
-  utl::error FLW 913 "scan_stitch: segments hold $placed of [llength $flops] flops, so a shift register closes on itself"
+set segments {}
+set covered [dict create]
+foreach inst [concat $heads $flops] {
+  if {[dict exists $covered $inst]} {
+    continue
+  }
+  # A flop still uncovered here sits on a closed shift register, which we open in front of it.
+  if {[dict exists $predecessor $inst]} {
+    dict unset successor [dict get $predecessor $inst]
+    dict unset predecessor $inst
+  }
+  set segment [::scan::segment $domain $successor $inst]
+  foreach member [lindex $segment 3] {
+    dict set covered $member 1
+  }
+  lappend segments $segment
 }
 
 # Order of a group of segments

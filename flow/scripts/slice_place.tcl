@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] slices.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
 set slots [slice_slots $block]
 
 # Row segments by height: dict y -> {{xMin xMax orient} ...}
@@ -74,17 +75,20 @@ foreach pass {{rd_word_q wr_word_q} {ing_word_q} {acc_i_q acc_q_q phase_q tap_ph
     }
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
-    set fit [slice_fit $x $y $width]
+    set left [expr {$x - $width / 2}]
+    set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+    set fit [slice_fit $left $y $width]
     if {$fit eq {}} {
       lappend failed $name
       continue
     }
     lassign $fit x orient
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     dict lappend taken $y [list $x [expr {$x + $width}]]
-    dict lappend placed "$bus $lane" [expr {abs($x - [lindex $slot 0])}]
+    dict lappend placed "$bus $lane" [expr {abs($x + $width / 2 - [lindex $slot 0])}]
   }
 }
 
@@ -122,7 +126,7 @@ puts "  SRAM pin rows that differ between the halves of a pair: $mismatched"
 # Every lane must have every bus
 set missing {}
 foreach lane [dict keys $srams] {
-  foreach {bus kind -} $::slice_buses {
+  foreach {bus kind} $::slice_buses {
     if {![dict exists $found "$bus $lane"]} {
       lappend missing "$bus of lane $lane"
     }

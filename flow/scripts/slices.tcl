@@ -7,17 +7,22 @@
 # (rd_word for rd_word_q), so the _q of a bus name is optional.
 set ::slice_lane {^(?:u_lane_|g_lanes?\[)([0-9]+)\]?(?:\.u_lane)?/(?:[^/]*/)*}
 set ::slice_buses {
-  rd_word_q   channel read
-  wr_word_q   channel write
-  acc_i_q     column  {}
-  acc_q_q     column  {}
-  phase_q     column  {}
-  tap_phase_q column  {}
+  rd_word_q   channel
+  wr_word_q   channel
+  acc_i_q     column
+  acc_q_q     column
+  phase_q     column
+  tap_phase_q column
 }
 set ::slice_ingest {^u_ram/(?:[^/]*/)*(?:g_pair\[([0-9]+)\]\.)?ing_word_q((?:\[[0-9]+\])+)}
 
 # Rows above the SRAM row left free under the columns, for the channel mouth
 set ::slice_column_gap 4
+
+# Centre to centre distance of neighbouring slices, in um
+# It is fixed rather than taken from the cells, so that a slot stays where it is when
+# repair resizes a register.
+set ::slice_pitch 2.16
 
 proc slice_is_register {master} {
   set clock 0
@@ -74,7 +79,7 @@ proc slice_registers {block} {
       continue
     }
     set name [string map {\\ {}} [$inst getName]]
-    foreach {bus kind -} $slice_buses {
+    foreach {bus kind} $slice_buses {
       set stem [regsub {_q$} $bus {}]
       if {[regexp "${slice_lane}${stem}(?:_q)?((?:\\\[\[0-9\]+\\\])+)" $name -> lane bits]} {
         lappend found [list $inst $bus $lane [slice_indices $bits] $kind]
@@ -93,34 +98,26 @@ proc slice_registers {block} {
   return $found
 }
 
-# Slots: dict instance name -> {x y bus lane bit}, in database units
+# Slots: dict instance name -> {x y bus lane bit}, x the centre and y the row, in database units
 # Channel registers take the row that holds the centre of their SRAM pin, read from the placed
 # macro. The 0.288 um pin pitch against 0.27 um rows rules out a fixed row step. Read registers
 # sit in the middle of the channel, write registers to its west and ingest registers to its east.
 # Column registers stand bit 0 at the bottom above the channel, one column a bus, side by side.
 proc slice_slots {block} {
-  global slice_buses slice_column_gap slice_rank
+  global slice_buses slice_column_gap slice_pitch slice_rank
   array unset slice_rank
   set core [$block getCoreArea]
-  set row [lindex [$block getRows] 0]
-  set row_height [[$row getSite] getHeight]
-  set site_width [[$row getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pitch [expr {round($slice_pitch * [$block getDbUnitsPerMicron])}]
   set srams [slice_srams $block]
   set registers [slice_registers $block]
 
   set columns {}
-  foreach {bus kind -} $slice_buses {
+  foreach {bus kind} $slice_buses {
     if {$kind eq "column"} {
       lappend columns $bus
     }
   }
-
-  set widest 0
-  foreach register $registers {
-    set width [[[lindex $register 0] getMaster] getWidth]
-    set widest [expr {max($widest, $width)}]
-  }
-  set pitch [expr {$widest + 2 * $site_width}]
 
   set slots [dict create]
   foreach register $registers {
@@ -130,45 +127,27 @@ proc slice_slots {block} {
     }
     set sram_a [dict get $srams $lane a]
     set sram_b [dict get $srams $lane b]
-    set west [[$sram_a getBBox] xMax]
-    set east [[$sram_b getBBox] xMin]
-    set middle [expr {($west + $east) / 2}]
-    set width [[$inst getMaster] getWidth]
+    set middle [expr {([[$sram_a getBBox] xMax] + [[$sram_b getBBox] xMin]) / 2}]
 
-    switch $kind {
-      channel -
-      ingest {
-        set pin [expr {$bus eq "rd_word_q" ? "rd_out" : "wd_in"}]
-        set heights [slice_pin_heights $sram_a $pin]
-        set bit [lindex $bits end]
-        if {![dict exists $heights $bit]} {
-          error "[$inst getName] has no $pin\[$bit\] on [$sram_a getName]"
-        }
-        set y [dict get $heights $bit]
-        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-        switch $bus {
-          rd_word_q {
-            set x [expr {$middle - $width / 2}]
-          }
-          wr_word_q {
-            set x [expr {$middle - $pitch / 2 - $width}]
-          }
-          default {
-            set x [expr {$middle + $pitch / 2}]
-          }
-        }
+    if {$kind eq "column"} {
+      set top [expr {max([[$sram_a getBBox] yMax], [[$sram_b getBBox] yMax])}]
+      set first [expr {[$core yMin] + (($top - [$core yMin] + $row_height - 1) / $row_height \
+        + $slice_column_gap) * $row_height}]
+      set order [lsearch $columns $bus]
+      set x [expr {round($middle + ($order - ([llength $columns] - 1) / 2.0) * $pitch)}]
+      set y [expr {$first + [slice_bit_rank $bits $bus $lane $registers] * $row_height}]
+    } else {
+      set pin [expr {$bus eq "rd_word_q" ? "rd_out" : "wd_in"}]
+      set heights [slice_pin_heights $sram_a $pin]
+      set bit [lindex $bits end]
+      if {![dict exists $heights $bit]} {
+        error "[$inst getName] has no $pin\[$bit\] on [$sram_a getName]"
       }
-      column {
-        set top [expr {max([[$sram_a getBBox] yMax], [[$sram_b getBBox] yMax])}]
-        set first [expr {[$core yMin] + (($top - [$core yMin] + $row_height - 1) / $row_height \
-          + $slice_column_gap) * $row_height}]
-        set order [lsearch $columns $bus]
-        set x [expr {$middle + ($order - ([llength $columns] - 1) / 2.0) * $pitch - $width / 2}]
-        set x [expr {int($x)}]
-        set y [expr {$first + [slice_bit_rank $bits $bus $lane $registers] * $row_height}]
-      }
+      set y [dict get $heights $bit]
+      set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+      set x [dict get {rd_word_q 0 wr_word_q -1 ing_word_q 1} $bus]
+      set x [expr {$middle + $x * $pitch}]
     }
-    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
     dict set slots [$inst getName] [list $x $y $bus $lane $bits]
   }
   return $slots

@@ -6,6 +6,9 @@ if {[info exists ::env(TIMING_STAGE)] && $::env(TIMING_STAGE) ne ""} {
   set stage $::env(TIMING_STAGE)
 }
 load_design $stage.odb $stage.sdc
+if {[string match {[3-9]_*} $stage]} {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,24 +59,24 @@ foreach vt {R L SL} {
 }
 
 # Worst paths at the slow corner
+# scan_en reaches every scan flop unbuffered until placement repair, so we leave it out here.
+set_false_path -from [get_ports scan_en]
 puts $report ""
 set paths [find_timing_paths -path_delay max -corner WC -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
 puts $report "slack_ps  delay_ps  stages  startpoint -> endpoint"
 foreach path $paths {
-  set stages 0
-  set first_arrival ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
-      incr stages
-    }
-    if {$first_arrival eq ""} {
-      set first_arrival [get_property $point arrival]
+  set points [get_property $path points]
+  set outputs 0
+  foreach point $points {
+    if {[get_property [get_property $point pin] direction] eq "output"} {
+      incr outputs
     }
   }
-  set delay [expr {[get_property $path arrival] - $first_arrival}]
+  set startpoint [get_property $path startpoint]
+  set stages [expr {[string first / [get_full_name $startpoint]] < 0 ? $outputs : $outputs - 1}]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   puts $report [format "%8.1f  %8.1f  %6d  %s -> %s" [get_property $path slack] $delay $stages \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    [get_full_name $startpoint] [get_full_name [get_property $path endpoint]]]
 }
 close $report
 

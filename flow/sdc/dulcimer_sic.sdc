@@ -27,10 +27,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
 if {$sdc_mode eq "func"} {
-  # scan_en is tied low in mission mode, so only the D paths of the scan flops are timed.
+  # scan_en is low in functional operation, so every scan flop loads D.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-  # scan_en is high through the whole shift, so only the SI paths of the scan flops are timed.
+  # scan_en stays high through the whole shift, so every scan flop loads SI.
   set_case_analysis 1 [get_ports scan_en]
 }
 
