@@ -44,7 +44,7 @@ route:
 finish:
 	$(ORFS) finish
 
-# Cells per unit and worst paths on the floorplan database
+# Cells per unit and worst paths, on 2_1_floorplan or the stage in TIMING_STAGE
 synth-timing:
 	$(ORFS) $(RESULTS)/2_1_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/synth_timing.tcl RUN_LOG_NAME_STEM=synth_timing

@@ -45,7 +45,10 @@ set tap_reach 30.0
 
 set results $::env(RESULTS_DIR)
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$results/2_floorplan.odb"}]
-set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$results/3_place.odb"}]
+set placed_odb [expr {[file exists $results/3_place.odb] ? "$results/3_place.odb" : "$results/3_3_place_gp.odb"}]
+if {[info exists ::env(PLACED_ODB)]} {
+  set placed_odb $::env(PLACED_ODB)
+}
 
 # Flow settings
 puts "Flow settings"
@@ -68,7 +71,13 @@ if {[setting CORE_ASPECT_RATIO] ne "(unset)" \
   fail "CORE_ASPECT_RATIO is [setting CORE_ASPECT_RATIO], not about [format %.3f [expr {1.0 / $target_aspect}]]"
 }
 
-set block [load_block $floorplan_odb]
+set block NULL
+if {[file exists $floorplan_odb]} {
+  read_db $floorplan_odb
+  set block [ord::get_db_block]
+} else {
+  fail "no database $floorplan_odb"
+}
 if {$block ne "NULL"} {
   puts "Floorplan of $floorplan_odb"
   set die [$block getDieArea]
@@ -328,20 +337,8 @@ if {$block ne "NULL"} {
       pass "$net_name wires on [join $layers { }], pins on M7"
     }
   }
-}
 
-# Placed design
-set placed NULL
-if {[file exists $placed_odb]} {
-  read_db $placed_odb
-  set placed [ord::get_db_block]
-} else {
-  fail "no database $placed_odb"
-}
-if {$placed ne "NULL"} {
-  puts "Placement of $placed_odb"
-
-  # Supply connectivity, SRAM pins included
+  # Supply connectivity of the SRAMs, taps and placed cells
   foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name} message]} {
       fail "$net_name: $message"
@@ -349,6 +346,12 @@ if {$placed ne "NULL"} {
       pass "$net_name reaches every supply pin"
     }
   }
+}
+
+# Placed design
+set placed [load_block $placed_odb]
+if {$placed ne "NULL"} {
+  puts "Placement of $placed_odb"
 
   # Lanes against their pairs
   # Global placement is free to spread a lane beyond its pair, so this is a figure, not a target.

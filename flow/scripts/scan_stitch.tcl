@@ -5,7 +5,6 @@
 # as its successor in the chain, so a synchronizer stage never feeds anything but its next stage.
 # No chain ends on a flop that captures another clock domain.
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 source [file join [file dirname [info script]] scan_util.tcl]
 
