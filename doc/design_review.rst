@@ -1,62 +1,174 @@
 Design review
 =============
 
-The plan was reviewed three times before its RTL was written, each time by reviewers who had no part in it and who read only the requirements and the plan.
+The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes.
 Each row below was shown on a worked case. The fix is in the plan or the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review of the architecture
 --------------------------------
 
-=====  ================================================================  ========  ================================================================  ============================================
-id     failing case                                                      severity  fix                                                               covered by
-=====  ================================================================  ========  ================================================================  ============================================
-R1     ``res_tready`` captured in a flop: with ready 1,1,0,1,1 over a      serious   ``res_tready`` drives the output slice's load enable directly      ``stalls``; placed timing of ``res_tready``
-       four-beat record the engine receives B0, B1, B3, B3
-R2     a commit during an occasion overwrites the only configuration     serious   pending and active sets, pending moves to active at start          ``commit``
-R3     PRS from PRB 24 with comb 4 needs ``m0`` = 72; restarting at       serious   ``m0`` in the shape, symbol states advanced 1,600 + 2 x m0 ahead   ``m0``, ``workload``
-       c(0) descrambles every element wrongly
-R4     lane 3 needs element 12's symbol in cycle 3 of a cancellation     moderate  generator one row ahead into a double-buffered row register        ``m0`` (boundaries inside rows)
-R5     5 or 6 lanes do not scale detection as 4 / LANES                  moderate  ``LANES`` fixed at 4                                              ``workload`` detection count
-R6     the ingest budget ignored the 30 ps uncertainty                   serious   320 ps and 520 ps inside, port registers at their edge             placed timing of the port paths
-R7     typical-only SRAM hold of 50 ps against 30 to 40 ps of wire       moderate  SRAM clock pins about 60 ps ahead of the channel registers         hold at FF after clock tree synthesis
-R8     one row per bit leaves bits 111 to 127 over 2 um from their pins  moderate  slot = the row holding the pin's centre, read by query             slice check after placement and the tree
-R9     toggle handshakes turn a lone reset into a commit                 serious   four-phase handshakes, copy only on a rising request               ``ring_reset``, ``both_resets``
-R10    ``grid_tready`` high on the edge that resets the ingest flops     serious   handshakes forced low a cycle before the datapath reset            ``core_reset``, ``ring_reset``
-R11    grid length from ``grid_tlast`` alone                             serious   beat count per half, overrun flag, shape check                     ``grid_errors``
-R12    a core reset mid-record leaves a record without its last beat     moderate  record start marker, reset ends the record                         ``core_reset``
-=====  ================================================================  ========  ================================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``res_tready`` captured in a flop: with ready 1,1,0,1,1 over a four-beat record the engine receives B0, B1, B3, B3
+     - serious
+     - ``res_tready`` drives the output slice's load enable directly
+     - ``stalls``; placed timing of ``res_tready``
+   * - R2
+     - a commit during an occasion overwrites the only configuration
+     - serious
+     - pending and active sets, pending moves to active at start
+     - ``commit``
+   * - R3
+     - PRS from PRB 24 with comb 4 needs ``m0`` = 72; restarting at c(0) descrambles every element wrongly
+     - serious
+     - ``m0`` in the shape, symbol states advanced 1,600 + 2 x m0 ahead
+     - ``m0``, ``workload``
+   * - R4
+     - lane 3 needs element 12's symbol in cycle 3 of a cancellation
+     - moderate
+     - generator one row ahead into a double-buffered row register
+     - ``m0`` (boundaries inside rows)
+   * - R5
+     - 5 or 6 lanes do not scale detection as 4 / LANES
+     - moderate
+     - ``LANES`` fixed at 4
+     - ``workload`` detection count
+   * - R6
+     - the ingest budget ignored the 30 ps uncertainty
+     - serious
+     - 320 ps and 520 ps inside, port registers at their edge
+     - placed timing of the port paths
+   * - R7
+     - typical-only SRAM hold of 50 ps against 30 to 40 ps of wire
+     - moderate
+     - SRAM clock pins about 60 ps ahead of the channel registers
+     - hold at FF after clock tree synthesis
+   * - R8
+     - one row per bit leaves bits 111 to 127 over 2 um from their pins
+     - moderate
+     - slot = the row holding the pin's centre, read by query
+     - slice check after placement and the tree
+   * - R9
+     - toggle handshakes turn a lone reset into a commit
+     - serious
+     - four-phase handshakes, copy only on a rising request
+     - ``ring_reset``, ``both_resets``
+   * - R10
+     - ``grid_tready`` high on the edge that resets the ingest flops
+     - serious
+     - handshakes forced low a cycle before the datapath reset
+     - ``core_reset``, ``ring_reset``
+   * - R11
+     - grid length from ``grid_tlast`` alone
+     - serious
+     - beat count per half, overrun flag, shape check
+     - ``grid_errors``
+   * - R12
+     - a core reset mid-record leaves a record without its last beat
+     - moderate
+     - record start marker, reset ends the record
+     - ``core_reset``
 
 Second review of the plan
 -------------------------
 
-=====  ================================================================  ========  ================================================================  ============================================
-id     failing case                                                      severity  fix                                                               covered by
-=====  ================================================================  ========  ================================================================  ============================================
-S1     sign-and-swap descrambling turns every reported gain by 45        serious   units 1, j, -1, -j and the rotator starting at 8,192               ``m0`` (``gain`` case), model self-test
-       degrees
-S2     100 beats of a cut grid plus a full grid count as 1,024 beats     serious   overrun flag on the 1,025th beat, treated as a grid error          ``grid_errors``
-S3     a grid error leaves the pending set in doubt                      moderate  a rejected grid consumes the pending set, shown in STATUS          ``grid_errors``
-=====  ================================================================  ========  ================================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - sign-and-swap descrambling turns every reported gain by 45 degrees
+     - serious
+     - units 1, j, -1, -j and the rotator starting at 8,192
+     - ``m0`` (``gain`` case), model self-test
+   * - S2
+     - 100 beats of a cut grid plus a full grid count as 1,024 beats
+     - serious
+     - overrun flag on the 1,025th beat, treated as a grid error
+     - ``grid_errors``
+   * - S3
+     - a grid error leaves the pending set in doubt
+     - moderate
+     - a rejected grid consumes the pending set, shown in STATUS
+     - ``grid_errors``
 
 Review of the specification
 ---------------------------
 
-=====  ================================================================  ========  ================================================================  ============================================
-id     failing case                                                      severity  fix                                                               covered by
-=====  ================================================================  ========  ================================================================  ============================================
-V1     after a ring reset a data word of a gapless stream is taken for   serious   pairing restarts on an idle cycle, no execution after a reset      ``ring_reset``
-       a header and corrupts another node's frame                                  until an idle cycle has passed
-V2     comb 4 with offsets 0, 2, 1, 3 leaves 18% of a cell after         serious   ``COMB`` and per-symbol ``k'`` in the phase                         ``workload``, ``m0``, model self-test
-       cancellation
-V3     a core reset between the copy and the end of the handshake loses  moderate  core side of both handshakes out of reset, outcomes stated        ``both_resets``
-       the commit while the interface said it completes
-V4     a commit in the cycle an occasion starts                          moderate  the start uses the old pending set, the commit becomes pending     ``commit``
-V5     ``NCAND`` = 20 runs candidates without registers                  moderate  the occasion check rejects it                                      ``grid_errors`` (``badshape``)
-V6     the tail of a cut grid is accepted when its length matches the    moderate  none in the block; the demodulator restarts with the core reset   integration notes
-       next shape
-V7     shared logic larger than planned makes "nearest 50,000" pick 3    moderate  ``LANES`` fixed at 4, the outline follows the measured area       trial synthesis in ``runs/``
-V8     ``GAIN_SCALE`` cannot hold 2^20 / N below 16 elements             minor     the occasion check requires N of at least 16                       ``grid_errors``
-V9     occasion numbers undefined for rejected grids                     minor     every closed grid takes a number                                   ``grid_errors``
-V10    STATUS lags the end of a commit                                   minor     lag of at most 32 ``ring_clk`` cycles stated                        ``ring``
-V11    accumulators and phase registers have no slot to check against    minor     the slice script defines their slots and the check reads them      slice check
-=====  ================================================================  ========  ================================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - after a ring reset a data word of a gapless stream is taken for a header and corrupts another node's frame
+     - serious
+     - pairing restarts on an idle cycle, no execution after a reset until an idle cycle has passed
+     - ``ring_reset``
+   * - V2
+     - comb 4 with offsets 0, 2, 1, 3 leaves 18% of a cell after cancellation
+     - serious
+     - ``COMB`` and per-symbol ``k'`` in the phase
+     - ``workload``, ``m0``, model self-test
+   * - V3
+     - a core reset between the copy and the end of the handshake loses the commit while the interface said it completes
+     - moderate
+     - core side of both handshakes out of reset, outcomes stated
+     - ``both_resets``
+   * - V4
+     - a commit in the cycle an occasion starts
+     - moderate
+     - the start uses the old pending set, the commit becomes pending
+     - ``commit``
+   * - V5
+     - ``NCAND`` = 20 runs candidates without registers
+     - moderate
+     - the occasion check rejects it
+     - ``grid_errors`` (``badshape``)
+   * - V6
+     - the tail of a cut grid is accepted when its length matches the next shape
+     - moderate
+     - none in the block; the demodulator restarts with the core reset
+     - integration notes
+   * - V7
+     - shared logic larger than planned makes "nearest 50,000" pick 3
+     - moderate
+     - ``LANES`` fixed at 4, the outline follows the measured area
+     - trial synthesis in ``runs/``
+   * - V8
+     - ``GAIN_SCALE`` cannot hold 2^20 / N below 16 elements
+     - minor
+     - the occasion check requires N of at least 16
+     - ``grid_errors``
+   * - V9
+     - occasion numbers undefined for rejected grids
+     - minor
+     - every closed grid takes a number
+     - ``grid_errors``
+   * - V10
+     - STATUS lags the end of a commit
+     - minor
+     - lag of at most 32 ``ring_clk`` cycles stated
+     - ``ring``
+   * - V11
+     - accumulators and phase registers have no slot to check against
+     - minor
+     - the slice script defines their slots and the check reads them
+     - slice check

@@ -12,17 +12,19 @@ The outline comes from 54% starting utilization (standard cells, taps and macros
 wider than tall so that data flows from west to east. The plan's estimate of 50,000 cells at about 0.12 um2 each gives 6,000 um2 of logic.
 The eight SRAMs add 8 x 16.72 x 84.0 = 11,236 um2, so the core needs about 17,240 / 0.54 = 31,900 um2, or about 226 x 141 um.
 The floorplan script repeats this sum with the synthesized cell area and snaps the result to the row and site grid.
+The synthesized netlist came out at about twice the plan's cell count (``runs/r01_trial_synthesis.rst``), so at 54% the core of run r03 is 276.6 x 172.8 um.
+The SRAM row keeps its 189.8 um, the strips on either side grow to about 43 um, and the north band to about 89 um.
 The outline is fixed at RTL freeze.
 
-======================  ==========  ======================================================================
-region                  size        contents
-======================  ==========  ======================================================================
-SRAM row                84 um high  four pairs side by side, flush with the south core edge, pair p under lane p
-pair channel            14 um wide  the pair's read and write slices, half select, subtract and saturate
-north band              about 59 um  lane arithmetic above its own pair, generator and descrambler in the middle, sequencer and ring node near the north pins
-west strip              about 20 um  ingest flops, skid buffer, write bus to the idle half
-east strip              about 19 um  peak detector, result formatter
-======================  ==========  ======================================================================
+======================  ============  ======================================================================
+region                  size          contents
+======================  ============  ======================================================================
+SRAM row                84 um high    four pairs side by side, flush with the south core edge, pair p under lane p
+pair channel            14 um wide    the pair's read and write slices, half select, subtract and saturate
+north band              about 59 um   lane arithmetic above its own pair, generator and descrambler in the middle, sequencer and ring node near the north pins
+west strip              about 20 um   ingest flops, skid buffer, write bus to the idle half
+east strip              about 19 um   peak detector, result formatter
+======================  ============  ======================================================================
 
 A pair is 16.72 + 14 + 16.72 = 47.44 um wide, so four pairs take 189.8 um, and with the two strips the core is about 229 um wide.
 In each pair the left SRAM (half A) is placed S and the right one (half B) FS. Both then face the channel with ``rd_out`` at the top, near the lane arithmetic,
@@ -41,13 +43,13 @@ and checked again after clock tree synthesis, repair and any ECO: no sliced regi
 Pins
 ~~~~
 
-======================================================  =====
-ports                                                   edge
-======================================================  =====
+================================================================  =====
+ports                                                             edge
+================================================================  =====
 ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, ``grid_tready``  west
 ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tready``      east
-ring, clocks, resets and scan                           north
-======================================================  =====
+ring, clocks, resets and scan                                     north
+================================================================  =====
 
 Signals route on M2 to M7. M8 and M9 belong to the chip's power grid.
 

@@ -18,18 +18,18 @@ We chose ``noadder`` (empty ``ADDER_MAP_FILE``, ``SYNTH_ARGS = -noabc``), now in
 
 Size. The netlist holds about 104,000 cells against the plan's 50,000, so the plan's estimate of 10,000 cells a lane and 10,000 of shared logic was low by half.
 
-==================  =======
-unit                cells
-==================  =======
-each lane           13,600 to 13,900 (1,400 of it the quarter-wave tables)
-``sic_seq``         13,187
-``sic_peak``        12,074
-``sic_prs_gen``     6,515
-``sic_residual_ram``  4,634
-``sic_ring``        3,471
-``sic_result``      2,768
-``sic_ingest``      1,650
-==================  =======
+======================  =======
+unit                    cells
+======================  =======
+each lane               13,600 to 13,900 (1,400 of it the quarter-wave tables)
+``sic_seq``             13,187
+``sic_peak``            12,074
+``sic_prs_gen``         6,515
+``sic_residual_ram``    4,634
+``sic_ring``            3,471
+``sic_result``          2,768
+``sic_ingest``          1,650
+======================  =======
 
 The lanes' four 17 x 16 multipliers and their pipeline, the pending and active configuration sets (849 bits each with their muxes),
 the peak detector's two streaming gain multipliers and the per-candidate power registers account for most of it.

@@ -5,12 +5,12 @@ It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stre
 picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream.
 Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-![placed layout of run r02](runs/images/r02_placed.png)
+![placed layout of run r03](runs/images/r03_placed.png)
 
-Placed layout of run r02 (SRAM pairs along the south edge, read and write slices highlighted in the channels, accumulator and phase columns above them).
+Placed layout of run r03: SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
 **Status: not signed off.** The RTL, testbench and flow through placement are in place; clock tree, routing, GDS and the full sign-off have not been run yet.
-Figures below come from commit `2735d99` and earlier runs as named; `runs/` has the records.
+Figures below come from the runs and commits named in each row (placement: run r03 on RTL commit `2735d99`); `runs/` has the records.
 
 ## Targets and results
 
@@ -19,29 +19,30 @@ Figures below come from commit `2735d99` and earlier runs as named; `runs/` has 
 | detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, `2735d99` |
 | four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, `2735d99` |
 | cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, `2735d99` |
-| residual read to write-back | at most 6 cycles | 3 | by construction, bench `test=hazard` |
+| residual read to write-back | at most 6 cycles | 3 | by construction of the lane pipeline, not measured at the ports |
 | testbench runs on RTL | all pass | 12 of 12 | `signoff --only bench`, `2735d99` |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, `773b493` |
 | mutants caught | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | `signoff --only bench,mutants`, `7dc4dec` |
-| placed cells | about 50,000 | 108,039 instances (open) | r02 |
-| starting utilization | 54% | 54% | r02 |
-| outline | about 1.6:1 | 278.0 x 174.7 um (1.59:1) | r02 |
-| placed WNS at SS | no worse than -50 ps | -78 ps (open, netlist before the lane fixes) | r02 |
+| placed cells | about 50,000 | 100,375 standard cells (open) | r03 |
+| starting utilization | 54% | 53.94% | r03 |
+| outline | about 1.6:1 | core 276.6 x 172.8 um (1.60:1), die 278.7 x 175.0 um | r03 |
+| placed WNS at SS, before timing repair | no worse than -50 ps | -15.8 ps (TNS -31 ps) | r03 |
 | setup and hold at SS and FF, routed | 0 | not run | |
-| SLVT share | at most 32% | 25.1% at synthesis | r01 |
+| SLVT share | at most 32% | 21.9% after placement | r03 |
 | static IR drop | 3% per rail | not run | |
-| slice placement after the tree | 1 row or 2 um | not run after the tree; placed before global placement | r02 |
+| slice placement | 1 row or 2 um from the slot | 0.027 um after placement; not yet run after the tree | r03 |
 | DRC, LVS | clean | not run | |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the bit-exact reference model and its cases, the full RTL at four lanes, the twelve-run testbench (all passing on RTL, 16 s of simulation),
-the four-state check, coverage, mutants (28 of 30 and 18 of 20 caught), the constraints of both modes, synthesis, the floorplan, power grid, slice placement and scan stitching through global placement.
+Closed: the specification (`doc/`), the bit-exact reference model and its cases, the full RTL at four lanes, the twelve-run testbench (all passing on RTL, 19.6 s of simulation),
+the four-state check, coverage, mutants (28 of 30 and 18 of 20 caught), the constraints of both modes (the early sign-off passes on the placed database), synthesis, the floorplan, power grid, slice placement and scan stitching through detailed placement.
 
-Open (each with its figure in `signoff/pending` or `tb/pending`):
+Open (the size miss has its figure in `signoff/pending`; the rest are not run yet or are weaknesses):
 - The netlist has about 104,000 cells, twice the statement of work's 50,000. Four lanes are the only count that meets the cycle bounds, so the outline follows the measured area. The locked `cells = 100000` is twice the statement of work's figure; our configuration tightens `size_ratio` so that the size check holds the netlist to 1.5 x 50,000, and that check fails.
-- Placed timing of the current RTL (run r03), then clock tree, routing, GDS and the whole sign-off.
-- Global placement spreads lanes 0 to 2 beyond their SRAM pairs (floorplan check).
+- Clock tree, routing, GDS, the hand-off views and the whole sign-off have not been run. The scan flush simulation, the clock-tree slew and skew scripts and the IR drop are open with them.
+- Global placement spreads lanes 1 and 2 over the neighbouring SRAM pairs; the slices hold their slots, but the lane arithmetic is spread (run r03).
+- CI takes about 40 minutes against an aim of 20, most of it synthesis and placement; it places without the timing-driven mode to stay that short.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Using it
