@@ -33,3 +33,8 @@ The floorplan check prints the lane centres as a figure. Region constraints for 
 
 The picture ``images/r03_placed.png`` shows the SRAM pairs along the south edge, the read registers (green) and the write and ingest registers
 (yellow, cyan) in the channels, and the accumulator and phase columns (magenta, red) above each channel.
+
+The project's own checks were each seen to fail once on a damaged copy of a placed database:
+the floorplan check on a copy with SRAM ``u_sram_b1`` turned to R0 ("not MX", and its blockage reported missing),
+the slice check on a copy with one sliced register moved ("SLICES FAIL: 1 misses"),
+and the scan check on a copy with two scan inputs swapped. The four-state check fails with ``+inject_x``.
