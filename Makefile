@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global-place place cts route finish
-.PHONY: synth-timing scan-check check-floorplan model-test xcheck clean-flow
+.PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck clean-flow
 
 all: place
 
@@ -56,6 +56,10 @@ scan-check:
 # Floorplan, pin, macro, layer and scan targets
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Sliced registers against their slots, on the placed database or on ODB_FILE
+check-slices:
+	ODB_FILE=$${ODB_FILE:-$(RESULTS)/3_place.odb} openroad -no_init -exit -no_splash -threads 1 flow/scripts/check_slices.tcl
 
 # Reference model and four-state check
 model-test:

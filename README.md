@@ -55,6 +55,7 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD with O
     make xcheck                                      # four-state check in Icarus
     make place                                       # synthesis through placement into build/flow
     make check-floorplan                             # floorplan and scan targets on the placed design
+    make check-slices                                # sliced registers against their slots
     bash .ci/run                                     # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
