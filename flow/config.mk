@@ -43,6 +43,23 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
+# Clock tree
+# The hooks take the SRAM clock pins off the net before the tree and hang them on it after,
+# then read the constraints again and repair timing at both corners. SDC_FILE is unset by then.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/rc.tcl
+export BLOCK_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Reports
+# The stock metrics take several minutes a stage at this size. Our hooks print the slack,
+# and sign-off reports the rest.
+export SKIP_REPORT_METRICS = 1
+
 # Floorplan and placement
 # floorplan.tcl sizes the core itself from the synthesized cell area at this utilization and
 # aspect ratio (height over width), so ORFS's first outline is only a starting point.

@@ -88,6 +88,16 @@ set_input_delay {*}$at_ring_clk -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$at_ring_clk -max [expr {$ring_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$at_ring_clk -min 0 [get_ports {scan_out[7]}]
 
+# scan_en in the flow's own mode
+# The flow leaves scan_en free so that shift paths get hold repair. Its own changes come only
+# with both clocks at the shift period, so we give its setup ten core periods rather than the
+# half period above, which no functional path shares.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Resets
 # rst_n and ring_rst_n are asynchronous at the pins and enter two-flop synchronizers. Each is
 # launched from its own clock only so that its path counts as constrained.

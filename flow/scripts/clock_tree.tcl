@@ -1,0 +1,309 @@
+# Clock tree helpers for the tree hooks and the clock check
+
+# SRAM clock lead over the channel registers, in ps
+set ::sram_clock_lead 60.0
+
+# Farthest tree buffer that may feed a pair's SRAM clock buffer, in um
+set ::sram_clock_reach 120.0
+
+# SRAM clock buffer and its rough delay, in ps
+set ::sram_clock_buffer BUFx4_ASAP7_75t_R
+set ::sram_clock_buffer_delay 35.0
+
+# Latest arrival of a rising edge of the clock at a pin, over the loaded corners, in ps
+proc clock_late_arrival {pin clock} {
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq "NULL" || $vertex eq ""} {
+    return ""
+  }
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> name]} {
+      continue
+    }
+    if {$name ne $clock} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Arrivals need a timing update after the netlist changes
+proc clock_update {} {
+  sta::worst_slack_cmd max
+}
+
+proc clock_pin_arrival {name clock} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [clock_late_arrival $pin $clock]
+}
+
+proc clock_mean {values} {
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc clock_iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Plain buffers below a net, without crossing a gate or an inverter: list of {inst pin net}
+proc clock_tree_buffers {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} {
+          continue
+        }
+        set next [$output getNet]
+        if {$next eq "NULL" || [dict exists $seen [$next getName]]} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        lappend found [list $inst "[$inst getName]/[[$output getMTerm] getName]" $next]
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+
+# Mean late arrival at each lane's channel registers: dict pair -> ps
+proc clock_channel_means {block clock} {
+  clock_update
+  set arrivals [dict create]
+  foreach register [slice_registers $block] {
+    lassign $register inst bus lane
+    if {$bus ni {rd_word_q wr_word_q}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
+        set time [clock_pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]" $clock]
+        if {$time ne ""} {
+          dict lappend arrivals $lane $time
+        }
+        break
+      }
+    }
+  }
+  set means [dict create]
+  dict for {lane times} $arrivals {
+    dict set means $lane [clock_mean $times]
+  }
+  return $means
+}
+
+# Detach the SRAM clock pins before tree synthesis: list of {inst net}
+proc clock_detach_srams {block} {
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "clock_detach_srams: [$inst getName]/clk has no net"
+    }
+    lappend detached [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Detached SRAM clock pins of a database saved between the hooks: list of {inst net}
+proc clock_detached_srams {block} {
+  set detached {}
+  set root [[$block findBTerm clk] getNet]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+      lappend detached [list [$inst getName] [$root getName]]
+    }
+  }
+  return $detached
+}
+
+# Tree buffers near a point that can feed a pair's SRAM clock buffer: list of {cost net arrival}
+proc clock_tap_choices {candidates x y wanted} {
+  set choices {}
+  foreach candidate $candidates {
+    lassign $candidate arrival cx cy net
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance > $::sram_clock_reach} {
+      continue
+    }
+    lappend choices [list [expr {abs($arrival - $wanted) + 0.05 * $distance}] $net $arrival]
+  }
+  return [lsort -real -index 0 $choices]
+}
+
+# One buffer a pair, in the channel between the two clock pins, fed from the tree net whose
+# arrival puts the SRAM clocks the lead ahead of the lane's channel registers. The tap is
+# chosen again from the measured arrival until it lands within 8 ps or stops improving.
+proc clock_attach_srams {block detached clock} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [$block findNet [lindex $detached 0 1]]
+  if {$root eq "NULL"} {
+    error "clock_attach_srams: no net [lindex $detached 0 1]"
+  }
+  set means [clock_channel_means $block $clock]
+
+  # Tree taps with their arrival and place
+  set candidates {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    set arrival [clock_pin_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] cx cy
+    lappend candidates [list $arrival [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net]
+  }
+
+  # First tap from the tree arrival and a buffer estimate
+  set master [[ord::get_db] findMaster $::sram_clock_buffer]
+  set buffers [dict create]
+  dict for {pair halves} [slice_srams $block] {
+    if {![dict exists $means $pair]} {
+      error "clock_attach_srams: no channel registers for pair $pair"
+    }
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach half {a b} {
+      set iterm [[dict get $halves $half] findITerm clk]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      lassign [clock_iterm_centre $iterm] px py
+      lappend xs [expr {$px / $dbu}]
+      lappend ys [expr {$py / $dbu}]
+      lappend pins [list $iterm "[[dict get $halves $half] getName]/clk"]
+    }
+    set x [clock_mean $xs]
+    set y [clock_mean $ys]
+    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+    set choices [clock_tap_choices $candidates $x $y [expr {$target - $::sram_clock_buffer_delay}]]
+    if {[llength $choices] == 0} {
+      error "clock_attach_srams: no tree buffer within $::sram_clock_reach um of pair $pair"
+    }
+    lassign [lindex $choices 0] cost net arrival
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$pair]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_clock_$pair]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      [lindex $pin 0] connect $output
+    }
+    dict set buffers $pair [list $target $arrival $x $y [lmap pin $pins {lindex $pin 1}]]
+  }
+
+  # Tap again from the measured arrival
+  foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    set means [clock_channel_means $block $clock]
+    dict for {pair entry} $buffers {
+      lassign $entry target tap x y pins
+      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+      set times [lmap pin $pins {clock_pin_arrival $pin $clock}]
+      set error [expr {[clock_mean $times] - $target}]
+      if {abs($error) <= 8.0} {
+        continue
+      }
+      lassign [lindex [clock_tap_choices $candidates $x $y [expr {$tap - $error}]] 0] cost net arrival
+      if {$arrival == $tap} {
+        continue
+      }
+      set input [[$block findInst sram_clock_buffer_$pair] findITerm A]
+      $input disconnect
+      $input connect $net
+      dict set buffers $pair [list $target $arrival $x $y $pins]
+    }
+  }
+
+  # Between two tree levels and early: a second buffer in series adds about 20 ps
+  estimate_parasitics -placement
+  set means [clock_channel_means $block $clock]
+  dict for {pair entry} $buffers {
+    lassign $entry target tap x y pins
+    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+    set times [lmap pin $pins {clock_pin_arrival $pin $clock}]
+    puts [format "clock_attach_srams: pair %s target %.1f ps, measured %.1f ps" $pair $target [clock_mean $times]]
+    if {[clock_mean $times] - $target >= -15.0} {
+      continue
+    }
+    set delay [odb::dbInst_create $block $master sram_clock_delay_$pair]
+    $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block sram_clock_delayed_$pair]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect [$block findNet sram_clock_$pair]
+    [$delay findITerm Y] connect $delayed
+    foreach pin $pins {
+      set iterm [[$block findInst [file dirname $pin]] findITerm clk]
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  estimate_parasitics -placement
+  global_connect
+}
+
+# SRAM clock lead over the channel registers: list of {sram pair arrival lead}
+proc clock_sram_leads {block clock} {
+  clock_update
+  set means [clock_channel_means $block $clock]
+  set leads {}
+  dict for {pair halves} [slice_srams $block] {
+    foreach half {a b} {
+      set name [[dict get $halves $half] getName]
+      set time [clock_pin_arrival "$name/clk" $clock]
+      if {$time eq "" || ![dict exists $means $pair]} {
+        lappend leads [list $name $pair "" ""]
+        continue
+      }
+      lappend leads [list $name $pair $time [expr {[dict get $means $pair] - $time}]]
+    }
+  }
+  return $leads
+}
+
+proc clock_report_srams {block clock} {
+  foreach entry [clock_sram_leads $block $clock] {
+    lassign $entry name pair time lead
+    if {$time eq ""} {
+      puts "  $name: no clock arrival"
+    } else {
+      puts [format "  %s: arrival %.1f ps, %.1f ps ahead of lane %s's channel registers" $name $time $lead $pair]
+    }
+  }
+}

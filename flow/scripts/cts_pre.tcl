@@ -1,0 +1,9 @@
+# SRAM clock pins off the clock net
+
+# The tree builder would give the SRAMs a macro tree of their own, balanced against nothing.
+# They join the register tree after it is built (cts_post.tcl).
+source [file join [file dirname [info script]] slices.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set ::sram_clock_pins [clock_detach_srams [ord::get_db_block]]
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins detached"
