@@ -1,10 +1,13 @@
 include = "signoff/dulcimer_sic.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/dulcimer_sic/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dulcimer_sic/base/6_final.odb"
-gds = "build/flow/results/asap7/dulcimer_sic/base/6_final.gds"
+synth = "build/flow/results/asap7/dulcimer_sic/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/dulcimer_sic/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dulcimer_sic/$variant/6_final.gds"
 
 # The netlist is held to 1.5 x 50,000 cells, the planned size of the statement of work.
 [limits]

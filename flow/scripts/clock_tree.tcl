@@ -274,8 +274,8 @@ proc clock_attach_srams {block detached clock} {
       $iterm connect $delayed
     }
   }
-  estimate_parasitics -placement
   global_connect
+  estimate_parasitics -placement
 }
 
 # SRAM clock lead over the channel registers: list of {sram pair arrival lead}

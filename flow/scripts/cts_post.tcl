@@ -20,6 +20,7 @@ puts "cts_post: SRAM clock arrivals before repair"
 clock_report_srams $block clk
 
 # Timing repair at both corners
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
