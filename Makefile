@@ -19,6 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan global-place place cts route finish
 .PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck clean-flow
+.PHONY: check-cells check-clock scan-flush views signoff
 
 all: place
 
@@ -60,6 +61,21 @@ check-floorplan:
 # Sliced registers against their slots, on the placed database or on ODB_FILE
 check-slices:
 	ODB_FILE=$${ODB_FILE:-$(RESULTS)/3_place.odb} openroad -no_init -exit -no_splash -threads 1 flow/scripts/check_slices.tcl
+
+# Cell mix, utilization and clock tree on the final database, or on ODB_FILE
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+check-cells:
+	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} openroad -no_init -exit -no_splash -threads 1 flow/scripts/check_cells.tcl
+
+# Slow corner against the targets, fast corner for the record; SPEF_FILE gives extracted parasitics
+check-clock:
+	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=WC openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl
+	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=BC openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl
+
+# Scan shift through every chain of the final netlist
+scan-flush:
+	tb/run_scan_flush.sh $(RESULTS)/6_final.v build/scanflush/$(FLOW_VARIANT).log
 
 # Reference model and four-state check
 model-test:

@@ -61,6 +61,24 @@ The SRAM view is typical only, and its 50 ps hold on ``wd_in``, ``addr_in``, ``w
 A write register within 2 um of its pin gives only 30 to 40 ps of data delay, so we schedule the SRAM clock pins about 60 ps ahead of the channel registers.
 This costs setup margin on the write path, which has most of a cycle to spare, and adds it to the read path.
 
+The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
+before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks
+about 60 ps ahead of the mean arrival at the lane's ``rd_word_q`` and ``wr_word_q`` registers. Where the nearest tree levels straddle the target
+and the SRAMs come out more than 15 ps early, a second buffer goes in series. The constraints are then read again, so that the port budgets
+count from the built tree, and timing is repaired at both corners.
+
+The tree is held to these targets at the slow corner (SS, 0.63 V, 100 C), measured by the project's clock check on the final layout:
+
+==========================================  ==================
+figure                                      target
+==========================================  ==================
+insertion delay, ``clk`` and ``ring_clk``   at most 400 ps
+skew over each clock's registers            at most 80 ps
+SRAM clock lead over the channel registers  40 to 80 ps
+==========================================  ==================
+
+The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``), so the Liberty limits that the sign-off command checks are the only ones.
+
 Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that load rarely.
 Flops are swapped to scan flops and stitched by location in the flow into eight chains, seven on ``clk`` and one on ``ring_clk``, so that no chain crosses clocks.
 No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10.0 ns.

@@ -1,0 +1,284 @@
+# Insertion delay, skew and SRAM clock lead on any database from clock tree synthesis onwards
+
+source [file join [file dirname [info script]] slices.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# Limits in ps, binding at the slow corner
+set insertion_limit 400.0
+set skew_limit 80.0
+set lead_low 40.0
+set lead_high 80.0
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+proc stop {message} {
+  fail $message
+  puts "CLOCK FAIL"
+  exit 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting CORNER WC]
+set mode [setting MODE func]
+if {$corner ni {WC BC}} {
+  stop "CORNER is $corner, not WC or BC"
+}
+if {$mode ni {func shift}} {
+  stop "MODE is $mode, not func or shift"
+}
+set binding [expr {$corner eq "WC"}]
+
+# Libraries of the corner, as the flow reads them
+set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
+set library_dir [file join $platform lib NLDM]
+set process [dict get {WC SS BC FF} $corner]
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  lappend libraries asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+    asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+}
+lappend libraries fakeram_256x128.lib
+
+set database [setting ODB_FILE ""]
+set spef [setting SPEF_FILE ""]
+set sdc [file normalize [file join [file dirname [info script]] .. sdc dulcimer_sic.sdc]]
+set required [lmap name $libraries {file join $library_dir $name}]
+lappend required $database $sdc
+if {$spef ne ""} {
+  lappend required $spef
+}
+foreach path $required {
+  if {$path eq "" || ![file exists $path]} {
+    stop "missing file '$path'"
+  }
+}
+
+# The kit's Liberty raises STA-1212 on thousands of timing groups of output pins, which would
+# bury the report.
+suppress_message STA 1212
+foreach name $libraries {
+  read_liberty [file join $library_dir $name]
+}
+read_db $database
+set block [ord::get_db_block]
+
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $platform
+  }
+  source [file join [file dirname [info script]] rc.tcl]
+  estimate_parasitics -placement
+}
+
+# Constraints with the built tree
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+clock_update
+
+puts "Clock check of $database, $corner corner, $mode mode,\
+  [expr {$spef eq "" ? "placement parasitics" : "parasitics from $spef"}]"
+
+# Late arrival of the active edge at a register clock pin, from the clock port, in ps
+proc active_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  if {$active eq ""} {
+    return ""
+  }
+  set latest ""
+  set paths [$vertex path_iterator $active max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock} {
+      continue
+    }
+    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Register arrivals by clock
+# SRAM clock pins are scheduled apart from the registers, so they stay out of insertion and skew.
+set arrivals [dict create]
+set means [dict create]
+foreach clock {clk ring_clk} {
+  if {[get_clocks -quiet $clock] eq ""} {
+    fail "no clock $clock in the constraints"
+    continue
+  }
+  set pins {}
+  set unmeasured 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set time [active_arrival $pin $clock]
+    if {$time eq ""} {
+      incr unmeasured
+      continue
+    }
+    lappend pins [list [get_full_name $pin] $time]
+  }
+  if {$unmeasured > 0} {
+    fail "$clock: $unmeasured register clock pins have no arrival"
+  }
+  if {[llength $pins] == 0} {
+    fail "$clock reaches no register"
+    continue
+  }
+  dict set arrivals $clock $pins
+  set sorted [lsort -real -index 1 $pins]
+  lassign [lindex $sorted 0] early_pin early
+  lassign [lindex $sorted end] late_pin late
+  set skew [expr {$late - $early}]
+  set mean [clock_mean [lmap entry $pins {lindex $entry 1}]]
+  dict set means $clock $mean
+
+  set figure [format "%s insertion %.1f ps at %s (%d registers, mean %.1f ps)" $clock $late $late_pin \
+    [llength $pins] $mean]
+  if {!$binding} {
+    pass "$figure, no limit at $corner"
+  } elseif {$late <= $insertion_limit} {
+    pass "$figure, limit [format %.0f $insertion_limit] ps"
+  } else {
+    fail "$figure, limit [format %.0f $insertion_limit] ps"
+  }
+  set figure [format "%s skew %.1f ps between late arrivals at %s (%.1f ps) and %s" $clock $skew \
+    $early_pin $early $late_pin]
+  if {!$binding} {
+    pass "$figure, no limit at $corner"
+  } elseif {$skew <= $skew_limit} {
+    pass "$figure, limit [format %.0f $skew_limit] ps"
+  } else {
+    fail "$figure, limit [format %.0f $skew_limit] ps"
+  }
+}
+
+# SRAM clock lead over the lane's channel registers
+set leads [clock_sram_leads $block clk]
+if {[llength $leads] != 8} {
+  fail "[llength $leads] SRAMs found, not 8"
+}
+foreach entry $leads {
+  lassign $entry name pair time lead
+  if {$time eq ""} {
+    fail "$name/clk has no arrival of clk or pair $pair has no channel registers"
+    continue
+  }
+  set figure [format "%s/clk at %.1f ps, lead %.1f ps over the mean of pair %s's channel registers (%.1f ps)" \
+    $name $time $lead $pair [expr {$time + $lead}]]
+  if {!$binding} {
+    pass "$figure, no limit at $corner"
+  } elseif {$lead >= $lead_low && $lead <= $lead_high} {
+    pass "$figure, window [format %.0f $lead_low] to [format %.0f $lead_high] ps"
+  } else {
+    fail "$figure, window [format %.0f $lead_low] to [format %.0f $lead_high] ps"
+  }
+}
+
+# Hold buffers in each channel
+# The resizer names its hold buffers hold<N>, so the count goes by the last part of the name.
+set hold_counts [dict create]
+set channels [dict create]
+dict for {pair halves} [slice_srams $block] {
+  set box_a [[dict get $halves a] getBBox]
+  set box_b [[dict get $halves b] getBBox]
+  dict set channels $pair [list [$box_a xMax] [expr {min([$box_a yMin], [$box_b yMin])}] \
+    [$box_b xMin] [expr {max([$box_a yMax], [$box_b yMax])}]]
+  dict set hold_counts $pair 0
+}
+set hold_total 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  incr hold_total
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {pair area} $channels {
+    lassign $area xmin ymin xmax ymax
+    if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} {
+      dict incr hold_counts $pair
+    }
+  }
+}
+dict for {pair count} $hold_counts {
+  pass "$count hold buffers in the channel of pair $pair ($hold_total in the block)"
+}
+
+# Port registers against the mean arrival
+if {[dict exists $arrivals clk]} {
+  set clk_pins [dict create]
+  foreach entry [dict get $arrivals clk] {
+    dict set clk_pins {*}$entry
+  }
+  set mean [dict get $means clk]
+  foreach {label direction ports} {
+    "grid_tdata, grid_tvalid, grid_tlast" in {grid_tdata[*] grid_tvalid grid_tlast}
+    "grid_tready" out grid_tready
+    "res_tready" in res_tready
+    "res_tdata, res_tvalid, res_tlast" out {res_tdata[*] res_tvalid res_tlast}
+  } {
+    if {$direction eq "in"} {
+      set cells [get_fanout -from [get_ports $ports] -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to [get_ports $ports] -startpoints_only -only_cells -flat]
+    }
+    set offsets {}
+    foreach cell $cells {
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        set name [get_full_name $pin]
+        if {[dict exists $clk_pins $name]} {
+          lappend offsets [expr {[dict get $clk_pins $name] - $mean}]
+        }
+      }
+    }
+    if {[llength $offsets] == 0} {
+      fail "no clk register on $label"
+      continue
+    }
+    pass [format "%d registers on %s, %+.1f to %+.1f ps from the mean of clk (%.1f ps)" \
+      [llength $offsets] $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+}
+
+if {$failures > 0} {
+  puts "CLOCK FAIL"
+  exit 1
+}
+puts "CLOCK PASS"
