@@ -77,6 +77,36 @@ check-clock:
 scan-flush:
 	tb/run_scan_flush.sh $(RESULTS)/6_final.v build/scanflush/$(FLOW_VARIANT).log
 
+# Hand-off views in build/views/<variant>: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC
+# Each Liberty view is written in a session of its own, since with both corners loaded the fast
+# view would get the slow corner's clock-to-output.
+VIEWS = build/views/$(FLOW_VARIANT)
+
+views:
+	$(ORFS) finish
+	$(ORFS) do-generate_abstract CORNERS=WC
+	$(ORFS) do-generate_abstract CORNERS=BC
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dulcimer_sic.gds
+	cp $(RESULTS)/dulcimer_sic.lef $(VIEWS)/dulcimer_sic.lef
+	cp $(RESULTS)/dulcimer_sic_WC.lib $(VIEWS)/dulcimer_sic_ss.lib
+	cp $(RESULTS)/dulcimer_sic_BC.lib $(VIEWS)/dulcimer_sic_ff.lib
+	cp $(RESULTS)/6_final.v $(VIEWS)/dulcimer_sic.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dulcimer_sic.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/dulcimer_sic.sdc
+
+# Whole build from the RTL to GDS, then the own checks and the sign-off command. It takes
+# hours, so it stays out of CI. Every check runs, and the target fails if any of them fails.
+OWN_CHECKS = check-floorplan check-slices check-cells check-clock scan-flush
+
+signoff: views
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  ODB_FILE=$(FINAL_ODB) $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/dulcimer_sic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/dulcimer_sic-$(FLOW_VARIANT) || status=1; \
+	exit $$status
+
 # Reference model and four-state check
 model-test:
 	python3 model/test_model.py
