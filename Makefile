@@ -70,8 +70,11 @@ check-cells:
 
 # Slow corner against the targets, fast corner for the record; SPEF_FILE gives extracted parasitics
 check-clock:
-	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=WC openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl
-	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=BC openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl
+	@status=0; \
+	for corner in WC BC; do \
+	  ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=$$corner openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the final netlist
 scan-flush:
