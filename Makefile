@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan global-place place cts route finish
 .PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck clean-flow
-.PHONY: check-cells check-clock scan-flush views signoff
+.PHONY: check-cells check-clock scan-flush views signoff image
 
 all: place
 
@@ -119,3 +119,10 @@ xcheck:
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/dulcimer_sic/$(FLOW_VARIANT)
+
+# Layout picture of the final database, or of ODB_FILE, into IMAGE
+IMAGE ?= build/images/$(FLOW_VARIANT)_routed.png
+
+image:
+	mkdir -p $(dir $(IMAGE))
+	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} IMAGE=$(IMAGE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/scripts/layout_image.tcl
