@@ -45,12 +45,12 @@ First review of the architecture
      - the ingest budget ignored the 30 ps uncertainty
      - serious
      - 320 ps and 520 ps inside, port registers at their edge
-     - placed timing of the port paths
+     - placed timing of the port paths; after the tree of run r04 the port registers are clocked 1 to 48 ps after the mean arrival (``check-clock``)
    * - R7
      - typical-only SRAM hold of 50 ps against 30 to 40 ps of wire
      - moderate
      - SRAM clock pins about 60 ps ahead of the channel registers
-     - hold at FF after clock tree synthesis
+     - hold at FF after clock tree synthesis; run r04 leads by 38.9 to 67.9 ps with 100, 207, 558 and 60 hold buffers in the four channels (``check-clock``)
    * - R8
      - one row per bit leaves bits 111 to 127 over 2 um from their pins
      - moderate
