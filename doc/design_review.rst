@@ -45,7 +45,7 @@ First review of the architecture
      - the ingest budget ignored the 30 ps uncertainty
      - serious
      - 320 ps and 520 ps inside, port registers at their edge
-     - placed timing of the port paths; after the tree of run r04 the port registers are clocked 1 to 48 ps after the mean arrival (``check-clock``)
+     - placed timing of the port paths; after the tree of run r04 the port registers are clocked 4 to 48 ps after the mean arrival at SS (``check-clock``)
    * - R7
      - typical-only SRAM hold of 50 ps against 30 to 40 ps of wire
      - moderate
