@@ -67,12 +67,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by sic_reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en is 1 in shift, so every synchronizer flop loads its SI pin and the reset pins reach no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.commit_req", "u_ring.commit_ack", "u_ring.status_req", "u_ring.status_ack"]
 reason = "four-phase commit and status handshakes, each level through a two-flop sic_sync"
