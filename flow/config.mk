@@ -51,7 +51,9 @@ export BLOCK_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Strong buffers shorten every level of the tree: trial r05c gave 563 ps of insertion and 91 ps
+# of skew against 616 ps and 159 ps with BUFx4 to BUFx12. CTS_ARGS replaces the flow's flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
@@ -76,4 +78,5 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PLACE_DENSITY = 0.60

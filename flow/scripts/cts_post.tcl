@@ -24,6 +24,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 puts "cts_post: SRAM clock arrivals after repair"
