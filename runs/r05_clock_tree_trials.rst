@@ -24,6 +24,6 @@ whose own eight levels then reach about 576 ps. The gated branches differ in dep
 ungated registers of lane 3 reach 616 ps, and these two ends set the skew.
 
 None of the trials meets either target, and r05c, the best, still misses skew by 10 ps. Stronger buffers shorten every level, so they help both figures,
-while larger clusters alone or combined change the depth of some branches and not others. The next step is to build the gated branches and the
-ungated tree to the same depth by hand (clock gates placed at one level of a common trunk, ``clock_tree_synthesis -clk_nets`` on the branches),
-and then the flow takes r05c's buffers. Neither has been run on the routed path yet.
+while larger clusters alone or combined change the depth of some branches and not others. The flow takes r05c's buffers from run r06 on.
+Building the gated branches and the ungated tree to the same depth by hand (clock gates at one level of a common trunk, and
+``clock_tree_synthesis -clk_nets`` on the branches) is the next step for the targets, and has not been tried.
