@@ -5,24 +5,26 @@ Each row is one run of the flow on the full design. Slack is setup slack at the 
 10% on the SRAMs and 30 ps uncertainty, from OpenSTA with placement parasitics unless the row says otherwise.
 Area is the standard-cell area without the SRAMs. A dash means that the stage did not produce the figure.
 
-===  ==============  =========  ========  =========  =========  =========  ===========  ==========
-run  stage reached   WNS (ps)   TNS (ps)  hold (ps)  overflow   DRC count  cells        area (um2)
-===  ==============  =========  ========  =========  =========  =========  ===========  ==========
-r01  synthesis       +27 (1)    0         --         --         --         103,939      13,144
-r02  detailed place  -78        -1,366    --         0.194 (2)  --         108,039 (3)  14,344 (3)
-r03  detailed place  -15.8      -31       --         --         --         100,375 (4)  14,095 (4)
-r04  global route    +11.4 (5)  0 (5)     +3.4 (5)   0 (6)      --         112,389 (7)  15,222 (7)
-r05  clock tree (8)  --         --        --         --         --         --           --
-===  ==============  =========  ========  =========  =========  =========  ===========  ==========
+===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
+run  stage reached   WNS (ps)    TNS (ps)  hold (ps)  overflow   DRC count  cells        area (um2)
+===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
+r01  synthesis       +27 (1)     0         --         --         --         103,939      13,144
+r02  detailed place  -78         -1,366    --         0.194 (2)  --         108,039 (3)  14,344 (3)
+r03  detailed place  -15.8       -31       --         --         --         100,375 (4)  14,095 (4)
+r04  sign-off (5)    +13.7       0         -4.3       0 (6)      58 (7)     112,598 (8)  15,286 (8)
+r05  clock tree (9)  --          --        --         --         --         --           --
+r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --           --
+===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
 (2) Final density overflow of global placement.
 (3) Instances and area after placement, including taps and the buffers of repair_design.
 (4) Standard cells after placement without taps; 21.9% of them SLVT.
-(5) Flow mode (``scan_en`` free), both corners loaded, global-route parasitics, as the resizer printed them at the end of repair after global routing.
-    Before that repair the worst setup slack was -11.1 ps, and after the tree +12.8 ps.
+(5) Slack from sign-off with extracted parasitics: setup at SS in ``func``, hold the worst of every mode and corner (FF).
 (6) Total overflow of global routing, every layer.
-(7) Standard cells without taps after the tree (111,746, 19.9% SLVT) plus the 643 buffers of repair after global routing; area after the tree.
-(8) Four trees on r04's placed database, measured before repair; see the record.
+(7) Deck errors in the GDS; the detailed router reported none.
+(8) Standard cells without taps on the final database; area from sign-off.
+(9) Four trees on r04's placed database, measured before repair; see the record.
+(10) Flow mode, both corners loaded, global-route parasitics, as the resizer printed them at the end of repair after global routing.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``.

@@ -20,5 +20,5 @@ foreach pattern {*rd_word* *wr_word* *ing_word_q* *acc_?_q* *phase_q*} {
   select -type Inst -name $pattern -highlight $index
   incr index
 }
-save_image -width 1800 $::env(IMAGE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}] $::env(IMAGE)
 exit
