@@ -141,7 +141,10 @@ proc place_edge_pins {names edge layer from to} {
   set die [$block getDieArea]
   set step [expr {($to - $from) / double([llength $names])}]
   set depth 0.384
-  set width 0.048
+
+  # Pins take the layer's minimum width. At 0.048 um, twice the minimum on M4 and M5, the deck's
+  # M4.W.3 and M5.W.3 flagged 58 of them (run r04).
+  set width [um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
   set index 0
   foreach name $names {
     set position [expr {$from + ($index + 0.5) * $step}]

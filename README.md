@@ -58,7 +58,7 @@ and the project's own checks of slices, cell mix, utilization, the SRAM clock sc
 Open, each with its figure in `signoff/pending`:
 - The netlist has about 97,000 cells, twice the statement of work's 50,000. Four lanes are the only count that meets the cycle bounds, so the outline follows the measured area. The locked `cells = 100000` is twice the statement of work's figure; our configuration tightens `size_ratio` so that the size check holds the netlist to 1.5 x 50,000, and that check fails.
 - The RTL check proves 11,592 of 13,999 registers of the final netlist against the RTL. It finds 195 RTL registers and 120 netlist registers without a partner (the first of them in the two-dimensional `tag_q` arrays, RTL `u_lane_0.tag_q[8][9]` against netlist `u_lane_0.tag_q[0][11]`), and 2,407 registers whose next states differ. Equivalence with the synthesized netlist and the gate-level bench both pass, which points at the index order of those arrays between the two readings of the RTL, but this has not been diagnosed.
-- DRC finds 58 width errors (M4.W.3 on the east edge, M5.W.3 on the north edge): `flow/scripts/floorplan.tcl` draws port pins 0.048 um wide, an even multiple of the minimum width.
+- DRC finds 58 width errors (M4.W.3 on the east edge, M5.W.3 on the north edge): `flow/scripts/floorplan.tcl` drew port pins 0.048 um wide, an even multiple of the minimum width. It now draws them at the minimum width (0.024 um), which has not yet been through a build to GDS.
 - The IR analysis feeds each net at all of its M7 pin shapes; the chip's real feed points are not given to it, so the 0.5% is optimistic.
 - Hold at FF misses by 4.3 ps on two scan-in endpoints (`u_ingest/skid_last` to `u_lane_0/tag_q[3][9]`), and 33 pins break the 320 ps slew limit (worst 390 ps at SS). Both want an ECO on the routed database, which has not been written yet.
 - The clock tree misses its insertion and skew targets at the slow corner (583.7 ps and 154.1 ps against 400 ps and 80 ps). Four other trees did no better than 563.1 ps and 90.5 ps before routing (run r05); run r06 carries the best of them and has reached global routing (no overflow, +10.7 ps setup).
