@@ -1,4 +1,4 @@
-# Clock tree helpers for the tree hooks and the clock check
+# Clock tree procedures for the tree hooks and the clock check
 
 # SRAM clock lead over the channel registers, in ps
 set ::sram_clock_lead 60.0
