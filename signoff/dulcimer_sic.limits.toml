@@ -75,3 +75,9 @@ max = 4200
 [[goal]]
 figure = "bench_cancel_redetect_cycles"
 max = 37000
+
+# Outline fixed at RTL freeze: 54% starting utilization at 1.6 to 1 (die 278.7 um by 175.0 um)
+[[goal]]
+figure = "die_area_um2"
+min = 48700
+max = 48780

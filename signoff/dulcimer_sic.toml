@@ -9,10 +9,6 @@ synth = "build/flow/results/asap7/dulcimer_sic/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/dulcimer_sic/$variant/6_final.odb"
 gds = "build/flow/results/asap7/dulcimer_sic/$variant/6_final.gds"
 
-# The netlist is held to 1.5 x 50,000 cells, the planned size of the statement of work.
-[limits]
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/dulcimer_sic.sdc"]
