@@ -92,7 +92,9 @@ module sic_lane #(
 
   // tag pipeline
   tag_t tag_in;
-  tag_t tag_q [1:8];
+  // A packed array: synthesis and the sign-off reading then name its flops alike (an unpacked
+  // [1:8] array became a memory that synthesis renumbered from 0).
+  tag_t [8:1] tag_q;
 
   always_comb begin
     tag_in.valid = det_valid | canc_valid;
