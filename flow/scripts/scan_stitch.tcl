@@ -1,12 +1,39 @@
 # Scan chain stitching by location, run after global placement
 
-# Chains 0 to 6 shift on clk and chain 7 on ring_clk, so no chain crosses clocks. A flop whose
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk, so no chain crosses clocks. Inside a
+# chain, the flops of one clock-gate group (the flops behind one clock gate, or the ungated ones)
+# follow each other: a step between two groups crosses two branches of the tree, whose arrivals
+# differ, and every such step needs hold buffers. Run r04, stitched by location alone, crossed
+# branches at most steps and took 8,613 hold buffers, mostly on scan-in pins. A flop whose
 # output feeds only the next flop of a shift register (a synchronizer above all) keeps that flop
 # as its successor in the chain, so a synchronizer stage never feeds anything but its next stage.
 # No chain ends on a flop that captures another clock domain.
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_util.tcl]
+
+# Clock-gate group of a flop: the clock gate that its clock pin hangs from, through
+# repeaters, or the clock port for an ungated flop
+proc ::scan::clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port:[$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return net:[$net getName]
+    }
+    set gate [$driver getInst]
+    if {![is_repeater [[$gate getMaster] getName]]} {
+      return inst:[$gate getName]
+    }
+    set net [input_net_of $gate]
+  }
+  return net:[$net getName]
+}
 
 # Scan flops and their clocks
 set domain [::scan::flop_domains $block]
@@ -17,7 +44,8 @@ if {![llength $flops]} {
 set captures_foreign [::scan::foreign_captures $domain]
 
 # Shift-register links
-# F links to G when every load of F is G's D pin, or a gate whose only load is G's D pin.
+# F links to G when every load of F is G's D pin, or a gate whose only load is G's D pin, and
+# both hang from the same clock gate.
 set successor [dict create]
 set predecessor [dict create]
 foreach inst $flops {
@@ -71,6 +99,11 @@ foreach inst $flops {
     continue
   }
   if {[dict get $domain $next] ne [dict get $domain $inst] || [dict exists $predecessor $next]} {
+    continue
+  }
+  # A link between two clock-gate groups would be a step between two branches of the tree.
+  # Synchronizers are ungated, so their stages stay linked.
+  if {[::scan::clock_group $next] ne [::scan::clock_group $inst]} {
     continue
   }
   dict set successor $inst $next
@@ -164,6 +197,35 @@ proc ::scan::route {group band} {
   return $ordered
 }
 
+# Order of a group of segments, one clock-gate group after another
+# The location route gives each segment a place; each clock-gate group takes the mean place of
+# its segments, and its segments follow each other in their own order along the route. A
+# segment belongs to the group of its first flop.
+proc ::scan::route_grouped {group band} {
+  set ordered [route $group $band]
+  set members [dict create]
+  set place 0
+  foreach segment $ordered {
+    dict lappend members [clock_group [lindex [lindex $segment 3] 0]] [list $place $segment]
+    incr place
+  }
+  set keyed {}
+  dict for {key entries} $members {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $entries]}] $key]
+  }
+  set result {}
+  foreach item [lsort -real -index 0 $keyed] {
+    foreach entry [dict get $members [lindex $item 1]] {
+      lappend result [lindex $entry 1]
+    }
+  }
+  return $result
+}
+
 # Chains
 # The clk segments are cut into strips of equal flop count from west to east, one a chain.
 set clk_chains 7
@@ -194,12 +256,12 @@ for {set index 0} {$index < $clk_chains} {incr index} {
   if {![dict exists $strips $index]} {
     utl::error FLW 914 "scan_stitch: $clk_total clk flops are too few for $clk_chains chains"
   }
-  lappend chains [list clk [::scan::route [dict get $strips $index] $band]]
+  lappend chains [list clk [::scan::route_grouped [dict get $strips $index] $band]]
 }
 if {![llength $ring_segments]} {
   utl::error FLW 915 "scan_stitch: no flop on ring_clk"
 }
-lappend chains [list ring_clk [::scan::route $ring_segments $band]]
+lappend chains [list ring_clk [::scan::route_grouped $ring_segments $band]]
 
 # Chain ends
 # A segment whose last flop captures another domain moves away from the end of its chain.
@@ -270,7 +332,8 @@ proc ::scan::port_buffer {block bterm name from to} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report "chain  clock     length  first -> last"
+puts $report "chain  clock     length  group changes  first -> last"
+set total_between 0
 set index 0
 foreach chain $chain_flops {
   lassign $chain clock ordered
@@ -309,12 +372,23 @@ foreach chain $chain_flops {
   $scan_out connect $port_net
   ::scan::port_buffer $block $scan_out "scan_out_buffer_$index" $previous $port_net
 
-  puts $report [format "%5d  %-8s  %6d  %s -> %s" $index $clock [llength $ordered] \
+  set steps_between 0
+  set last_group ""
+  foreach inst $ordered {
+    set group [::scan::clock_group $inst]
+    if {$last_group ne "" && $group ne $last_group} {
+      incr steps_between
+    }
+    set last_group $group
+  }
+  incr total_between $steps_between
+  puts $report [format "%5d  %-8s  %6d  %6d  %s -> %s" $index $clock [llength $ordered] $steps_between \
     [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
   incr index
 }
 puts $report ""
 puts $report "[dict size $successor] flops keep their shift-register successor, [dict size $captures_foreign] capture another domain"
+puts $report "$total_between steps of all chains go from one clock-gate group to another"
 close $report
 
 utl::info FLW 919 "scan_stitch: [llength $flops] flops in [llength $chain_flops] chains, see scan_chains.rpt"
