@@ -55,6 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # of skew against 616 ps and 159 ps with BUFx4 to BUFx12. CTS_ARGS replaces the flow's flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
 export SETUP_SLACK_MARGIN = 10
+# Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,
+# repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
 # Reports
