@@ -54,6 +54,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Strong buffers shorten every level of the tree: trial r05c gave 563 ps of insertion and 91 ps
 # of skew against 616 ps and 159 ps with BUFx4 to BUFx12. CTS_ARGS replaces the flow's flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
+# Clock gates are split into copies of at most 48 registers each, placed at their registers'
+# centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
+# 91 ps of skew to 504 ps and 74 ps (trial k1, runs/r07_clock_gates.rst).
+export CTS_GATE_REGISTERS = 48
 export SETUP_SLACK_MARGIN = 10
 # Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,
 # repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.
@@ -84,3 +88,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PLACE_DENSITY = 0.60
+
+# Routed-database ECO
+# eco.tcl runs as the density-fill stage's hook. That stage erases the repair and fill
+# variables, so the ECO gets its own.
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco.tcl
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0
+# OpenRCX on the routed database gave sign-off's hold (-4.31 ps at FF) and slew (390 ps) of run
+# r04 to the picosecond, so hold needs only a small margin here.
+export ECO_HOLD_MARGIN = 3
+export ECO_FILL_CELLS = $(FILL_CELLS)

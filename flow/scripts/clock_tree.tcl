@@ -307,3 +307,92 @@ proc clock_report_srams {block clock} {
     }
   }
 }
+
+# Clock gate cloning
+# A gate with hundreds of registers grows a branch four or five levels deep under it, and the
+# builder then delays the ungated tree to match (run r05). Each gate is split into copies that
+# drive at most `limit` registers of one compact cluster, every copy at its cluster's centre,
+# so every gated branch is one or two levels deep, like the ungated leaves.
+proc clock_split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [clock_iterm_centre $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $sink]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 1]
+  }
+  foreach item [lrange $keyed $half end] {
+    lappend high [lindex $item 1]
+  }
+  return [concat [clock_split_sinks $low $limit] [clock_split_sinks $high $limit]]
+}
+
+proc clock_clone_gates {block limit} {
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    incr gates
+    set clusters [clock_split_sinks $sinks $limit]
+    set index 0
+    foreach cluster $clusters {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach sink $cluster {
+          $sink disconnect
+          $sink connect $net
+        }
+        incr copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lassign [clock_iterm_centre $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $cluster]
+      $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return [list $gates $copies]
+}
