@@ -74,6 +74,8 @@ export SKIP_REPORT_METRICS = 1
 # floorplan.tcl sizes the core itself from the synthesized cell area at this utilization and
 # aspect ratio (height over width), so ORFS's first outline is only a starting point.
 export CORE_UTILIZATION = 54
+# Outline frozen at RTL freeze (run r04's core; die 278.748 x 174.960 um)
+export FIXED_CORE_SIZE = 276.588 172.800
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
 export SRAM_CHANNEL_WIDTH = 14.04
