@@ -3,7 +3,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [--break swap|cut] [--icarus] NETLIST.v|DATABASE.odb [LOG]" >&2
+  echo "usage: $0 [--break swap|cut|enable] [--icarus] NETLIST.v|DATABASE.odb [LOG]" >&2
   exit 2
 }
 
@@ -12,7 +12,7 @@ simulator=verilator
 while [[ ${1:-} == --* ]]; do
   case $1 in
     --break)
-      [[ ${2:-} == swap || ${2:-} == cut ]] || usage
+      [[ ${2:-} == swap || ${2:-} == cut || ${2:-} == enable ]] || usage
       mutation=$2
       shift 2
       ;;
@@ -164,7 +164,7 @@ def set_scan_input(text, name, net):
     assert count == 1, name
     return text[:start] + body + text[end:]
 
-if mutation != "none":
+if mutation in ("swap", "cut"):
     if mutation == "swap":
         first = chains[1][0][len(chains[1][0]) // 2]
         second = chains[2][0][len(chains[2][0]) // 2]
@@ -202,6 +202,11 @@ cycles = 2 * max(longest, scan_flops // 8) + 256
 plusargs.append(f"+cycles={cycles}")
 open(out + "/plusargs", "w").write("\n".join(plusargs) + "\n")
 PY
+
+# A broken stimulus moves each scan_en change to 200 ps before a rising edge of clk
+if [[ $mutation == enable ]]; then
+  echo "+enable_delay_ps=9800" >> "$out/plusargs"
+fi
 
 # Build and run
 # Verilator is two-state, so every flop starts from a random value in place of X, and a chain

@@ -21,7 +21,7 @@ module scan_flush_tb;
   logic [15:0]  ring_in_data = '0;
   wire          ring_out_valid;
   wire  [15:0]  ring_out_data;
-  logic         scan_en = 1'b1;
+  logic         scan_en = 1'b0;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
 
@@ -48,13 +48,86 @@ module scan_flush_tb;
   );
 
   // shift clocks, 10 ns each
-  // The ring clock runs 3 ns behind clk, so chain 7 shifts on its own edges.
+  // The ring clock runs 3 ns behind clk, so chain 7 shifts on its own edges. It skips whole
+  // pulses while ring_stopped is set, which the scan_en changes need.
+  logic ring_stopped = 1'b0;
+
   always #5 clk = ~clk;
 
   initial begin
     #3;
-    forever #5 ring_clk = ~ring_clk;
+    forever begin
+      #5 ring_clk = !ring_stopped;
+      #5 ring_clk = 1'b0;
+    end
   end
+
+  // scan_en timing rule
+  // The flow's constraints launch scan_en from a rising edge of clk with 0 to 500 ps of input
+  // delay and give it ten core periods to every clk flop (setup 10, hold 9), and 10 ns to every
+  // ring_clk flop with no hold check. A change must therefore come in the 500 ps after a rising
+  // edge of clk, no clock may rise in the 10 ns after that edge, and ring_clk, whose hold is
+  // not timed, must also stay low in the 10 ns before it.
+  localparam realtime ENABLE_WINDOW = 0.5;
+  localparam realtime QUIET_TIME = 10.0;
+
+  realtime clk_rise = -1.0e9;
+  realtime ring_rise = -1.0e9;
+  realtime enable_launch = -1.0e9;
+  int      enable_changes = 0;
+  int      enable_failures = 0;
+
+  always @(posedge clk) begin
+    if ($realtime > enable_launch && $realtime < enable_launch + QUIET_TIME) begin
+      $display("FAIL clk rises at %.3f ns, %.3f ns after the clk edge that launched scan_en",
+               $realtime, $realtime - enable_launch);
+      enable_failures++;
+    end
+    clk_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if ($realtime > enable_launch - QUIET_TIME && $realtime < enable_launch + QUIET_TIME) begin
+      $display("FAIL ring_clk rises at %.3f ns, %.3f ns after the clk edge that launched scan_en",
+               $realtime, $realtime - enable_launch);
+      enable_failures++;
+    end
+    ring_rise = $realtime;
+  end
+
+  // The initial value at time 0 is no change.
+  always @(scan_en) if ($realtime > 0) begin
+    enable_changes++;
+    $display("scan_en goes to %b at %.3f ns, %.3f ns after a rising edge of clk", scan_en, $realtime,
+             $realtime - clk_rise);
+    if ($isunknown(scan_en) || $realtime - clk_rise > ENABLE_WINDOW) begin
+      $display("FAIL scan_en changes %.3f ns after the last rising edge of clk, outside the first %.3f ns",
+               $realtime - clk_rise, ENABLE_WINDOW);
+      enable_failures++;
+    end
+    enable_launch = clk_rise;
+    if (ring_rise > enable_launch - QUIET_TIME) begin
+      $display("FAIL ring_clk rose %.3f ns before the clk edge that launched scan_en, less than %.3f ns",
+               enable_launch - ring_rise, QUIET_TIME);
+      enable_failures++;
+    end
+  end
+
+  // scan_en changes 200 ps after a rising edge of clk, or where +enable_delay_ps says, with the
+  // ring clock stopped for a period on either side of that edge
+  int  enable_delay_ps = 200;
+  bit  shifting = 1'b0;
+
+  task automatic switch_scan_enable(logic value);
+    @(posedge clk);
+    ring_stopped = 1'b1;
+    @(posedge clk);
+    #(enable_delay_ps / 1000.0);
+    scan_en = value;
+    shifting = value;
+    @(negedge clk);
+    ring_stopped = 1'b0;
+  endtask
 
   // Both resets stay released. Every flop resets through its D input, which scan_en masks,
   // and the reset synchronizers are scan flops on the chains themselves.
@@ -80,7 +153,7 @@ module scan_flush_tb;
   task automatic shift_chain(int chain);
     int t;
     t = shift_count[chain];
-    if (t < cycles) begin
+    if (shifting && t < cycles) begin
       observed[chain][t] = scan_out[chain];
       source[chain] = advance(source[chain]);
       shifted[chain][t] = source[chain][0];
@@ -148,6 +221,7 @@ module scan_flush_tb;
 
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("unchained=%d", unchained));
+    void'($value$plusargs("enable_delay_ps=%d", enable_delay_ps));
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
       value = 0;
@@ -165,10 +239,22 @@ module scan_flush_tb;
       $finish(0);
     end
 
-    // shift
+    // into shift, flush, out of shift
+    switch_scan_enable(1'b1);
     wait (shift_count[0] == cycles && shift_count[CHAINS - 1] == cycles);
+    switch_scan_enable(1'b0);
+    @(posedge clk);
     #20;
     $display("shifted %0d cycles on clk and ring_clk at 10 ns, scan_en high", cycles);
+
+    if (enable_changes != 2) begin
+      $display("FAIL scan_en changed %0d times, not 2", enable_changes);
+      failures++;
+    end
+    if (enable_failures > 0) begin
+      $display("FAIL %0d breaches of the scan_en timing rule", enable_failures);
+      failures++;
+    end
 
     // compare each scan_out with its own scan_in
     for (int chain = 0; chain < CHAINS; chain++) begin
