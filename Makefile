@@ -80,23 +80,38 @@ check-clock:
 scan-flush:
 	tb/run_scan_flush.sh $(RESULTS)/6_final.v build/scanflush/$(FLOW_VARIANT).log
 
-# Hand-off views in build/views/<variant>: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC
-# Each Liberty view is written in a session of its own, since with both corners loaded the fast
-# view would get the slow corner's clock-to-output.
+# Hand-off views in build/views/<variant>: GDS, abstract LEF, netlist, SPEF, Liberty in func at SS,
+# TT and FF, and the SDC of each mode as sign-off reads it
+# Each Liberty view is written in a session of its own with one corner loaded, since with several
+# corners loaded the fast view gets the slow corner's clock-to-output.
 VIEWS = build/views/$(FLOW_VARIANT)
+VIEW_SCRIPT = $(CURDIR)/flow/sdc/views/write_view.tcl
+VIEW_FILES = $(addprefix $(VIEWS)/dulcimer_sic,.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+WRITE_VIEW = $(ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT)
 
-views:
-	$(ORFS) finish
-	$(ORFS) do-generate_abstract CORNERS=WC
-	$(ORFS) do-generate_abstract CORNERS=BC
+# The project's configuration names no typical corner, so TT takes the platform's libraries.
+TT_LIBRARIES = TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+views: finish
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/dulcimer_sic.gds
-	cp $(RESULTS)/dulcimer_sic.lef $(VIEWS)/dulcimer_sic.lef
-	cp $(RESULTS)/dulcimer_sic_WC.lib $(VIEWS)/dulcimer_sic_ss.lib
-	cp $(RESULTS)/dulcimer_sic_BC.lib $(VIEWS)/dulcimer_sic_ff.lib
 	cp $(RESULTS)/6_final.v $(VIEWS)/dulcimer_sic.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dulcimer_sic.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/dulcimer_sic.sdc
+# The abstract step also writes a Liberty from the flow's SDC into the results, which no view uses.
+	rm -f $(RESULTS)/dulcimer_sic.lef
+	$(ORFS) do-generate_abstract CORNERS=WC
+	cp $(RESULTS)/dulcimer_sic.lef $(VIEWS)/dulcimer_sic.lef
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=view_ss CORNERS=WC VIEW_FILE=$(CURDIR)/$(VIEWS)/dulcimer_sic_ss.lib
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=view_tt CORNERS=TC $(TT_LIBRARIES) VIEW_FILE=$(CURDIR)/$(VIEWS)/dulcimer_sic_tt.lib
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=view_ff CORNERS=BC VIEW_FILE=$(CURDIR)/$(VIEWS)/dulcimer_sic_ff.lib
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=view_func CORNERS=WC VIEW_MODE=func VIEW_FILE=$(CURDIR)/$(VIEWS)/dulcimer_sic_func.sdc
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=view_shift CORNERS=WC VIEW_MODE=shift VIEW_FILE=$(CURDIR)/$(VIEWS)/dulcimer_sic_shift.sdc
+	@status=0; \
+	for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
 
 # Whole build from the RTL to GDS, then the own checks and the sign-off command. It takes
 # hours, so it stays out of CI. Every check runs, and the target fails if any of them fails.
