@@ -1,43 +1,276 @@
-Integration notes
-=================
+Dulcimer-SIC integration notes
+==============================
 
-The modem carries one ``dulcimer_sic`` macro. This page lists what the chip's integration must provide and what it can rely on.
-The hand-off views (GDS, LEF, Liberty for each corner, the netlist, SPEF and the SDC of each mode) come from the routed database, which no run has produced yet.
+``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
+closed for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
+This page gives what the top must provide and what it can rely on. Figures that name run r04 come from the first full pass of the block, which did not sign off,
+and will be replaced by those of the final run.
 
-Placement and pins
-------------------
+Hand-off views
+--------------
 
-The ingest port is on the west edge, towards the OFDM demodulator, and the result stream is on the east edge, towards the positioning engine.
-The register ring, the clocks, the resets and the scan ports are on the north edge.
-Signals use M2 to M7 inside the block. M8 and M9 are free for the chip's power grid over the whole macro.
+``make views`` writes the views from the final database of a flow variant into ``build/views/<variant>/`` and fails if any of them is missing or empty.
 
-Power
------
+=============================================  ==================================================================================
+file                                           contents
+=============================================  ==================================================================================
+``dulcimer_sic.gds``                           layout
+``dulcimer_sic.lef``                           abstract: signal pins, ``VDD`` and ``VSS`` pins on M7, M1 to M7 obstructed
+``dulcimer_sic.v``                             final netlist, scan chains included
+``dulcimer_sic.spef``                          parasitics extracted from the final layout
+``dulcimer_sic_ss.lib``                        timing model in ``func`` at SS, 0.63 V, 100 C
+``dulcimer_sic_tt.lib``                        timing model in ``func`` at TT, 0.70 V, 25 C
+``dulcimer_sic_ff.lib``                        timing model in ``func`` at FF, 0.77 V, 0 C
+``dulcimer_sic_func.sdc``, ``_shift.sdc``      the block's constraints in each mode, as sign-off reads them
+=============================================  ==================================================================================
 
-``VDD`` and ``VSS`` are M7 straps across the macro. The chip's M8 straps must cross them and drop vias onto every strap they cross.
-The block's static drop analysis feeds each net at those crossings, and its share of the 3% drop budget is stated with the run in ``runs/``.
-Each SRAM is counted at 4 mW, as if it were accessed every cycle.
+Each timing model is written in a session with only its own corner loaded, from the ``func`` constraints on the built tree.
+The models carry the block's derates but not its clock uncertainty, which the top applies itself.
+They are written without the SDC's driving cells, so every arc starts from an ideal edge at the pin and the top's own drivers and wires are timed at the top.
+A driving cell on ``clk`` would otherwise add about 25 ps to every setup and clock-to-output figure.
 
-Clocks and resets
------------------
+The two SDC files are written by the timer after it has read the block's SDC on the final layout at SS, with the mode set as sign-off sets it.
+Their port delays refer to the register nearest the mean clock arrival (``-reference_pin``), and times are in ps and capacitances in fF, the units of the ASAP7 libraries.
+Apart from its units, the ``func`` file of run r04 matches the constraints that sign-off reported for that run line for line. In the ``shift`` file the timer picked other reference registers than sign-off did.
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. The block synchronizes ``rst_n`` and ``ring_rst_n`` itself,
-so either may be asserted and released at any time. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
-The block does not assume that ``clk`` is running while the ring is used, but a commit is copied only while it is.
+Outline and pins
+----------------
 
-Two rules fall to the surrounding logic:
+The macro is a rectangle of 278.748 um by 174.960 um (48,770 um2), and its core of 276.588 um by 172.800 um is inset 1.08 um (four rows) on every side (run r04).
+The SRAM row lies along the south edge, 84 um high, with the logic above it. The ingest port is on the west edge, towards the demodulator,
+and the result stream is on the east edge, towards the positioning engine. The register ring, the clocks, the resets and the scan ports are on the north edge.
 
-- The OFDM demodulator's grid stream must restart at a grid boundary whenever the block's core reset is applied. The block counts beats per grid and rejects a grid whose length differs from the configured shape, but the tail of a grid cut by a reset is accepted when its length happens to match the next shape.
-- The ring master sends at least one idle cycle after power-up and after a ring reset, and treats a frame that comes back without its acknowledge bit as refused.
+The macro must be placed in orientation N. Any other orientation moves the ports off the edges that face their partners,
+and a rotation would also turn the M7 supply straps parallel to the chip's M8 straps, so that no via could join them.
 
-Timing
+Signals use M2 to M7 inside the block, and the LEF obstructs M1 to M7 over the whole outline. M8 and M9 over the macro belong to the chip's power grid.
+Each pin is a shape 0.384 um deep at the die edge, and the top reaches it from outside the outline on the pin's own layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order
+     - position (um, run r04)
+     - pitch
+   * - west
+     - M4
+     - ``grid_tdata[0]`` to ``[127]``, ``grid_tvalid``, ``grid_tlast``, ``grid_tready``, south to north
+     - y = 1.740 to 173.244
+     - 1.32 um
+   * - east
+     - M4
+     - ``res_tdata[0]`` to ``[63]``, ``res_tvalid``, ``res_tlast``, ``res_tready``, south to north
+     - y = 85.740 to 173.196
+     - 1.33 um
+   * - north
+     - M5
+     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``,
+       ``clk``, ``rst_n``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``, ``scan_out[0]`` to ``[7]``, west to east
+     - x = 83.388 to 191.388
+     - 2.0 um
+
+``clk`` sits at x = 139.356 um, in the middle of the north edge, and ``ring_clk`` at x = 103.356 um.
+The result pins start above the SRAM row, so the east edge has no pin below y = 85 um.
+The floorplan script places the pins by these rules in every run. Run r04 drew them 0.048 um wide, and later runs draw them at the layer's minimum width at the same centres.
+
+Supply
 ------
 
-The port budgets are 650 ps outside the block on the ingest port (data, valid and last in, ready out), 450 ps on the result stream in both directions,
-and half the ``ring_clk`` period on the ring. They count from the mean arrival of ``clk`` at the block's registers, which the Liberty views include.
+``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 1.071 um to y = 173.889 um (run r04).
+
+=======  ======  ============================  ===========
+net      straps  x of the west edges (um)      pitch
+=======  ======  ============================  ===========
+``VSS``  26      3.508 to 273.508              10.8 um
+``VDD``  25      8.908 to 268.108              10.8 um
+=======  ======  ============================  ===========
+
+The straps of the two nets alternate 5.4 um apart. The chip's M8 straps run east to west across the macro and must drop a V7 via onto every strap of their own net that they cross.
+The block draws nothing from M8 or M9 and has no other supply connection.
+The static drop limit of 3% per rail covers the chip's grid and the block together, because the drops add, and the block's share is set by where the chip feeds it.
+
+PLACEHOLDER: the block's IR analysis assumes M8 straps at a pitch of [to be filled in] um, feeding each net at every crossing with its M7 straps, and gives a static drop of [to be filled in] on ``VDD`` and [to be filled in] on ``VSS`` (run [to be filled in]).
+
+Sign-off put the block's power at 95.4 mW at 1.0 GHz on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r04).
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz. They are asynchronous to each other, and every path between them stays inside the block,
+where the block's SDC bounds it. The top must not time the two clocks against each other at the macro.
+``clk`` feeds one tree for the registers and the eight SRAMs, and ``ring_clk`` a small tree of its own.
+
+The top balances the macro's clock pins against its own sinks with the block's mean insertion delay, because the port budgets below count from the mean arrival of each clock at the block's registers.
+The Liberty views carry the insertion delay inside every arc. The project's clock check on run r04 measured the trees on the final layout with extracted parasitics,
+with the SDC's BUFx4 driving each clock pin:
+
+=====================================================  ============  ============
+figure (run r04, ps)                                   SS            FF
+=====================================================  ============  ============
+``clk``, mean late arrival at its 13,114 registers     513.9         277.4
+``clk``, latest arrival (insertion delay)              583.7         332.9
+``clk``, skew                                          154.1         93.9
+``ring_clk``, mean late arrival at its 922 registers   271.6         139.9
+``ring_clk``, latest arrival                           281.4         145.0
+``ring_clk``, skew                                     19.7          10.6
+SRAM clock lead over its pair's channel registers      44.0 to 69.2  27.4 to 45.7
+=====================================================  ============  ============
+
+The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew. Run r04 misses both on ``clk``, so these figures will change.
+The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps binding at SS only.
+
+The budgets count from the mean of early and late arrival without a driving cell, as the Liberty views are written.
+In the sessions that wrote the r04 views this mean was 450.3 ps at SS, 322.9 ps at TT and 248.9 ps at FF for ``clk``, and 233.9 ps, 163.2 ps and 122.7 ps for ``ring_clk``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low and asynchronous at the pins, and either may be applied alone or both together, in any order.
+No flop resets asynchronously. Each reset passes a two-flop synchronizer on its own clock, so that clock must run while the reset is low, and the block may see the reset up to three cycles late.
+The handshakes at the ports go low one cycle before the logic behind them is reset, and on release they may rise one cycle after it, so no port completes a transfer on a reset edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ports while it is low
+     - ports after it
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - ``grid_tready``, ``res_tvalid`` and ``res_tlast`` are low, and ``res_tdata`` keeps its last value.
+       The ring keeps forwarding and executing frames.
+     - The handshakes may rise from the fourth ``clk`` cycle after ``rst_n`` rises. Both halves are empty, so ``grid_tready`` rises.
+       STATUS shows the core unconfigured, and occasion numbers start again at 0.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
+     - Every word still goes from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later, and no frame is executed. The streams carry on.
+     - The shadow and STATUS read 0, and the node executes nothing until it has seen an idle ring cycle. The core is not affected.
+   * - both
+     - each its own, as above
+     - as for each reset alone
+     - as for each reset alone
+
+A core reset ends any record in progress and any grid being ingested, and it clears both configuration sets, so the host must commit again.
+A commit that the core copied before or during the reset is lost. A ring reset drops a commit request that the core has not yet seen, while one that the core has copied stays pending.
+The first beat of every record has bit 63 set, so the positioning engine can drop a record cut short by a core reset.
+
+The demodulator's grid stream must restart with the block's core reset. The top resets the demodulator's output, or holds it and starts a fresh grid, whenever it asserts ``rst_n``.
+The block counts the beats of every grid, but after a reset it takes the tail of a cut grid as a new grid. For example, if a 1,024-beat grid is cut after 924 beats,
+its last 100 beats arrive as a grid of their own, and they are accepted when the next configuration happens to describe a 400-element grid.
+
+After power-up the outputs are unknown until each domain has been reset, so the top applies both resets with both clocks running.
+The ring forwarding register has no reset, and ``ring_out`` shows the input of two ``ring_clk`` cycles before. The ring master sends at least one idle cycle after power-up and after every ring reset.
+
+Port budgets and timing models
+------------------------------
+
+The ports' budgets count from the mean arrival of the port's clock at the block's registers. The top gets the outside share, and the block's paths get the rest less the 30 ps setup uncertainty.
+Every port register sits at its edge, and ``res_tready`` drives the load enable of the result output register directly.
+
+===============================================  ===============  ===========================================================
+port                                             outside          inside the block
+===============================================  ===============  ===========================================================
+``grid_tdata``, ``grid_tvalid``, ``grid_tlast``  650 ps           320 ps, pin to the input flops
+``grid_tready``                                  650 ps           320 ps, flop to pin
+``res_tready``                                   450 ps           520 ps, pin to the output register's load enable
+``res_tdata``, ``res_tvalid``, ``res_tlast``     450 ps           520 ps, flop to pin
+``ring_in_*``, ``ring_out_*``                    5.0 ns           4.97 ns
+``scan_in``, ``scan_out``, ``scan_en``           5.0 ns in shift  the rest of the 10 ns shift period
+===============================================  ===============  ===========================================================
+
+The timing models give setup, hold and clock-to-output against the edge at the ``clk`` pin, so each figure contains the block's insertion delay.
+A setup of -224.9 ps means that data may reach the pin up to 224.9 ps after the clock edge reaches it.
+The table gives the worst figure of each port group in the r04 views, with outputs loaded by 3 fF.
+The share inside the block is the clock-to-output less the mean arrival above, or the setup plus the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r04 views, ps)
+     - pins
+     - SS
+     - FF
+     - inside the block, SS
+   * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, setup
+     - latest of 130
+     - -224.9
+     - -139.7
+     - 225.4 of 320
+   * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, hold
+     - latest of 130
+     - 374.2
+     - 209.1
+     -
+   * - ``grid_tready``, clock to output
+     - latest edge
+     - 718.8
+     - 387.6
+     - 268.5 of 320
+   * - ``res_tready``, setup
+     - latest edge
+     - -96.3
+     - -14.7
+     - 354.0 of 520
+   * - ``res_tready``, hold
+     - latest edge
+     - 346.9
+     - 190.1
+     -
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
+     - latest of 66
+     - 679.6
+     - 354.0
+     - 229.3 of 520
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
+     - earliest of 66
+     - 622.7
+     - 329.7
+     -
+
+At FF the shares inside are 109.2 ps (grid inputs), 138.7 ps (``grid_tready``), 234.2 ps (``res_tready``) and 105.1 ps (result outputs).
+The hold figures lie below the mean arrival at both corners (374.2 ps against 450.3 ps at SS and 209.1 ps against 248.9 ps at FF for the grid inputs),
+so a top whose paths into the macro take at least the 0 ps minimum input delay of the block's SDC meets them.
 
 Scan
 ----
 
-There are eight chains, seven on ``clk`` and one on ``ring_clk``, between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` selects shift and also enables the clock gates.
-ASAP7's scan flops have only an inverted output, so a chain inverts its data once per flop, and a chain of odd length returns the complement of what went in.
+The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses clocks (run r04):
+
+===========  ============  ==========
+chains       clock         scan flops
+===========  ============  ==========
+0, 2, 4      ``clk``       1,874
+1, 3, 5, 6   ``clk``       1,873
+7            ``ring_clk``  922
+===========  ============  ==========
+
+In shift, ``scan_en`` is held at 1 and both clocks run at 10.0 ns (100 MHz), so a full load takes 1,874 shift cycles.
+``scan_en`` selects shift in every scan flop and also enables every clock gate.
+ASAP7's scan flops have only an inverted output, so a chain inverts its data once per flop, and a chain of odd length (1, 3, 5 and 6) returns the complement of what went in.
+
+``scan_en`` fans out to about 14,000 flops and clock gates, and the block times its changes over ten core periods.
+It may therefore change only with at least ten idle core clock cycles on each side. The change comes in the first 500 ps after a rising edge of ``clk``,
+``clk`` does not rise again in the 10 ns after that edge, and ``ring_clk`` does not rise in the 10 ns before or after it.
+At the 10 ns shift period ``clk`` meets this by itself, while ``ring_clk`` must leave out its pulses next to the change. ``scan_en`` never changes while ``clk`` runs at 1.0 GHz.
+The scan flush testbench checks every change of ``scan_en`` against this rule.
+
+What was not checked
+--------------------
+
+The views have not yet been used at the top, and no placement, routing or timing of the modem top has read the LEF or the timing models.
+Nothing has compared the timing models with the block's own timing of the same paths. The LEF obstructs M1 to M7 over the pin shapes as well,
+and whether the top's router reaches the signal pins and the M7 supply pins through that obstruction has not been tried.
+
+Sign-off times the ``func`` and ``shift`` modes only. The capture cycles of a scan test and the changes of ``scan_en`` between the modes are outside both,
+and the rule above rests on the flow's own constraints for ``scan_en``.
+
+Several figures are estimates:
+
+- The SRAM model is typical only, and the block's timing at SS and FF uses it at every corner with a 10% derate. The block's slack on every path into or out of an SRAM,
+  and every figure of the SS and FF views that depends on such a path, is therefore an estimate. The port arcs start or end at flops by design and pass through no SRAM.
+- The SRAM power is an assumption of 4 mW each, so the power and the IR drop rest on it.
+- The clock and port figures are those of run r04, whose tree misses its targets. The block also misses hold by 4.3 ps at FF on two scan-in paths, breaks the slew limit on 33 pins and has
+  58 width errors at the port pins. These are the block's open items, to be closed before the final views are issued.
