@@ -93,6 +93,85 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Loads below a net through plain buffers
+proc buffered_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend loads $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Shift mode with scan_en free
+# OpenSTA drops a cell's unconditional arcs between two pins once a conditional arc between them
+# is true. SE = 1 makes the clock gate's conditional CLK-to-GCLK fall arc true, so the rise arc,
+# which only the unconditional group carries, goes too and no gated register gets a clock. With
+# scan_en left free the gate keeps that rise arc, which is the kit's delay at SE = 1 as well.
+# This gives the shift tree exactly only if scan_en reaches nothing but SE pins, every gated
+# branch holds only buffers and every register takes the rising edge, so all three are checked.
+if {$mode eq "shift"} {
+  set strays 0
+  foreach iterm [buffered_loads [[$block findBTerm scan_en] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "SE" || ![regexp {^(SDFH|ICG)} [$master getName]]} {
+      fail "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([$master getName])"
+      incr strays
+    }
+  }
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [buffered_loads $output] {
+      # The tree builder's dummy loads drive nothing.
+      set drives 0
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set drives 1
+        }
+      }
+      if {$drives && [[$iterm getMTerm] getName] ni {CLK clk}} {
+        fail "gated branch of [$inst getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr strays
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  clock_update
+  set falling [llength [all_registers -fall_clock [all_clocks] -clock_pins]]
+  if {$falling > 0} {
+    fail "$falling register clock pins take a falling clock edge"
+    incr strays
+  }
+  if {$strays > 0} {
+    stop "shift mode cannot be timed with scan_en free"
+  }
+  pass "shift mode timed with scan_en free: it reaches only SE pins, and the gated branches of\
+    $gates clock gates hold only buffers down to rising-edge clock pins"
+}
 clock_update
 
 puts "Clock check of $database, $corner corner, $mode mode,\
