@@ -92,9 +92,9 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PLACE_DENSITY = 0.60
 
 # Routed-database ECO
-# eco.tcl runs as the density-fill stage's hook. That stage erases the repair and fill
-# variables, so the ECO gets its own.
-export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco.tcl
+# eco.tcl is not part of the flow yet. On r04's routed database its detailed_route routed every
+# net again (1.1 million violations at 30%, 40 GB) instead of the 83 touched ones, whether or not
+# the other nets kept their guides (trials e1 and e2, runs/r07_eco_trials.rst). `make eco` runs it.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0

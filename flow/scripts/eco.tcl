@@ -130,6 +130,21 @@ dict for {name net} $dirty {
 puts "eco: [llength $changed] cells new or resized, [dict size $dirty] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $eco_reports/congestion_eco.rpt
 
+# The router routes again every net that has guides, and global routing leaves guides on all
+# of them. On r04, that made the ECO a full detailed route (1.1 million violations at 30%,
+# 40 GB), so only the touched nets keep their guides.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "eco: $kept routed nets keep their wires"
+
 # Routing of the touched nets, fill and supplies
 detailed_route -output_drc $eco_reports/6_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 check_antennas -report_file $eco_reports/6_eco_antennas.log
