@@ -68,11 +68,13 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 check-cells:
 	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} openroad -no_init -exit -no_splash -threads 1 flow/scripts/check_cells.tcl
 
-# Slow corner against the targets, fast corner for the record; SPEF_FILE gives extracted parasitics
+# Both modes; slow corner against the targets, fast corner for the record; SPEF_FILE gives extracted parasitics
 check-clock:
 	@status=0; \
-	for corner in WC BC; do \
-	  ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=$$corner openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl || status=1; \
+	for mode in func shift; do \
+	  for corner in WC BC; do \
+	    ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} CORNER=$$corner MODE=$$mode openroad -no_init -exit -no_splash -threads 2 flow/scripts/check_clock.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -120,7 +122,7 @@ OWN_CHECKS = check-floorplan check-slices check-cells check-clock scan-flush
 signoff: views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  ODB_FILE=$(FINAL_ODB) $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
+	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	signoff run signoff/dulcimer_sic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/dulcimer_sic-$(FLOW_VARIANT) || status=1; \
 	exit $$status
