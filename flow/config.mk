@@ -92,6 +92,12 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PLACE_DENSITY = 0.60
 
 # Routed-database ECO
+# eco_swap.tcl runs as the density-fill stage's hook and swaps threshold voltages only, so
+# it needs no routing. A hold fix moves a cell to a slower Vt only if its setup slack keeps
+# ECO_SWAP_SETUP_ROOM (ps).
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco_swap.tcl
+export ECO_SWAP_SETUP_ROOM = 60
+
 # eco.tcl is not part of the flow yet. On r04's routed database its detailed_route routed every
 # net again (1.1 million violations at 30%, 40 GB) instead of the 83 touched ones, whether or not
 # the other nets kept their guides (trials e1 and e2, runs/r07_eco_trials.rst). `make eco` runs it.

@@ -1,0 +1,122 @@
+# Routed-database ECO by threshold-voltage swaps, on extracted parasitics
+
+# Runs as the density-fill stage's hook and writes 6_1_fill.odb. A cell and its other-Vt twins
+# share footprint and pins, so a swap needs no new placement or routing. Slew misses get a faster
+# driver, hold misses slower cells on their data paths where setup has room.
+set block [ord::get_db_block]
+set ::eco_ladder {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+
+# Twin of a master one step slower (+1) or faster (-1), or empty
+proc eco_twin {master step} {
+  set ladder $::eco_ladder
+  set name [$master getName]
+  foreach suffix $ladder {
+    if {[string match *$suffix $name]} {
+      set index [expr {[lsearch $ladder $suffix] + $step}]
+      if {$index < 0 || $index >= [llength $ladder]} {
+        return ""
+      }
+      set twin [[ord::get_db] findMaster "[string range $name 0 end-[string length $suffix]][lindex $ladder $index]"]
+      return [expr {$twin eq "NULL" ? "" : $twin}]
+    }
+  }
+  return ""
+}
+
+# Pins over the slew limit, from the checks report
+proc eco_slew_pins {} {
+  set file $::env(RESULTS_DIR)/6_eco_slew.txt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [get_pins $name]
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc eco_summary {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -violators
+}
+
+# Parasitics of the routed database, each corner
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+eco_summary "routed database, extracted"
+
+# Slew: faster drivers
+set swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [eco_slew_pins] {
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        dict set drivers [get_full_name [get_cells -of_objects $net_pin]] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set twin [eco_twin [$inst getMaster] -1]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      incr changed
+    }
+  }
+  incr swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $swaps drivers swapped to a faster Vt for slew"
+
+# Hold: slower cells on each missing path, where setup keeps the margin
+set setup_room $::env(ECO_SWAP_SETUP_ROOM)
+set hold_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set twin [eco_twin [$inst getMaster] 1]
+      if {$twin eq "" || [get_property $pin slack_max] < $setup_room} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr changed
+      break
+    }
+  }
+  incr hold_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
+
+eco_summary "after the swaps"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
