@@ -146,6 +146,29 @@ module                 job
 ``sic_clock_gate``     wrapper of one ``ICGx1_ASAP7_75t_R``
 =====================  ==========================================================================
 
+Size
+~~~~
+
+The statement of work estimated about 50,000 placed cells, from four lanes of about 10,000 cells and about 10,000 of shared logic.
+Trial synthesis at four lanes counted 103,939 cells (``runs/r01_trial_synthesis.rst``), and sign-off counts 97,032 of run r04's
+synthesized cells without buffers and ties.
+
+======================  ====================================================
+unit                    cells in trial synthesis
+======================  ====================================================
+each of four lanes      13,600 to 13,900 (1,400 of them the quarter-wave table)
+``sic_seq``             13,187
+``sic_peak``            12,074
+``sic_prs_gen``         6,515
+``sic_residual_ram``    4,634
+``sic_ring``            3,471
+``sic_result``          2,768
+``sic_ingest``          1,650
+======================  ====================================================
+
+The lanes, the sequencer and the peak detector are each near twice their estimates. Three lanes would miss the 4,200-cycle cancellation bound, so four stay, and the planned size is
+corrected to about 100,000 cells. The size check allows 1.5 times that. No function was cut or added to reach a count.
+
 Reset sequence
 ~~~~~~~~~~~~~~
 
