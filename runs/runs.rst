@@ -14,6 +14,8 @@ r03  detailed place  -15.8       -31       --         --         --         100,
 r04  sign-off (5)    +13.7       0         -4.3       0 (6)      58 (7)     112,598 (8)  15,286 (8)
 r05  clock tree (9)  --          --        --         --         --         --           --
 r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --           --
+k1   clock tree (11) --          --        --         --         --         --           --
+e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
 ===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -26,5 +28,7 @@ r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --  
 (8) Standard cells without taps on the final database; area from sign-off.
 (9) Four trees on r04's placed database, measured before repair; see the record.
 (10) Flow mode, both corners loaded, global-route parasitics, as the resizer printed them at the end of repair after global routing.
+(11) Clock gate copies on r04's placed database, with trials k2 to k5 beside it; see the record.
+(12) Swap-only ECO on r04's routed database, OpenRCX parasitics, both corners loaded; e1 and e2 (rerouting ECO) were stopped in detailed routing.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``.
