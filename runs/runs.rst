@@ -16,6 +16,7 @@ r05  clock tree (9)  --          --        --         --         --         --  
 r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --           --
 k1   clock tree (11) --          --        --         --         --         --           --
 e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
+f2   detailed place  +55.8 (13)  0         --         --         --         --           --
 ===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -30,5 +31,6 @@ e3   ECO (12)        +0.5        0         -4.3       --         --         --  
 (10) Flow mode, both corners loaded, global-route parasitics, as the resizer printed them at the end of repair after global routing.
 (11) Clock gate copies on r04's placed database, with trials k2 to k5 beside it; see the record.
 (12) Swap-only ECO on r04's routed database, OpenRCX parasitics, both corners loaded; e1 and e2 (rerouting ECO) were stopped in detailed routing.
+(13) Placement fences for the lanes and strips as a first pass on r07's netlist; ideal clocks; not adopted, see the record (r07 itself: +1.1 ps).
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``.
