@@ -91,14 +91,22 @@ puts "eco: $swaps drivers swapped to a faster Vt for slew"
 set setup_room $::env(ECO_SWAP_SETUP_ROOM)
 set hold_swaps 0
 for {set round 0} {$round < 6} {incr round} {
-  set changed 0
+  # Path objects die with the next timing update, so each path is read into names first.
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set outputs {}
     foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
       }
-      set cell [get_cells -of_objects $pin]
-      set inst [$block findInst [get_full_name $cell]]
+    }
+    lappend paths $outputs
+  }
+  set changed 0
+  foreach outputs $paths {
+    foreach name $outputs {
+      set pin [get_pins $name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
