@@ -4,6 +4,10 @@
 # share footprint and pins, so a swap needs no new placement or routing. Slew misses get a faster
 # driver, hold misses slower cells on their data paths where setup has room.
 set block [ord::get_db_block]
+
+# The stage has already copied 5_route.odb to 6_1_fill.odb. Removed here, so that a failed ECO
+# leaves no target behind for make to take as built (run r07 finished from such a copy).
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
 set ::eco_ladder {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 
 # Twin of a master one step slower (+1) or faster (-1), or empty
