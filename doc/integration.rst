@@ -94,7 +94,7 @@ The static drop limit of 3% per rail covers the chip's grid and the block togeth
 
 The chip's M8 straps must cross the macro at a pitch of 21.6 um or less for each rail, with ``VDD`` at y = 6.48 + 21.6k um and ``VSS`` half a pitch
 above it, at y = 17.28 + 21.6k um, in the macro's coordinates. The block's static IR analysis feeds each net only at those crossings
-(200 points on ``VDD``, 208 on ``VSS``) and gives 0.58% (4.09 mV) on ``VDD`` and 0.61% (4.27 mV) on ``VSS`` at TT (run r04, record r07_ir_feed_points).
+(200 points on ``VDD``, 208 on ``VSS``) and gives 0.80% on ``VDD`` and 0.91% on ``VSS`` at TT (run r07; run r04 gave 0.58% and 0.61%, record r07_ir_feed_points).
 The chip's own drop down to its M8 straps comes on top of these figures.
 
 Sign-off put the block's power at 98.7 mW at 1.0 GHz on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r07).

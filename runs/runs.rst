@@ -14,6 +14,7 @@ r03  detailed place  -15.8       -31       --         --         --         100,
 r04  sign-off (5)    +13.7       0         -4.3       0 (6)      58 (7)     112,598 (8)  15,286 (8)
 r05  clock tree (9)  --          --        --         --         --         --           --
 r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --           --
+r07  sign-off (14)   -6.7        -13.4     -9.1       0 (6)      0          106,929 (8)  15,272
 k1   clock tree (11) --          --        --         --         --         --           --
 e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
 f2   detailed place  +55.8 (13)  0         --         --         --         --           --
@@ -32,5 +33,6 @@ f2   detailed place  +55.8 (13)  0         --         --         --         --  
 (11) Clock gate copies on r04's placed database, with trials k2 to k5 beside it; see the record.
 (12) Swap-only ECO on r04's routed database, OpenRCX parasitics, both corners loaded; e1 and e2 (rerouting ECO) were stopped in detailed routing.
 (13) Placement fences for the lanes and strips as a first pass on r07's netlist; ideal clocks; not adopted, see the record (r07 itself: +1.1 ps).
+(14) Closure run; slack from sign-off as in (5); not one clean ``make signoff``, see the record.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``.
