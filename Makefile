@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan global-place place cts route finish
 .PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck clean-flow
-.PHONY: check-cells check-clock scan-flush views signoff image
+.PHONY: check-cells check-clock scan-flush views signoff signoff-checks signoff-run image
 
 all: place
 
@@ -115,17 +115,23 @@ views: finish
 	done; \
 	exit $$status
 
-# Whole build from the RTL to GDS, then the own checks and the sign-off command. It takes
-# hours, so it stays out of CI. Every check runs, and the target fails if any of them fails.
+# Whole build from the RTL to GDS, then the views, the own checks and the sign-off command side
+# by side. It takes hours, so it stays out of CI. Every check runs, and the target fails if any
+# of them fails.
 OWN_CHECKS = check-floorplan check-slices check-cells check-clock scan-flush
 
-signoff: views
+signoff: finish
+	$(MAKE) --no-print-directory -k -j3 -o finish views signoff-checks signoff-run
+
+signoff-checks: finish
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
+	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef $(MAKE) --no-print-directory -j1 $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/dulcimer_sic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/dulcimer_sic-$(FLOW_VARIANT) || status=1; \
 	exit $$status
+
+signoff-run: finish
+	signoff run signoff/dulcimer_sic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/dulcimer_sic-$(FLOW_VARIANT)
 
 # Reference model and four-state check
 model-test:
