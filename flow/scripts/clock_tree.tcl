@@ -6,9 +6,10 @@ set ::sram_clock_lead 60.0
 # Farthest tree buffer that may feed a pair's SRAM clock buffer, in um
 set ::sram_clock_reach 120.0
 
-# SRAM clock buffer and its rough delay, in ps
-set ::sram_clock_buffer BUFx4_ASAP7_75t_R
-set ::sram_clock_buffer_delay 35.0
+# SRAM clock buffers to choose from, and the delay buffer put ahead of one that is early
+# Run r07's BUFx4 drove the pair's 52 fF so slowly that no tap within reach hit the target.
+set ::sram_clock_masters {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set ::sram_clock_delay_master BUFx2_ASAP7_75t_R
 
 # Latest arrival of a rising edge of the clock at a pin, over the loaded corners, in ps
 proc clock_late_arrival {pin clock} {
@@ -163,9 +164,39 @@ proc clock_tap_choices {candidates x y wanted} {
   return [lsort -real -index 0 $choices]
 }
 
-# One buffer a pair, in the channel between the two clock pins, fed from the tree net whose
-# arrival puts the SRAM clocks the lead ahead of the lane's channel registers. The tap is
-# chosen again from the measured arrival until it lands within 8 ps or stops improving.
+# One buffer a pair, in the channel between the two clock pins, fed from the tree net and of
+# the strength that put the SRAM clocks the lead ahead of the lane's channel registers. Each
+# buffer's delay is measured for every strength, the tap and strength are chosen from those
+# delays, and then corrected from the measured arrival until it lands within 8 ps.
+proc clock_sram_arrival {pins clock} {
+  return [clock_mean [lmap pin $pins {clock_pin_arrival $pin $clock}]]
+}
+
+proc clock_sram_choice {candidates x y wanted_by_master} {
+  set best ""
+  dict for {master delay} $wanted_by_master {
+    foreach choice [clock_tap_choices $candidates $x $y $delay] {
+      lassign $choice cost net arrival
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $master]
+      }
+    }
+  }
+  return $best
+}
+
+# Tap net and strength of a pair's SRAM buffer, through its delay buffer if it has one
+proc clock_sram_set {block buffer delay net name} {
+  if {[[$buffer getMaster] getName] ne $name} {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+  }
+  set input [expr {$delay ne "" ? [$delay findITerm A] : [$buffer findITerm A]}]
+  if {[$input getNet] eq "NULL" || [[$input getNet] getName] ne [$net getName]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+
 proc clock_attach_srams {block detached clock} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set root [$block findNet [lindex $detached 0 1]]
@@ -186,8 +217,7 @@ proc clock_attach_srams {block detached clock} {
     lappend candidates [list $arrival [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net]
   }
 
-  # First tap from the tree arrival and a buffer estimate
-  set master [[ord::get_db] findMaster $::sram_clock_buffer]
+  # A buffer a pair on the nearest tap
   set buffers [dict create]
   dict for {pair halves} [slice_srams $block] {
     if {![dict exists $means $pair]} {
@@ -204,16 +234,17 @@ proc clock_attach_srams {block detached clock} {
       lassign [clock_iterm_centre $iterm] px py
       lappend xs [expr {$px / $dbu}]
       lappend ys [expr {$py / $dbu}]
-      lappend pins [list $iterm "[[dict get $halves $half] getName]/clk"]
+      lappend pins "[[dict get $halves $half] getName]/clk"
+      set iterms([lindex $pins end]) $iterm
     }
     set x [clock_mean $xs]
     set y [clock_mean $ys]
-    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-    set choices [clock_tap_choices $candidates $x $y [expr {$target - $::sram_clock_buffer_delay}]]
+    set choices [clock_tap_choices $candidates $x $y [expr {[dict get $means $pair] - $::sram_clock_lead}]]
     if {[llength $choices] == 0} {
       error "clock_attach_srams: no tree buffer within $::sram_clock_reach um of pair $pair"
     }
     lassign [lindex $choices 0] cost net arrival
+    set master [[ord::get_db] findMaster [lindex $::sram_clock_masters 0]]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$pair]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
@@ -222,56 +253,100 @@ proc clock_attach_srams {block detached clock} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     foreach pin $pins {
-      [lindex $pin 0] connect $output
+      $iterms($pin) connect $output
     }
-    dict set buffers $pair [list $target $arrival $x $y [lmap pin $pins {lindex $pin 1}]]
+    dict set buffers $pair [list $buffer $x $y $pins]
   }
 
-  # Tap again from the measured arrival
-  foreach pass {1 2 3} {
+  # Delay from the tap to the SRAM pins, each strength
+  set delays [dict create]
+  foreach name $::sram_clock_masters {
+    set master [[ord::get_db] findMaster $name]
+    dict for {pair entry} $buffers {
+      [lindex $entry 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    clock_update
+    dict for {pair entry} $buffers {
+      lassign $entry buffer x y pins
+      set input [clock_pin_arrival "[$buffer getName]/A" $clock]
+      dict set delays $pair $name [expr {[clock_sram_arrival $pins $clock] - $input}]
+    }
+  }
+
+  # Tap and strength, corrected from the measured arrival
+  # A correction shifts every strength's delay alike, since it comes from the wire to the tap.
+  # Taps lie about 40 ps apart, so the passes can swing about the target, and the closest
+  # setting seen is kept.
+  set delayed [dict create]
+  set taps [dict create]
+  set best [dict create]
+  foreach pass {1 2 3 4 5 6} {
+    dict for {pair entry} $buffers {
+      lassign $entry buffer x y pins
+      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+      set wanted [dict create]
+      dict for {name delay} [dict get $delays $pair] {
+        dict set wanted $name [expr {$target - $delay}]
+      }
+      lassign [clock_sram_choice $candidates $x $y $wanted] cost net arrival name
+      dict set taps $pair $arrival
+      clock_sram_set $block $buffer [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}] $net $name
+    }
     estimate_parasitics -placement
     set means [clock_channel_means $block $clock]
+    set settled 1
     dict for {pair entry} $buffers {
-      lassign $entry target tap x y pins
+      lassign $entry buffer x y pins
       set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-      set times [lmap pin $pins {clock_pin_arrival $pin $clock}]
-      set error [expr {[clock_mean $times] - $target}]
+      set measured [clock_sram_arrival $pins $clock]
+      set error [expr {$measured - $target}]
+      set name [[$buffer getMaster] getName]
+      set input [expr {[dict exists $delayed $pair] ? [[dict get $delayed $pair] findITerm A] : [$buffer findITerm A]}]
+      puts [format "clock_attach_srams: pass %d pair %s %s, target %.1f ps, measured %.1f ps" \
+        $pass $pair $name $target $measured]
+      if {![dict exists $best $pair] || abs($error) < abs([lindex [dict get $best $pair] 0])} {
+        dict set best $pair [list $error [[$input getNet] getName] $name]
+      }
       if {abs($error) <= 8.0} {
         continue
       }
-      lassign [lindex [clock_tap_choices $candidates $x $y [expr {$tap - $error}]] 0] cost net arrival
-      if {$arrival == $tap} {
-        continue
+      set settled 0
+
+      # Early with the latest tap in reach: a delay buffer ahead of the SRAM buffer
+      if {$error < -8.0 && ![dict exists $delayed $pair]} {
+        set latest [lindex [lsort -real -index 2 [clock_tap_choices $candidates $x $y 0.0]] end 2]
+        if {$latest ne "" && [dict get $taps $pair] >= $latest - 1.0} {
+          set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_delay_master] sram_clock_delay_$pair]
+          $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+          $delay setPlacementStatus PLACED
+          set between [odb::dbNet_create $block sram_clock_delayed_$pair]
+          $between setSigType CLOCK
+          set input [$buffer findITerm A]
+          set tapnet [$input getNet]
+          $input disconnect
+          [$delay findITerm A] connect $tapnet
+          [$delay findITerm Y] connect $between
+          $input connect $between
+          dict set delayed $pair $delay
+          dict unset best $pair
+        }
       }
-      set input [[$block findInst sram_clock_buffer_$pair] findITerm A]
-      $input disconnect
-      $input connect $net
-      dict set buffers $pair [list $target $arrival $x $y $pins]
+      dict for {other delay} [dict get $delays $pair] {
+        dict set delays $pair $other [expr {$delay + $error}]
+      }
+    }
+    if {$settled} {
+      break
     }
   }
 
-  # Between two tree levels and early: a second buffer in series adds about 20 ps
-  estimate_parasitics -placement
-  set means [clock_channel_means $block $clock]
+  # Closest setting seen
   dict for {pair entry} $buffers {
-    lassign $entry target tap x y pins
-    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-    set times [lmap pin $pins {clock_pin_arrival $pin $clock}]
-    puts [format "clock_attach_srams: pair %s target %.1f ps, measured %.1f ps" $pair $target [clock_mean $times]]
-    if {[clock_mean $times] - $target >= -15.0} {
-      continue
-    }
-    set delay [odb::dbInst_create $block $master sram_clock_delay_$pair]
-    $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block sram_clock_delayed_$pair]
-    $delayed setSigType CLOCK
-    [$delay findITerm A] connect [$block findNet sram_clock_$pair]
-    [$delay findITerm Y] connect $delayed
-    foreach pin $pins {
-      set iterm [[$block findInst [file dirname $pin]] findITerm clk]
-      $iterm disconnect
-      $iterm connect $delayed
+    if {[dict exists $best $pair]} {
+      lassign [dict get $best $pair] error net name
+      set delay [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}]
+      clock_sram_set $block [lindex $entry 0] $delay [$block findNet $net] $name
     }
   }
   global_connect
