@@ -93,9 +93,12 @@ export PLACE_DENSITY = 0.60
 
 # Routed-database ECO
 # eco_swap.tcl runs as the density-fill stage's hook and swaps threshold voltages only, so
-# it needs no routing. A hold fix moves a cell to a slower Vt only if its setup slack keeps
-# ECO_SWAP_SETUP_ROOM (ps).
+# it needs no routing. Setup is mended up to ECO_SWAP_SETUP_TARGET with faster cells that keep
+# ECO_SWAP_HOLD_ROOM of hold, and hold with slower cells that keep ECO_SWAP_SETUP_ROOM of
+# setup (ps).
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco_swap.tcl
+export ECO_SWAP_SETUP_TARGET = 15
+export ECO_SWAP_HOLD_ROOM = 15
 export ECO_SWAP_SETUP_ROOM = 60
 
 # eco.tcl is not part of the flow yet. On r04's routed database its detailed_route routed every

@@ -27,6 +27,46 @@ proc eco_twin {master step} {
   return ""
 }
 
+# Database instance of a timing pin
+# Database names escape brackets and slashes, so a lookup by the timing name misses flops and
+# tree buffers.
+proc eco_inst {pin} {
+  foreach object [sta::sta_to_db_pin $pin] {
+    if {$object ne "NULL" && $object ne "" && [catch {$object getInst} inst] == 0} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Output pins of a path's data part, from the endpoint back to the launching register
+# The launching register's clock pin ends it. Asking the timer whether a pin is a clock can
+# rebuild its clock network and free the path being read (signal 11), so the database's net
+# type decides.
+proc eco_path_outputs {path_end} {
+  set outputs {}
+  foreach pin [[$path_end path] pins] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        break
+      }
+    } elseif {$direction eq "output"} {
+      lappend outputs [get_full_name $pin]
+    }
+  }
+  return $outputs
+}
+
+# Swap through the timer
+# Swapping the master in the database alone left the timer with wrong delays in this session
+# (run r07's database read -945.6 ps of setup after the swaps, and +2.9 ps in a new session),
+# so swaps go through the timer's own cell replacement.
+proc eco_swap {pin twin} {
+  replace_cell [get_cells -of_objects $pin] [$twin getName]
+}
+
 # Pins over the slew limit, from the checks report
 proc eco_slew_pins {} {
   set file $::env(RESULTS_DIR)/6_eco_slew.txt
@@ -47,6 +87,8 @@ proc eco_summary {title} {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -violators
+  report_checks -path_delay max -format end -group_path_count 3
+  report_checks -path_delay min -format end -group_path_count 3
 }
 
 # Parasitics of the routed database, each corner
@@ -68,19 +110,19 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin [eco_slew_pins] {
     foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
       if {[get_property $net_pin direction] eq "output"} {
-        dict set drivers [get_full_name [get_cells -of_objects $net_pin]] 1
+        set inst [eco_inst $net_pin]
+        if {$inst ne ""} {
+          dict set drivers [$inst getName] [list $inst $net_pin]
+        }
       }
     }
   }
   set changed 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
+  dict for {name entry} $drivers {
+    lassign $entry inst net_pin
     set twin [eco_twin [$inst getMaster] -1]
     if {$twin ne ""} {
-      $inst swapMaster $twin
+      eco_swap $net_pin $twin
       incr changed
     }
   }
@@ -91,34 +133,61 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $swaps drivers swapped to a faster Vt for slew"
 
+# Setup: a faster cell on each path under the target, where hold keeps its room
+# The flow's own mode reads the port budgets about 10 ps looser than sign-off does, so setup
+# is mended up to a target above zero.
+set setup_target $::env(ECO_SWAP_SETUP_TARGET)
+set hold_room $::env(ECO_SWAP_HOLD_ROOM)
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set paths [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
+    eco_path_outputs $path_end
+  }]
+  set changed 0
+  foreach outputs $paths {
+    foreach name $outputs {
+      set pin [get_pins $name]
+      set inst [eco_inst $pin]
+      if {$inst eq "" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set twin [eco_twin [$inst getMaster] -1]
+      if {$twin eq "" || [get_property $pin slack_min] < $hold_room} {
+        continue
+      }
+      eco_swap $pin $twin
+      incr changed
+      break
+    }
+  }
+  incr setup_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $setup_swaps cells swapped to a faster Vt for setup"
+
 # Hold: slower cells on each missing path, where setup keeps the margin
 set setup_room $::env(ECO_SWAP_SETUP_ROOM)
 set hold_swaps 0
 for {set round 0} {$round < 6} {incr round} {
   # Path objects die with the next timing update, so each path is read into names first.
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set outputs {}
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs [get_full_name $pin]
-      }
-    }
-    lappend paths $outputs
-  }
+  set paths [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    eco_path_outputs $path_end
+  }]
   set changed 0
   foreach outputs $paths {
     foreach name $outputs {
       set pin [get_pins $name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      set inst [eco_inst $pin]
+      if {$inst eq "" || [[$inst getMaster] isBlock]} {
         continue
       }
       set twin [eco_twin [$inst getMaster] 1]
       if {$twin eq "" || [get_property $pin slack_max] < $setup_room} {
         continue
       }
-      $inst swapMaster $twin
+      eco_swap $pin $twin
       incr changed
       break
     }
