@@ -50,22 +50,66 @@ set_load 3 [all_outputs]
 
 # Budgets count from the mean arrival of the capturing clock at its registers
 source /opt/signoff/sdc.tcl
-set at_clk [at_mean_arrival clk]
+
+# Port references in the flow's own mode
+# Sign-off times one corner at a time, each with the register nearest that corner's mean. The
+# flow times both corners in one session, where the register nearest both means misled it in
+# run r07: grid_tdata[124] read +2.9 ps of setup in the flow against -6.7 ps at sign-off, and
+# the flow put five hold buffers on that input where sign-off read +42 ps of hold at FF. In
+# its own mode the flow takes the slow corner's register for setup and the fast corner's for
+# hold.
+proc flow_reference {clock side} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] < 2} {
+    return [at_mean_arrival $clock]
+  }
+  set corners [lsort -real -stride 2 -index 1 $means]
+  set corner [expr {$side eq "max" ? [lindex $corners end-1] : [lindex $corners 0]}]
+  set best ""
+  dict for {pin times} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} {
+      continue
+    }
+    set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  return [list -clock $name -reference_pin [lindex $best 1]]
+}
+
+if {$sdc_mode eq "flow"} {
+  set at_clk [flow_reference clk max]
+  set at_clk_min [flow_reference clk min]
+} else {
+  set at_clk [at_mean_arrival clk]
+  set at_clk_min $at_clk
+}
 set at_ring_clk [at_mean_arrival ring_clk]
+
+# Hold budgets of the clk ports, against their own reference where it differs
+set clk_min [list {*}$at_clk_min -min 0]
+if {$at_clk_min ne $at_clk} {
+  lappend clk_min -add_delay
+}
 
 # Grid ingest on clk
 set grid_inputs [get_ports {grid_tdata[*] grid_tvalid grid_tlast}]
 set_input_delay {*}$at_clk -max 650 $grid_inputs
-set_input_delay {*}$at_clk -min 0 $grid_inputs
+set_input_delay {*}$clk_min $grid_inputs
 set_output_delay {*}$at_clk -max 650 [get_ports grid_tready]
-set_output_delay {*}$at_clk -min 0 [get_ports grid_tready]
+set_output_delay {*}$clk_min [get_ports grid_tready]
 
 # Result stream on clk
 set_input_delay {*}$at_clk -max 450 [get_ports res_tready]
-set_input_delay {*}$at_clk -min 0 [get_ports res_tready]
+set_input_delay {*}$clk_min [get_ports res_tready]
 set res_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
 set_output_delay {*}$at_clk -max 450 $res_outputs
-set_output_delay {*}$at_clk -min 0 $res_outputs
+set_output_delay {*}$clk_min $res_outputs
 
 # Register ring on ring_clk
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
@@ -80,9 +124,9 @@ set_output_delay {*}$at_ring_clk -min 0 $ring_outputs
 set scan_clk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] $scan_clk_inputs
-set_input_delay {*}$at_clk -min 0 $scan_clk_inputs
+set_input_delay {*}$clk_min $scan_clk_inputs
 set_output_delay {*}$at_clk -max [expr {$clk_period / 2}] $scan_clk_outputs
-set_output_delay {*}$at_clk -min 0 $scan_clk_outputs
+set_output_delay {*}$clk_min $scan_clk_outputs
 set_input_delay {*}$at_ring_clk -max [expr {$ring_period / 2}] [get_ports {scan_in[7]}]
 set_input_delay {*}$at_ring_clk -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$at_ring_clk -max [expr {$ring_period / 2}] [get_ports {scan_out[7]}]
