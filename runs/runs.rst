@@ -18,6 +18,8 @@ r07  sign-off (14)   -6.7        -13.4     -9.1       0 (6)      0          106,
 k1   clock tree (11) --          --        --         --         --         --           --
 e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
 f2   detailed place  +55.8 (13)  0         --         --         --         --           --
+t3   clock tree (15) +10.3 (10)  0 (10)    +3.4 (10)  --         --         --           --
+e7   ECO (16)        +35.1       --        -6.3       --         --         --           --
 ===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -34,5 +36,9 @@ f2   detailed place  +55.8 (13)  0         --         --         --         --  
 (12) Swap-only ECO on r04's routed database, OpenRCX parasitics, both corners loaded; e1 and e2 (rerouting ECO) were stopped in detailed routing.
 (13) Placement fences for the lanes and strips as a first pass on r07's netlist; ideal clocks; not adopted, see the record (r07 itself: +1.1 ps).
 (14) Closure run; slack from sign-off as in (5); not one clean ``make signoff``, see the record.
+(15) SRAM clock attach by tap and strength and per-corner port references, on r07's placed database; flow mode, after repair at
+     the tree, estimated wires. t1 and t2 are earlier versions; see the record.
+(16) Swap ECO with setup swaps on r07's routed database, judged in a new session in flow mode with OpenRCX parasitics;
+     e4 to e6 are earlier versions; see the record.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``.
