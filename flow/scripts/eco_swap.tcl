@@ -134,8 +134,8 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $swaps drivers swapped to a faster Vt for slew"
 
 # Setup: a faster cell on each path under the target, where hold keeps its room
-# The flow's own mode reads the port budgets about 10 ps looser than sign-off does, so setup
-# is mended up to a target above zero.
+# Setup is mended up to a target above zero, since the flow's mode and sign-off's func mode
+# still pick their reference registers in sessions of different corners.
 set setup_target $::env(ECO_SWAP_SETUP_TARGET)
 set hold_room $::env(ECO_SWAP_HOLD_ROOM)
 set setup_swaps 0
