@@ -52,8 +52,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Strong buffers shorten every level of the tree: trial r05c gave 563 ps of insertion and 91 ps
-# of skew against 616 ps and 159 ps with BUFx4 to BUFx12. CTS_ARGS replaces the flow's flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
+# of skew against 616 ps and 159 ps with BUFx4 to BUFx12. SLVT buffers took r07's placement from
+# 566 ps and 152 ps to 414 ps and 99 ps, with 1,598 hold buffers at the tree against 2,873
+# (trials t3 and t7). CTS_ARGS replaces the flow's flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 # Clock gates are split into copies of at most 48 registers each, placed at their registers'
 # centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
 # 91 ps of skew to 504 ps and 74 ps (trial k1, runs/r07_clock_gates.rst).

@@ -6,10 +6,15 @@ set ::sram_clock_lead 60.0
 # Farthest tree buffer that may feed a pair's SRAM clock buffer, in um
 set ::sram_clock_reach 120.0
 
+# Most loads below a tree net that may feed a pair's SRAM clock buffer
+# A pair's buffer and its wire on an upper level of the H-tree delayed half of the registers by
+# 9 ps and took the skew from 121 to 152 ps at the tree (trial t3).
+set ::sram_clock_tap_loads 1000
+
 # SRAM clock buffers to choose from, and the delay buffer put ahead of one that is early
 # Run r07's BUFx4 drove the pair's 52 fF so slowly that no tap within reach hit the target.
-set ::sram_clock_masters {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set ::sram_clock_delay_master BUFx2_ASAP7_75t_R
+set ::sram_clock_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set ::sram_clock_delay_master BUFx2_ASAP7_75t_SL
 
 # Latest arrival of a rising edge of the clock at a pin, over the loaded corners, in ps
 proc clock_late_arrival {pin clock} {
@@ -92,6 +97,33 @@ proc clock_tree_buffers {net} {
     }
   }
   return $found
+}
+
+# Loads below a tree net through plain buffers, with a gate or a register counting as one
+proc clock_net_loads {net memo_name} {
+  upvar $memo_name memo
+  set name [$net getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [clock_net_loads [$output getNet] memo]
+      }
+    }
+  }
+  set memo($name) $count
+  return $count
 }
 
 # Mean late arrival at each lane's channel registers: dict pair -> ps
@@ -205,10 +237,13 @@ proc clock_attach_srams {block detached clock} {
   }
   set means [clock_channel_means $block $clock]
 
-  # Tree taps with their arrival and place
+  # Tree taps with their arrival and place, below the upper levels
   set candidates {}
   foreach candidate [clock_tree_buffers $root] {
     lassign $candidate driver pin net
+    if {[clock_net_loads $net loads] > $::sram_clock_tap_loads} {
+      continue
+    }
     set arrival [clock_pin_arrival $pin $clock]
     if {$arrival eq ""} {
       continue
@@ -341,12 +376,46 @@ proc clock_attach_srams {block detached clock} {
     }
   }
 
-  # Closest setting seen
+  # Closest setting seen, then one more choice for a pair that the others' settings moved
   dict for {pair entry} $buffers {
     if {[dict exists $best $pair]} {
       lassign [dict get $best $pair] error net name
       set delay [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}]
       clock_sram_set $block [lindex $entry 0] $delay [$block findNet $net] $name
+    }
+  }
+  estimate_parasitics -placement
+  set means [clock_channel_means $block $clock]
+  set retried [dict create]
+  dict for {pair entry} $buffers {
+    lassign $entry buffer x y pins
+    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+    set error [expr {[clock_sram_arrival $pins $clock] - $target}]
+    if {abs($error) <= 12.0} {
+      continue
+    }
+    set delay [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}]
+    set input [expr {$delay ne "" ? [$delay findITerm A] : [$buffer findITerm A]}]
+    dict set retried $pair [list $error [[$input getNet] getName] [[$buffer getMaster] getName] $delay]
+    set wanted [dict create]
+    dict for {name value} [dict get $delays $pair] {
+      dict set wanted $name [expr {$target - $value - $error}]
+    }
+    lassign [clock_sram_choice $candidates $x $y $wanted] cost net arrival name
+    clock_sram_set $block $buffer $delay $net $name
+  }
+  if {[dict size $retried] > 0} {
+    estimate_parasitics -placement
+    set means [clock_channel_means $block $clock]
+    dict for {pair previous} $retried {
+      lassign [dict get $buffers $pair] buffer x y pins
+      lassign $previous error net name delay
+      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+      set now [expr {[clock_sram_arrival $pins $clock] - $target}]
+      puts [format "clock_attach_srams: pair %s chosen again, %.1f ps off the target against %.1f ps" $pair $now $error]
+      if {abs($now) > abs($error)} {
+        clock_sram_set $block $buffer $delay [$block findNet $net] $name
+      }
     }
   }
   global_connect
