@@ -1,5 +1,5 @@
-Trials beside run r09: SRAM clocks, port references and the swap ECO
-=====================================================================
+Trials beside run r09: clock tree, SRAM clocks, port references and the swap ECO
+================================================================================
 
 Run r09 is the clean ``make signoff`` from commit 5c5b18d. While it ran, we took the three misses that run r07 left in timing
 and slew back to their causes, on r07's own databases, at four threads. The fixes are committed after 5c5b18d, so r09 does not
@@ -80,6 +80,34 @@ e7's setup target sat 20 ps above the budget because of the guard band in force 
 between ``wr_word`` registers, whose path is RVT already. The ECO session itself still reports nonsense setup after the swaps
 (-1,331.4 ps in e7) that no group report shows. The final report stage times the written database again, and that is the figure
 we use.
+
+Clock tree threshold voltage (t4 to t8)
+---------------------------------------
+
+Every tree so far was built of RVT buffers, the first Vt the flow names. Each of its ten levels took 35 to 43 ps at SS in t3, and
+the tree builder's balancing left the skew where the levels add up. t4 and t6 built the same tree in LVT, t7 and t8 in SLVT.
+While reading t3's paths we also found that the new SRAM attach had hung a pair's buffer, with its wire, on a level-1 net of the
+H-tree (fanout 3, 25.6 fF against 9.0 fF in r07), which delayed half of the registers by 9 ps. From t6 on, a tap may feed at most
+1,000 loads. t8 also builds the SRAM buffers in SLVT and chooses once more for a pair that the other pairs' settings moved.
+
+All figures are from the project's clock check at SS in ``func`` on the database after repair at the tree, with estimated wires.
+On r07, those figures were 556.3 ps and 120.7 ps at the tree and 517.3 ps and 118.9 ps after routing.
+
+=====  =========================  ==============  =========  ==============  ============  ==============
+trial  tree buffers, SRAM taps    insertion (ps)  skew (ps)  SRAM leads      hold buffers  setup / hold
+=====  =========================  ==============  =========  ==============  ============  ==============
+r07    RVT, any tap               556.3           120.7      18.2 to 103.0   3,355         +11.9 / +4.3
+t3     RVT, any tap               566.5           151.9      47.9 to 76.0    2,873         +10.3 / +3.4
+t4     LVT, any tap               454.4           110.4      47.5 to 62.7    1,764         +20.0 / +9.9
+t6     LVT, upper levels barred   449.0           97.5       52.5 to 58.9    1,787         +12.2 / +9.9
+t7     SLVT, upper levels barred  413.6           98.9       48.6 to 94.2    1,598         +13.1 / +9.8
+t8     SLVT, SLVT SRAM buffers    413.6           105.6      54.5 to 63.1    1,685         +30.7 / +9.7
+=====  =========================  ==============  =========  ==============  ============  ==============
+
+t8 is the committed setting. Its late end is the same register in every trial (``u_seq/read_pipe_q[0][68]``) and its early end
+``u_lane_3/product_sum_q[123]``, so the skew is set by the builder's balance between those branches and not by the buffers.
+Insertion still misses the 400 ps plan by 14 ps at the tree. At FF, t8 reads 290.7 ps and 91.4 ps.
+t8's database after repair at the tree has 22.9% SLVT cells (limit 32%; r07 routed: 20.8%).
 
 Not checked
 -----------

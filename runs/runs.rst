@@ -19,6 +19,7 @@ k1   clock tree (11) --          --        --         --         --         --  
 e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
 f2   detailed place  +55.8 (13)  0         --         --         --         --           --
 t3   clock tree (15) +10.3 (10)  0 (10)    +3.4 (10)  --         --         --           --
+t8   clock tree (17) +30.7 (10)  0 (10)    +9.7 (10)  --         --         105,040      15,129
 e7   ECO (16)        +35.1       --        -6.3       --         --         --           --
 ===  ==============  ==========  ========  =========  =========  =========  ===========  ==========
 
@@ -40,5 +41,7 @@ e7   ECO (16)        +35.1       --        -6.3       --         --         --  
      the tree, estimated wires. t1 and t2 are earlier versions; see the record.
 (16) Swap ECO with setup swaps on r07's routed database, judged in a new session in flow mode with OpenRCX parasitics;
      e4 to e6 are earlier versions; see the record.
+(17) SLVT clock tree and SRAM buffers, SRAM taps below the H-tree's upper levels, on r07's placed database, as (15); t4 to t7
+     are the other trees; cells and area from the cell check after repair at the tree.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``.
