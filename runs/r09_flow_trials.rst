@@ -109,6 +109,9 @@ t8 is the committed setting. Its late end is the same register in every trial (`
 Insertion still misses the 400 ps plan by 14 ps at the tree. At FF, t8 reads 290.7 ps and 91.4 ps.
 t8's database after repair at the tree has 22.9% SLVT cells (limit 32%; r07 routed: 20.8%).
 
+t8 then went through global routing and its repair: no overflow, 754,357 um of wire, setup +17.2 ps and hold +10.0 ps in flow mode,
+and 149 more hold buffers, 1,834 in all against 3,522 in r07 and 2,676 in r09 at the same point.
+
 Not checked
 -----------
 
