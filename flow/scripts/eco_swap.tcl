@@ -95,9 +95,22 @@ proc eco_summary {title} {
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+
+# Extraction in a session of its own
+# OpenRCX rewrites the wires of the database that it extracts, and the database written after it
+# in run r09 had lost the router's patch shapes: 31,899 V1 enclosure markers and 10 missing M2
+# pieces in the GDS. The routed database here stays as the router left it.
+set extract [open $::env(RESULTS_DIR)/6_eco_extract.tcl w]
+puts $extract "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $extract "define_process_corner -ext_model_index 0 X"
+puts $extract "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extract "write_spef $::env(RESULTS_DIR)/6_eco.spef"
+close $extract
+file delete $::env(RESULTS_DIR)/6_eco.spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(RESULTS_DIR)/6_eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $::env(RESULTS_DIR)/6_eco.spef]} {
+  error "eco: extraction wrote no 6_eco.spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
