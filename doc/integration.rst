@@ -3,8 +3,8 @@ Dulcimer-SIC integration notes
 
 ``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
-This page gives what the top must provide and what it can rely on. Figures that name run r07 come from the release candidate.
-The few that still name run r04, the first full pass of the block, were not measured again in run r07.
+This page gives what the top must provide and what it can rely on. Figures that name run r09 come from the build of release 1.0, the block's one clean run from RTL to sign-off.
+The few that still name run r04, the first full pass of the block, were not measured again since.
 
 Hand-off views
 --------------
@@ -36,7 +36,7 @@ Apart from its units, the ``func`` file of run r04 matches the constraints that 
 Outline and pins
 ----------------
 
-The macro is a rectangle of 278.856 um by 175.230 um (48,864 um2), and its core of 276.696 um by 173.070 um is inset 1.08 um (four rows) on every side (run r07).
+The macro is a rectangle of 278.748 um by 174.960 um (48,769.8 um2), and its core of 276.588 um by 172.800 um is inset 1.08 um (four rows) on every side (run r09).
 The SRAM row lies along the south edge, 84 um high, with the logic above it. The ingest port is on the west edge, towards the demodulator,
 and the result stream is on the east edge, towards the positioning engine. The register ring, the clocks, the resets and the scan ports are on the north edge.
 
@@ -52,34 +52,34 @@ Each pin is a shape 0.384 um deep at the die edge, and the top reaches it from o
    * - edge
      - layer
      - ports, in order
-     - position (um, run r07)
+     - position (um, run r09)
      - pitch
    * - west
      - M4
      - ``grid_tdata[0]`` to ``[127]``, ``grid_tvalid``, ``grid_tlast``, ``grid_tready``, south to north
-     - y = 1.740 to 173.484
+     - y = 1.740 to 173.244
      - 1.32 um
    * - east
      - M4
      - ``res_tdata[0]`` to ``[63]``, ``res_tvalid``, ``res_tlast``, ``res_tready``, south to north
-     - y = 85.740 to 173.484
+     - y = 85.740 to 173.196
      - 1.33 um
    * - north
      - M5
      - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``,
        ``clk``, ``rst_n``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``, ``scan_out[0]`` to ``[7]``, west to east
-     - x = 83.436 to 191.436
+     - x = 83.388 to 191.388
      - 2.0 um
 
-``clk`` sits at x = 139.452 um, in the middle of the north edge, and ``ring_clk`` at x = 103.452 um.
+``clk`` sits at x = 139.356 um, in the middle of the north edge, and ``ring_clk`` at x = 103.356 um.
 The result pins start above the SRAM row, so the east edge has no pin below y = 85 um.
-The floorplan script places the pins by these rules in every run, but the exact centres follow the die. Run r07 draws each pin 0.024 um wide, the layer's minimum,
-and its die is 0.27 um taller than that of run r04, so its centres lie up to 0.29 um from those of run r04. The top must take the pin shapes from the LEF of the run it integrates.
+The floorplan script places the pins by these rules in every run, but the exact centres follow the die. Run r09 draws each pin 0.024 um wide, the layer's minimum,
+and its die, fixed since then, is 0.27 um shorter and 0.108 um narrower than that of run r07, so its centres lie up to 0.29 um from those of run r07. The top must take the pin shapes from the LEF of the run it integrates.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 1.071 um to y = 174.159 um (run r07).
+``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 1.071 um to y = 173.889 um (run r09).
 
 =======  ======  ============================  ===========
 net      straps  x of the west edges (um)      pitch
@@ -94,10 +94,10 @@ The static drop limit of 3% per rail covers the chip's grid and the block togeth
 
 The chip's M8 straps must cross the macro at a pitch of 21.6 um or less for each rail, with ``VDD`` at y = 6.48 + 21.6k um and ``VSS`` half a pitch
 above it, at y = 17.28 + 21.6k um, in the macro's coordinates. The block's static IR analysis feeds each net only at those crossings
-(200 points on ``VDD``, 208 on ``VSS``) and gives 0.80% on ``VDD`` and 0.91% on ``VSS`` at TT (run r07; run r04 gave 0.58% and 0.61%, record r07_ir_feed_points).
+(200 points on ``VDD``, 208 on ``VSS``) and gives 0.83% on ``VDD`` and 0.98% on ``VSS`` at TT (run r09; run r07 gave 0.80% and 0.91%, record r07_ir_feed_points).
 The chip's own drop down to its M8 straps comes on top of these figures.
 
-Sign-off put the block's power at 98.7 mW at 1.0 GHz on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r07).
+Sign-off put the block's power at 98.5 mW at 1.0 GHz on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r09).
 
 Clocks
 ------
@@ -107,27 +107,28 @@ where the block's SDC bounds it. The top must not time the two clocks against ea
 ``clk`` feeds one tree for the registers and the eight SRAMs, and ``ring_clk`` a small tree of its own.
 
 The top balances the macro's clock pins against its own sinks with the block's mean insertion delay, because the port budgets below count from the mean arrival of each clock at the block's registers.
-The Liberty views carry the insertion delay inside every arc. The project's clock check on run r07 measured the trees on the final layout with extracted parasitics,
+The Liberty views carry the insertion delay inside every arc. The project's clock check on run r09 measured the trees on the final layout with extracted parasitics,
 with the SDC's BUFx4 driving each clock pin. The ``shift`` mode gave the same figures as ``func``:
 
 =====================================================  ============  ============
-figure (run r07, ps)                                   SS            FF
+figure (run r09, ps)                                   SS            FF
 =====================================================  ============  ============
-``clk``, mean late arrival at its 13,114 registers     461.7         268.1
-``clk``, latest arrival (insertion delay)              517.3         303.5
-``clk``, skew                                          118.9         74.1
-``ring_clk``, mean late arrival at its 922 registers   279.3         153.3
-``ring_clk``, latest arrival                           289.0         161.7
-``ring_clk``, skew                                     19.3          16.1
-SRAM clock lead over its pair's channel registers      14.9 to 98.0  11.8 to 63.9
+``clk``, mean late arrival at its 13,114 registers     457.3         264.5
+``clk``, latest arrival (insertion delay)              495.7         295.7
+``clk``, skew                                          81.4          53.9
+``ring_clk``, mean late arrival at its 922 registers   278.8         153.2
+``ring_clk``, latest arrival                           293.1         166.2
+``ring_clk``, skew                                     23.1          19.7
+SRAM clock lead over its pair's channel registers      20.0 to 91.0  15.2 to 62.6
 =====================================================  ============  ============
 
-The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew. Run r07 still misses both on ``clk``, so these figures may change.
+The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew. Run r09 still misses both on ``clk``, and the flow has changed its tree since, so these figures will change.
 The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps binding at SS only.
-Every SRAM of run r07 misses that window at SS. Pairs 0 to 2 lead by 14.9 to 25.1 ps and pair 3 by 96.5 to 98.0 ps.
+In run r09 only pair 2 is inside that window at SS (44.0 and 45.7 ps). Pair 0 leads by 88.3 and 91.0 ps, pair 1 by 36.4 and 38.1 ps and pair 3 by 20.0 and 21.7 ps.
+Hold at the SRAM inputs is met at every corner all the same.
 
 The budgets count from the mean of early and late arrival without a driving cell, as the Liberty views are written.
-In the sessions that wrote the r07 views this mean was 391.8 ps at SS, 294.1 ps at TT and 236.7 ps at FF for ``clk``, and 229.3 ps, 166.4 ps and 130.5 ps for ``ring_clk``.
+In the sessions that wrote the r09 views this mean was 386.9 ps at SS, 289.9 ps at TT and 232.9 ps at FF for ``clk``, and 229.3 ps, 166.3 ps and 130.3 ps for ``ring_clk``.
 
 Resets
 ------
@@ -188,61 +189,61 @@ port                                             outside          inside the blo
 
 The timing models give setup, hold and clock-to-output against the edge at the ``clk`` pin, so each figure contains the block's insertion delay.
 A setup of -143.5 ps means that data may reach the pin up to 143.5 ps after the clock edge reaches it.
-The table gives the worst figure of each port group in the r07 views, with outputs loaded by 3 fF.
+The table gives the worst figure of each port group in the r09 views, with outputs loaded by 3 fF (``flow/scripts/view_figures.py`` reads them).
 The share inside the block is the clock-to-output less the mean arrival above, or the setup plus the mean arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r07 views, ps)
+   * - figure (run r09 views, ps)
      - pins
      - SS
      - FF
      - inside the block, SS
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, setup
      - latest of 130
-     - -143.5
-     - -121.9
-     - 248.3 of 320
+     - -149.8
+     - -123.0
+     - 237.1 of 320
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, hold
      - latest of 130
-     - 262.7
-     - 181.3
+     - 289.0
+     - 186.6
      -
    * - ``grid_tready``, clock to output
      - latest edge
-     - 632.0
-     - 367.4
-     - 240.2 of 320
+     - 600.6
+     - 348.5
+     - 213.7 of 320
    * - ``res_tready``, setup
      - latest edge
-     - -16.2
-     - -11.4
-     - 375.6 of 520
+     - -56.8
+     - -44.9
+     - 330.1 of 520
    * - ``res_tready``, hold
      - latest edge
-     - 269.9
-     - 175.0
+     - 273.0
+     - 174.6
      -
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - latest of 66
-     - 624.5
-     - 351.3
-     - 232.7 of 520
+     - 604.8
+     - 341.1
+     - 217.9 of 520
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - earliest of 66
-     - 550.4
-     - 315.0
+     - 555.8
+     - 316.4
      -
 
-At FF the shares inside are 114.8 ps (grid inputs), 130.7 ps (``grid_tready``), 225.3 ps (``res_tready``) and 114.6 ps (result outputs).
-The hold figures lie below the mean arrival at both corners (262.7 ps against 391.8 ps at SS and 181.3 ps against 236.7 ps at FF for the grid inputs),
+At FF the shares inside are 109.9 ps (grid inputs), 115.6 ps (``grid_tready``), 188.0 ps (``res_tready``) and 108.2 ps (result outputs).
+The hold figures lie below the mean arrival at both corners (289.0 ps against 386.9 ps at SS and 186.6 ps against 232.9 ps at FF for the grid inputs),
 so a top whose paths into the macro take at least the 0 ps minimum input delay of the block's SDC meets them.
 
 Scan
 ----
 
-The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses clocks (run r07):
+The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses clocks (run r09):
 
 ===========  ============  ==========
 chains       clock         scan flops
@@ -277,6 +278,6 @@ Several figures are estimates:
 - The SRAM model is typical only, and the block's timing at SS and FF uses it at every corner with a 10% derate. The block's slack on every path into or out of an SRAM,
   and every figure of the SS and FF views that depends on such a path, is therefore an estimate. The port arcs start or end at flops by design and pass through no SRAM.
 - The SRAM power is an assumption of 4 mW each, so the power and the IR drop rest on it.
-- The clock and port figures are those of run r07, whose tree misses its insertion, skew and SRAM lead targets. Sign-off of run r07 did not pass.
-  It misses setup at SS by 6.7 ps on 6 endpoints (worst ``grid_tdata[124]`` to its input flop) and hold at FF by 9.1 ps on 22 endpoints (worst ``u_lane_2/wr_word[86]`` into SRAM ``u_sram_a2``),
-  breaks the slew limit on 3 pins at SS, and has a die of 48,864 um2 against the 48,780 um2 goal. These are the block's open items, to be closed before the final views are issued.
+- The clock and port figures are those of run r09, whose tree misses its insertion, skew and SRAM lead targets, and the flow has changed the tree since.
+  Sign-off of run r09 did not pass. It misses setup at SS by 0.5 ps on one endpoint (``grid_tdata[114]`` to its input flop), and its LVS finds
+  10 short M2 wire pieces of the database missing from the GDS. These are the block's open items, to be closed before the final views are issued.

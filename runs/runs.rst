@@ -15,6 +15,7 @@ r04  sign-off (5)    +13.7       0         -4.3       0 (6)      58 (7)     112,
 r05  clock tree (9)  --          --        --         --         --         --           --
 r06  global route    +10.7 (10)  0 (10)    +3.8 (10)  0 (6)      --         --           --
 r07  sign-off (14)   -6.7        -13.4     -9.1       0 (6)      0          106,929 (8)  15,272
+r09  sign-off (18)   -0.5        -0.5      met (5)    0 (6)      0          106,048 (8)  15,202
 k1   clock tree (11) --          --        --         --         --         --           --
 e3   ECO (12)        +0.5        0         -4.3       --         --         --           --
 f2   detailed place  +55.8 (13)  0         --         --         --         --           --
@@ -43,5 +44,6 @@ e7   ECO (16)        +35.1       --        -6.3       --         --         --  
      e4 to e6 are earlier versions; see the record.
 (17) SLVT clock tree and SRAM buffers, SRAM taps below the H-tree's upper levels, on r07's placed database, as (15); t4 to t7
      are the other trees; cells and area from the cell check after repair at the tree.
+(18) One clean ``make signoff`` from commit 5c5b18d; slack as in (5), hold met in every mode and corner; LVS open, see the record.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``.
