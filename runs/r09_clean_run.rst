@@ -70,7 +70,16 @@ all 180,058 patch shapes, as many as r07's final database.
 Two pending rows of commit 5c5b18d were written for r07, for the slew pins and the die area. Both items passed in r09, and sign-off
 fails a row under which nothing fails, so ``electrical`` and ``goals`` failed on the rows alone. They are removed after the run.
 
-The release bars were run on the same build from a second clone of 5c5b18d, beside the recorded run. It had not ended when this record was first written.
+The release bars were run on the same build from a second clone of 5c5b18d, beside the recorded run, at four threads. With pending rows not accepted, it had failed lvs, electrical, slack
+and routing after 95 minutes (gatesim passed at 5,400 s)::
+
+    FAIL  lvs          6 of 7 items passed, 615 s
+    FAIL  electrical   13 of 14 items passed, 1114 s
+    FAIL  slack        35 of 36 items passed, 1127 s
+    FAIL  routing      5 of 21 items passed, 4436 s
+
+It was still running drc and mutants, with rtl to come, when the session landed, and the landing stopped it, so it gave no verdict
+line.
 
 Own checks
 ----------

@@ -14,7 +14,7 @@ synthesis to GDS, the views, the project's own checks and `signoff run` in both 
 The verdict is SIGNOFF FAIL with 22 checks passed (failed: routing, drc, lvs, electrical, goals; open: slack). Hold, slew and the die area now pass, and setup misses by 0.5 ps on one grid input register at SS.
 DRC, LVS and the routing rules failed, all from one fault found in the run: the swap ECO extracted parasitics in the session that wrote the final database,
 the extractor rewrote the routed wires, and the router's 179,013 patch shapes were lost. The ECO now extracts in a session of its own (trial e8 keeps every patch).
-Two pending rows written for run r07 had become stale (sign-off fails such a row), and the project's clock check misses insertion, skew and the SRAM clock lead. Release 1.0 is this build: `signoff run signoff/dulcimer_sic.toml --release` ran on it beside the recorded run, and its verdict is recorded in `runs/r09_clean_run.rst` once it ends.
+Two pending rows written for run r07 had become stale (sign-off fails such a row), and the project's clock check misses insertion, skew and the SRAM clock lead. Release 1.0 is this build of commit `5c5b18d` and is not signed off. `signoff run signoff/dulcimer_sic.toml --release` ran on it beside the recorded run and had failed lvs, electrical, slack and routing when the session landed. It was stopped there, before drc, mutants, rtl and its verdict line, so release 1.0 has no verdict of its own yet.
 Figures below come from run r09, built and judged at commit `5c5b18d`, unless a row names another run.
 
 After run r09 the flow took four changes that were tried on run r07's databases but have not been through a full build (`runs/r09_flow_trials.rst`):
