@@ -540,3 +540,270 @@ proc clock_clone_gates {block limit} {
   }
   return [list $gates $copies]
 }
+
+# Branch trim after the tree
+# The builder balances gated against ungated branches coarsely: on run r07's placement (trial t8)
+# 12 registers on one leaf sat at 413.6 ps behind a 37 ps wire, and the 28 registers of one gate
+# copy, hung on an upper level, at 308.1 ps, while most registers lay between 320 and 400 ps.
+# Such a branch is moved to another tap of the ungated tree: its leaf buffer's input, or its
+# clock gate's clock pin.
+
+# Farthest tap for a moved branch, in um, and most loads below that tap
+set ::clock_trim_reach 60.0
+set ::clock_trim_tap_loads 1000
+
+# Root pin of each branch of the clock's registers: dict root iterm name -> {iterm registers}
+# A branch is the registers below one clock gate, or, on the ungated tree, below one leaf buffer.
+proc clock_trim_branches {block clock} {
+  set root [[$block findBTerm $clock] getNet]
+  set branches [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    # Database names escape brackets, so the lookup goes through the timer's pin.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set branch ""
+    # Up through plain buffers to a clock gate, or to the leaf buffer on the ungated tree
+    set leaf ""
+    set steps 0
+    while {$net ne "NULL" && $steps < 40} {
+      incr steps
+      if {[$net getName] eq [$root getName]} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if {[string match ICG* [$master getName]]} {
+        set branch [[$driver getInst] findITerm CLK]
+        break
+      }
+      if {![regexp {^BUFx} [$master getName]]} {
+        break
+      }
+      if {$leaf eq ""} {
+        set leaf [[$driver getInst] findITerm A]
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$branch eq ""} {
+      set branch $leaf
+    }
+    if {$branch eq "" || [$branch getNet] eq "NULL"} {
+      continue
+    }
+    set key "[[$branch getInst] getName]/[[$branch getMTerm] getName]"
+    if {![dict exists $branches $key]} {
+      dict set branches $key [list $branch {}]
+    }
+    set entry [dict get $branches $key]
+    dict set branches $key [list [lindex $entry 0] [concat [lindex $entry 1] [list [get_full_name $pin]]]]
+  }
+  return $branches
+}
+
+# Parasitics of the two nets that a move touches, estimated again on their own: on t8's tree
+# this gave the same arrivals as estimating the whole block, in 0.2 s against 30 s.
+proc clock_trim_estimate {nets} {
+  foreach net $nets {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      error "clock_trim: the timer has no net [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  clock_update
+}
+
+# Branch trim by the clock check's own figures: the latest register arrival against the insertion
+# limit and the spread of all arrivals against the skew limit, each less a margin. Each step
+# takes the branch that sets the latest or the earliest arrival, tries its six taps whose
+# predicted arrival comes nearest the middle of the allowed band (the tap's arrival, the wire to
+# it at the present wire's delay per um, and the branch's own delay below its root pin), and keeps
+# the try that lowers the excess most. A branch that no tap improves is left on its tap; a moved
+# branch may be taken again.
+proc clock_trim_excess {early late insertion skew} {
+  return [expr {max(0.0, $late - $insertion) + max(0.0, $late - $early - $skew)}]
+}
+
+# Spans of every branch and of all registers: {dict key -> {early late}} {early late mean}
+proc clock_trim_spans {branches clock} {
+  set spans [dict create]
+  set all_early ""
+  set all_late ""
+  set sum 0.0
+  set count 0
+  dict for {key entry} $branches {
+    set times {}
+    foreach pin [lindex $entry 1] {
+      set time [clock_pin_arrival $pin $clock]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    dict set spans $key [list $early $late]
+    set sum [expr {$sum + [tcl::mathop::+ {*}$times]}]
+    incr count [llength $times]
+    if {$all_early eq "" || $early < $all_early} {
+      set all_early $early
+    }
+    if {$all_late eq "" || $late > $all_late} {
+      set all_late $late
+    }
+  }
+  return [list $spans [list $all_early $all_late [expr {$count ? $sum / $count : 0.0}]]]
+}
+
+proc clock_trim {block clock insertion skew steps} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+  set branches [clock_trim_branches $block $clock]
+
+  # Taps of the ungated tree below its upper levels, with their place
+  set candidates {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    if {[string match sram_clock* [$net getName]] || [clock_net_loads $net loads] > $::clock_trim_tap_loads} {
+      continue
+    }
+    lassign [$driver getLocation] cx cy
+    lappend candidates [list $pin [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net]
+  }
+
+  lassign [clock_trim_spans $branches $clock] spans all
+  lassign $all early late mean
+  set excess [clock_trim_excess $early $late $insertion $skew]
+  puts [format "clock_trim: %d branches, %.1f to %.1f ps, excess %.1f ps" [dict size $branches] $early $late $excess]
+  set fixed [dict create]
+  set moved 0
+  for {set step 0} {$step < $steps && $excess > 0.0} {incr step} {
+    # The branch at either end that lies farther from the mean, and is not yet settled
+    set pick ""
+    set far -1.0
+    dict for {key span} $spans {
+      if {[dict exists $fixed $key]} {
+        continue
+      }
+      lassign $span b_early b_late
+      foreach {end distance} [list late [expr {$b_late - $mean}] early [expr {$mean - $b_early}]] {
+        if {($end eq "late" && $b_late < $late - 2.0) || ($end eq "early" && $b_early > $early + 2.0)} {
+          continue
+        }
+        if {$distance > $far} {
+          set far $distance
+          set pick $key
+        }
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    dict set fixed $pick 1
+    lassign [dict get $branches $pick] iterm pins
+    lassign [dict get $spans $pick] b_early b_late
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set tap_arrival [clock_pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock]
+    set root_arrival [clock_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock]
+    if {$tap_arrival eq "" || $root_arrival eq ""} {
+      continue
+    }
+    lassign [clock_iterm_centre $iterm] px py
+    set x [expr {$px / $dbu}]
+    set y [expr {$py / $dbu}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set present [expr {abs($dx / $dbu - $x) + abs($dy / $dbu - $y)}]
+    set middle [expr {($b_early + $b_late) / 2.0}]
+    set own_delay [expr {$middle - $root_arrival}]
+    set per_um [expr {min(1.0, max(0.1, ($root_arrival - $tap_arrival) / max(5.0, $present)))}]
+    set target [expr {$insertion - $skew / 2.0}]
+    set own ""
+    if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+      set own [[[$iterm getInst] findITerm Y] getNet]
+    }
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate pin cx cy tap
+      if {[$tap getName] eq [$net getName] || ($own ne "" && $own ne "NULL" && [$tap getName] eq [$own getName])} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $::clock_trim_reach} {
+        continue
+      }
+      set arrival [clock_pin_arrival $pin $clock]
+      if {$arrival eq ""} {
+        continue
+      }
+      set predicted [expr {$arrival + $per_um * $distance + $own_delay}]
+      lappend ranked [list [expr {abs($predicted - $target) + 0.05 * $distance}] $tap $predicted]
+    }
+    set best ""
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 5] {
+      lassign $item cost tap predicted
+      $iterm disconnect
+      $iterm connect $tap
+      clock_trim_estimate [list $net $tap]
+      lassign [clock_trim_spans $branches $clock] try_spans try_all
+      lassign $try_all t_early t_late
+      set try_excess [clock_trim_excess $t_early $t_late $insertion $skew]
+      lassign [dict get $try_spans $pick] n_early n_late
+      puts [format "clock_trim:   %s on %s: predicted %.1f, branch %.1f-%.1f, all %.1f-%.1f, excess %.1f ps" \
+        $pick [$tap getName] $predicted $n_early $n_late $t_early $t_late $try_excess]
+      if {$try_excess < $excess - 0.5 && ($best eq "" || $try_excess < [lindex $best 0])} {
+        set best [list $try_excess $tap]
+      }
+      $iterm disconnect
+      $iterm connect $net
+      clock_trim_estimate [list $net $tap]
+    }
+    if {$best eq ""} {
+      puts [format "clock_trim: %s, %d registers at %.1f-%.1f ps, left on its tap" $pick [llength $pins] $b_early $b_late]
+      continue
+    }
+    lassign $best try_excess tap
+    $iterm disconnect
+    $iterm connect $tap
+    clock_trim_estimate [list $net $tap]
+    lassign [clock_trim_spans $branches $clock] new_spans new_all
+    lassign $new_all new_early new_late new_mean
+    set new_excess [clock_trim_excess $new_early $new_late $insertion $skew]
+    # In trial t12 one kept move read 4.9 ps worse once made than in its try (1.6 against 6.5 ps of
+    # excess); such a move is undone, and the branch stays on its tap.
+    if {$new_excess > $excess} {
+      puts [format "clock_trim: %s on %s read %.1f ps of excess once made, against %.1f ps in its try; undone" \
+        $pick [$tap getName] $new_excess $try_excess]
+      $iterm disconnect
+      $iterm connect $net
+      clock_trim_estimate [list $net $tap]
+      continue
+    }
+    dict unset fixed $pick
+    set spans $new_spans
+    lassign $new_all early late mean
+    set excess $new_excess
+    incr moved
+    puts [format "clock_trim: %s, %d registers from %.1f-%.1f ps to tap %s: all %.1f to %.1f ps, excess %.1f ps" \
+      $pick [llength $pins] $b_early $b_late [$tap getName] $early $late $excess]
+  }
+  estimate_parasitics -placement
+  clock_update
+  return [list [dict size $branches] $moved $early $late]
+}

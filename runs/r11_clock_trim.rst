@@ -1,0 +1,69 @@
+Clock branch trim (trials t12 and t13)
+======================================
+
+The SLVT tree of run r11 misses the clock check's targets at SS already at the tree: ``clk`` insertion 425.4 ps and skew
+103.2 ps against 400 ps and 80 ps, with estimated wires. The spread is not spread evenly. Most registers arrive between 320 ps and
+400 ps, and a few branches sit outside that band:
+
+- the latest registers hang on leaf buffers that lie far from their tap (``clkbuf_leaf_218_clk_regs`` and
+  ``clkbuf_leaf_219_clk_regs``, 3 and 12 registers, at 398.4 to 425.4 ps);
+- the earliest are whole clock-gate copies that the builder hung on an upper level of the tree (for example
+  ``u_lane_0/u_gate_run/u_icg_copy16``, 27 registers at 322.2 ps).
+
+The builder balances gated against ungated branches only coarsely (``signoff help closing``, clock gates), so these branches
+come out of every tree we built. The same pattern was read on trial t8's tree on run r07's placement in the session before r11.
+
+Method
+------
+
+``clock_trim`` (``flow/scripts/clock_tree.tcl``) runs in ``cts_post.tcl`` after the tree and ahead of the SRAM attach. It takes
+each register's branch root, which is the clock gate's ``CLK`` pin or, on the ungated tree, the leaf buffer's input. Then, for at most 16 steps, it
+takes the branch that sets the latest or the earliest arrival and lies farther from the mean. It ranks the taps of the ungated tree
+within 60 um by predicted arrival against the middle of the allowed band, and tries the best six. After each try it estimates the two
+touched nets again and reads every register's arrival. The move that lowers the excess most is kept. The excess is the latest
+arrival over 390 ps plus the spread over 70 ps, which is the clock check's 400 ps and 80 ps less 10 ps each. A kept move that
+reads worse once made than in its try is undone. That happened once in t12, where the tries of one step drifted by up to 2.6 ps
+from their restored state. Estimating two nets took 0.2 s where estimating the whole block took 30 s, with the same arrivals
+(measured on t8's tree in the session before r11).
+
+Earlier versions ran in the session before r11 on trial t8's tree. Their logs were lost with that machine, and the figures are
+the ones written down then: standalone on t8's ``4_1_cts.odb``, 413.6 ps and 105.6 ps went to 389.2 ps and 69.3 ps in five moves.
+In the flow (trial t11), whole-block estimates after every try took about 6 minutes a step, and branches once moved were never taken again.
+After six steps t11 read 311.6 to 389.2 ps and it was stopped.
+
+Trials
+------
+
+Both trials start from run r11's own placed database (``3_place.odb``, commit 107784d) at four threads, beside r11's detailed
+route, so the only difference from r11 is the trim. Trial t12 ran the version without the undo step through global routing. Trial t13 ran
+the committed version, with ``CLOCK_TRIM=1``, through the tree. The figures come from the project's clock check on each ``4_1_cts.odb``
+(``func``, estimated wires), the flow logs for slack and hold buffers, and for r11 from the same check on r11's ``4_1_cts.odb``.
+
+======================================  ==================  ==================  ==================
+figure                                  r11 (no trim)       t12                 t13
+======================================  ==================  ==================  ==================
+branches moved                          --                  6 of 538            4 of 538
+``clk`` insertion, SS                   425.4 ps            396.4 ps            392.2 ps
+``clk`` skew, SS                        103.2 ps            74.4 ps             70.2 ps
+``clk`` insertion and skew, FF          301.7 ps, 92.4 ps   269.7 ps, 59.0 ps   269.7 ps, 60.3 ps
+SRAM clock leads, SS                    50.5 to 60.2 ps     52.6 to 60.7 ps     50.5 to 59.6 ps
+clock check at the tree                 CLOCK FAIL          CLOCK PASS          CLOCK PASS
+setup after repair at the tree          -14.8 ps            -12.6 ps            -14.8 ps
+hold buffers at the tree                1,628               1,486               1,608
+setup and hold after global routing     +11.4 ps, +10.0 ps  +10.1 ps, +10.0 ps  not run
+hold buffers at global routing          175                 142                 not run
+wire at global routing                  755,132 um          754,808 um          not run
+the tree step at four threads           --                  11 min 4 s          12 min 34 s
+======================================  ==================  ==================  ==================
+
+The setup figure at the tree is one clock-gate enable (``u_lane_0/u_gate_run/u_icg_copy16/ENA``) in all three. Repair after global
+routing mends it, as in r10 and r11. The SS leads stay inside the 40 to 80 ps window, since the SRAM attach measures the channel
+registers after the trim. At FF the leads read 23.5 to 43.1 ps in t12 and t13, as in r11, where the window does not bind.
+
+Verdict
+-------
+
+The trim meets the clock check's targets at the tree with no cost in slack or wire. It is in the flow behind ``CLOCK_TRIM = 1`` and
+is off by default, so ``make signoff`` at this commit builds what run r11 built. It has not been through detailed routing and
+extraction, and the routed figures of r11 (``r11_clean_run.rst``) show how much the insertion grows after the tree. The 10 ps margin was
+chosen before that figure existed. The next full run should set ``CLOCK_TRIM=1`` and judge the trim on the routed, extracted block.
