@@ -807,3 +807,108 @@ proc clock_trim {block clock insertion skew steps} {
   clock_update
   return [list [dict size $branches] $moved $early $late]
 }
+
+# Far registers on the ungated tree
+# The builder's sink clustering can hang a register on a leaf buffer far away: in run r11,
+# u_prs_gen/select_q[15] sat 116 um from clkbuf_leaf_218_clk_regs, which it shared with two SRAM
+# channel registers, and its clock pin slewed 64.8 ps at TT against sign-off's 60 ps. Each
+# register on the ungated tree whose leaf driver lies more than limit um away (Manhattan) moves
+# to the leaf net of the ungated tree whose driver is within half that distance and whose output
+# arrival comes nearest the present driver's. Only nets of the ungated tree, which carry the
+# plain clock through buffers alone, are taken, so no register changes its clock gate.
+set ::clock_far_leaf_loads 40
+# The new leaf's driver must switch within this many ps of the present one. Without this bound, in
+# trial t14, u_ingest/port_last (a port register) went to a trunk net 112 ps earlier.
+set ::clock_far_arrival_window 25.0
+
+proc clock_rehang_far {block clock limit} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+  # Leaf nets of the ungated tree: their driver's place and output pin
+  set ungated [dict create]
+  set leaves {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    dict set ungated [$net getName] 1
+    if {[string match sram_clock* [$net getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  set moved 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^S?DF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $ungated [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] rx ry
+    set rx [expr {$rx / $dbu}]
+    set ry [expr {$ry / $dbu}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set present [expr {abs($dx / $dbu - $rx) + abs($dy / $dbu - $ry)}]
+    if {$present <= $limit} {
+      continue
+    }
+    set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set reference [clock_pin_arrival $driver_pin $clock]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_pin lx ly
+      if {[$leaf_net getName] eq [$net getName]} {
+        continue
+      }
+      set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+      if {$distance > $limit / 2.0} {
+        continue
+      }
+      set arrival [clock_pin_arrival $leaf_pin $clock]
+      if {$arrival eq "" || $reference eq ""} {
+        continue
+      }
+      set cost [expr {abs($arrival - $reference)}]
+      if {$cost > $::clock_far_arrival_window} {
+        continue
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $leaf_net $distance $arrival]
+      }
+    }
+    set before [clock_late_arrival $pin $clock]
+    if {$best eq ""} {
+      puts [format "clock_rehang_far: %s %.1f um from its driver, no leaf within %.1f um and %.1f ps; left" \
+        [get_full_name $pin] $present [expr {$limit / 2.0}] $::clock_far_arrival_window]
+      continue
+    }
+    lassign $best cost leaf_net distance arrival
+    $iterm disconnect
+    $iterm connect $leaf_net
+    clock_trim_estimate [list $net $leaf_net]
+    incr moved
+    puts [format "clock_rehang_far: %s from %s (%.1f um, register at %.1f ps) to %s (%.1f um, driver at %.1f ps against %.1f), register at %.1f ps" \
+      [get_full_name $pin] [$net getName] $present $before [$leaf_net getName] $distance $arrival $reference [clock_late_arrival $pin $clock]]
+  }
+  return $moved
+}

@@ -11,11 +11,15 @@ source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
+# ungated tree (run r11: one register 116 um from its leaf broke sign-off's clock slew at TT).
+set far [clock_rehang_far $block clk 60.0]
+puts "cts_post: $far far registers moved to a near leaf"
+
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
-# ahead of the SRAM attach, which measures the channel registers' arrival. Only with
-# CLOCK_TRIM = 1: run r11, the closure run, was built without it, and it has been tried through
-# global routing only (trial t12, runs/r11_clock_trim.rst).
+# ahead of the SRAM attach, which measures the channel registers' arrival. CLOCK_TRIM = 0 leaves
+# it out; run r11 was built without it (trials t12 to t14, runs/r11_clock_trim.rst).
 if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
   lassign [clock_trim $block clk 390.0 70.0 16] branches moved early late
   puts [format "cts_post: clock trim moved %d of %d branches, registers at %.1f to %.1f ps" $moved $branches $early $late]
