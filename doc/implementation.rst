@@ -61,6 +61,12 @@ The SRAM view is typical only, and its 50 ps hold on ``wd_in``, ``addr_in``, ``w
 A write register within 2 um of its pin gives only 30 to 40 ps of data delay, so we schedule the SRAM clock pins about 60 ps ahead of the channel registers.
 This costs setup margin on the write path, which has most of a cycle to spare, and adds it to the read path.
 
+After the tree is built, two steps correct what the builder leaves. A register of the ungated tree that hangs more than 60 um from its leaf
+buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
+sign-off's clock slew). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
+ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie 10 ps inside the targets below.
+``CLOCK_TRIM=0`` leaves this second step out (``runs/r11_clock_trim.rst``).
+
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks
 about 60 ps ahead of the mean arrival at the lane's ``rd_word_q`` and ``wr_word_q`` registers. Where the nearest tree levels straddle the target
@@ -77,7 +83,7 @@ skew over each clock's registers            at most 80 ps
 SRAM clock lead over the channel registers  40 to 80 ps
 ==========================================  ==================
 
-The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``), so the Liberty limits that the sign-off command checks are the only ones.
+The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``). The sign-off command holds clock pins to 60 ps of slew at TT, and data pins to the Liberty limits.
 
 Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that load rarely.
 Flops are swapped to scan flops and stitched by location in the flow into eight chains, seven on ``clk`` and one on ``ring_clk``, so that no chain crosses clocks.

@@ -60,6 +60,28 @@ The setup figure at the tree is one clock-gate enable (``u_lane_0/u_gate_run/u_i
 routing mends it, as in r10 and r11. The SS leads stay inside the 40 to 80 ps window, since the SRAM attach measures the channel
 registers after the trim. At FF the leads read 23.5 to 43.1 ps in t12 and t13, as in r11, where the window does not bind.
 
+Trial t14: far registers and the trim through routing
+-----------------------------------------------------
+
+Run r11 failed sign-off on one clock pin's slew at TT (``r11_clean_run.rst``): the builder hung ``u_prs_gen/select_q[15]`` on a leaf
+buffer 116 um away. ``clock_rehang_far`` now runs first in ``cts_post.tcl``. It moves each register of the ungated tree that lies
+more than 60 um from its leaf driver to the leaf net whose driver is within 30 um and switches within 25 ps of the present driver.
+Its first version had no arrival bound and moved ``u_ingest/port_last``, a port register, to a trunk net whose driver switched 112 ps
+earlier (388.9 to 255.9 ps at the register). That try was stopped in its tree step, and the bound was added. With the bound, ``select_q[15]``
+went to ``clknet_leaf_80_clk_regs`` (16.1 um; 425.4 to 370.7 ps), and ``port_last`` (97.3 um) stayed, since no leaf within 30 um
+switches within 25 ps of its driver.
+
+Trial t14 ran this change and the trim (``CLOCK_TRIM=1``, now the default) on r11's placement: the tree and global route at four
+threads, then detailed route, the swap ECO, fill and GDS at ten threads, then the clock check and ``signoff run`` on its final database.
+
+In t14 the trim did worse than in t13. Its first move took ``clkbuf_leaf_219_clk_regs`` (12 registers) from 414.4 ps to 294.7 ps,
+where 340 ps was predicted. That lowered the excess (47.4 to 42.0 ps), because the latest arrival fell more than the spread grew.
+The branch then became the early end, and no tap helped it. The remaining steps each took 1 to 2 ps off the late end, and the tree
+ended at 296.2 to 391.1 ps. The excess alone is a weak acceptance rule: a move should also not widen the spread, or a branch
+that overshoots should be tried again. This is listed for the next change to the trim.
+
+Its routed figures were not in when this was written.
+
 Verdict
 -------
 

@@ -5,74 +5,81 @@ It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stre
 picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream.
 Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-![routed layout of run r09](runs/images/r09_routed.png)
+![routed layout of run r11](runs/images/r11_routed.png)
 
-Routed layout of run r09 (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of run r11 (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
-**Status: not signed off.** Run r09 is one `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of commit `5c5b18d` with an empty build folder:
-synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 5 h 40 min (`runs/r09_clean_run.rst`).
-The verdict is SIGNOFF FAIL with 22 checks passed (failed: routing, drc, lvs, electrical, goals; open: slack). Hold, slew and the die area now pass, and setup misses by 0.5 ps on one grid input register at SS.
-DRC, LVS and the routing rules failed, all from one fault found in the run: the swap ECO extracted parasitics in the session that wrote the final database,
-the extractor rewrote the routed wires, and the router's 179,013 patch shapes were lost. The ECO now extracts in a session of its own (trial e8 keeps every patch).
-Two pending rows written for run r07 had become stale (sign-off fails such a row), and the project's clock check misses insertion, skew and the SRAM clock lead. Release 1.0 is this build of commit `5c5b18d` and is not signed off. `signoff run signoff/dulcimer_sic.toml --release` ran on it beside the recorded run and had failed lvs, electrical, slack and routing when the session landed. It was stopped there, before drc, mutants, rtl and its verdict line, so release 1.0 has no verdict of its own yet.
-Figures below come from run r09, built and judged at commit `5c5b18d`, unless a row names another run.
+**Status: not signed off.** Run r11 is one `make signoff NUM_CORES=10 FLOW_VARIANT=r11 SIGNOFF_ARGS=--record` from a fresh clone of commit `107784d` with an empty build folder:
+synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 2 h 48 min (`runs/r11_clean_run.rst`).
+The verdict is SIGNOFF FAIL with 27 checks passed and one failed, `clocks`: the tree builder hung one register (`u_prs_gen/select_q[15]`) 116 um from its leaf buffer, and its clock pin slews 64.8 ps at TT against sign-off's 60 ps.
+Setup (+21.7 ps at SS), hold (+2.0 ps at FF), data slew, DRC, LVS, routing, IR, power, the RTL check, the gate-level bench and the rest pass. The project's clock check misses the skew (85.1 ps against 80 ps) and meets insertion (389.4 ps) and the SRAM clock leads.
+Release 1.0 is r11's build of commit `107784d` and is not signed off: `signoff run signoff/dulcimer_sic.toml -D variant=r11 --release` from a second clone of that commit gave
+`SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: clocks, record`. The record check failed because that commit's `runs/signoff.csv` still held run r09's figures (power 98.5 against 103.8 mW, setup -0.5 against +21.7 ps); the figures of r11 are committed since.
 
-After run r09 the flow took four changes that were tried on run r07's databases but have not been through a full build (`runs/r09_flow_trials.rst`):
-the clock tree and SRAM clock buffers in SLVT, with each SRAM pair's buffer chosen by strength and tap (trial t8: 413.6 ps of insertion, 105.6 ps of skew
-and SRAM leads of 54.5 to 63.1 ps at the tree, 1,834 hold buffers through global routing), port references per corner in the flow's own mode, and setup swaps in the swap ECO.
+After r11 the flow moves a register that the builder hangs more than 60 um from its leaf buffer to a near leaf, and trims the tree's branches (`CLOCK_TRIM=1`, the default now; commit `782cc91`).
+Trial t14 takes r11's placement through that tree, global and detailed routing, the swap ECO and GDS, and then `signoff run`, so that the clock fix is judged on a routed block (`runs/r11_clock_trim.rst`).
+At the tree it moved the one far register (425.4 to 370.7 ps) and read 391.1 ps of insertion and 95.0 ps of skew; after global routing setup was +10.8 ps and hold +10.0 ps in flow mode. It was in detailed routing when this was written.
 
 **RTL freeze.** The RTL was frozen at commit `c9dc33c`. One change followed, with its reason in the commit message: `d9822ce` declares the lane's tag pipeline as a packed array, because sign-off's RTL check could not pair the flops of the unpacked one (run r04).
 
 ## Targets and results
 
+Figures come from run r11 (one clean `make signoff` at commit `107784d`, `runs/r11_clean_run.rst`).
+
 | target | limit | measured | source |
 |---|---|---|---|
-| detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, r09 |
-| four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, r09 |
-| cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, r09 |
+| detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, r11 |
+| four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, r11 |
+| cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, r11 |
 | residual read to write-back | at most 6 cycles | 3 | by construction of the lane pipeline, not measured at the ports |
-| testbench on RTL | all runs pass | 16 of 16 items | `signoff run`, r09 |
-| line and branch coverage | 90% | passed | `signoff run`, r09 |
-| placed cells | about 50,000 in the statement of work, about 100,000 as corrected (1.5 times allowed) | size check passed; 106,048 standard cells routed | `signoff run` and `check-cells`, r09 |
-| starting utilization | 54% | 53.99% | `check-floorplan`, r09 |
-| outline | about 1.6:1, die 48,700 to 48,780 um2 since RTL freeze | core 276.588 x 172.800 um (1.60:1), die 278.748 x 174.960 um, 48,769.8 um2 | `check-floorplan` and LEF, r09 |
-| routed utilization | at most 70% | 55.71% | `check-cells`, r09 |
-| setup, SS, `func` and `shift` | not negative | -0.5 ps in `func` on 1 endpoint (open); met in `shift` | `signoff run`, r09 |
-| hold, SS, TT and FF | not negative | met in both modes at every corner | `signoff run`, r09 |
-| slew | Liberty's 320 ps | no pin over the limit | `signoff run`, r09 |
-| SLVT share | at most 32% | 21.0% | `check-cells`, r09 |
-| hold buffers | as few as timing allows | 2,641 (r07: 3,510; r04: 8,613) | `check-clock`, r09 |
-| `clk` insertion delay at SS | at most 400 ps | 495.7 ps in `func` and `shift` (open) | `check-clock`, r09 |
-| `clk` skew at SS | at most 80 ps | 81.4 ps (open) | `check-clock`, r09 |
-| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 20.0 to 91.0 ps, pair 2 inside (open) | `check-clock`, r09 |
-| slice placement | 1 row or 2 um from the slot | passed | `check-slices`, r09 |
-| scan chains | every chain flushes, `scan_en` rule held | 8 of 8 (1,873 or 1,874 flops on `clk`, 922 on `ring_clk`) | `scan-flush` on `6_final.v`, r09 |
-| detailed routing | no violation | 0 violations from the router after 3 h 1 min at ten threads, 38.7 GB; 7,876 markers in the final database's rule check (open, lost patch shapes) | router and `signoff run`, r09 |
-| LVS | clean | 10 M2 wire pieces missing from the GDS (open, lost patch shapes) | `signoff run`, r09 |
-| static IR drop | 3% per rail | 0.83% on VDD, 0.98% on VSS at TT, fed only where the chip's M8 straps cross the M7 pins (21.6 um a rail, `doc/integration.rst`) | `signoff run`, r09 |
-| DRC | clean | 34,051 markers in four rules on 101 of 504 windows, and the 10 missing pieces (open, lost patch shapes; r07 passed) | `signoff run`, r09 |
-| final netlist against the RTL | proved | passed (7 of 7) | `signoff run`, r09 |
-| gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r09 |
-| equivalence, final against synthesized | proved | passed | `signoff run`, r09 |
-| power at the signed-off period | figure | 98.5 mW | `signoff run`, r09 |
+| testbench on RTL | all runs pass | 16 of 16 items | `signoff run`, r11 |
+| line and branch coverage | 90% | 99.3% of lines, 98.7% of branches | `signoff run`, r11 |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% (five survivors) | `signoff run`, r11 |
+| placed cells | about 50,000 in the statement of work, about 100,000 as corrected (1.5 times allowed) | 97,428 logic cells synthesized; 105,189 standard cells routed | `signoff run` and `check-cells`, r11 |
+| starting utilization | 54% | 53.99% | `check-floorplan`, r11 |
+| outline | about 1.6:1, die 48,700 to 48,780 um2 since RTL freeze | core 276.588 x 172.800 um (1.60:1), die 278.748 x 174.960 um, 48,769.8 um2 | `check-floorplan` and LEF, r11 |
+| routed utilization | at most 70% | 55.58% | `check-cells`, r11 |
+| setup, SS, `func` and `shift` | not negative | +21.7 ps in `func`, +582.9 ps in `shift`;  | `signoff run`, r11 |
+| hold, SS, TT and FF | not negative | +2.0 ps at FF (worst, both modes), +11.4 ps at TT, +19.9 ps at SS;  | `signoff run`, r11 |
+| slew | Liberty's 320 ps | no pin over the limit | `signoff run`, r11 |
+| clock-pin slew at TT | sign-off's 60 ps for ASAP7 | 64.8 ps on 1 of 14,036 pins in r11 (failed);  | `signoff run`, r11 |
+| SLVT share | at most 32% | 22.8% | `check-cells`, r11 |
+| hold buffers | as few as timing allows | 1,803 (r09: 2,641; r04: 8,613); BUF | `check-clock`, r11 |
+| `clk` insertion delay at SS | at most 400 ps | 389.4 ps in `func` and `shift`;  | `check-clock`, r11 |
+| `clk` skew at SS | at most 80 ps | 85.1 ps (open);  | `check-clock`, r11 |
+| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 46.9 to 53.0 ps, every SRAM inside;  | `check-clock`, r11 |
+| slice placement | 1 row or 2 um from the slot | passed | `check-slices`, r11 |
+| scan chains | every chain flushes, `scan_en` rule held | 8 of 8 (1,873 or 1,874 flops on `clk`, 922 on `ring_clk`) | `scan-flush` on `6_final.v`, r11 |
+| detailed routing | no violation | 0 violations after 1 h 18 min at ten threads, 37.9 GB; routing check passed | router and `signoff run`, r11 |
+| LVS | clean | passed (7 of 7) | `signoff run`, r11 |
+| static IR drop | 3% per rail | 1.14% on VDD, 1.23% on VSS at TT, fed only where the chip's M8 straps cross the M7 pins (21.6 um a rail, `doc/integration.rst`) | `signoff run`, r11 |
+| DRC | clean | passed, 0 violations on 101 of 504 windows | `signoff run`, r11 |
+| final netlist against the RTL | proved | passed (7 of 7; 12 of 44,083 compare points rest on random cycles) | `signoff run`, r11 |
+| gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r11 |
+| equivalence, final against synthesized | proved | passed | `signoff run`, r11 |
+| power at the signed-off period | figure | 103.8 mW at TT | `signoff run`, r11 |
+| `make signoff`, whole build | figure | 2 h 48 min at ten threads (r09: 5 h 39 min) | run r11 |
+| CI | aim 20 min | 849 s for a full `.ci/run` on this machine at nice 19 (session before r11); the landing's own CI time is in its report | trial c1 |
 
 ## What is closed and what is open
 
-Closed in run r09 (passed in sign-off or in the project's own checks): the testbench on RTL and on the final netlist, coverage, mutants (five survivors, see below),
+Closed in run r11 (passed in sign-off or in the project's own checks): the testbench on RTL and on the final netlist, coverage, mutants (five survivors, see below),
 size against the corrected plan, equivalence of the final and the synthesized netlist, the final netlist against the RTL, structure, crossings, placement, macros, grid,
-power, IR, corners, parasitics, clocks, constraints and exceptions, hold at every corner, slew, the die area, and the project's checks of the floorplan, slices,
-cell mix, utilization and the scan chains (with the `scan_en` rule asserted). The electrical and goals checks failed only on the stale pending rows.
+routing, DRC, LVS, power, IR, corners, parasitics, setup and hold in both modes at every corner, data slew, capacitance and fanout, constraints and exceptions, the die area,
+and the project's checks of the floorplan, slices, cell mix, utilization and the scan chains (with the `scan_en` rule asserted). The clock tree now meets its insertion target
+and the SRAM clock lead window at SS, and hold repair needs 1,803 buffers (r04: 8,613).
 
-Open, each with its figure, cause and attempts in `signoff/pending`:
-- Setup at SS misses by 0.5 ps on `grid_tdata[114]` to its input register. The flow read the grid inputs about 10 ps looser than sign-off does, because its two-corner session picked its port reference register against both corners. The flow now takes one register per corner (trial p1 reproduces sign-off's figures on run r07's database), and the swap ECO now mends setup too; neither has been through a full build.
-- DRC, LVS and the routing rules: the swap ECO ran OpenRCX in the session that wrote `6_1_fill.odb`, the extractor rewrote the routed wires, and the final database kept 8 of the router's 179,013 patch shapes. The GDS then lacked 10 short M2 pieces, and vias lost their end caps (31,899 V1.M2.EN.2 markers). The ECO now extracts in a session of its own, and on run r07's routed database its output keeps all 180,058 patches (trial e8); not yet through a full build.
-- The clock tree misses insertion (495.7 ps against 400 ps), skew (81.4 ps against 80 ps) and the SRAM clock lead (20.0 to 91.0 ps against 40 to 80 ps) at SS. The SLVT tree and the new SRAM attach after run r09 gave 413.6 ps, 105.6 ps and 54.5 to 63.1 ps at the tree on run r07's placement, not yet through routing.
-- Run r09's sign-off read the pending rows of commit `5c5b18d`, whose rows for slew and the die area had been written for run r07. Both items passed in r09, and sign-off fails a row under which nothing fails. The rows are removed now.
-- The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO ran in r09 and had nothing to swap, because the flow's view of r09 had no miss.
+Open:
+- `clocks` in sign-off: one clock pin slews 64.8 ps at TT against 60 ps (r11). The fix is in the flow and in trial t14, which had not been judged when this was written.
+- `check-clock`: `clk` skew at SS is 85.1 ps against 80 ps in r11. The far register above set the latest arrival. Its row in `signoff/pending` gives the figures, the cause and the attempts.
+- The branch trim lowers the skew at the tree (t13: 70.2 ps against r11's 103.2 ps), but in t14 a move overshot and left the spread at 95.0 ps: its acceptance rule takes a move that lowers the latest arrival while the spread grows (`runs/r11_clock_trim.rst`).
+- The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO ran in r11 and mended the flow's last hold miss (two grid inputs at -2.3 ps) by Vt swaps.
 - Five mutants survive the testbench. Four leave every port trace unchanged in all 12 bench runs, and one only moves record timing that the specification leaves free (`runs/r09_mutant_survivors.rst`). No test was added.
+- The RTL check proves 44,071 of 44,083 compare points; 12 (`restart_term_q` of the lanes) rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were tried and not adopted.
+- The views have not been used at a top (`doc/integration.rst`).
 
-The SDC sets no slew limit on clock paths, so no clock-pin slew script is needed; the sign-off command checks the Liberty limits there.
+
 The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Using it
@@ -89,11 +96,11 @@ Tools: the installed `signoff` command (the project's sign-off; only its SIGNOFF
     make finish                                      # clock tree, routing, swap-only ECO, GDS
     make check-cells check-clock scan-flush          # cell mix, clock tree and scan chains on 6_final
     make views                                       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode in build/views
-    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (about 5 h 40 min)
+    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (2 h 48 min in r11)
     bash .ci/run                                     # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
-The flow's detailed route needs about 40 GB at ten threads, so run nothing large beside it.
+The flow's detailed route needs about 38 GB at ten threads, so run nothing large beside it. `CLOCK_TRIM=0` leaves the clock branch trim out, as run r11 was built.
 
 ## Layout of the repository
 
