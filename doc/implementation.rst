@@ -65,7 +65,7 @@ After the tree is built, two steps correct what the builder leaves. A register o
 buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
 sign-off's clock slew). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
 ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie 10 ps inside the targets below.
-``CLOCK_TRIM=0`` leaves this second step out (``runs/r11_clock_trim.rst``).
+The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed skew worse (``runs/r11_clock_trim.rst``).
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks

@@ -4,7 +4,7 @@ Dulcimer-SIC integration notes
 ``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
 This page gives what the top must provide and what it can rely on. Figures that name run r11 come from the block's last clean run from RTL to sign-off
-(one ``make signoff`` at commit 107784d, record ``runs/r11_clean_run.rst``), and its views. Trial t14 takes r11's placement through the changed clock tree of commit 782cc91; it had not been judged when this was written.
+(one ``make signoff`` at commit 107784d, record ``runs/r11_clean_run.rst``), and its views. Trial t14 takes r11's placement through the changed clock tree of commit 782cc91. It misses hold at FF by 0.4 ps on two SRAM inputs, its views were not built, and it is not the build to integrate.
 The few that still name run r04, the first full pass of the block, were not measured again since.
 
 Hand-off views
@@ -126,7 +126,7 @@ SRAM clock lead over its pair's channel registers      46.9 to 53.0  18.7 to 25.
 
 The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew. Run r11 meets the insertion and misses the skew by 5.1 ps,
 and its latest register, ``u_prs_gen/select_q[15]``, hangs 116 um from its leaf buffer. Sign-off failed that register's clock-pin slew at TT
-(64.8 ps against 60 ps). The flow has changed its tree since to move such registers (Trial t14 takes r11's placement through the changed clock tree of commit 782cc91; it had not been judged when this was written._CLOCK).
+(64.8 ps against 60 ps). The flow has changed its tree since to move such registers (trial t14: its worst clock pin slews 51.0 ps at TT).
 The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps binding at SS only.
 In run r11 every SRAM is inside that window at SS.
 Hold at the SRAM inputs is met at every corner all the same.
@@ -283,4 +283,4 @@ Several figures are estimates:
   and every figure of the SS and FF views that depends on such a path, is therefore an estimate. The port arcs start or end at flops by design and pass through no SRAM.
 - The SRAM power is an assumption of 4 mW each, so the power and the IR drop rest on it.
 - The clock and port figures are those of run r11. Sign-off of run r11 did not pass: one register's clock pin slews 64.8 ps at TT against 60 ps.
-  Trial t14 takes r11's placement through the changed clock tree of commit 782cc91; it had not been judged when this was written._END
+  The changed tree of trial t14 moves that register, but t14 misses hold at FF by 0.4 ps on two SRAM inputs, and its views were not built.

@@ -60,10 +60,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
 # 91 ps of skew to 504 ps and 74 ps (trial k1, runs/r07_clock_gates.rst).
 export CTS_GATE_REGISTERS = 48
-# Branch trim after the tree (clock_trim in clock_tree.tcl); CLOCK_TRIM = 0 leaves it out. On run
+# Branch trim after the tree (clock_trim in clock_tree.tcl), off unless CLOCK_TRIM = 1. On run
 # r11's placement it took clk from 425.4 ps of insertion and 103.2 ps of skew to 392.2 ps and
-# 70.2 ps at SS at the tree (trial t13). Run r11 was built without it.
-export CLOCK_TRIM ?= 1
+# 70.2 ps at SS at the tree (trial t13), but in trial t14 one move overshot, and the routed block
+# read 99.8 ps of skew against r11's 85.1 ps (runs/r11_clock_trim.rst). Its acceptance rule needs
+# work first. The far-register move in cts_post.tcl runs in either case.
+export CLOCK_TRIM ?= 0
 export SETUP_SLACK_MARGIN = 10
 # Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,
 # repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.

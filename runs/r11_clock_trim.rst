@@ -71,21 +71,43 @@ earlier (388.9 to 255.9 ps at the register). That try was stopped in its tree st
 went to ``clknet_leaf_80_clk_regs`` (16.1 um; 425.4 to 370.7 ps), and ``port_last`` (97.3 um) stayed, since no leaf within 30 um
 switches within 25 ps of its driver.
 
-Trial t14 ran this change and the trim (``CLOCK_TRIM=1``, now the default) on r11's placement: the tree and global route at four
+Trial t14 ran this change and the trim (``CLOCK_TRIM=1``, the default at commit 782cc91) on r11's placement: the tree and global route at four
 threads, then detailed route, the swap ECO, fill and GDS at ten threads, then the clock check and ``signoff run`` on its final database.
 
-In t14 the trim did worse than in t13. Its first move took ``clkbuf_leaf_219_clk_regs`` (12 registers) from 414.4 ps to 294.7 ps,
-where 340 ps was predicted. That lowered the excess (47.4 to 42.0 ps), because the latest arrival fell more than the spread grew.
+In t14 the trim did worse than in t13. Its first move took ``clkbuf_leaf_219_clk_regs`` (12 registers) from 414.4 ps to 294.7 ps
+(307.9 ps predicted), far below the band where most registers arrive. That lowered the excess (47.4 to 42.0 ps), because the latest
+arrival fell more than the spread grew.
 The branch then became the early end, and no tap helped it. The remaining steps each took 1 to 2 ps off the late end, and the tree
 ended at 296.2 to 391.1 ps. The excess alone is a weak acceptance rule: a move should also not widen the spread, or a branch
 that overshoots should be tried again. This is listed for the next change to the trim.
 
-Its routed figures were not in when this was written.
+=================================  ==============================  ==============================
+figure (routed, extracted)         r11                             t14
+=================================  ==============================  ==============================
+worst clock-pin slew at TT         64.8 ps (``select_q[15]``)      51.0 ps (``port_last``)
+sign-off ``clocks``                failed (slew)                   passed (16 of 16)
+setup at SS, ``func``              +21.7 ps                        +21.8 ps
+hold, worst                        +2.0 ps at FF                   -0.4 ps at FF, 2 SRAM inputs
+``clk`` insertion and skew, SS     389.4 ps, 85.1 ps               370.3 ps, 99.8 ps
+``clk`` insertion and skew, FF     277.1 ps, 76.0 ps               263.3 ps, 74.5 ps
+SRAM clock leads, SS               46.9 to 53.0 ps                 46.7 to 53.4 ps
+SRAM clock leads, FF               18.7 to 25.8 ps                 16.2 to 25.0 ps
+hold buffers                       1,803                           1,781
+detailed route, ten threads        1 h 18 min, 37.9 GB            1 h 30 min, 37.7 GB
+=================================  ==============================  ==============================
+
+In t14 the flow's view after global routing read setup +10.8 ps and hold +10.0 ps. The swap ECO read setup +22.1 ps, hold -4.0 ps
+on grid inputs, and three slew misses in ``u_seq``. It swapped one driver for slew and three cells for hold, and then read -2.2 ps of hold
+(``u_ingest/skid_last``). After the swaps it also printed a setup figure of -1,149.6 ps, as e7 and e8 did; no group report shows it.
+Sign-off then found every data slew and the grid inputs met, and hold missed only at ``u_sram_b3``: -0.43 ps on ``ce_in`` from
+``u_ram/ce_q[7]`` and -0.09 ps on ``addr_in[5]``, the same in both modes. Pair 3's SRAMs lead their channel registers by 16.2 to 16.5 ps
+at FF, 2.5 ps less than in r11. The SRAM attach sets the lead at SS only, and the 50 ps SRAM hold binds at FF. 
 
 Verdict
 -------
 
-The trim meets the clock check's targets at the tree with no cost in slack or wire. It is in the flow behind ``CLOCK_TRIM = 1`` and
-is off by default, so ``make signoff`` at this commit builds what run r11 built. It has not been through detailed routing and
-extraction, and the routed figures of r11 (``r11_clean_run.rst``) show how much the insertion grows after the tree. The 10 ps margin was
-chosen before that figure existed. The next full run should set ``CLOCK_TRIM=1`` and judge the trim on the routed, extracted block.
+The far-register move mends the one clock pin that failed sign-off in r11, and it stays on. The trim met the clock check's targets at
+the tree in t13, but in t14 one overshooting move left the routed block at 99.8 ps of skew, against 85.1 ps in r11 without the trim.
+It is therefore off by default (``CLOCK_TRIM=1`` turns it on), until its acceptance rule also bars a move that widens the spread.
+The far-register move without the trim has been judged only at the tree: 322.2 to 414.8 ps in t14 before the trim ran, against 322.2
+to 425.4 ps in r11. The next ``make signoff`` from an empty build folder judges it on a routed block.

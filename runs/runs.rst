@@ -5,30 +5,30 @@ Each row is one run of the flow on the full design. Slack is setup slack at the 
 10% on the SRAMs and 30 ps uncertainty, from OpenSTA with placement parasitics unless the row says otherwise.
 Area is the standard-cell area without the SRAMs. A dash means that the stage did not produce the figure.
 
-===  ===================  ==========  ========  ==========  =========  =========  ===========  ==========
-run  stage reached        WNS (ps)    TNS (ps)  hold (ps)   overflow   DRC count  cells        area (um2)
-===  ===================  ==========  ========  ==========  =========  =========  ===========  ==========
-r01  synthesis            +27 (1)     0         --          --         --         103,939      13,144
-r02  detailed place       -78         -1,366    --          0.194 (2)  --         108,039 (3)  14,344 (3)
-r03  detailed place       -15.8       -31       --          --         --         100,375 (4)  14,095 (4)
-r04  sign-off (5)         +13.7       0         -4.3        0 (6)      58 (7)     112,598 (8)  15,286 (8)
-r05  clock tree (9)       --          --        --          --         --         --           --
-r06  global route         +10.7 (10)  0 (10)    +3.8 (10)   0 (6)      --         --           --
-r07  sign-off (14)        -6.7        -13.4     -9.1        0 (6)      0          106,929 (8)  15,272
-r09  sign-off (18)        -0.5        -0.5      met (5)     0 (6)      0          106,048 (8)  15,202
-r10  global route         +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
-r11  sign-off (19)        +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
-k1   clock tree (11)      --          --        --          --         --         --           --
-e3   ECO (12)             +0.5        0         -4.3        --         --         --           --
-f2   detailed place       +55.8 (13)  0         --          --         --         --           --
-t3   clock tree (15)      +10.3 (10)  0 (10)    +3.4 (10)   --         --         --           --
-t8   clock tree (17)      +30.7 (10)  0 (10)    +9.7 (10)   --         --         105,040      15,129
-e7   ECO (16)             +35.1       --        -6.3        --         --         --           --
-c1   CI place (20)        --          --        --          --         --         --           --
-t12  global route         +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
-t13  clock tree (21)      -14.8 (15)  --        +9.7 (15)   --         --         --           --
-t14  detailed route (22)  +10.8 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
-===  ===================  ==========  ========  ==========  =========  =========  ===========  ==========
+===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
+run  stage reached    WNS (ps)    TNS (ps)  hold (ps)   overflow   DRC count  cells        area (um2)
+===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
+r01  synthesis        +27 (1)     0         --          --         --         103,939      13,144
+r02  detailed place   -78         -1,366    --          0.194 (2)  --         108,039 (3)  14,344 (3)
+r03  detailed place   -15.8       -31       --          --         --         100,375 (4)  14,095 (4)
+r04  sign-off (5)     +13.7       0         -4.3        0 (6)      58 (7)     112,598 (8)  15,286 (8)
+r05  clock tree (9)   --          --        --          --         --         --           --
+r06  global route     +10.7 (10)  0 (10)    +3.8 (10)   0 (6)      --         --           --
+r07  sign-off (14)    -6.7        -13.4     -9.1        0 (6)      0          106,929 (8)  15,272
+r09  sign-off (18)    -0.5        -0.5      met (5)     0 (6)      0          106,048 (8)  15,202
+r10  global route     +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
+r11  sign-off (19)    +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
+k1   clock tree (11)  --          --        --          --         --         --           --
+e3   ECO (12)         +0.5        0         -4.3        --         --         --           --
+f2   detailed place   +55.8 (13)  0         --          --         --         --           --
+t3   clock tree (15)  +10.3 (10)  0 (10)    +3.4 (10)   --         --         --           --
+t8   clock tree (17)  +30.7 (10)  0 (10)    +9.7 (10)   --         --         105,040      15,129
+e7   ECO (16)         +35.1       --        -6.3        --         --         --           --
+c1   CI place (20)    --          --        --          --         --         --           --
+t12  global route     +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
+t13  clock tree (21)  -14.8 (15)  --        +9.7 (15)   --         --         --           --
+t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      --         --           --
+===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
 (2) Final density overflow of global placement.
@@ -57,6 +57,6 @@ t14  detailed route (22)  +10.8 (10)  0 (10)    +10.0 (10)  0 (6)      --       
 (20) CI's flow branch from a fresh clone with an empty build folder and home, stopped at global placement, with the floorplan
      check beside the early sign-off run: 6 of 6 steps passed in 849 s, at nice 19 beside other runs (session before r11).
 (21) Branch trim on run r11's placement (t12 without and t13 with the undo step), figures as (15); see ``r11_clock_trim.rst``.
-(22) Far-register move and branch trim on r11's placement through routing and sign-off; see ``r11_clock_trim.rst``.
+(22) Far-register move and branch trim on r11's placement through routing and sign-off; slack as (5), hold -0.4 ps at FF; see ``r11_clock_trim.rst``.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``.

@@ -18,8 +18,8 @@ puts "cts_post: $far far registers moved to a near leaf"
 
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
-# ahead of the SRAM attach, which measures the channel registers' arrival. CLOCK_TRIM = 0 leaves
-# it out; run r11 was built without it (trials t12 to t14, runs/r11_clock_trim.rst).
+# ahead of the SRAM attach, which measures the channel registers' arrival. Only with
+# CLOCK_TRIM = 1, which trial t14 ran and run r11 did not (runs/r11_clock_trim.rst).
 if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
   lassign [clock_trim $block clk 390.0 70.0 16] branches moved early late
   puts [format "cts_post: clock trim moved %d of %d branches, registers at %.1f to %.1f ps" $moved $branches $early $late]

@@ -16,15 +16,16 @@ Setup (+21.7 ps at SS), hold (+2.0 ps at FF), data slew, DRC, LVS, routing, IR, 
 Release 1.0 is r11's build of commit `107784d` and is not signed off: `signoff run signoff/dulcimer_sic.toml -D variant=r11 --release` from a second clone of that commit gave
 `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: clocks, record`. The record check failed because that commit's `runs/signoff.csv` still held run r09's figures (power 98.5 against 103.8 mW, setup -0.5 against +21.7 ps); the figures of r11 are committed since.
 
-After r11 the flow moves a register that the builder hangs more than 60 um from its leaf buffer to a near leaf, and trims the tree's branches (`CLOCK_TRIM=1`, the default now; commit `782cc91`).
-Trial t14 takes r11's placement through that tree, global and detailed routing, the swap ECO and GDS, and then `signoff run`, so that the clock fix is judged on a routed block (`runs/r11_clock_trim.rst`).
-At the tree it moved the one far register (425.4 to 370.7 ps) and read 391.1 ps of insertion and 95.0 ps of skew; after global routing setup was +10.8 ps and hold +10.0 ps in flow mode. It was in detailed routing when this was written.
+After r11 the flow moves a register that the builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`). Trial t14 took r11's placement through that tree, with the branch trim on, and then global and detailed routing, the swap ECO and GDS. Its `signoff run ... --record` followed, from a clone of `35aedb2` (`runs/r11_clock_trim.rst`).
+The clock-pin slew is mended: the worst pin reads 51.0 ps at TT, and the clocks check passed (16 of 16). But hold misses by 0.4 ps at FF on two inputs of SRAM `u_sram_b3`, where r11 met it, so t14 is not signed off either. 
+The trim made the routed skew worse (99.8 ps against r11's 85.1 ps), so it is now off by default (`CLOCK_TRIM=1` turns it on), and the far-register move stays on. That combination has been judged only at the tree (322.2 to 414.8 ps before the trim in t14); the next `make signoff` from an empty build folder judges it.
+`runs/signoff.csv` holds the figures of r11, the clean run; t14's recorded run had not ended when this was written.
 
 **RTL freeze.** The RTL was frozen at commit `c9dc33c`. One change followed, with its reason in the commit message: `d9822ce` declares the lane's tag pipeline as a packed array, because sign-off's RTL check could not pair the flops of the unpacked one (run r04).
 
 ## Targets and results
 
-Figures come from run r11 (one clean `make signoff` at commit `107784d`, `runs/r11_clean_run.rst`).
+Figures come from run r11 (one clean `make signoff` at commit `107784d`, `runs/r11_clean_run.rst`) unless a row names run t14 (r11's placement with the far-register move and the branch trim from the tree on, `runs/r11_clock_trim.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -39,15 +40,15 @@ Figures come from run r11 (one clean `make signoff` at commit `107784d`, `runs/r
 | starting utilization | 54% | 53.99% | `check-floorplan`, r11 |
 | outline | about 1.6:1, die 48,700 to 48,780 um2 since RTL freeze | core 276.588 x 172.800 um (1.60:1), die 278.748 x 174.960 um, 48,769.8 um2 | `check-floorplan` and LEF, r11 |
 | routed utilization | at most 70% | 55.58% | `check-cells`, r11 |
-| setup, SS, `func` and `shift` | not negative | +21.7 ps in `func`, +582.9 ps in `shift`;  | `signoff run`, r11 |
-| hold, SS, TT and FF | not negative | +2.0 ps at FF (worst, both modes), +11.4 ps at TT, +19.9 ps at SS;  | `signoff run`, r11 |
+| setup, SS, `func` and `shift` | not negative | +21.7 ps in `func`, +582.9 ps in `shift`; t14: +21.8 ps in `func` | `signoff run`, r11 and t14 |
+| hold, SS, TT and FF | not negative | +2.0 ps at FF (worst, both modes), +11.4 ps at TT, +19.9 ps at SS; t14: -0.4 ps at FF on two SRAM inputs (open) | `signoff run`, r11 and t14 |
 | slew | Liberty's 320 ps | no pin over the limit | `signoff run`, r11 |
-| clock-pin slew at TT | sign-off's 60 ps for ASAP7 | 64.8 ps on 1 of 14,036 pins in r11 (failed);  | `signoff run`, r11 |
+| clock-pin slew at TT | sign-off's 60 ps for ASAP7 | 64.8 ps on 1 of 14,036 pins in r11 (failed); 51.0 ps worst in t14 | `signoff run`, r11 and t14 |
 | SLVT share | at most 32% | 22.8% | `check-cells`, r11 |
-| hold buffers | as few as timing allows | 1,803 (r09: 2,641; r04: 8,613); BUF | `check-clock`, r11 |
-| `clk` insertion delay at SS | at most 400 ps | 389.4 ps in `func` and `shift`;  | `check-clock`, r11 |
-| `clk` skew at SS | at most 80 ps | 85.1 ps (open);  | `check-clock`, r11 |
-| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 46.9 to 53.0 ps, every SRAM inside;  | `check-clock`, r11 |
+| hold buffers | as few as timing allows | 1,803 (r09: 2,641; r04: 8,613); t14: 1,781 | `check-clock`, r11 and t14 |
+| `clk` insertion delay at SS | at most 400 ps | 389.4 ps in `func` and `shift`; t14: 370.3 ps | `check-clock`, r11 and t14 |
+| `clk` skew at SS | at most 80 ps | 85.1 ps (open); t14: 99.8 ps | `check-clock`, r11 and t14 |
+| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 46.9 to 53.0 ps, every SRAM inside; t14: 46.7 to 53.4 ps | `check-clock`, r11 and t14 |
 | slice placement | 1 row or 2 um from the slot | passed | `check-slices`, r11 |
 | scan chains | every chain flushes, `scan_en` rule held | 8 of 8 (1,873 or 1,874 flops on `clk`, 922 on `ring_clk`) | `scan-flush` on `6_final.v`, r11 |
 | detailed routing | no violation | 0 violations after 1 h 18 min at ten threads, 37.9 GB; routing check passed | router and `signoff run`, r11 |
@@ -70,7 +71,8 @@ and the project's checks of the floorplan, slices, cell mix, utilization and the
 and the SRAM clock lead window at SS, and hold repair needs 1,803 buffers (r04: 8,613).
 
 Open:
-- `clocks` in sign-off: one clock pin slews 64.8 ps at TT against 60 ps (r11). The fix is in the flow and in trial t14, which had not been judged when this was written.
+- `clocks` in sign-off: one clock pin slews 64.8 ps at TT against 60 ps in r11. With the far-register move (trial t14) the worst clock pin slews 51.0 ps at TT, and sign-off's clocks check passed (16 of 16) there.
+- Hold in trial t14: -0.4 ps at FF on two SRAM inputs of pair 3 (`u_ram/ce_q[7]` to `u_sram_b3` `ce_in`, and `addr_in[5]`), in both modes. Pair 3's SRAM clock leads by 16.2 to 16.5 ps at FF against 18.7 to 19.3 ps in r11, and the SRAM's 50 ps hold binds at FF, where the lead has no window. The swap ECO found no cell to slow on those paths. r11 met hold there (+2.0 ps worst).
 - `check-clock`: `clk` skew at SS is 85.1 ps against 80 ps in r11. The far register above set the latest arrival. Its row in `signoff/pending` gives the figures, the cause and the attempts.
 - The branch trim lowers the skew at the tree (t13: 70.2 ps against r11's 103.2 ps), but in t14 a move overshot and left the spread at 95.0 ps: its acceptance rule takes a move that lowers the latest arrival while the spread grows (`runs/r11_clock_trim.rst`).
 - The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO ran in r11 and mended the flow's last hold miss (two grid inputs at -2.3 ps) by Vt swaps.
@@ -100,7 +102,7 @@ Tools: the installed `signoff` command (the project's sign-off; only its SIGNOFF
     bash .ci/run                                     # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
-The flow's detailed route needs about 38 GB at ten threads, so run nothing large beside it. `CLOCK_TRIM=0` leaves the clock branch trim out, as run r11 was built.
+The flow's detailed route needs about 38 GB at ten threads, so run nothing large beside it. The clock branch trim runs only with `CLOCK_TRIM=1` (trial t14).
 
 ## Layout of the repository
 
