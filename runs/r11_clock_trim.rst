@@ -101,7 +101,12 @@ on grid inputs, and three slew misses in ``u_seq``. It swapped one driver for sl
 (``u_ingest/skid_last``). After the swaps it also printed a setup figure of -1,149.6 ps, as e7 and e8 did; no group report shows it.
 Sign-off then found every data slew and the grid inputs met, and hold missed only at ``u_sram_b3``: -0.43 ps on ``ce_in`` from
 ``u_ram/ce_q[7]`` and -0.09 ps on ``addr_in[5]``, the same in both modes. Pair 3's SRAMs lead their channel registers by 16.2 to 16.5 ps
-at FF, 2.5 ps less than in r11. The SRAM attach sets the lead at SS only, and the 50 ps SRAM hold binds at FF. 
+at FF, 2.5 ps less than in r11. The SRAM attach sets the lead at SS only, and the 50 ps SRAM hold binds at FF.
+
+Sign-off of t14 gave ``SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: slack``. Everything else passed, as in r11: DRC,
+LVS, routing, the RTL check (7 of 7), the gate-level bench (24 of 24), mutants, IR (1.13% on ``VDD``, 1.23% on ``VSS``) and power
+(103.8 mW). Its recorded figures were setup +21.8 ps, hold -0.4 ps, 581,888 um of wire and 15,136.6 um2 of cells; ``runs/signoff.csv``
+keeps r11's.
 
 Verdict
 -------

@@ -27,7 +27,7 @@ e7   ECO (16)         +35.1       --        -6.3        --         --         --
 c1   CI place (20)    --          --        --          --         --         --           --
 t12  global route     +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
 t13  clock tree (21)  -14.8 (15)  --        +9.7 (15)   --         --         --           --
-t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      --         --           --
+t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      0          --           15,137
 ===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.

@@ -17,9 +17,9 @@ Release 1.0 is r11's build of commit `107784d` and is not signed off: `signoff r
 `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: clocks, record`. The record check failed because that commit's `runs/signoff.csv` still held run r09's figures (power 98.5 against 103.8 mW, setup -0.5 against +21.7 ps); the figures of r11 are committed since.
 
 After r11 the flow moves a register that the builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`). Trial t14 took r11's placement through that tree, with the branch trim on, and then global and detailed routing, the swap ECO and GDS. Its `signoff run ... --record` followed, from a clone of `35aedb2` (`runs/r11_clock_trim.rst`).
-The clock-pin slew is mended: the worst pin reads 51.0 ps at TT, and the clocks check passed (16 of 16). But hold misses by 0.4 ps at FF on two inputs of SRAM `u_sram_b3`, where r11 met it, so t14 is not signed off either. 
+The clock-pin slew is mended: the worst pin reads 51.0 ps at TT, and the clocks check passed (16 of 16). But hold misses by 0.4 ps at FF on two inputs of SRAM `u_sram_b3`, where r11 met it, so t14 is not signed off either. Its verdict: `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: slack`; DRC, LVS, routing, the RTL check, IR (1.13% and 1.23%) and power (103.8 mW) pass as in r11.
 The trim made the routed skew worse (99.8 ps against r11's 85.1 ps), so it is now off by default (`CLOCK_TRIM=1` turns it on), and the far-register move stays on. That combination has been judged only at the tree (322.2 to 414.8 ps before the trim in t14); the next `make signoff` from an empty build folder judges it.
-`runs/signoff.csv` holds the figures of r11, the clean run; t14's recorded run had not ended when this was written.
+`runs/signoff.csv` holds the figures of r11, the clean run; t14's recorded figures stay in its record (`runs/r11_clock_trim.rst`).
 
 **RTL freeze.** The RTL was frozen at commit `c9dc33c`. One change followed, with its reason in the commit message: `d9822ce` declares the lane's tag pipeline as a packed array, because sign-off's RTL check could not pair the flops of the unpacked one (run r04).
 
