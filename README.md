@@ -72,7 +72,7 @@ and the SRAM clock lead window at SS, and hold repair needs 1,803 buffers (r04: 
 
 Open:
 - `clocks` in sign-off: one clock pin slews 64.8 ps at TT against 60 ps in r11. With the far-register move (trial t14) the worst clock pin slews 51.0 ps at TT, and sign-off's clocks check passed (16 of 16) there.
-- Hold in trial t14: -0.4 ps at FF on two SRAM inputs of pair 3 (`u_ram/ce_q[7]` to `u_sram_b3` `ce_in`, and `addr_in[5]`), in both modes. Pair 3's SRAM clock leads by 16.2 to 16.5 ps at FF against 18.7 to 19.3 ps in r11, and the SRAM's 50 ps hold binds at FF, where the lead has no window. The swap ECO found no cell to slow on those paths. r11 met hold there (+2.0 ps worst).
+- Hold in trial t14: -0.4 ps at FF on two SRAM inputs of pair 3 (`u_ram/ce_q[7]` to `u_sram_b3` `ce_in`, and `addr_in[5]`), in both modes. Pair 3's SRAM clock leads by 16.2 to 16.5 ps at FF against 18.7 to 19.3 ps in r11, and the SRAM's 50 ps hold binds at FF, where the lead has no window. The swap ECO's own view, with both corners loaded, did not show those paths as misses, so it did not touch them. r11 met hold there (+2.0 ps worst).
 - `check-clock`: `clk` skew at SS is 85.1 ps against 80 ps in r11. The far register above set the latest arrival. Its row in `signoff/pending` gives the figures, the cause and the attempts.
 - The branch trim lowers the skew at the tree (t13: 70.2 ps against r11's 103.2 ps), but in t14 a move overshot and left the spread at 95.0 ps: its acceptance rule takes a move that lowers the latest arrival while the spread grows (`runs/r11_clock_trim.rst`).
 - The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO ran in r11 and mended the flow's last hold miss (two grid inputs at -2.3 ps) by Vt swaps.
