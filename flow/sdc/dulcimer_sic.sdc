@@ -25,6 +25,22 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# SRAM captures in the flow's own mode
+# The SRAM needs 50 ps of hold at every corner, and its inputs bind at FF only. The flow repairs
+# hold on estimated wires, with one set of parasitics for both corners, to 10 ps of margin; the
+# routed block then read as little as +3.1 ps at FF at sign-off on SRAM inputs in run r11, and
+# -0.4 ps on two inputs of u_sram_b3 in trial t14. So the flow's own mode gives the SRAMs' clock
+# pins 6 ps more hold uncertainty than the other clock pins. A pin's own uncertainty replaces the
+# clock's, so setup is set again at the clock's 30 ps. Sign-off's modes do not read this.
+if {$sdc_mode eq "flow"} {
+  set sram_clock_pins [get_pins -quiet u_ram/u_sram_*/u_mem/clk]
+  if {[llength $sram_clock_pins] != 8} {
+    error "dulcimer_sic.sdc: [llength $sram_clock_pins] SRAM clock pins found, not 8"
+  }
+  set_clock_uncertainty -setup 30 $sram_clock_pins
+  set_clock_uncertainty -hold 14 $sram_clock_pins
+}
+
 # Scan enable
 if {$sdc_mode eq "func"} {
   # scan_en is low in functional operation, so every scan flop loads D.
