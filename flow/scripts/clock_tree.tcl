@@ -767,7 +767,11 @@ proc clock_trim {block clock insertion skew steps} {
       lassign [dict get $try_spans $pick] n_early n_late
       puts [format "clock_trim:   %s on %s: predicted %.1f, branch %.1f-%.1f, all %.1f-%.1f, excess %.1f ps" \
         $pick [$tap getName] $predicted $n_early $n_late $t_early $t_late $try_excess]
-      if {$try_excess < $excess - 0.5 && ($best eq "" || $try_excess < [lindex $best 0])} {
+      # A try must lower the excess and must not widen the spread of all arrivals. In trial t14
+      # the excess alone took a branch of 12 registers from 414.4 to 294.7 ps, below the band
+      # where most registers arrive, since the latest arrival fell more than the spread grew.
+      if {$try_excess < $excess - 0.5 && $t_late - $t_early <= $late - $early + 0.5 \
+          && ($best eq "" || $try_excess < [lindex $best 0])} {
         set best [list $try_excess $tap]
       }
       $iterm disconnect
@@ -786,8 +790,9 @@ proc clock_trim {block clock insertion skew steps} {
     lassign $new_all new_early new_late new_mean
     set new_excess [clock_trim_excess $new_early $new_late $insertion $skew]
     # In trial t12 one kept move read 4.9 ps worse once made than in its try (1.6 against 6.5 ps of
-    # excess); such a move is undone, and the branch stays on its tap.
-    if {$new_excess > $excess} {
+    # excess); such a move, or one that widens the spread once made, is undone, and the branch
+    # stays on its tap.
+    if {$new_excess > $excess || $new_late - $new_early > $late - $early + 0.5} {
       puts [format "clock_trim: %s on %s read %.1f ps of excess once made, against %.1f ps in its try; undone" \
         $pick [$tap getName] $new_excess $try_excess]
       $iterm disconnect
