@@ -917,3 +917,119 @@ proc clock_rehang_far {block clock limit} {
   }
   return $moved
 }
+
+# Late registers on the ungated tree
+# In run r11 and trials t13 to t15 the latest registers at the tree (414.8 ps at SS) hung on
+# clkbuf_leaf_219_clk_regs, a leaf buffer whose input wire runs far from its tap; the trim found
+# no tap for the whole branch between 295 and 424 ps (trial t15). Each register of the ungated
+# tree that arrives later than limit ps moves alone to a leaf net of the ungated tree whose driver
+# lies within reach um and whose output switches nearest target ps less the register's present
+# leaf delay. The move stays only if the register then arrives earlier, and no earlier than the
+# earliest register did before the moves, so the spread of arrivals cannot grow.
+proc clock_rehang_late {block clock limit target reach} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+  set ungated [dict create]
+  set leaves {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    dict set ungated [$net getName] 1
+    if {[string match sram_clock* [$net getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  # Earliest register arrival before any move, and the registers past the limit
+  set early ""
+  set late {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [clock_late_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+    if {$arrival > $limit} {
+      lappend late [list $pin $arrival]
+    }
+  }
+  set moved 0
+  foreach entry $late {
+    lassign $entry pin before
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^S?DF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $ungated [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set reference [clock_pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock]
+    if {$reference eq ""} {
+      continue
+    }
+    set own [expr {max(0.0, $before - $reference)}]
+    lassign [$inst getLocation] rx ry
+    set rx [expr {$rx / $dbu}]
+    set ry [expr {$ry / $dbu}]
+    set ranked {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_pin lx ly
+      if {[$leaf_net getName] eq [$net getName]} {
+        continue
+      }
+      set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set arrival [clock_pin_arrival $leaf_pin $clock]
+      if {$arrival eq ""} {
+        continue
+      }
+      lappend ranked [list [expr {abs($arrival + $own - $target)}] $leaf_net $distance $arrival]
+    }
+    set kept 0
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 2] {
+      lassign $item cost leaf_net distance arrival
+      $iterm disconnect
+      $iterm connect $leaf_net
+      clock_trim_estimate [list $net $leaf_net]
+      set after [clock_late_arrival $pin $clock]
+      if {$after ne "" && $after < $before - 1.0 && $after >= $early} {
+        puts [format "clock_rehang_late: %s from %s (register at %.1f ps) to %s (%.1f um, driver at %.1f ps), register at %.1f ps" \
+          [get_full_name $pin] [$net getName] $before [$leaf_net getName] $distance $arrival $after]
+        set kept 1
+        incr moved
+        break
+      }
+      $iterm disconnect
+      $iterm connect $net
+      clock_trim_estimate [list $net $leaf_net]
+    }
+    if {!$kept} {
+      puts [format "clock_rehang_late: %s at %.1f ps, no leaf within %.1f um that makes it earlier; left" \
+        [get_full_name $pin] $before $reach]
+    }
+  }
+  return [list [llength $late] $moved]
+}
