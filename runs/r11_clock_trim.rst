@@ -116,3 +116,36 @@ the tree in t13, but in t14 one overshooting move left the routed block at 99.8 
 It is therefore off by default (``CLOCK_TRIM=1`` turns it on), until its acceptance rule also bars a move that widens the spread.
 The far-register move without the trim has been judged only at the tree: 322.2 to 414.8 ps in t14 before the trim ran, against 322.2
 to 425.4 ps in r11. The next ``make signoff`` from an empty build folder judges it on a routed block.
+
+Trials t15 and t16: the spread bar and single late registers, at the tree
+-------------------------------------------------------------------------
+
+Both start again from run r11's placed database at four threads, beside run r12's placement, and stop after the tree and the clock
+check. Both carry the flow-mode SRAM hold uncertainty of commit d2d0d11, which adds hold buffers at the tree but does not move the
+clock.
+
+- Trial t15 (commit 2c824c6, ``CLOCK_TRIM=1``): the trim's acceptance rule now also bars a move that widens the spread of all
+  arrivals, in its try and once made. t14's first move was therefore refused: every tap within reach put
+  ``clkbuf_leaf_219_clk_regs`` (12 registers at 414.4 ps) either near 295 ps or above 424 ps. Three clock-gate copies at the
+  early end moved up, and the trim stopped with 326.6 to 414.8 ps.
+- Trial t16 (commit b80d66a, ``CLOCK_TRIM=1 CLOCK_LATE=1``): a late-register move ran ahead of the trim. Each register of the ungated
+  tree later than 390 ps moved alone to a leaf within 30 um that made it earlier, but no earlier than the earliest register. It
+  moved 13 of 153 such registers (ten ``u_lane_3/tag_q`` flops from 395.8 ps to 358.8 to 363.3 ps, and five ``u_ram/addr_q``
+  flops from 414.8 ps to 394.7 to 396.8 ps). The latest ones, ``u_ram`` address, enable and write flops beside pair 3, had no
+  earlier leaf within 30 um, so the late end stayed at 413.7 ps.
+
+=================================  ==================  ==================  ==================
+figure (tree, estimated wires)     r11 (no trim)       t15                 t16
+=================================  ==================  ==================  ==================
+``clk`` insertion, SS              425.4 ps            414.8 ps            413.7 ps
+``clk`` skew, SS                   103.2 ps            89.4 ps             88.3 ps
+``clk`` insertion and skew, FF     301.7 ps, 92.4 ps   290.1 ps, 78.6 ps   289.2 ps, 77.7 ps
+SRAM clock leads, SS               50.5 to 60.2 ps     50.5 to 60.2 ps     50.5 to 60.2 ps
+clock check at the tree            CLOCK FAIL          CLOCK FAIL          CLOCK FAIL
+setup and hold after repair        -14.8 ps, --        +7.9 ps, +9.7 ps    +7.9 ps, +9.7 ps
+hold buffers at the tree           1,628               1,987               1,992
+=================================  ==================  ==================  ==================
+
+Both are within 1.1 ps of each other and of the far-register move alone (322.2 to 414.8 ps before t14's trim). The late end is a
+group of ``u_ram`` registers beside pair 3 whose nearest leaves all switch late; neither a branch move nor a register move within
+reach fixes it. The late-register move was reverted (commit 3bdfa69). The spread bar stays in the trim, which stays off by default.

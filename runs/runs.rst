@@ -28,6 +28,8 @@ c1   CI place (20)    --          --        --          --         --         --
 t12  global route     +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
 t13  clock tree (21)  -14.8 (15)  --        +9.7 (15)   --         --         --           --
 t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      0          --           15,137
+t15  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --           --
+t16  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --           --
 ===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -58,5 +60,6 @@ t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      0          --
      check beside the early sign-off run: 6 of 6 steps passed in 849 s, at nice 19 beside other runs (session before r11).
 (21) Branch trim on run r11's placement (t12 without and t13 with the undo step), figures as (15); see ``r11_clock_trim.rst``.
 (22) Far-register move and branch trim on r11's placement through routing and sign-off; slack as (5), hold -0.4 ps at FF; see ``r11_clock_trim.rst``.
+(23) On r11's placement: t15 with the trim's spread bar, t16 with a late-register move as well (reverted); figures as (15); see ``r11_clock_trim.rst``.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``.
