@@ -66,10 +66,6 @@ export CTS_GATE_REGISTERS = 48
 # read 99.8 ps of skew against r11's 85.1 ps (runs/r11_clock_trim.rst). Its acceptance rule needs
 # work first. The far-register move in cts_post.tcl runs in either case.
 export CLOCK_TRIM ?= 0
-# Late-register move after the far-register move (clock_rehang_late in clock_tree.tcl), off unless
-# CLOCK_LATE = 1: each register later than 390 ps at SS moves alone to a near leaf that switches
-# earlier. Judged at the tree in trial t16 (runs/r11_clock_trim.rst).
-export CLOCK_LATE ?= 0
 export SETUP_SLACK_MARGIN = 10
 # Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,
 # repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.

@@ -16,14 +16,6 @@ estimate_parasitics -placement
 set far [clock_rehang_far $block clk 60.0]
 puts "cts_post: $far far registers moved to a near leaf"
 
-# Registers that arrive later than 390 ps at SS, 10 ps inside the clock check's 400 ps, move alone
-# to a near leaf that switches earlier, aiming at 370 ps (trial t15: the latest registers hung on one
-# far leaf buffer at 414.8 ps). Only with CLOCK_LATE = 1 until a routed run has judged it.
-if {[info exists ::env(CLOCK_LATE)] && $::env(CLOCK_LATE) eq "1"} {
-  lassign [clock_rehang_late $block clk 390.0 370.0 30.0] late moved
-  puts "cts_post: $moved of $late late registers moved to an earlier leaf"
-}
-
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
 # ahead of the SRAM attach, which measures the channel registers' arrival. Only with
