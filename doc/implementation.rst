@@ -65,7 +65,12 @@ After the tree is built, two steps correct what the builder leaves. A register o
 buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
 sign-off's clock slew). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
 ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie 10 ps inside the targets below.
-The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed skew worse (``runs/r11_clock_trim.rst``).
+The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed skew worse, and with a bar on moves that widen the spread
+(trial t15) it gained 3 ps at the tree (``runs/r11_clock_trim.rst``). Run r12 ran the first step alone.
+
+The flow's own mode gives the eight SRAM clock pins 14 ps of hold uncertainty, against 8 ps on every other clock pin, so that hold repair on
+estimated wires leaves room at the SRAM inputs for sign-off's FF extraction: they read +3.1 ps in run r11 and -0.4 ps in trial t14 without it,
+and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). Sign-off's modes keep 8 ps.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks

@@ -3,8 +3,9 @@ Dulcimer-SIC integration notes
 
 ``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
-This page gives what the top must provide and what it can rely on. Figures that name run r11 come from the block's last clean run from RTL to sign-off
-(one ``make signoff`` at commit 107784d, record ``runs/r11_clean_run.rst``), and its views. Trial t14 takes r11's placement through the changed clock tree of commit 782cc91. It misses hold at FF by 0.4 ps on two SRAM inputs, its views were not built, and it is not the build to integrate.
+This page gives what the top must provide and what it can rely on. Figures that name run r12 come from the block's signed-off build:
+one ``make signoff`` at commit d2d0d11 from an empty build folder, which gave SIGNOFF PASS (record ``runs/r12_clean_run.rst``), and its views.
+That build is release 1.0. Figures that name run r11 come from the clean run before it (commit 107784d, ``runs/r11_clean_run.rst``), which did not pass sign-off.
 The few that still name run r04, the first full pass of the block, were not measured again since.
 
 Hand-off views
@@ -37,7 +38,7 @@ Apart from its units, the ``func`` file of run r04 matches the constraints that 
 Outline and pins
 ----------------
 
-The macro is a rectangle of 278.748 um by 174.960 um (48,769.8 um2), and its core of 276.588 um by 172.800 um is inset 1.08 um (four rows) on every side (run r11, the same as r09).
+The macro is a rectangle of 278.748 um by 174.960 um (48,769.8 um2), and its core of 276.588 um by 172.800 um is inset 1.08 um (four rows) on every side (run r12, the same as r09 and r11).
 The SRAM row lies along the south edge, 84 um high, with the logic above it. The ingest port is on the west edge, towards the demodulator,
 and the result stream is on the east edge, towards the positioning engine. The register ring, the clocks, the resets and the scan ports are on the north edge.
 
@@ -53,7 +54,7 @@ Each pin is a shape 0.384 um deep at the die edge, and the top reaches it from o
    * - edge
      - layer
      - ports, in order
-     - position (um, run r11)
+     - position (um, run r12)
      - pitch
    * - west
      - M4
@@ -74,13 +75,13 @@ Each pin is a shape 0.384 um deep at the die edge, and the top reaches it from o
 
 ``clk`` sits at x = 139.356 um, in the middle of the north edge, and ``ring_clk`` at x = 103.356 um.
 The result pins start above the SRAM row, so the east edge has no pin below y = 85 um.
-The floorplan script places the pins by these rules in every run, but the exact centres follow the die. Runs r09 and r11 draw each pin 0.024 um wide, the layer's minimum,
-at the same centres. Their die, fixed since r09, is 0.27 um shorter and 0.108 um narrower than that of run r07, so the centres lie up to 0.29 um from those of run r07. The top must take the pin shapes from the LEF of the run it integrates.
+The floorplan script places the pins by these rules in every run, but the exact centres follow the die. Runs r09, r11 and r12 draw each pin 0.024 um wide, the layer's minimum,
+at the same centres, and r12's LEF gives the same pins and straps as r11's. Their die, fixed since r09, is 0.27 um shorter and 0.108 um narrower than that of run r07, so the centres lie up to 0.29 um from those of run r07. The top must take the pin shapes from the LEF of the run it integrates.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 1.071 um to y = 173.889 um (run r11, the same as r09).
+``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 1.071 um to y = 173.889 um (run r12, the same as r09 and r11).
 
 =======  ======  ============================  ===========
 net      straps  x of the west edges (um)      pitch
@@ -95,11 +96,11 @@ The static drop limit of 3% per rail covers the chip's grid and the block togeth
 
 The chip's M8 straps must cross the macro at a pitch of 21.6 um or less for each rail, with ``VDD`` at y = 6.48 + 21.6k um and ``VSS`` half a pitch
 above it, at y = 17.28 + 21.6k um, in the macro's coordinates. The block's static IR analysis feeds each net only at those crossings
-(200 points on ``VDD``, 208 on ``VSS``) and gives 1.14% on ``VDD`` and 1.23% on ``VSS`` at TT (run r11; run r09 gave 0.83% and 0.98%, run r07 0.80% and 0.91%).
+(200 points on ``VDD``, 208 on ``VSS``) and gives 1.16% on ``VDD`` and 1.25% on ``VSS`` at TT (run r12; run r11 gave 1.14% and 1.23%, run r09 0.83% and 0.98%).
 The worst points are ``clk`` leaf buffers, which are SLVT from run r10 on (run r09's tree was RVT).
 The chip's own drop down to its M8 straps comes on top of these figures.
 
-Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r11; run r09 98.5 mW).
+Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r12, as in r11; run r09 98.5 mW).
 
 Clocks
 ------
@@ -109,30 +110,30 @@ where the block's SDC bounds it. The top must not time the two clocks against ea
 ``clk`` feeds one tree for the registers and the eight SRAMs, and ``ring_clk`` a small tree of its own.
 
 The top balances the macro's clock pins against its own sinks with the block's mean insertion delay, because the port budgets below count from the mean arrival of each clock at the block's registers.
-The Liberty views carry the insertion delay inside every arc. The project's clock check on run r11 measured the trees on the final layout with extracted parasitics,
+The Liberty views carry the insertion delay inside every arc. The project's clock check on run r12 measured the trees on the final layout with extracted parasitics,
 with the SDC's BUFx4 driving each clock pin. The ``shift`` mode gave the same figures as ``func``:
 
 =====================================================  ============  ============
-figure (run r11, ps)                                   SS            FF
+figure (run r12, ps)                                   SS            FF
 =====================================================  ============  ============
-``clk``, mean late arrival at its 13,114 registers     343.6         231.5
-``clk``, latest arrival (insertion delay)              389.4         277.1
-``clk``, skew                                          85.1          76.0
-``ring_clk``, mean late arrival at its 922 registers   208.2         131.2
-``ring_clk``, latest arrival                           220.5         146.8
-``ring_clk``, skew                                     20.2          22.1
-SRAM clock lead over its pair's channel registers      46.9 to 53.0  18.7 to 25.8
+``clk``, mean late arrival at its 13,114 registers     343.5         231.4
+``clk``, latest arrival (insertion delay)              380.5         269.2
+``clk``, skew                                          78.7          70.2
+``ring_clk``, mean late arrival at its 922 registers   208.3         131.3
+``ring_clk``, latest arrival                           220.9         147.1
+``ring_clk``, skew                                     20.5          22.4
+SRAM clock lead over its pair's channel registers      49.2 to 56.2  19.7 to 27.7
 =====================================================  ============  ============
 
-The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew. Run r11 meets the insertion and misses the skew by 5.1 ps,
-and its latest register, ``u_prs_gen/select_q[15]``, hangs 116 um from its leaf buffer. Sign-off failed that register's clock-pin slew at TT
-(64.8 ps against 60 ps). The flow has changed its tree since to move such registers (trial t14: its worst clock pin slews 51.0 ps at TT).
+The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew, and run r12 meets both, the skew by 1.3 ps.
+Its worst clock pin slews 48.6 ps at TT against sign-off's 60 ps. In run r11 the builder had hung one register 116 um from its leaf buffer, whose clock pin slewed 64.8 ps;
+the flow now moves such registers to a near leaf after the tree.
 The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps binding at SS only.
-In run r11 every SRAM is inside that window at SS.
-Hold at the SRAM inputs is met at every corner all the same.
+In run r12 every SRAM is inside that window at SS.
+Hold at the SRAM inputs is met at every corner all the same: at FF, where it binds, the worst SRAM input has +7.7 ps (run r12).
 
 The budgets count from the mean of early and late arrival without a driving cell, as the Liberty views are written.
-In the sessions that wrote the r11 views this mean was 288.5 ps at SS, 232.7 ps at TT and 204.7 ps at FF for ``clk``, and 168.7 ps, 131.0 ps and 111.9 ps for ``ring_clk``.
+In the sessions that wrote the r12 views this mean was 288.5 ps at SS, 232.7 ps at TT and 204.6 ps at FF for ``clk``, and 168.7 ps, 131.0 ps and 112.0 ps for ``ring_clk``.
 
 Resets
 ------
@@ -192,62 +193,62 @@ port                                             outside          inside the blo
 ===============================================  ===============  ===========================================================
 
 The timing models give setup, hold and clock-to-output against the edge at the ``clk`` pin, so each figure contains the block's insertion delay.
-A setup of -62.5 ps means that data may reach the pin up to 62.5 ps after the clock edge reaches it.
-The table gives the worst figure of each port group in the r11 views, with outputs loaded by 3 fF (``flow/scripts/view_figures.py`` reads them).
+A setup of -62.8 ps means that data may reach the pin up to 62.8 ps after the clock edge reaches it.
+The table gives the worst figure of each port group in the r12 views, with outputs loaded by 3 fF (``flow/scripts/view_figures.py`` reads them).
 The share inside the block is the clock-to-output less the mean arrival above, or the setup plus the mean arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r11 views, ps)
+   * - figure (run r12 views, ps)
      - pins
      - SS
      - FF
      - inside the block, SS
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, setup
      - latest of 130
-     - -62.5
-     - -103.6
-     - 226.0 of 320
+     - -62.8
+     - -103.5
+     - 225.7 of 320
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, hold
      - latest of 130
-     - 203.2
-     - 169.9
+     - 204.5
+     - 169.6
      -
    * - ``grid_tready``, clock to output
      - latest edge
-     - 504.0
-     - 325.8
-     - 215.5 of 320
+     - 503.4
+     - 326.1
+     - 214.9 of 320
    * - ``res_tready``, setup
      - latest edge
-     - 34.7
-     - -24.1
-     - 323.2 of 520
+     - 35.4
+     - -25.3
+     - 323.9 of 520
    * - ``res_tready``, hold
      - latest edge
-     - 193.1
-     - 162.2
+     - 194.9
+     - 163.5
      -
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - latest of 66
-     - 502.5
-     - 313.7
-     - 214.0 of 520
+     - 508.5
+     - 316.0
+     - 220.0 of 520
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - earliest of 66
-     - 444.7
-     - 285.1
+     - 446.0
+     - 286.3
      -
 
-At FF the shares inside are 101.1 ps (grid inputs), 121.1 ps (``grid_tready``), 180.6 ps (``res_tready``) and 109.0 ps (result outputs).
-The hold figures lie below the mean arrival at both corners (203.2 ps against 288.5 ps at SS and 169.9 ps against 204.7 ps at FF for the grid inputs),
+At FF the shares inside are 101.1 ps (grid inputs), 121.5 ps (``grid_tready``), 179.3 ps (``res_tready``) and 111.4 ps (result outputs).
+The hold figures lie below the mean arrival at both corners (204.5 ps against 288.5 ps at SS and 169.6 ps against 204.6 ps at FF for the grid inputs),
 so a top whose paths into the macro take at least the 0 ps minimum input delay of the block's SDC meets them.
 
 Scan
 ----
 
-The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses clocks (run r11):
+The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses clocks (run r12, as in r11):
 
 ===========  ============  ==========
 chains       clock         scan flops
@@ -282,5 +283,5 @@ Several figures are estimates:
 - The SRAM model is typical only, and the block's timing at SS and FF uses it at every corner with a 10% derate. The block's slack on every path into or out of an SRAM,
   and every figure of the SS and FF views that depends on such a path, is therefore an estimate. The port arcs start or end at flops by design and pass through no SRAM.
 - The SRAM power is an assumption of 4 mW each, so the power and the IR drop rest on it.
-- The clock and port figures are those of run r11. Sign-off of run r11 did not pass: one register's clock pin slews 64.8 ps at TT against 60 ps.
-  The changed tree of trial t14 moves that register, but t14 misses hold at FF by 0.4 ps on two SRAM inputs, and its views were not built.
+- The clock and port figures are those of run r12, which passed sign-off. Its worst hold slack is +1.4 ps at FF (``scan_in[0]`` into the ingest's scan chain)
+  and its ``clk`` skew is 1.3 ps inside the block's own 80 ps target, so a top that adds its own variation to the macro's clock pin has little room left there.

@@ -63,8 +63,10 @@ export CTS_GATE_REGISTERS = 48
 # Branch trim after the tree (clock_trim in clock_tree.tcl), off unless CLOCK_TRIM = 1. On run
 # r11's placement it took clk from 425.4 ps of insertion and 103.2 ps of skew to 392.2 ps and
 # 70.2 ps at SS at the tree (trial t13), but in trial t14 one move overshot, and the routed block
-# read 99.8 ps of skew against r11's 85.1 ps (runs/r11_clock_trim.rst). Its acceptance rule needs
-# work first. The far-register move in cts_post.tcl runs in either case.
+# read 99.8 ps of skew against r11's 85.1 ps (runs/r11_clock_trim.rst). With a bar on moves that
+# widen the spread it read 414.8 ps and 89.4 ps at the tree against 414.8 ps and 92.6 ps without it
+# (trial t15); that was not taken through routing. The far-register move in cts_post.tcl runs in
+# either case, and run r12 met 80 ps of skew with it alone.
 export CLOCK_TRIM ?= 0
 export SETUP_SLACK_MARGIN = 10
 # Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,

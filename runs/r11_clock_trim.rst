@@ -128,7 +128,7 @@ clock.
   arrivals, in its try and once made. t14's first move was therefore refused: every tap within reach put
   ``clkbuf_leaf_219_clk_regs`` (12 registers at 414.4 ps) either near 295 ps or above 424 ps. Three clock-gate copies at the
   early end moved up, and the trim stopped with 326.6 to 414.8 ps.
-- Trial t16 (commit b80d66a, ``CLOCK_TRIM=1 CLOCK_LATE=1``): a late-register move ran ahead of the trim. Each register of the ungated
+- Trial t16 (``CLOCK_TRIM=1 CLOCK_LATE=1``, from a clone of a commit whose change is on main as 3bdfa69; that commit's message wrongly calls it a revert): a late-register move ran ahead of the trim. Each register of the ungated
   tree later than 390 ps moved alone to a leaf within 30 um that made it earlier, but no earlier than the earliest register. It
   moved 13 of 153 such registers (ten ``u_lane_3/tag_q`` flops from 395.8 ps to 358.8 to 363.3 ps, and five ``u_ram/addr_q``
   flops from 414.8 ps to 394.7 to 396.8 ps). The latest ones, ``u_ram`` address, enable and write flops beside pair 3, had no
@@ -148,4 +148,4 @@ hold buffers at the tree           1,628               1,987               1,992
 
 Both are within 1.1 ps of each other and of the far-register move alone (322.2 to 414.8 ps before t14's trim). The late end is a
 group of ``u_ram`` registers beside pair 3 whose nearest leaves all switch late; neither a branch move nor a register move within
-reach fixes it. The late-register move was reverted (commit 3bdfa69). The spread bar stays in the trim, which stays off by default.
+reach fixes it. The late-register move was removed again (commit 3f52179). The spread bar stays in the trim, which stays off by default.

@@ -18,6 +18,7 @@ r07  sign-off (14)    -6.7        -13.4     -9.1        0 (6)      0          10
 r09  sign-off (18)    -0.5        -0.5      met (5)     0 (6)      0          106,048 (8)  15,202
 r10  global route     +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
 r11  sign-off (19)    +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
+r12  sign-off (24)    +24.3       0         +1.4 (5)    0 (6)      0          105,759 (8)  15,179
 k1   clock tree (11)  --          --        --          --         --         --           --
 e3   ECO (12)         +0.5        0         -4.3        --         --         --           --
 f2   detailed place   +55.8 (13)  0         --          --         --         --           --
@@ -61,5 +62,6 @@ t16  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --
 (21) Branch trim on run r11's placement (t12 without and t13 with the undo step), figures as (15); see ``r11_clock_trim.rst``.
 (22) Far-register move and branch trim on r11's placement through routing and sign-off; slack as (5), hold -0.4 ps at FF; see ``r11_clock_trim.rst``.
 (23) On r11's placement: t15 with the trim's spread bar, t16 with a late-register move as well (reverted); figures as (15); see ``r11_clock_trim.rst``.
+(24) One clean ``make signoff`` from commit d2d0d11; slack as in (5); SIGNOFF PASS with 28 passed, see ``r12_clean_run.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``.

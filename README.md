@@ -5,82 +5,80 @@ It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stre
 picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream.
 Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-![routed layout of run r11](runs/images/r11_routed.png)
+![routed layout of run r12](runs/images/r12_routed.png)
 
-Routed layout of run r11 (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of run r12 (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
-**Status: not signed off.** Run r11 is one `make signoff NUM_CORES=10 FLOW_VARIANT=r11 SIGNOFF_ARGS=--record` from a fresh clone of commit `107784d` with an empty build folder:
-synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 2 h 48 min (`runs/r11_clean_run.rst`).
-The verdict is SIGNOFF FAIL with 27 checks passed and one failed, `clocks`: the tree builder hung one register (`u_prs_gen/select_q[15]`) 116 um from its leaf buffer, and its clock pin slews 64.8 ps at TT against sign-off's 60 ps.
-Setup (+21.7 ps at SS), hold (+2.0 ps at FF), data slew, DRC, LVS, routing, IR, power, the RTL check, the gate-level bench and the rest pass. The project's clock check misses the skew (85.1 ps against 80 ps) and meets insertion (389.4 ps) and the SRAM clock leads.
-Release 1.0 is r11's build of commit `107784d` and is not signed off: `signoff run signoff/dulcimer_sic.toml -D variant=r11 --release` from a second clone of that commit gave
-`SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: clocks, record`. The record check failed because that commit's `runs/signoff.csv` still held run r09's figures (power 98.5 against 103.8 mW, setup -0.5 against +21.7 ps); the figures of r11 are committed since.
+**Status: signed off.** Run r12 is one `make signoff NUM_CORES=10 FLOW_VARIANT=r12 SIGNOFF_ARGS=--record` from a fresh clone of commit `d2d0d11` with an empty build folder:
+synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 3 h 15 min (`runs/r12_clean_run.rst`).
+Its verdict is `SIGNOFF PASS dulcimer_sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of `make signoff` passed, the clock check included.
+Setup is +24.3 ps at SS and hold +1.4 ps at FF; DRC, LVS, routing, IR, power, the RTL check and the gate-level bench pass.
+Release 1.0 is r12's build, with the release run of `signoff run ... --release` from a clone of `a81aa25` (the commit that holds r12's record) in progress at this commit.
 
-After r11 the flow moves a register that the builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`). Trial t14 took r11's placement through that tree, with the branch trim on, and then global and detailed routing, the swap ECO and GDS. Its `signoff run ... --record` followed, from a clone of `35aedb2` (`runs/r11_clock_trim.rst`).
-The clock-pin slew is mended: the worst pin reads 51.0 ps at TT, and the clocks check passed (16 of 16). But hold misses by 0.4 ps at FF on two inputs of SRAM `u_sram_b3`, where r11 met it, so t14 is not signed off either. Its verdict: `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: slack`; DRC, LVS, routing, the RTL check, IR (1.13% and 1.23%) and power (103.8 mW) pass as in r11.
-The trim made the routed skew worse (99.8 ps against r11's 85.1 ps), so it is now off by default (`CLOCK_TRIM=1` turns it on), and the far-register move stays on. That combination has been judged only at the tree (322.2 to 414.8 ps before the trim in t14); the next `make signoff` from an empty build folder judges it.
-`runs/signoff.csv` holds the figures of r11, the clean run; t14's recorded figures stay in its record (`runs/r11_clock_trim.rst`).
+Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
+r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
+The flow's own mode gives the SRAM clock pins 6 ps more hold uncertainty than the other clock pins (commit `d2d0d11`), because hold repair on estimated wires left the SRAM inputs +3.1 ps at FF in r11
+and -0.4 ps in trial t14; r12 reads +7.7 ps there. Commits after `d2d0d11` change only documents, comments, the record and code that the flow does not run by default (the trim's acceptance rule, and a late-register move added in `3bdfa69` and removed in `3f52179`).
 
 **RTL freeze.** The RTL was frozen at commit `c9dc33c`. One change followed, with its reason in the commit message: `d9822ce` declares the lane's tag pipeline as a packed array, because sign-off's RTL check could not pair the flops of the unpacked one (run r04).
 
 ## Targets and results
 
-Figures come from run r11 (one clean `make signoff` at commit `107784d`, `runs/r11_clean_run.rst`) unless a row names run t14 (r11's placement with the far-register move and the branch trim from the tree on, `runs/r11_clock_trim.rst`).
+Figures come from run r12 (one clean `make signoff` at commit `d2d0d11`, `runs/r12_clean_run.rst`) unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, r11 |
-| four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, r11 |
-| cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, r11 |
+| detection, 4,096 elements | at most 32,800 cycles | 32,791 | bench `test=workload`, r12 |
+| four-tap cancellation | at most 4,200 cycles | 4,084 | bench `test=workload`, r12 |
+| cancellation and next redetection | at most 37,000 cycles | 36,875 | bench `test=workload`, r12 |
 | residual read to write-back | at most 6 cycles | 3 | by construction of the lane pipeline, not measured at the ports |
-| testbench on RTL | all runs pass | 16 of 16 items | `signoff run`, r11 |
-| line and branch coverage | 90% | 99.3% of lines, 98.7% of branches | `signoff run`, r11 |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% (five survivors) | `signoff run`, r11 |
-| placed cells | about 50,000 in the statement of work, about 100,000 as corrected (1.5 times allowed) | 97,428 logic cells synthesized; 105,189 standard cells routed | `signoff run` and `check-cells`, r11 |
-| starting utilization | 54% | 53.99% | `check-floorplan`, r11 |
-| outline | about 1.6:1, die 48,700 to 48,780 um2 since RTL freeze | core 276.588 x 172.800 um (1.60:1), die 278.748 x 174.960 um, 48,769.8 um2 | `check-floorplan` and LEF, r11 |
-| routed utilization | at most 70% | 55.58% | `check-cells`, r11 |
-| setup, SS, `func` and `shift` | not negative | +21.7 ps in `func`, +582.9 ps in `shift`; t14: +21.8 ps in `func` | `signoff run`, r11 and t14 |
-| hold, SS, TT and FF | not negative | +2.0 ps at FF (worst, both modes), +11.4 ps at TT, +19.9 ps at SS; t14: -0.4 ps at FF on two SRAM inputs (open) | `signoff run`, r11 and t14 |
-| slew | Liberty's 320 ps | no pin over the limit | `signoff run`, r11 |
-| clock-pin slew at TT | sign-off's 60 ps for ASAP7 | 64.8 ps on 1 of 14,036 pins in r11 (failed); 51.0 ps worst in t14 | `signoff run`, r11 and t14 |
-| SLVT share | at most 32% | 22.8% | `check-cells`, r11 |
-| hold buffers | as few as timing allows | 1,803 (r09: 2,641; r04: 8,613); t14: 1,781 | `check-clock`, r11 and t14 |
-| `clk` insertion delay at SS | at most 400 ps | 389.4 ps in `func` and `shift`; t14: 370.3 ps | `check-clock`, r11 and t14 |
-| `clk` skew at SS | at most 80 ps | 85.1 ps (open); t14: 99.8 ps | `check-clock`, r11 and t14 |
-| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 46.9 to 53.0 ps, every SRAM inside; t14: 46.7 to 53.4 ps | `check-clock`, r11 and t14 |
-| slice placement | 1 row or 2 um from the slot | passed | `check-slices`, r11 |
-| scan chains | every chain flushes, `scan_en` rule held | 8 of 8 (1,873 or 1,874 flops on `clk`, 922 on `ring_clk`) | `scan-flush` on `6_final.v`, r11 |
-| detailed routing | no violation | 0 violations after 1 h 18 min at ten threads, 37.9 GB; routing check passed | router and `signoff run`, r11 |
-| LVS | clean | passed (7 of 7) | `signoff run`, r11 |
-| static IR drop | 3% per rail | 1.14% on VDD, 1.23% on VSS at TT, fed only where the chip's M8 straps cross the M7 pins (21.6 um a rail, `doc/integration.rst`) | `signoff run`, r11 |
-| DRC | clean | passed, 0 violations on 101 of 504 windows | `signoff run`, r11 |
-| final netlist against the RTL | proved | passed (7 of 7; 12 of 44,083 compare points rest on random cycles) | `signoff run`, r11 |
-| gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r11 |
-| equivalence, final against synthesized | proved | passed | `signoff run`, r11 |
-| power at the signed-off period | figure | 103.8 mW at TT | `signoff run`, r11 |
-| `make signoff`, whole build | figure | 2 h 48 min at ten threads (r09: 5 h 39 min) | run r11 |
-| CI | aim 20 min | 849 s for a full `.ci/run` on this machine at nice 19 (session before r11); the landing's own CI time is in its report | trial c1 |
+| testbench on RTL | all runs pass | 16 of 16 items | `signoff run`, r12 |
+| line and branch coverage | 90% | 99.3% of lines, 98.7% of branches | `signoff run`, r12 |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% (five survivors) | `signoff run`, r12 |
+| placed cells | about 50,000 in the statement of work, about 100,000 as corrected (1.5 times allowed) | 97,428 logic cells synthesized; 105,759 standard cells routed | `signoff run` and `check-cells`, r12 |
+| starting utilization | 54% | 53.99% | `check-floorplan`, r12 |
+| outline | about 1.6:1, die 48,700 to 48,780 um2 since RTL freeze | core 276.588 x 172.800 um (1.60:1), die 278.748 x 174.960 um, 48,769.8 um2 | `check-floorplan` and LEF, r12 |
+| routed utilization | at most 70% | 55.67% | `check-cells`, r12 |
+| setup, SS, `func` and `shift` | not negative | +24.3 ps in `func`, +583.6 ps in `shift` | `signoff run`, r12 |
+| hold, SS, TT and FF | not negative | +1.4 ps at FF (worst, both modes), +8.5 ps at TT, +21.5 ps at SS; SRAM inputs +7.7 ps at FF | `signoff run`, r12 |
+| slew | Liberty's 320 ps | no pin over the limit (worst 301.5 ps at SS) | `signoff run`, r12 |
+| clock-pin slew at TT | sign-off's 60 ps for ASAP7 | 48.6 ps worst of 14,036 pins (r11: 64.8 ps, failed) | `signoff run`, r12 |
+| SLVT share | at most 32% | 22.7% | `check-cells`, r12 |
+| hold buffers | as few as timing allows | 2,373 (r11: 1,803; r04: 8,613) | `check-clock`, r12 |
+| `clk` insertion delay at SS | at most 400 ps | 380.5 ps in `func` and `shift` | `check-clock`, r12 |
+| `clk` skew at SS | at most 80 ps | 78.7 ps in `func` and `shift` (r11: 85.1 ps) | `check-clock`, r12 |
+| SRAM clock lead over the channel registers, SS | 40 to 80 ps | 49.2 to 56.2 ps, every SRAM inside | `check-clock`, r12 |
+| slice placement | 1 row or 2 um from the slot | passed | `check-slices`, r12 |
+| scan chains | every chain flushes, `scan_en` rule held | 8 of 8 (1,873 or 1,874 flops on `clk`, 922 on `ring_clk`) | `scan-flush` on `6_final.v`, r12 |
+| detailed routing | no violation | 0 violations after 1 h 31 min at ten threads, 38.1 GB; routing check passed | router and `signoff run`, r12 |
+| LVS | clean | passed (7 of 7) | `signoff run`, r12 |
+| static IR drop | 3% per rail | 1.16% on VDD, 1.25% on VSS at TT, fed only where the chip's M8 straps cross the M7 pins (21.6 um a rail, `doc/integration.rst`) | `signoff run`, r12 |
+| DRC | clean | passed, 0 violations on 101 of 504 windows | `signoff run`, r12 |
+| final netlist against the RTL | proved | passed (7 of 7; 12 of 44,083 compare points rest on random cycles) | `signoff run`, r12 |
+| gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r12 |
+| equivalence, final against synthesized | proved | passed (6 of 6) | `signoff run`, r12 |
+| power at the signed-off period | figure | 103.8 mW at TT | `signoff run`, r12 |
+| `make signoff`, whole build | figure | 3 h 15 min at ten threads (r11: 2 h 48 min) | run r12 |
+| CI | aim 20 min | 640 s for the last landing before r12 (stop 12); `.ci/run` is unchanged since | CI report |
 
 ## What is closed and what is open
 
-Closed in run r11 (passed in sign-off or in the project's own checks): the testbench on RTL and on the final netlist, coverage, mutants (five survivors, see below),
+Closed in run r12 (passed in sign-off and in the project's own checks): the testbench on RTL and on the final netlist, coverage, mutants (five survivors, see below),
 size against the corrected plan, equivalence of the final and the synthesized netlist, the final netlist against the RTL, structure, crossings, placement, macros, grid,
-routing, DRC, LVS, power, IR, corners, parasitics, setup and hold in both modes at every corner, data slew, capacitance and fanout, constraints and exceptions, the die area,
-and the project's checks of the floorplan, slices, cell mix, utilization and the scan chains (with the `scan_en` rule asserted). The clock tree now meets its insertion target
-and the SRAM clock lead window at SS, and hold repair needs 1,803 buffers (r04: 8,613).
+routing, DRC, LVS, power, IR, corners, parasitics, setup and hold in both modes at every corner, data slew, capacitance and fanout, clock-pin slew and port skew,
+constraints and exceptions, the die area, and the project's checks of the floorplan, slices, cell mix, utilization, the clock tree (insertion, skew and SRAM leads at SS)
+and the scan chains (with the `scan_en` rule asserted). `signoff/pending` is gone, since nothing in it fails.
 
-Open:
-- `clocks` in sign-off: one clock pin slews 64.8 ps at TT against 60 ps in r11. With the far-register move (trial t14) the worst clock pin slews 51.0 ps at TT, and sign-off's clocks check passed (16 of 16) there.
-- Hold in trial t14: -0.4 ps at FF on two SRAM inputs of pair 3 (`u_ram/ce_q[7]` to `u_sram_b3` `ce_in`, and `addr_in[5]`), in both modes. Pair 3's SRAM clock leads by 16.2 to 16.5 ps at FF against 18.7 to 19.3 ps in r11, and the SRAM's 50 ps hold binds at FF, where the lead has no window. The swap ECO's own view, with both corners loaded, did not show those paths as misses, so it did not touch them. r11 met hold there (+2.0 ps worst).
-- `check-clock`: `clk` skew at SS is 85.1 ps against 80 ps in r11. The far register above set the latest arrival. Its row in `signoff/pending` gives the figures, the cause and the attempts.
-- The branch trim lowers the skew at the tree (t13: 70.2 ps against r11's 103.2 ps), but in t14 a move overshot and left the spread at 95.0 ps: its acceptance rule takes a move that lowers the latest arrival while the spread grows (`runs/r11_clock_trim.rst`).
-- The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO ran in r11 and mended the flow's last hold miss (two grid inputs at -2.3 ps) by Vt swaps.
+Open, or thin:
+- Margins are small: hold +1.4 ps at FF on `scan_in[0]` into the ingest's scan chain, and `clk` skew 1.3 ps inside the 80 ps target. `signoff help closing` reports that hold inside a block read 4 to 6 ps worse in a top's flat timing than alone; no top timing was run here.
+- Hold repair needs 2,373 buffers against r11's 1,803 (2,072 against 1,628 at the tree), the cost of the SRAM inputs' 6 ps of extra flow margin; how many of them sit on SRAM input paths was not counted.
+- The branch trim (`CLOCK_TRIM=1`, off by default) now refuses moves that widen the spread of arrivals. At the tree it gained 3 ps of skew on r11's placement (trial t15), and it was not taken through routing. A late-register move (trial t16) gained 1 ps and was removed. The latest registers, `u_ram` flops beside pair 3, have no earlier leaf within reach (`runs/r11_clock_trim.rst`).
+- The rerouting ECO (`flow/scripts/eco.tcl`) routes every net again instead of the touched ones, so it is out of the flow. The swap-only ECO runs in the flow; in r12 it mended setup (-2.7 to +19.5 ps in its view) and one slew driver.
+- The swap ECO's own view prints a setup figure of -1,149.6 ps after its swaps in some runs (t14, e7, e8; not in r12), which no group report shows and sign-off does not see. Its cause is not known.
 - Five mutants survive the testbench. Four leave every port trace unchanged in all 12 bench runs, and one only moves record timing that the specification leaves free (`runs/r09_mutant_survivors.rst`). No test was added.
 - The RTL check proves 44,071 of 44,083 compare points; 12 (`restart_term_q` of the lanes) rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were tried and not adopted.
 - The views have not been used at a top (`doc/integration.rst`).
-
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -98,11 +96,11 @@ Tools: the installed `signoff` command (the project's sign-off; only its SIGNOFF
     make finish                                      # clock tree, routing, swap-only ECO, GDS
     make check-cells check-clock scan-flush          # cell mix, clock tree and scan chains on 6_final
     make views                                       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode in build/views
-    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (2 h 48 min in r11)
+    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (3 h 15 min in r12)
     bash .ci/run                                     # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
-The flow's detailed route needs about 38 GB at ten threads, so run nothing large beside it. The clock branch trim runs only with `CLOCK_TRIM=1` (trial t14).
+The flow's detailed route needs about 38 GB at ten threads, so run nothing large beside it. The clock branch trim runs only with `CLOCK_TRIM=1` (trials t14 and t15).
 
 ## Layout of the repository
 
@@ -113,6 +111,6 @@ The flow's detailed route needs about 38 GB at ten threads, so run nothing large
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated testbench cases (`MANIFEST.txt`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, slice placement, scan, clock tree, ECO and check scripts |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits, and `pending` while an item is open |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table and records |
