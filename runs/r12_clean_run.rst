@@ -116,8 +116,12 @@ tree from 414.8 ps and 92.6 ps at the tree to 380.5 ps and 78.7 ps, as it took r
 Release bars
 ------------
 
-``signoff run signoff/dulcimer_sic.toml -D variant=r12 --release`` ran on this build from a clone of a81aa25, the commit that holds
-this run's record. Its result is in the README.
+``signoff run signoff/dulcimer_sic.toml -D variant=r12 --release -j 10`` ran on this build from a clone of a81aa25, the commit that holds
+this run's record, from 08:49 to 09:25 with nothing beside it::
+
+    SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the recorded run passed again, and the record check passed (18 of 18). This build is release 1.0.
 
 Not checked
 -----------

@@ -13,7 +13,8 @@ Routed layout of run r12 (signal and clock wires, supplies hidden): SRAM pairs a
 synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 3 h 15 min (`runs/r12_clean_run.rst`).
 Its verdict is `SIGNOFF PASS dulcimer_sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of `make signoff` passed, the clock check included.
 Setup is +24.3 ps at SS and hold +1.4 ps at FF; DRC, LVS, routing, IR, power, the RTL check and the gate-level bench pass.
-Release 1.0 is r12's build, with the release run of `signoff run ... --release` from a clone of `a81aa25` (the commit that holds r12's record) in progress at this commit.
+**Release 1.0** is r12's build, released from commit `a81aa25`, the commit that holds r12's record: `signoff run signoff/dulcimer_sic.toml -D variant=r12 --release` from a clone of `a81aa25`
+on r12's build folder gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 18 of 18), in 36 minutes at ten threads.
 
 Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
 r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
