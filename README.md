@@ -60,7 +60,7 @@ Figures come from run r12 (one clean `make signoff` at commit `d2d0d11`, `runs/r
 | equivalence, final against synthesized | proved | passed (6 of 6) | `signoff run`, r12 |
 | power at the signed-off period | figure | 103.8 mW at TT | `signoff run`, r12 |
 | `make signoff`, whole build | figure | 3 h 15 min at ten threads (r11: 2 h 48 min) | run r12 |
-| CI | aim 20 min | 640 s for the last landing before r12 (stop 12); `.ci/run` is unchanged since | CI report |
+| CI | aim 20 min | 640 s for the last landing before r12 (stop 12); 621 s for `.ci/run` in a fresh clone of `68f54fd` with an empty build folder and home, 6 of 6 steps passed; `.ci/run` is unchanged since stop 12 | CI report and a local run |
 
 ## What is closed and what is open
 
