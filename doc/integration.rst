@@ -100,7 +100,24 @@ above it, at y = 17.28 + 21.6k um, in the macro's coordinates. The block's stati
 The worst points are ``clk`` leaf buffers, which are SLVT from run r10 on (run r09's tree was RVT).
 The chip's own drop down to its M8 straps comes on top of these figures.
 
-Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench, with each SRAM counted at 4 mW as if it were accessed every cycle (run r12, as in r11; run r09 98.5 mW).
+Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench (run r12, as in r11; run r09 98.5 mW).
+It counts each SRAM at 6.82 mW. The fakeram's Liberty gives 2.82 mW of that, which is the internal power of the SRAM's clock pin in every cycle,
+accessed or not, and its leakage. Sign-off adds the statement of work's 4.0 mW for an access in every cycle on top. The static IR analysis above
+draws the same 6.82 mW from each SRAM. The SRAM figures are estimates, because they rest on the fakeram's abstract, typical-only model.
+
+=====================================  =========  ==========================================
+group (run r12, TT, workload)          mW         note
+=====================================  =========  ==========================================
+total                                  103.8      estimate, since it holds the SRAMs
+SRAMs, eight                           54.6       estimate, 6.82 mW each
+clock network                          18.9       tree buffers, dummy loads and clock gates
+registers                              11.9
+combinational logic                    18.5
+standard cells                         49.2       the three rows above
+leakage                                1.5        1.0 mW of it in the SRAMs (estimate)
+=====================================  =========  ==========================================
+
+``runs/r12_power_baseline.rst`` splits these groups further, with the clock tree by branch activity.
 
 Clocks
 ------
@@ -282,6 +299,7 @@ Several figures are estimates:
 
 - The SRAM model is typical only, and the block's timing at SS and FF uses it at every corner with a 10% derate. The block's slack on every path into or out of an SRAM,
   and every figure of the SS and FF views that depends on such a path, is therefore an estimate. The port arcs start or end at flops by design and pass through no SRAM.
-- The SRAM power is an assumption of 4 mW each, so the power and the IR drop rest on it.
+- The SRAM power is an estimate. Sign-off counts each SRAM at 6.82 mW, the fakeram Liberty's typical-only 2.82 mW and the statement of work's
+  4.0 mW access charge, and the block's power and IR drop rest on that figure.
 - The clock and port figures are those of run r12, which passed sign-off. Its worst hold slack is +1.4 ps at FF (``scan_in[0]`` into the ingest's scan chain)
   and its ``clk`` skew is 1.3 ps inside the block's own 80 ps target, so a top that adds its own variation to the macro's clock pin has little room left there.
