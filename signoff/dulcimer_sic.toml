@@ -56,6 +56,12 @@ output_ns = [0.0, 0.5]
 [[macro]]
 name = "fakeram_256x128"
 
+# Release 1.1: standard cells 15% under release 1.0's 49.21 mW at TT on the workload (run r12)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.8
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
