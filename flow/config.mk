@@ -54,8 +54,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Strong buffers shorten every level of the tree: trial r05c gave 563 ps of insertion and 91 ps
 # of skew against 616 ps and 159 ps with BUFx4 to BUFx12. SLVT buffers took r07's placement from
 # 566 ps and 152 ps to 414 ps and 99 ps, with 1,598 hold buffers at the tree against 2,873
-# (trials t3 and t7). CTS_ARGS replaces the flow's flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+# (trials t3 and t7). With the builder's own choice every buffer was a BUFx24, and the branches
+# that run in every cycle drew 17.9 mW in run r12. Leaves are now BUFx4f and the upper levels
+# BUFx12f, with the BUFx24 only at the root: on r12's placement that took the running branches
+# from 18.5 mW to 14.4 mW at the tree (trial t19, runs/r13_power_trials.rst). CTS_ARGS replaces
+# the flow's flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL -sink_clustering_buffer BUFx4f_ASAP7_75t_SL -buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+# Below the clock gates the builder still puts a BUFx24 at every level (7.8 mW under the run
+# gates in r12). cts_post.tcl sets them to CTS_GATED_BUFFER and gives each branch the root from
+# CTS_GATED_ROOTS that keeps its arrival nearest the builder's, so the mean that the port
+# budgets count from stays where it was (trials t20 and t25).
+export CTS_GATED_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_GATED_ROOTS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 # Clock gates are split into copies of at most 48 registers each, placed at their registers'
 # centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
 # 91 ps of skew to 504 ps and 74 ps (trial k1, runs/r07_clock_gates.rst).

@@ -327,6 +327,7 @@ if {[dict exists $arrivals clk]} {
     dict set clk_pins {*}$entry
   }
   set mean [dict get $means clk]
+  set time_scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
   foreach {label direction ports} {
     "grid_tdata, grid_tvalid, grid_tlast" in {grid_tdata[*] grid_tvalid grid_tlast}
     "grid_tready" out grid_tready
@@ -351,8 +352,17 @@ if {[dict exists $arrivals clk]} {
       fail "no clk register on $label"
       continue
     }
-    pass [format "%d registers on %s, %+.1f to %+.1f ps from the mean of clk (%.1f ps)" \
-      [llength $offsets] $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    # Worst port slack beside the offsets: setup binds at the slow corner, hold at the fast one
+    set delay [expr {$binding ? "max" : "min"}]
+    if {$direction eq "in"} {
+      set path [lindex [find_timing_paths -from [get_ports $ports] -path_delay $delay] 0]
+    } else {
+      set path [lindex [find_timing_paths -to [get_ports $ports] -path_delay $delay] 0]
+    }
+    set slack [expr {$path eq "" ? "none" : [format "%.1f ps" [expr {[get_property $path slack] * $time_scale}]]}]
+    pass [format "%d registers on %s, %+.1f to %+.1f ps from the mean of clk (%.1f ps), worst %s slack %s" \
+      [llength $offsets] $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
+      [expr {$binding ? "setup" : "hold"}] $slack]
   }
 }
 

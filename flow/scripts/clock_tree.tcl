@@ -541,6 +541,131 @@ proc clock_clone_gates {block limit} {
   return [list $gates $copies]
 }
 
+# Buffers below the clock gates, sized for their load
+# The builder gives a gate copy's small tree (a root and two leaves for about 30 registers) its
+# root buffer at every level, BUFx24, and the run gates are open almost all the time, so these
+# buffers drew 7.8 mW in run r12. Small buffers load the gate less, so the branch arrives earlier
+# than the builder balanced it (17 ps in trial t20, which widened the skew from 77.5 ps to 95.0 ps).
+# Each branch therefore gets back its arrival from a slower root: the root master that comes
+# closest to the branch's mean arrival before the change. Buffers that drive nothing (dummy loads)
+# keep their size, since they only balance the load of their net.
+proc clock_gated_branches {block} {
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    set roots {}
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+        lappend roots [$iterm getInst]
+      }
+    }
+    foreach entry [clock_tree_buffers $output] {
+      lassign $entry buffer pin net
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {$loads > 0} {
+        lappend buffers $buffer
+      }
+    }
+    set roots [lmap root $roots {expr {$root in $buffers ? $root : [continue]}}]
+    if {[llength $roots] > 0 && [llength $registers] > 0} {
+      lappend branches [list [$inst getName] $buffers $roots $registers]
+    }
+  }
+  return $branches
+}
+
+proc clock_branch_means {branches clock} {
+  clock_update
+  return [lmap branch $branches {
+    set times {}
+    foreach pin [lindex $branch 3] {
+      set time [clock_pin_arrival $pin $clock]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    clock_mean $times
+  }]
+}
+
+proc clock_size_gated {block clock master_name root_names} {
+  # Branches of this clock only
+  set branches {}
+  set before {}
+  set all [clock_gated_branches $block]
+  foreach branch $all mean [clock_branch_means $all $clock] {
+    if {$mean ne ""} {
+      lappend branches $branch
+      lappend before $mean
+    }
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set resized 0
+  foreach branch $branches {
+    foreach buffer [lindex $branch 1] {
+      if {[[$buffer getMaster] getName] ne $master_name} {
+        $buffer swapMaster $master
+        incr resized
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # Root master a branch, tried on every branch at once
+  set best [lmap branch $branches {list "" ""}]
+  foreach root_name [linsert $root_names 0 $master_name] {
+    set root_master [[ord::get_db] findMaster $root_name]
+    foreach branch $branches {
+      foreach root [lindex $branch 2] {
+        $root swapMaster $root_master
+      }
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach branch $branches now [clock_branch_means $branches $clock] was $before {
+      if {$now eq ""} {
+        error "clock_size_gated: no $clock arrival below [lindex $branch 0]"
+      }
+      set error [expr {abs($now - $was)}]
+      lassign [lindex $best $index] best_error best_name
+      if {$best_error eq "" || $error < $best_error} {
+        lset best $index [list $error $root_name]
+      }
+      incr index
+    }
+  }
+  set errors {}
+  foreach branch $branches choice $best {
+    lassign $choice error root_name
+    lappend errors $error
+    set root_master [[ord::get_db] findMaster $root_name]
+    foreach root [lindex $branch 2] {
+      $root swapMaster $root_master
+    }
+  }
+  estimate_parasitics -placement
+  set after [clock_branch_means $branches $clock]
+  set shifts [lmap now $after was $before {expr {$now - $was}}]
+  return [list [llength $branches] $resized [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+}
+
 # Branch trim after the tree
 # The builder balances gated against ungated branches coarsely: on run r07's placement (trial t8)
 # 12 registers on one leaf sat at 413.6 ps behind a 37 ps wire, and the 28 registers of one gate

@@ -16,6 +16,13 @@ estimate_parasitics -placement
 set far [clock_rehang_far $block clk 60.0]
 puts "cts_post: $far far registers moved to a near leaf"
 
+# Buffers below the clock gates
+if {[info exists ::env(CTS_GATED_BUFFER)] && $::env(CTS_GATED_BUFFER) ne ""} {
+  lassign [clock_size_gated $block clk $::env(CTS_GATED_BUFFER) $::env(CTS_GATED_ROOTS)] branches resized early late
+  puts [format "cts_post: %d buffers below %d clock gates set to %s, branches moved %+.1f to %+.1f ps" \
+    $resized $branches $::env(CTS_GATED_BUFFER) $early $late]
+}
+
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
 # ahead of the SRAM attach, which measures the channel registers' arrival. Only with
