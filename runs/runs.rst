@@ -31,6 +31,17 @@ t13  clock tree (21)  -14.8 (15)  --        +9.7 (15)   --         --         --
 t14  sign-off (22)    +21.8       0         -0.4 (5)    0 (6)      0          --           15,137
 t15  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --           --
 t16  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --           --
+t17  clock tree (25)  +8.4 (15)   --        +9.6 (15)   --         --         --           --
+t18  clock tree (25)  +13.3 (15)  --        +9.9 (15)   --         --         --           --
+t19  clock tree (25)  +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t20  clock tree (25)  +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t21  clock tree (25)  +15.9 (15)  --        +9.8 (15)   --         --         --           --
+t22  clock tree (25)  +20.4 (15)  --        +9.4 (15)   --         --         --           --
+t23  clock tree (25)  +21.3 (15)  --        +9.8 (15)   --         --         --           --
+t24  clock tree (25)  +21.3 (15)  --        +9.4 (15)   --         --         --           --
+t25  clock tree (25)  +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t26  clock tree (25)  +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t27  clock tree (25)  +13.3 (15)  --        +9.5 (15)   --         --         --           --
 ===  ===============  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -63,5 +74,6 @@ t16  clock tree (23)  +7.9 (15)   --        +9.7 (15)   --         --         --
 (22) Far-register move and branch trim on r11's placement through routing and sign-off; slack as (5), hold -0.4 ps at FF; see ``r11_clock_trim.rst``.
 (23) On r11's placement: t15 with the trim's spread bar, t16 with a late-register move as well (reverted); figures as (15); see ``r11_clock_trim.rst``.
 (24) One clean ``make signoff`` from commit d2d0d11; slack as in (5); SIGNOFF PASS with 28 passed, see ``r12_clean_run.rst``.
+(25) Clock tree sized for power on r12's placed database, figures as (15); see ``r13_power_trials.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``.

@@ -1,0 +1,96 @@
+Trials t17 to t27: a clock tree sized for power
+===============================================
+
+Release 1.0 (run r12) spends 17.9 mW of its 49.2 mW of standard-cell power in the clock buffers that run in every cycle, and every one
+of them is a BUFx24 (``r12_power_baseline.rst``). These trials rebuilt the tree on run r12's placed database (``3_place.odb``) with
+ORFS ``do-cts`` at four threads, about ten minutes each, and judged it there. Each trial database was then read by
+``flow/scripts/check_clock.tcl`` at SS and FF in ``func`` (placement parasitics) and by ``flow/scripts/power_estimate.tcl`` at TT with
+the workload's activity from r12's sign-off run. The tree's new buffers take the activity of the gate or port that drives their
+branch, so a branch behind an open gate counts at its gate's rate and one behind a closed gate at almost nothing.
+
+The estimate was first run on r12's routed database with sign-off's TT extraction. It gave 48.76 mW of standard cells against
+sign-off's 49.21 mW (clock network 18.4 mW against 18.85 mW). On r12's tree database with placement parasitics it gives 49.42 mW.
+Both builds have the same gates, so this compares the estimate with sign-off on one gating only. Run r13 gives the second
+comparison (see ``r13_clean_run.rst``).
+
+Why every buffer was a BUFx24
+-----------------------------
+
+The flow gave the builder ``-buf_list "BUFx12 BUFx16f BUFx24"`` and let it choose the tree and leaf buffers, and it chose the
+strongest of the list at every level (we did not trace its selection rule in the source). A leaf drives about 17 registers
+and a few microns of wire, about 20 fF, which a BUFx4f drives with a slew of about 25 ps. Most of a BUFx24's power is its own
+internal power (13.1 mW of the 17.9 mW), so the load does not call for it.
+
+The gate copies' trees are a second case. A copy of a lane's run gate has about 28 registers, too few for the builder's sink
+clustering, so it builds a two-level H-tree, a root and two leaves, and puts its root buffer at both levels whatever the other
+settings say. Trials t17 to t19 changed the builder's settings and left these 384 BUFx24 as they were (7.85 mW in t19).
+
+Trials
+------
+
+All figures are at the tree, after the flow's repair at both corners, with placement parasitics. Power is the estimate at TT.
+Skew and insertion are ``clk`` at SS. The port columns give the 130 registers behind ``grid_tdata``, ``grid_tvalid`` and
+``grid_tlast``: their offset from the mean ``clk`` arrival at SS and FF, and their worst hold slack at FF in sign-off's own ``func``
+mode. Trials t17 to t21 ran before the clock check printed port slacks.
+
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+trial  change                                      running  cells    insertion,    SRAM leads  hold    grid ports at SS,    hold at FF
+                                                   (mW)     (mW)     skew (ps)     (ps)        bufs    at FF (ps)           (ps)
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+r12    release 1.0's tree, as built                18.46    49.42    414.8, 92.6   50.5-60.2   2,072   +9.6..+27.6,         10.3
+                                                                                                       +12.6..+30.3
+t17    BUFx4f leaves, tree buffer left to the      14.75    45.90    410.4, 85.4   52.0-64.9   2,181   +6.2..+41.7,         --
+       builder                                                                                         +14.2..+45.8
+t18    BUFx6f leaves, BUFx12f upper levels         14.90    46.02    378.9, 77.1   39.4-71.9   1,969   -16.1..+31.5,        --
+                                                                                                       +1.1..+39.6
+t19    BUFx4f leaves, BUFx12f upper levels         14.39    45.53    385.8, 77.5   35.3-67.4   2,285   -2.5..+33.0,         9.3
+                                                                                                       +7.9..+39.4
+t20    t19, BUFx4f below the gates                 8.96     39.76    385.8, 95.0   46.9-67.3   2,010   +8.0..+43.5,         3.1
+                                                                                                       +15.7..+47.1
+t21    t18, BUFx4f below the gates                 9.47     40.26    378.9, 91.6   54.9-70.4   1,676   -8.2..+39.4,         --
+                                                                                                       +7.1..+45.6
+t22    t19, BUFx3 below the gates                  8.73     39.49    385.8, 94.7   58.5-64.7   1,857   +7.9..+43.3,         3.4
+                                                                                                       +15.5..+46.9
+t23    t20 with the branch trim                    8.95     39.76    385.8, 87.8   46.9-67.3   2,005   +7.9..+43.3,         3.1
+                                                                                                       +15.6..+47.0
+t24    t22 with the branch trim                    8.73     39.49    385.8, 87.8   58.5-64.7   1,851   +7.7..+43.2,         3.3
+                                                                                                       +15.4..+46.8
+t25    t20, each gated root chosen to keep its     8.80     39.58    390.7, 84.4   56.6-65.0   1,736   -2.7..+32.7,         8.2
+       branch's arrival                                                                                +10.7..+42.2
+t26    t25 with the branch trim                    8.80     39.58    390.7, 84.4   56.6-65.0   1,736   as t25               8.2
+t27    t25 on t18's tree                           9.33     40.10    380.1, 83.3   52.9-69.5   2,059   -16.9..+30.7,        6.9
+                                                                                                       +3.4..+41.9
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+
+The flow's own worst setup slack after the tree was +20.4 ps in t19, t20, t25 and t26 (r12: -14.8 ps, mended after global routing),
++8.4 ps in t17 and +13.3 ps in t18 and t27. Its hold slack was +9.4 to +9.9 ps in every trial. At the tree r12 itself reads
+414.8 ps and 92.6 ps, and after routing it read 380.5 ps and 78.7 ps at sign-off, so these figures sit well above the routed ones.
+In t19 two SRAM pairs fell below the 40 ps lead, and in t18 one, which the SRAM attach step then has to mend. No trial was routed.
+
+What the trials showed
+----------------------
+
+Smaller leaves on the ungated tree (t17 to t19) saved 4 mW and shortened the tree, because the upper levels drive smaller inputs.
+The gated branches gave the other 5.5 mW (t20), but they then arrived 17 ps earlier: a BUFx24 root loads its clock gate with a
+large input and slows it. That pulled the mean ``clk`` arrival 8 ps earlier at FF, every port register moved 8 ps later against it,
+and the port registers' hold at FF fell from 9.3 ps to 3.1 ps on the ingest and on ``res_tready``. A weaker buffer below the
+gates (t22) did not bring the branches back, since the delay sits at the gate's output, and the branch trim (t23, t24) moved one
+branch and left the skew at 87.8 ps.
+
+Trial t25 therefore chooses each gated branch's root from BUFx4f, BUFx3, BUFx2 and the HB1xp67 to HB4xp67 delay buffers, the one
+that brings the branch's mean arrival nearest to what the builder gave it. All 305 ``clk`` branches are tried with each root at
+once, so the step takes about a minute. The branches ended between 14.3 ps early and 14.1 ps late of where they were, the mean
+came back to 350.9 ps at SS (t19: 350.7 ps), and the ingest's hold at FF came back to 8.2 ps. The running branches draw 8.8 mW
+against 18.5 mW in r12 at the tree, and the estimate for all standard cells is 39.6 mW against the goal of 41.8 mW.
+The branch trim (t26) found no move, and t18's BUFx6f leaves (t27) cost 0.5 mW and 15 ps of the ingest's setup for 1 ps of skew.
+
+t25's settings went into ``flow/config.mk`` (``CTS_ARGS``, ``CTS_GATED_BUFFER``, ``CTS_GATED_ROOTS``) and run r13 builds them
+from a clean checkout. The skew of 84.4 ps at the tree is above the 80 ps target, and only the routed block will show whether it
+closes as r12's did.
+
+Not done
+--------
+
+- No register was gated in the RTL. The tree alone brought the estimate under the goal, and each new enable would add mutants
+  that the locked testbench cannot answer.
+- The dummy loads (78 BUFx8 in t25, 0.45 mW) and the 27 BUFx24 delay buffers on the trunk (0.63 mW) were left to the builder.
