@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes.
+The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes. A fourth review, of the power recovery for release 1.1, read the plan's section on it with release 1.0's sign-off figures.
 Each row below was shown on a worked case. The fix is in the plan or the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review of the architecture
@@ -172,3 +172,44 @@ Review of the specification
      - minor
      - the slice script defines their slots and the check reads them
      - slice check
+
+Review of the power recovery (release 1.1)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - the baseline called the tree BUFx12 to BUFx24 at six sinks a buffer, while it is all BUFx24 and its power sits in the
+       branches that run in every cycle, so a trial judged by buffer count thins the gated branches and gains 0.2 mW
+     - serious
+     - baseline by branch activity, trials judged by the running branches' power
+     - ``runs/r12_power_baseline.rst``; running-branch power at each of trials t17 to t27 (``runs/r13_power_trials.rst``)
+   * - P2
+     - gating or resizing moves the mean ``clk`` arrival that every port budget counts from, and the worst paths are port paths
+     - serious
+     - each trial reports the port registers' offsets and port slacks, port registers stay off new gates, gated branches keep
+       their arrival
+     - clock check's port lines at each trial and in run r13 (trial t20 lost 6 ps of ingest hold this way, t25 restored it)
+   * - P3
+     - a new clock-gate enable adds mutants that the locked testbench cannot answer
+     - serious
+     - flow-side levers first, each RTL change through the mutation check before it lands
+     - no RTL change was made, since the tree alone met the goal at the tree; sign-off's mutation check in run r13
+   * - P4
+     - a static estimate counts a gated branch at the full clock rate
+     - serious
+     - estimate with the workload's activity on each trial's netlist, compared with sign-off on two builds
+     - ``flow/scripts/power_estimate.tcl`` at each trial; against sign-off on runs r12 and r13, whose gates are the same and whose
+       trees differ
+   * - P5
+     - operand holding in the lanes has nothing to act on, since no lane idles and nothing stalls
+     - moderate
+     - lever dropped
+     - none, not tried

@@ -61,7 +61,15 @@ The SRAM view is typical only, and its 50 ps hold on ``wd_in``, ``addr_in``, ``w
 A write register within 2 um of its pin gives only 30 to 40 ps of data delay, so we schedule the SRAM clock pins about 60 ps ahead of the channel registers.
 This costs setup margin on the write path, which has most of a cycle to spare, and adds it to the read path.
 
-After the tree is built, two steps correct what the builder leaves. A register of the ungated tree that hangs more than 60 um from its leaf
+The tree builder gets small buffers for the leaves (BUFx4f, SLVT) and BUFx12f for the upper levels, with a BUFx24 at the root only.
+Most of a clock buffer's power is its own internal power in every cycle, and a leaf of about 17 registers needs no more than a BUFx4f.
+Below each clock gate the builder still puts its root buffer at every level, so the flow sets those buffers to BUFx4f after the tree is
+built. A small buffer loads the gate less and the branch would then arrive up to 17 ps earlier, which moves the mean arrival that the
+port budgets count from. Each gated branch therefore gets the root (BUFx4f, BUFx3, BUFx2 or an HB delay buffer) that keeps its mean
+arrival nearest to the builder's. On r12's placement this took the branches that run in every cycle from 18.5 mW to 8.8 mW
+(``runs/r13_power_trials.rst``).
+
+After the tree is built, two more steps correct what the builder leaves. A register of the ungated tree that hangs more than 60 um from its leaf
 buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
 sign-off's clock slew). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
 ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie 10 ps inside the targets below.
