@@ -16,6 +16,11 @@ Setup is +24.3 ps at SS and hold +1.4 ps at FF; DRC, LVS, routing, IR, power, th
 **Release 1.0** is r12's build, released from commit `a81aa25`, the commit that holds r12's record: `signoff run signoff/dulcimer_sic.toml -D variant=r12 --release` from a clone of `a81aa25`
 on r12's build folder gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 18 of 18), in 36 minutes at ten threads.
 
+**Release 1.1, in progress.** Release 1.1 is to keep release 1.0's function, outline and frequency with at most 41.8 mW of standard-cell power at TT on the workload, 15% under release 1.0's 49.21 mW.
+The lever is the clock tree, whose buffers were all BUFx24 and drew 17.9 mW in the branches that run every cycle (`runs/r12_power_baseline.rst`).
+The tree is now built with small leaves, and the buffers below the clock gates are resized with their arrival kept (commit `7192256`). On r12's placement this gave an estimated 39.6 mW at the tree (trial t25, `runs/r13_power_trials.rst`).
+Run r13, one clean `make signoff` of that flow, has not finished, so until it passes the status above and release 1.0 stand.
+
 Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
 r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
 The flow's own mode gives the SRAM clock pins 6 ps more hold uncertainty than the other clock pins (commit `d2d0d11`), because hold repair on estimated wires left the SRAM inputs +3.1 ps at FF in r11
@@ -58,7 +63,8 @@ Figures come from run r12 (one clean `make signoff` at commit `d2d0d11`, `runs/r
 | final netlist against the RTL | proved | passed (7 of 7; 12 of 44,083 compare points rest on random cycles) | `signoff run`, r12 |
 | gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r12 |
 | equivalence, final against synthesized | proved | passed (6 of 6) | `signoff run`, r12 |
-| power at the signed-off period | figure | 103.8 mW at TT | `signoff run`, r12 |
+| power at the signed-off period | figure | 103.78 mW at TT: SRAMs 54.57 mW (6.82 mW each, estimate), standard cells 49.21 mW (clock network 18.85, registers 11.90, combinational 18.46), leakage 1.47 mW | `signoff run`, r12; `runs/r12_power_baseline.rst` |
+| standard-cell power, release 1.1 goal | at most 41.8 mW at TT | 49.21 mW in release 1.0; release 1.1 not yet built | `signoff run`, r12 |
 | `make signoff`, whole build | figure | 3 h 15 min at ten threads (r11: 2 h 48 min) | run r12 |
 | CI | aim 20 min | 640 s for the last landing before r12 (stop 12); 621 s for `.ci/run` in a fresh clone of `68f54fd` with an empty build folder and home, 6 of 6 steps passed; `.ci/run` is unchanged since stop 12 | CI report and a local run |
 
