@@ -328,6 +328,14 @@ if {[dict exists $arrivals clk]} {
   }
   set mean [dict get $means clk]
   set time_scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+
+  # Each port register's offset, on request
+  set offsets_file [setting PORT_OFFSETS_FILE ""]
+  if {$offsets_file ne ""} {
+    set offsets_out [open $offsets_file w]
+    puts $offsets_out "# $corner corner, $mode mode, mean of clk [format %.1f $mean] ps"
+    puts $offsets_out "group\tclock pin\toffset (ps)"
+  }
   foreach {label direction ports} {
     "grid_tdata, grid_tvalid, grid_tlast" in {grid_tdata[*] grid_tvalid grid_tlast}
     "grid_tready" out grid_tready
@@ -345,6 +353,9 @@ if {[dict exists $arrivals clk]} {
         set name [get_full_name $pin]
         if {[dict exists $clk_pins $name]} {
           lappend offsets [expr {[dict get $clk_pins $name] - $mean}]
+          if {$offsets_file ne ""} {
+            puts $offsets_out [format "%s\t%s\t%+.1f" [lindex $ports 0] $name [lindex $offsets end]]
+          }
         }
       }
     }
@@ -363,6 +374,9 @@ if {[dict exists $arrivals clk]} {
     pass [format "%d registers on %s, %+.1f to %+.1f ps from the mean of clk (%.1f ps), worst %s slack %s" \
       [llength $offsets] $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
       [expr {$binding ? "setup" : "hold"}] $slack]
+  }
+  if {$offsets_file ne ""} {
+    close $offsets_out
   }
 }
 
