@@ -605,7 +605,7 @@ proc clock_branch_means {branches clock} {
   }]
 }
 
-proc clock_size_gated {block clock master_name root_names} {
+proc clock_size_gated {block clock master_name root_names {to_mean 0}} {
   # Branches of this clock only
   set branches {}
   set before {}
@@ -615,6 +615,19 @@ proc clock_size_gated {block clock master_name root_names} {
       lappend branches $branch
       lappend before $mean
     }
+  }
+
+  # A branch that the builder left ahead of the mean register arrival aims at the mean instead
+  if {$to_mean} {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set time [clock_late_arrival $pin $clock]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set mean [clock_mean $times]
+    set before [lmap was $before {expr {max($was, $mean)}}]
   }
   set master [[ord::get_db] findMaster $master_name]
   set resized 0
@@ -951,6 +964,11 @@ set ::clock_far_leaf_loads 40
 # trial t14, u_ingest/port_last (a port register) went to a trunk net 112 ps earlier.
 set ::clock_far_arrival_window 25.0
 
+# A far register with no such leaf gets a buffer of its own beside it, so that the long wire ends
+# at a buffer input rather than at its clock pin. In run r13 u_ingest/port_last hung 123 um from a
+# BUFx24 of the tree's fifth level and its clock pin slewed 70.3 ps at TT against sign-off's 60 ps.
+set ::clock_far_buffer_master BUFx4f_ASAP7_75t_SL
+
 proc clock_rehang_far {block clock limit} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set root [[$block findBTerm $clock] getNet]
@@ -977,6 +995,7 @@ proc clock_rehang_far {block clock limit} {
     lappend leaves [list $net $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
   set moved 0
+  set buffered 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -1028,8 +1047,20 @@ proc clock_rehang_far {block clock limit} {
     }
     set before [clock_late_arrival $pin $clock]
     if {$best eq ""} {
-      puts [format "clock_rehang_far: %s %.1f um from its driver, no leaf within %.1f um and %.1f ps; left" \
-        [get_full_name $pin] $present [expr {$limit / 2.0}] $::clock_far_arrival_window]
+      set name "clock_far_buffer_$buffered"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_far_buffer_master] $name]
+      $buffer setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "clock_far_$buffered"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm Y] connect $output
+      clock_trim_estimate [list $net $output]
+      incr buffered
+      puts [format "clock_rehang_far: %s %.1f um from its driver, no leaf within %.1f um and %.1f ps; %s beside it, register at %.1f ps against %.1f ps" \
+        [get_full_name $pin] $present [expr {$limit / 2.0}] $::clock_far_arrival_window $name [clock_late_arrival $pin $clock] $before]
       continue
     }
     lassign $best cost leaf_net distance arrival
@@ -1040,5 +1071,5 @@ proc clock_rehang_far {block clock limit} {
     puts [format "clock_rehang_far: %s from %s (%.1f um, register at %.1f ps) to %s (%.1f um, driver at %.1f ps against %.1f), register at %.1f ps" \
       [get_full_name $pin] [$net getName] $present $before [$leaf_net getName] $distance $arrival $reference [clock_late_arrival $pin $clock]]
   }
-  return $moved
+  return [list $moved $buffered]
 }

@@ -13,12 +13,13 @@ estimate_parasitics -placement
 
 # Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
 # ungated tree (run r11: one register 116 um from its leaf broke sign-off's clock slew at TT).
-set far [clock_rehang_far $block clk 60.0]
-puts "cts_post: $far far registers moved to a near leaf"
+lassign [clock_rehang_far $block clk 60.0] moved buffered
+puts "cts_post: $moved far registers moved to a near leaf, $buffered given a buffer of their own"
 
 # Buffers below the clock gates
 if {[info exists ::env(CTS_GATED_BUFFER)] && $::env(CTS_GATED_BUFFER) ne ""} {
-  lassign [clock_size_gated $block clk $::env(CTS_GATED_BUFFER) $::env(CTS_GATED_ROOTS)] branches resized early late
+  set to_mean [expr {[info exists ::env(CTS_GATED_TO_MEAN)] && $::env(CTS_GATED_TO_MEAN) eq "1"}]
+  lassign [clock_size_gated $block clk $::env(CTS_GATED_BUFFER) $::env(CTS_GATED_ROOTS) $to_mean] branches resized early late
   puts [format "cts_post: %d buffers below %d clock gates set to %s, branches moved %+.1f to %+.1f ps" \
     $resized $branches $::env(CTS_GATED_BUFFER) $early $late]
 }
