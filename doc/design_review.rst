@@ -196,18 +196,20 @@ Review of the power recovery (release 1.1)
      - serious
      - each trial reports the port registers' offsets and port slacks, port registers stay off new gates, gated branches keep
        their arrival
-     - clock check's port lines at each trial and in run r13 (trial t20 lost 6 ps of ingest hold this way, t25 restored it)
+     - clock check's port lines at each trial and in run r13 (trial t20 lost 6 ps of ingest hold this way, t25 restored it);
+       r13 still missed hold by 0.08 ps at FF on one ingest input, which stays open
    * - P3
      - a new clock-gate enable adds mutants that the locked testbench cannot answer
      - serious
      - flow-side levers first, each RTL change through the mutation check before it lands
-     - no RTL change was made, since the tree alone met the goal at the tree; sign-off's mutation check in run r13
+     - no RTL change was made, since the tree alone met the goal (r13: 39.49 mW); sign-off's mutation check in run r13, 90% and 90%
+       with the same five survivors
    * - P4
      - a static estimate counts a gated branch at the full clock rate
      - serious
      - estimate with the workload's activity on each trial's netlist, compared with sign-off on two builds
-     - ``flow/scripts/power_estimate.tcl`` at each trial; against sign-off on runs r12 and r13, whose gates are the same and whose
-       trees differ
+     - ``flow/scripts/power_estimate.tcl`` at each trial; against sign-off on runs r12 (48.76 against 49.21 mW) and r13 (39.02
+       against 39.49 mW), whose gates are the same and whose trees differ, so a change in what is gated is not yet compared
    * - P5
      - operand holding in the lanes has nothing to act on, since no lane idles and nothing stalls
      - moderate

@@ -88,6 +88,29 @@ t25's settings went into ``flow/config.mk`` (``CTS_ARGS``, ``CTS_GATED_BUFFER``,
 from a clean checkout. The skew of 84.4 ps at the tree is above the 80 ps target, and only the routed block will show whether it
 closes as r12's did.
 
+After run r13
+-------------
+
+Run r13 built t25's tree from a clean checkout and failed on one clock pin's slew, the skew and one port's hold
+(``r13_clean_run.rst``). Three more trials on the same placement answered those causes:
+
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+trial  change                                      running  cells    insertion,    SRAM leads  hold    grid ports at SS,    hold at FF
+                                                   (mW)     (mW)     skew (ps)     (ps)        bufs    at FF (ps)           (ps)
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+t28    t25, a buffer beside the far register       --       --       390.7, 84.4   56.6-65.0   1,673   -2.7..+20.8,         7.4
+                                                                                                       +10.8..+30.7
+t29    t28, early gated branches aimed at the      8.81     39.56    390.7, 61.4   57.7-65.1   1,474   -5.0..+18.5,         9.4
+       mean arrival                                                                                    +9.5..+29.4
+t30    t29, 14 ps of hold uncertainty on the       8.81     39.57    390.7, 61.4   57.7-65.1   1,558   -5.0..+18.5,         15.3
+       port registers in the flow's mode                                                               +9.5..+29.4
+=====  ==========================================  =======  =======  ============  ==========  ======  ===================  ==================
+
+In t28 ``u_ingest/port_last`` got a BUFx4f beside it, and its clock pin reads 11.4 ps of slew at SS at the tree against 130 ps on the
+fifth-level wire. In t29 the branches that the builder left early aim at the mean arrival instead of their own. The earliest
+register moved from 306.2 ps to 329.3 ps, and the skew fell by 23 ps. In t30 the ingest's setup at SS fell from 54.9 ps to 47.3 ps
+for the hold margin. t30's settings are the flow's default from commit 7f60e33 on. None of the three was routed.
+
 Not done
 --------
 

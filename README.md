@@ -16,10 +16,10 @@ Setup is +24.3 ps at SS and hold +1.4 ps at FF; DRC, LVS, routing, IR, power, th
 **Release 1.0** is r12's build, released from commit `a81aa25`, the commit that holds r12's record: `signoff run signoff/dulcimer_sic.toml -D variant=r12 --release` from a clone of `a81aa25`
 on r12's build folder gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 18 of 18), in 36 minutes at ten threads.
 
-**Release 1.1, in progress.** Release 1.1 is to keep release 1.0's function, outline and frequency with at most 41.8 mW of standard-cell power at TT on the workload, 15% under release 1.0's 49.21 mW.
-The lever is the clock tree, whose buffers were all BUFx24 and drew 17.9 mW in the branches that run every cycle (`runs/r12_power_baseline.rst`).
-The tree is now built with small leaves, and the buffers below the clock gates are resized with their arrival kept (commit `7192256`). On r12's placement this gave an estimated 39.6 mW at the tree (trial t25, `runs/r13_power_trials.rst`).
-Run r13, one clean `make signoff` of that flow, has not finished, so until it passes the status above and release 1.0 stand.
+**Release 1.1: not signed off yet.** Release 1.1 is to keep release 1.0's function, outline and frequency with at most 41.8 mW of standard-cell power at TT on the workload, 15% under release 1.0's 49.21 mW; `signoff/dulcimer_sic.toml` holds that goal.
+The lever is the clock tree, whose buffers were all BUFx24 and drew 17.9 mW in the branches that run every cycle (`runs/r12_power_baseline.rst`). The flow now builds small leaves and resizes the buffers below the clock gates (`runs/r13_power_trials.rst`).
+Run r13, one clean `make signoff` of that flow from commit `7192256`, met the goal with 39.49 mW, but gave `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`: hold -0.08 ps at FF on one ingest input and 70.3 ps of slew at TT on one clock pin, and the project's clock check read 89.6 ps of skew against 80 ps (`runs/r13_clean_run.rst`).
+Three fixes followed (commits `a9535ca`, `9aefb34`, `7f60e33`), judged at the tree only (trial t30: 61.4 ps of skew, ingest hold +15.3 ps at FF, 39.6 mW estimated); they have not been through a full build. The three misses stand in `signoff/pending`, and release 1.0 stays the release.
 
 Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
 r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
@@ -64,9 +64,35 @@ Figures come from run r12 (one clean `make signoff` at commit `d2d0d11`, `runs/r
 | gate-level bench on the final netlist | all pass | 24 of 24 items | `signoff run`, r12 |
 | equivalence, final against synthesized | proved | passed (6 of 6) | `signoff run`, r12 |
 | power at the signed-off period | figure | 103.78 mW at TT: SRAMs 54.57 mW (6.82 mW each, estimate), standard cells 49.21 mW (clock network 18.85, registers 11.90, combinational 18.46), leakage 1.47 mW | `signoff run`, r12; `runs/r12_power_baseline.rst` |
-| standard-cell power, release 1.1 goal | at most 41.8 mW at TT | 49.21 mW in release 1.0; release 1.1 not yet built | `signoff run`, r12 |
+| standard-cell power, release 1.1 goal | at most 41.8 mW at TT | 49.21 mW in release 1.0 (r12); 39.49 mW in r13, which is not signed off | `signoff run`, r12 and r13 |
 | `make signoff`, whole build | figure | 3 h 15 min at ten threads (r11: 2 h 48 min) | run r12 |
 | CI | aim 20 min | 640 s for the last landing before r12 (stop 12); 621 s for `.ci/run` in a fresh clone of `68f54fd` with an empty build folder and home, 6 of 6 steps passed; `.ci/run` is unchanged since stop 12 | CI report and a local run |
+
+## Release 1.0 and the first release 1.1 build
+
+Both columns come from `signoff run` and the project's checks in one clean `make signoff` each. Run r13 is not signed off.
+
+| figure | release 1.0 (r12, `d2d0d11`) | release 1.1 attempt (r13, `7192256`) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed (slack, clocks) |
+| total power, TT, workload | 103.78 mW | 94.06 mW |
+| SRAMs (estimate: 2.82 mW Liberty and 4.0 mW access charge each) | 54.57 mW | 54.57 mW |
+| standard cells (goal at most 41.8 mW) | 49.21 mW | 39.49 mW |
+| clock network | 18.85 mW | 9.22 mW |
+| registers | 11.90 mW | 11.84 mW |
+| combinational logic | 18.46 mW | 18.43 mW |
+| leakage | 1.47 mW | 1.35 mW |
+| setup at SS, `func` | +24.3 ps | +25.3 ps |
+| hold at FF / TT / SS | +1.4 / +8.5 / +21.5 ps | -0.08 / +11.9 / +17.8 ps |
+| worst clock-pin slew at TT | 48.6 ps | 70.3 ps (limit 60) |
+| `clk` insertion and skew at SS | 380.5 ps, 78.7 ps | 364.8 ps, 89.6 ps (limit 80) |
+| `clk` insertion and skew at FF | 269.2 ps, 70.2 ps | 257.1 ps, 87.8 ps |
+| ingest port registers from the mean `clk` arrival, SS / FF (clock check, flow's extraction) | +0.7 to +18.9 / +5.7 to +22.6 ps | -15.5 to +10.4 / +6.3 to +21.1 ps |
+| hold buffers | 2,373 | 1,863 |
+| SLVT share | 22.7% | 23.0% |
+| IR, worst rail | 1.25% | 1.00% |
+| mutants | 90% and 90%, five survivors | 90% and 90%, the same five |
+| `make signoff` | 3 h 15 min | 3 h 07 min |
 
 ## What is closed and what is open
 
@@ -74,9 +100,12 @@ Closed in run r12 (passed in sign-off and in the project's own checks): the test
 size against the corrected plan, equivalence of the final and the synthesized netlist, the final netlist against the RTL, structure, crossings, placement, macros, grid,
 routing, DRC, LVS, power, IR, corners, parasitics, setup and hold in both modes at every corner, data slew, capacitance and fanout, clock-pin slew and port skew,
 constraints and exceptions, the die area, and the project's checks of the floorplan, slices, cell mix, utilization, the clock tree (insertion, skew and SRAM leads at SS)
-and the scan chains (with the `scan_en` rule asserted). `signoff/pending` is gone, since nothing in it fails.
+and the scan chains (with the `scan_en` rule asserted). Nothing was pending for release 1.0; the rows now in `signoff/pending` are run r13's misses.
 
 Open, or thin:
+- Release 1.1 is not signed off. Run r13 met the power goal and missed hold by 0.08 ps at FF, one clock pin's slew and the clock check's skew (`signoff/pending`). The three fixes are judged at the tree only.
+- Probe after r13: the project's clock check reads the flow's own extraction (`6_final.spef`). Read with sign-off's SS extraction instead, release 1.0's tree gives 82.5 ps of skew, not 78.7 ps, so its 80 ps target is met only with the flow's extraction (r13: 99.0 ps against 89.6 ps). The check has not been changed to read sign-off's extraction.
+- No register was gated in the RTL for power, and operand holding in the lanes was not tried (design review P3 and P5).
 - Margins are small: hold +1.4 ps at FF on `scan_in[0]` into the ingest's scan chain, and `clk` skew 1.3 ps inside the 80 ps target. `signoff help closing` reports that hold inside a block read 4 to 6 ps worse in a top's flat timing than alone; no top timing was run here.
 - Hold repair needs 2,373 buffers against r11's 1,803 (2,072 against 1,628 at the tree), the cost of the SRAM inputs' 6 ps of extra flow margin; how many of them sit on SRAM input paths was not counted.
 - The branch trim (`CLOCK_TRIM=1`, off by default) now refuses moves that widen the spread of arrivals. At the tree it gained 3 ps of skew on r11's placement (trial t15), and it was not taken through routing. A late-register move (trial t16) gained 1 ps and was removed. The latest registers, `u_ram` flops beside pair 3, have no earlier leaf within reach (`runs/r11_clock_trim.rst`).
