@@ -197,7 +197,8 @@ Review of the power recovery (release 1.1)
      - each trial reports the port registers' offsets and port slacks, port registers stay off new gates, gated branches keep
        their arrival
      - clock check's port lines at each trial and in run r13 (trial t20 lost 6 ps of ingest hold this way, t25 restored it);
-       r13 still missed hold by 0.08 ps at FF on one ingest input, which stays open
+       r13 still missed hold by 0.08 ps at FF on one ingest input, which stays open (more hold margin on the port registers was
+       tried in trial t30 and reverted)
    * - P3
      - a new clock-gate enable adds mutants that the locked testbench cannot answer
      - serious

@@ -66,10 +66,10 @@ Most of a clock buffer's power is its own internal power in every cycle, and a l
 Below each clock gate the builder still puts its root buffer at every level, so the flow sets those buffers to BUFx4f after the tree is
 built. A small buffer loads the gate less and the branch would then arrive up to 17 ps earlier, which moves the mean arrival that the
 port budgets count from. Each gated branch therefore gets the root (BUFx4f, BUFx3, BUFx2 or an HB delay buffer) that keeps its mean
-arrival nearest to the builder's, or to the mean register arrival where the builder left the branch ahead of the mean
-(``CTS_GATED_TO_MEAN``). On r12's placement this took the branches that run in every cycle from 18.5 mW to 8.8 mW, and the skew at
-the tree from 92.6 ps to 61.4 ps (``runs/r13_power_trials.rst``). Run r13, built before the mean target was added, read 89.6 ps after
-routing, with its earliest registers behind a run gate.
+arrival nearest to the builder's. On r12's placement this took the branches that run in every cycle from 18.5 mW to 8.8 mW
+(``runs/r13_power_trials.rst``). Run r13 read 89.6 ps of skew after routing, with its earliest registers behind a run gate.
+Aiming the early branches at the mean arrival instead (``CTS_GATED_TO_MEAN=1``, off by default) gave 61.4 ps at the tree, but the
+port reference register then sat behind a slow HB3xp67 root and the ingest lost its setup through global routing (trial t29).
 
 After the tree is built, two more steps correct what the builder leaves. A register of the ungated tree that hangs more than 60 um from its leaf
 buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
@@ -81,9 +81,8 @@ The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed
 
 The flow's own mode gives the eight SRAM clock pins 14 ps of hold uncertainty, against 8 ps on every other clock pin, so that hold repair on
 estimated wires leaves room at the SRAM inputs for sign-off's FF extraction: they read +3.1 ps in run r11 and -0.4 ps in trial t14 without it,
-and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). The registers behind the input ports (``grid_*``, ``res_tready`` and
-``scan_in``) get the same 14 ps, because run r13 read -0.08 ps at FF on ``grid_tdata[126]`` where the flow had left 10 ps.
-Sign-off's modes keep 8 ps.
+and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). Sign-off's modes keep 8 ps. The same margin on the registers behind
+the input ports was tried in trial t30 and reverted, and it has not been judged on a tree that keeps the ingest's setup.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks

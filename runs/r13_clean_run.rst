@@ -112,18 +112,24 @@ left 10 ps where sign-off's FF extraction reads -0.08 ps.
 Fixes after the run
 -------------------
 
-Three changes followed, each judged at the tree on r12's placement (``r13_power_trials.rst``) and none yet through a full build:
+Three changes followed, each judged on r12's placement (``r13_power_trials.rst``), none through a full build:
 
 - a far register with no near leaf gets a BUFx4f of its own beside it (commit a9535ca). In trial t28 ``port_last``'s clock pin reads
   11.4 ps at SS at the tree against 130 ps before, and the register arrives 11 ps later;
 - a gated branch that the builder left ahead of the mean register arrival aims at the mean (``CTS_GATED_TO_MEAN=1``, commit 9aefb34).
-  Trial t29 read 390.7 ps and 61.4 ps at SS against t25's 390.7 ps and 84.4 ps, with 1,474 hold buffers against 1,736;
-- in the flow's own mode the registers that capture from the input ports get 14 ps of hold uncertainty, as the SRAM clock pins do
-  (commit 7f60e33). Trial t30 read +15.3 ps of ingest hold at FF in sign-off's mode against +9.4 ps in t29, with 1,558 hold buffers,
-  and 47.3 ps of ingest setup at SS against 54.9 ps.
+  Trial t29 read 390.7 ps and 61.4 ps at SS against t25's 390.7 ps and 84.4 ps, with 1,474 hold buffers against 1,736. Through
+  global routing, though, the clock check read -21.8 ps of setup on ``grid_tvalid`` at SS, where r13's database read +38.8 ps at the
+  same stage. The register nearest the mean arrival, from which the port budgets count, was ``u_ram/g_pair[1].ing_word_q[87]``
+  behind an HB3xp67 root (75.3 ps, 93.5 ps of slew at SS), and the flow's hold repair had put six buffers on ``grid_tvalid``.
+  The step is therefore off by default until the port reference is kept off such branches;
+- in the flow's own mode the registers that capture from the input ports got 14 ps of hold uncertainty, as the SRAM clock pins do
+  (commit 7f60e33). Trial t30 (on t29's tree) read +15.3 ps of ingest hold at FF at the tree against +9.4 ps in t29, and -21.8 ps of
+  ingest setup after global routing. It was reverted (commit 60569e3) on the belief that its hold buffers caused that loss, but t29,
+  without it, read the same -21.8 ps, so the loss comes from t29's tree and the revert's stated reason is wrong. The change stays
+  reverted, since it was never judged on a tree that keeps the ingest's setup, and the hold miss has no fix.
 
-Trial t30 holds all three and estimates 39.57 mW of standard cells. The next clean ``make signoff`` will show whether the routed
-block closes.
+The flow's default is now r13's tree with the far-register buffer. The skew and hold misses have no fix that has held through
+global routing, and the next clean ``make signoff`` would repeat them.
 
 Not checked
 -----------

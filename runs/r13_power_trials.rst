@@ -109,7 +109,12 @@ t30    t29, 14 ps of hold uncertainty on the       8.81     39.57    390.7, 61.4
 In t28 ``u_ingest/port_last`` got a BUFx4f beside it, and its clock pin reads 11.4 ps of slew at SS at the tree against 130 ps on the
 fifth-level wire. In t29 the branches that the builder left early aim at the mean arrival instead of their own. The earliest
 register moved from 306.2 ps to 329.3 ps, and the skew fell by 23 ps. In t30 the ingest's setup at SS fell from 54.9 ps to 47.3 ps
-for the hold margin. t30's settings are the flow's default from commit 7f60e33 on. None of the three was routed.
+at the tree for the hold margin. Both were taken through global routing at eight threads. t30's hold repair inserted 208 buffers
+and t29's 212, and the clock check then read -21.8 ps of ingest setup at SS on both (``grid_tvalid`` to ``u_ingest/port_valid``),
+against +38.8 ps on run r13's database at the same stage. The port budgets count from the register nearest the mean arrival, which in
+t29 sits behind an HB3xp67 root (75.3 ps and 93.5 ps of slew at SS), and six hold buffers sat on ``grid_tvalid``. The mean target
+is off by default from then on (``CTS_GATED_TO_MEAN``), the far-register buffer stays, and t30's port uncertainty was reverted.
+None of the three was routed in detail.
 
 Not done
 --------

@@ -19,7 +19,7 @@ on r12's build folder gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable
 **Release 1.1: not signed off yet.** Release 1.1 is to keep release 1.0's function, outline and frequency with at most 41.8 mW of standard-cell power at TT on the workload, 15% under release 1.0's 49.21 mW; `signoff/dulcimer_sic.toml` holds that goal.
 The lever is the clock tree, whose buffers were all BUFx24 and drew 17.9 mW in the branches that run every cycle (`runs/r12_power_baseline.rst`). The flow now builds small leaves and resizes the buffers below the clock gates (`runs/r13_power_trials.rst`).
 Run r13, one clean `make signoff` of that flow from commit `7192256`, met the goal with 39.49 mW, but gave `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`: hold -0.08 ps at FF on one ingest input and 70.3 ps of slew at TT on one clock pin, and the project's clock check read 89.6 ps of skew against 80 ps (`runs/r13_clean_run.rst`).
-Three fixes followed (commits `a9535ca`, `9aefb34`, `7f60e33`), judged at the tree only (trial t30: 61.4 ps of skew, ingest hold +15.3 ps at FF, 39.6 mW estimated); they have not been through a full build. The three misses stand in `signoff/pending`, and release 1.0 stays the release.
+After r13 the flow gives a far register a buffer of its own (commit `a9535ca`), which mends the slew at the tree. Aiming the early gated branches at the mean arrival took the skew to 61.4 ps at the tree (trial t29), but through global routing the ingest read -21.8 ps of setup, so that step is off by default; more hold margin on the port registers was reverted with it (`60569e3`). The skew and hold misses have no fix that has held, the three misses stand in `signoff/pending`, and release 1.0 stays the release.
 
 Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
 r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
@@ -66,7 +66,7 @@ Figures come from run r12 (one clean `make signoff` at commit `d2d0d11`, `runs/r
 | power at the signed-off period | figure | 103.78 mW at TT: SRAMs 54.57 mW (6.82 mW each, estimate), standard cells 49.21 mW (clock network 18.85, registers 11.90, combinational 18.46), leakage 1.47 mW | `signoff run`, r12; `runs/r12_power_baseline.rst` |
 | standard-cell power, release 1.1 goal | at most 41.8 mW at TT | 49.21 mW in release 1.0 (r12); 39.49 mW in r13, which is not signed off | `signoff run`, r12 and r13 |
 | `make signoff`, whole build | figure | 3 h 15 min at ten threads (r11: 2 h 48 min) | run r12 |
-| CI | aim 20 min | 640 s for the last landing before r12 (stop 12); 621 s for `.ci/run` in a fresh clone of `68f54fd` with an empty build folder and home, 6 of 6 steps passed; `.ci/run` is unchanged since stop 12 | CI report and a local run |
+| CI | aim 20 min | 591 s for the last landing (stop 13); `.ci/run` in a fresh clone with an empty build folder and home passed 6 of 6 steps in 579 s at `bd72ef0` (at nice 19 beside run r13) and in 661 s at `7f60e33` (beside a trial at eight threads), whose constraint change was reverted since | CI report and local runs |
 
 ## Release 1.0 and the first release 1.1 build
 
@@ -103,7 +103,8 @@ constraints and exceptions, the die area, and the project's checks of the floorp
 and the scan chains (with the `scan_en` rule asserted). Nothing was pending for release 1.0; the rows now in `signoff/pending` are run r13's misses.
 
 Open, or thin:
-- Release 1.1 is not signed off. Run r13 met the power goal and missed hold by 0.08 ps at FF, one clock pin's slew and the clock check's skew (`signoff/pending`). The three fixes are judged at the tree only.
+- Release 1.1 is not signed off. Run r13 met the power goal and missed hold by 0.08 ps at FF, one clock pin's slew and the clock check's skew (`signoff/pending`). The slew fix is judged at the tree only; the skew and hold misses have no fix that held through global routing (`runs/r13_clean_run.rst`).
+- Commit `60569e3` reverts the port registers' hold margin with a wrong reason: it blames that change for the ingest's setup loss in trial t30, but trial t29 without it lost the same, so the loss comes from the mean-target tree.
 - Probe after r13: the project's clock check reads the flow's own extraction (`6_final.spef`). Read with sign-off's SS extraction instead, release 1.0's tree gives 82.5 ps of skew, not 78.7 ps, so its 80 ps target is met only with the flow's extraction (r13: 99.0 ps against 89.6 ps). The check has not been changed to read sign-off's extraction.
 - No register was gated in the RTL for power, and operand holding in the lanes was not tried (design review P3 and P5).
 - Margins are small: hold +1.4 ps at FF on `scan_in[0]` into the ingest's scan chain, and `clk` skew 1.3 ps inside the 80 ps target. `signoff help closing` reports that hold inside a block read 4 to 6 ps worse in a top's flat timing than alone; no top timing was run here.
