@@ -69,7 +69,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # registers behind a run gate, and on the same placement this took the tree from 84.4 ps to
 # 61.4 ps (trial t29). Through global routing, though, t29 read -21.8 ps of ingest setup in
 # sign-off's mode: the register nearest the mean, which the port budgets count from, sat behind
-# an HB3xp67 root. Off until that is mended.
+# an HB3xp67 root. Trial t31 without it read -16.1 ps the same way, so the cause is open. Off until
+# it is understood.
 export CTS_GATED_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_GATED_TO_MEAN ?= 0
 export CTS_GATED_ROOTS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL

@@ -121,7 +121,12 @@ Three changes followed, each judged on r12's placement (``r13_power_trials.rst``
   global routing, though, the clock check read -21.8 ps of setup on ``grid_tvalid`` at SS, where r13's database read +38.8 ps at the
   same stage. The register nearest the mean arrival, from which the port budgets count, was ``u_ram/g_pair[1].ing_word_q[87]``
   behind an HB3xp67 root (75.3 ps, 93.5 ps of slew at SS), and the flow's hold repair had put six buffers on ``grid_tvalid``.
-  The step is therefore off by default until the port reference is kept off such branches;
+  The step was therefore switched off by default (commit 067ad5d). Trial t31, the flow's
+  defaults after this change (r13's tree and the far-register buffer, no mean target), read -16.1 ps on the same path through
+  global routing at twelve threads, with the same six hold buffers on ``grid_tvalid``. The trials' hold repair after global
+  routing started from -25 to -29 ps, where r13's started from -0.5 ps, so the trials' global-route stage does not reproduce
+  r13's (it ran at ten threads, the trials at eight and twelve), and the loss cannot be pinned on the mean target. Its cause is open.
+  The step stays off until that is understood;
 - in the flow's own mode the registers that capture from the input ports got 14 ps of hold uncertainty, as the SRAM clock pins do
   (commit 7f60e33). Trial t30 (on t29's tree) read +15.3 ps of ingest hold at FF at the tree against +9.4 ps in t29, and -21.8 ps of
   ingest setup after global routing. It was reverted (commit 60569e3) on the belief that its hold buffers caused that loss, but t29,

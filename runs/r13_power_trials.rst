@@ -116,6 +116,12 @@ t29 sits behind an HB3xp67 root (75.3 ps and 93.5 ps of slew at SS), and six hol
 is off by default from then on (``CTS_GATED_TO_MEAN``), the far-register buffer stays, and t30's port uncertainty was reverted.
 None of the three was routed in detail.
 
+Trial t31 then took the flow's defaults of that commit (r13's tree with the far-register buffer, no mean target) through the tree
+and global routing at twelve threads. It read 390.7 ps and 84.4 ps at the tree, as t25 did, and -16.1 ps of ingest setup after
+global routing on the same ``grid_tvalid`` path with the same six hold buffers. Its hold repair started from -25.8 ps, t30's from
+-29.0 ps, and run r13's, at ten threads in a whole ``make signoff``, from -0.5 ps. The ingest's setup loss is therefore not the mean
+target's alone, and its cause is open.
+
 Not done
 --------
 

@@ -19,7 +19,7 @@ on r12's build folder gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable
 **Release 1.1: not signed off yet.** Release 1.1 is to keep release 1.0's function, outline and frequency with at most 41.8 mW of standard-cell power at TT on the workload, 15% under release 1.0's 49.21 mW; `signoff/dulcimer_sic.toml` holds that goal.
 The lever is the clock tree, whose buffers were all BUFx24 and drew 17.9 mW in the branches that run every cycle (`runs/r12_power_baseline.rst`). The flow now builds small leaves and resizes the buffers below the clock gates (`runs/r13_power_trials.rst`).
 Run r13, one clean `make signoff` of that flow from commit `7192256`, met the goal with 39.49 mW, but gave `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`: hold -0.08 ps at FF on one ingest input and 70.3 ps of slew at TT on one clock pin, and the project's clock check read 89.6 ps of skew against 80 ps (`runs/r13_clean_run.rst`).
-After r13 the flow gives a far register a buffer of its own (commit `a9535ca`), which mends the slew at the tree. Aiming the early gated branches at the mean arrival took the skew to 61.4 ps at the tree (trial t29), but through global routing the ingest read -21.8 ps of setup, so that step is off by default; more hold margin on the port registers was reverted with it (`60569e3`). The skew and hold misses have no fix that has held, the three misses stand in `signoff/pending`, and release 1.0 stays the release.
+After r13 the flow gives a far register a buffer of its own (commit `a9535ca`), which mends the slew at the tree. Aiming the early gated branches at the mean arrival took the skew to 61.4 ps at the tree (trial t29), but through global routing the ingest read -21.8 ps of setup, so that step was switched off by default; more hold margin on the port registers was reverted with it (`60569e3`). Trial t31, with neither, read -16.1 ps on the same path at the same stage, where r13 read +38.8 ps, so the trials' global routing does not reproduce r13's and the cause of that loss is open. The skew and hold misses have no fix that has held, the three misses stand in `signoff/pending`, and release 1.0 stays the release.
 
 Two changes took r11's failing build to r12. The flow moves a register that the tree builder hangs more than 60 um from its leaf buffer to a near leaf (commit `782cc91`);
 r11 had one at 116 um, whose clock pin slewed 64.8 ps at TT against sign-off's 60 ps, and r12's worst clock pin reads 48.6 ps.
