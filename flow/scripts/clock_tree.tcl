@@ -1073,3 +1073,117 @@ proc clock_rehang_far {block clock limit} {
   }
   return [list $moved $buffered]
 }
+
+# Long nets of the ungated tree, split. The builder's fifth level can reach far: in run r13's
+# tree clknet_5_2__leaf_clk_regs ran from its BUFx24 at (62, 40) to u_ingest/port_last at (6, 107),
+# clkbuf_leaf_40 at (56, 100) and clkbuf_leaf_23 at (3, 53), and its sinks slewed up to 134 ps at
+# SS on placement estimates. After global routing the same net read 94 ps at FF in r13 and 192 ps
+# in trial t31, whose clkbuf_leaf_40 then switched 40 ps later and moved the port registers'
+# reference, which cost the ingest 55 ps of setup against r13 at that stage. Each net of the
+# ungated tree whose worst sink slews over clock_split_slew at the loaded corners gives its sinks
+# farther than clock_split_reach um (Manhattan) from the driver to new buffers: the farthest such
+# sink and the others within clock_split_reach of it go to one buffer, and so on.
+# The net's driver then carries one short wire to each new buffer instead of every far wire.
+set ::clock_split_slew 100.0
+set ::clock_split_reach 60.0
+set ::clock_split_master BUFx12f_ASAP7_75t_SL
+
+proc clock_split_far {block clock} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+  set nets {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    if {[string match sram_clock* [$net getName]]} {
+      continue
+    }
+    lappend nets [list $driver $net]
+  }
+  set master [[ord::get_db] findMaster $::clock_split_master]
+  set count 0
+  set split 0
+  foreach entry $nets {
+    lassign $entry driver net
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [expr {[get_property [get_pins $name] slew_max_rise] * 1.0}]
+      set worst [expr {max($worst, $slew)}]
+      lassign [clock_iterm_centre $iterm] x y
+      lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}] $name]
+    }
+    if {$worst <= $::clock_split_slew} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx / $dbu}]
+    set dy [expr {$dy / $dbu}]
+    set far {}
+    foreach sink $sinks {
+      lassign $sink iterm x y name
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $::clock_split_reach} {
+        lappend far [concat $sink $distance]
+      }
+    }
+    if {[llength $far] == 0} {
+      puts [format "clock_split_far: %s slews %.1f ps with no sink beyond %.1f um; left" [$net getName] $worst $::clock_split_reach]
+      continue
+    }
+    set far [lsort -real -decreasing -index 4 $far]
+    incr split
+    set touched [list $net]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $::clock_split_reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      # The buffer goes to the point of the group's bounding box nearest the driver, where the
+      # group's wires branch off anyway. At the group's centre (trial t33) the wire ran from the
+      # driver past clkbuf_leaf_40 to the centre and back, 134 um against 67 um, and the ingest
+      # registers below that leaf arrived 48.7 ps after the mean at SS, against sign-off's 50 ps.
+      set xs {}
+      set ys {}
+      foreach sink $group {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+      }
+      set cx [expr {min(max($dx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+      set cy [expr {min(max($dy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+      set name "clock_split_buffer_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "clock_split_$count"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set names {}
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+        lappend names [lindex $sink 3]
+      }
+      lappend touched $output
+      incr count
+      puts [format "clock_split_far: %s (worst sink slew %.1f ps) gives %d sinks to %s at (%.1f, %.1f): %s" \
+        [$net getName] $worst [llength $group] $name $cx $cy [join $names " "]]
+    }
+    clock_trim_estimate $touched
+  }
+  return [list $split $count]
+}

@@ -11,6 +11,11 @@ source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Long nets of the ungated tree get a buffer for their far sinks (clock_split_far in
+# clock_tree.tcl), ahead of the far-register move, which then measures from the new buffers.
+lassign [clock_split_far $block clk] split buffers
+puts "cts_post: $split long tree nets split with $buffers buffers"
+
 # Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
 # ungated tree (run r11: one register 116 um from its leaf broke sign-off's clock slew at TT).
 lassign [clock_rehang_far $block clk 60.0] moved buffered
