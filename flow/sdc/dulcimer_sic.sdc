@@ -39,6 +39,19 @@ if {$sdc_mode eq "flow"} {
   }
   set_clock_uncertainty -setup 30 $sram_clock_pins
   set_clock_uncertainty -hold 14 $sram_clock_pins
+
+  # The registers that capture from the input ports get the same 14 ps. Run r13's routed block read
+  # -0.08 ps of hold at FF on grid_tdata[126] at sign-off after the flow's repair to 10 ps, and
+  # run r12 +1.4 ps on scan_in[0]. After global routing, trial t33 read +14.4 ps of ingest hold at FF
+  # with this against +8.3 ps without it (t32), and +17.4 against +22.1 ps of ingest setup at SS.
+  set port_registers [get_fanout -from [get_ports {grid_tdata[*] grid_tvalid grid_tlast res_tready scan_in[*]}] \
+    -endpoints_only -only_cells -flat]
+  set port_clock_pins [get_pins -quiet -of_objects $port_registers -filter "is_register_clock"]
+  if {[llength $port_clock_pins] < 203} {
+    error "dulcimer_sic.sdc: [llength $port_clock_pins] port register clock pins found, not at least 203"
+  }
+  set_clock_uncertainty -setup 30 $port_clock_pins
+  set_clock_uncertainty -hold 14 $port_clock_pins
 }
 
 # Scan enable
