@@ -67,12 +67,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # CTS_GATED_TO_MEAN = 1 aims a branch that the builder left ahead of the mean register arrival at
 # the mean instead. Run r13 (without it) read 89.6 ps of skew at SS after routing, its earliest
 # registers behind a run gate, and on the same placement this took the tree from 84.4 ps to
-# 61.4 ps (trial t29). Through global routing, though, t29 read -21.8 ps of ingest setup in
-# sign-off's mode: the register nearest the mean, which the port budgets count from, sat behind
-# an HB3xp67 root. Trial t31 without it read -16.1 ps the same way, so the cause is open. Off until
-# it is understood.
+# 61.4 ps (trial t29). t29 then lost ingest setup after global routing, which was first blamed on
+# this step; the cause was the long fifth-level net that clock_split_far now splits. With the split,
+# trial t34 read 71.9 ps of skew at SS on its database after global routing (placement
+# estimates), against 95.0 ps without the step (t33), with +19.2 ps of ingest setup.
 export CTS_GATED_BUFFER = BUFx4f_ASAP7_75t_SL
-export CTS_GATED_TO_MEAN ?= 0
+export CTS_GATED_TO_MEAN ?= 1
 export CTS_GATED_ROOTS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 # Clock gates are split into copies of at most 48 registers each, placed at their registers'
 # centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
