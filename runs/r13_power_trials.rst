@@ -122,6 +122,52 @@ global routing on the same ``grid_tvalid`` path with the same six hold buffers. 
 -29.0 ps, and run r13's, at ten threads in a whole ``make signoff``, from -0.5 ps. The ingest's setup loss is therefore not the mean
 target's alone, and its cause is open.
 
+The long fifth-level nets
+-------------------------
+
+The cause is one clock net. ``clknet_5_2__leaf_clk_regs``, driven by a fifth-level BUFx24 at (62, 40), reaches
+``u_ingest/port_last`` at (6, 107) and the leaf buffers ``clkbuf_leaf_40`` at (56, 100) and ``clkbuf_leaf_23`` at (3, 53); on the
+tree's database its sinks slew 134 ps at SS on placement estimates. Read with the parasitics of global routing at FF
+(``estimate_parasitics -global_routing`` on each ``5_1_grt.odb``), its worst sink slewed 94 ps in r13 and 192 ps in t31, where
+``clkbuf_leaf_40``'s input switched at 276 ps against 238 ps in r13. The registers below that leaf include ``u_ingest/port_valid``
+and ``u_lane_0/tag_q[29]``, the endpoint where t31's hold repair started at -25.8 ps; ``u_ingest/port_data[105]`` and ``[107]`` sit
+below ``clkbuf_leaf_23``. Two more nets of the same level (``5_21`` and ``5_28``, 104 and 122 ps) are long the same way. The
+far-register buffer of t28 sits beside ``port_last`` and leaves the long wire on the net, and the global router's choice for that
+net decides the rest; r13's global route happened to be the kind one.
+
+``clock_split_far`` (``flow/scripts/clock_tree.tcl``, commit fb9126b) now gives the far sinks of every ungated tree net whose worst
+sink slews over 100 ps to a new BUFx12f: sinks more than 60 um from the driver, grouped around the farthest, one buffer a group.
+Each trial below took r12's placed database through the tree at six threads (t34 at three) and global routing, and was read by the
+clock check on the database after global routing (placement estimates, as at the tree); the hold-repair start is the flow's own
+report after global routing.
+
+=====  ==========================================  ============  =============  ======  =================  ============  =========
+trial  change                                      insertion,    ingest from    hold    ingest setup SS,   repair start  estimate
+                                                   skew SS (ps)  mean, SS (ps)  bufs    hold FF (ps)       after GR      (mW)
+=====  ==========================================  ============  =============  ======  =================  ============  =========
+r13    run r13's database at that stage            390.7, 84.4   -2.7..+32.7    1,863   +38.8, --          -0.5          --
+t32    split, buffer at the far group's centre     401.2, 95.0   -2.7..+48.7    1,770   +22.1, +8.3        -0.8          --
+t33    t32, 14 ps of hold uncertainty on the       401.2, 95.0   -2.7..+48.7    1,841   +17.4, +14.4       +4.1          --
+       port registers (as t30)
+t34    t33, early gated branches to the mean       401.2, 71.9   -5.1..+46.3    1,693   +19.2, +15.5       +2.9          --
+t35    t33, buffer at the group's box corner       400.5, 94.2   -2.6..+37.8    1,799   +39.3, +13.3       +3.2          --
+       nearest the driver
+t36    t35, early gated branches to the mean       400.5, 71.2   -5.2..+35.2    2,041   +33.3, +15.7       +3.1          39.60
+=====  ==========================================  ============  =============  ======  =================  ============  =========
+
+With the split, every trial's hold repair after global routing starts near zero, as r13's did, and none loses the ingest's setup. At
+the group's centre (t32 to t34) the buffer stood off the driver's path: the wire ran from the driver past ``clkbuf_leaf_40`` to the
+centre and back, and the ingest registers below the two leaves came up to 48.7 ps after the mean at SS, against sign-off's 50 ps
+port skew. At the corner of the group's box nearest the driver (t35, t36) they come 37.8 and 35.2 ps after it. ``port_last`` is then
+103 um from the split buffer, so the far-register step gives it its own BUFx4f as in t28. The port registers' hold uncertainty adds
+6 ps of ingest hold at FF for 5 ps of ingest setup (t32 against t33), so the revert of 60569e3 was undone (commit 30c7721). The mean
+target takes 23 ps off the skew (t35 against t36) with the ingest still 33 ps inside setup, so it is on by default (commit be5a7e4).
+The latest register, ``u_ram/addr_q[57]``, sits below the split buffer of ``5_28`` and reads 400.5 ps, 10 ps later than r13's latest
+at this stage; r13's latest went from 390.7 ps here to 364.8 ps on the routed, extracted block. t36 needs 2,041 hold buffers, 178
+more than r13, of which 1,904 at the tree against t34's 1,554; where the extra ones sit was not counted. Its estimate at the tree,
+with r12's activity, is 39.60 mW of standard cells, against t25's 39.58 mW. t36 is the flow of commit be5a7e4, and run r14 builds
+it.
+
 Not done
 --------
 

@@ -47,6 +47,11 @@ t28  clock tree (27)    +20.4 (15)  --        +9.8 (15)   --         --         
 t29  global route (27)  --          --        +10.0 (10)  --         --         --           --
 t30  global route (27)  --          --        +5.1 (10)   --         --         --           --
 t31  global route (27)  --          --        +10.0 (10)  --         --         --           --
+t32  global route (28)  --          --        +10.0 (10)  --         --         --           --
+t33  global route (28)  --          --        +10.0 (10)  --         --         --           --
+t34  global route (28)  --          --        +10.0 (10)  --         --         --           --
+t35  global route (28)  --          --        +10.0 (10)  --         --         --           --
+t36  global route (28)  --          --        +10.0 (10)  --         --         --           --
 ===  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -82,5 +87,6 @@ t31  global route (27)  --          --        +10.0 (10)  --         --         
 (25) Clock tree sized for power on r12's placed database, figures as (15); see ``r13_power_trials.rst``, ``r13_clean_run.rst``.
 (26) One clean ``make signoff`` from commit 7192256; slack as in (5); SIGNOFF FAIL on one hold endpoint and one clock pin's slew, and the clock check's skew, see ``r13_clean_run.rst``.
 (27) After run r13, on r12's placed database, figures as (15); t29 to t31 also through global routing, hold as (10); see ``r13_power_trials.rst``.
+(28) Long tree nets split (``clock_split_far``), on r12's placed database through the tree and global routing, hold as (10); see ``r13_power_trials.rst``.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``.

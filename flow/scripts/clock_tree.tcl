@@ -1154,7 +1154,8 @@ proc clock_split_far {block clock} {
       # The buffer goes to the point of the group's bounding box nearest the driver, where the
       # group's wires branch off anyway. At the group's centre (trial t33) the wire ran from the
       # driver past clkbuf_leaf_40 to the centre and back, 134 um against 67 um, and the ingest
-      # registers below that leaf arrived 48.7 ps after the mean at SS, against sign-off's 50 ps.
+      # registers below clkbuf_leaf_40 and clkbuf_leaf_23 arrived up to 48.7 ps after the mean at SS,
+      # against sign-off's 50 ps.
       set xs {}
       set ys {}
       foreach sink $group {
