@@ -68,10 +68,15 @@ built. A small buffer loads the gate less and the branch would then arrive up to
 port budgets count from. Each gated branch therefore gets the root (BUFx4f, BUFx3, BUFx2 or an HB delay buffer) that keeps its mean
 arrival nearest to the builder's. On r12's placement this took the branches that run in every cycle from 18.5 mW to 8.8 mW
 (``runs/r13_power_trials.rst``). Run r13 read 89.6 ps of skew after routing, with its earliest registers behind a run gate.
-Aiming the early branches at the mean arrival instead (``CTS_GATED_TO_MEAN=1``, off by default) gave 61.4 ps at the tree, but the
-port reference register then sat behind a slow HB3xp67 root and the ingest lost its setup through global routing (trial t29).
+The early branches are therefore aimed at the mean arrival instead (``CTS_GATED_TO_MEAN=1``, the default since commit be5a7e4): with the
+long tree nets split as below, this took the skew after global routing from 94.2 ps to 71.2 ps at SS on placement estimates (trials t35
+and t36).
 
-After the tree is built, two more steps correct what the builder leaves. A register of the ungated tree that hangs more than 60 um from its leaf
+After the tree is built, three more steps correct what the builder leaves. A net of the ungated tree whose worst sink slews over 100 ps
+gives its sinks more than 60 um from the driver to a new BUFx12f, one for each group of far sinks, at the corner of the group's bounding
+box nearest the driver. On r12's placement three fifth-level nets qualify; the worst, ``clknet_5_2__leaf_clk_regs``, reached 123 um, and
+how the global router happened to route it moved the ingest's port reference by up to 40 ps, which cost trials t29 to t31 their
+ingest setup (``runs/r13_power_trials.rst``). A register of the ungated tree that hangs more than 60 um from its leaf
 buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
 sign-off's clock slew). Where no such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a
 buffer input (run r13's ``u_ingest/port_last`` hung 123 um from a BUFx24 of the tree's fifth level and slewed 70.3 ps at TT). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
@@ -81,8 +86,9 @@ The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed
 
 The flow's own mode gives the eight SRAM clock pins 14 ps of hold uncertainty, against 8 ps on every other clock pin, so that hold repair on
 estimated wires leaves room at the SRAM inputs for sign-off's FF extraction: they read +3.1 ps in run r11 and -0.4 ps in trial t14 without it,
-and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). Sign-off's modes keep 8 ps. The same margin on the registers behind
-the input ports was tried in trial t30 and reverted, and it has not been judged on a tree that keeps the ingest's setup.
+and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). Sign-off's modes keep 8 ps. The registers behind the input ports get the
+same margin (commit 30c7721), since run r13 read -0.08 ps at FF on ``grid_tdata[126]``: after global routing, trial t33 read +14.4 ps of
+ingest hold at FF with it against +8.3 ps without it (t32), for 4.7 ps of ingest setup at SS.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks
