@@ -20,6 +20,7 @@ r10  global route       +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         
 r11  sign-off (19)      +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
 r12  sign-off (24)      +24.3       0         +1.4 (5)    0 (6)      0          105,759 (8)  15,179
 r13  sign-off (26)      +25.3       0         -0.08 (5)   0 (6)      0          105,648 (8)  14,720
+r14  sign-off (29)      +19.2       0         +3.0 (5)    0 (6)      0          105,832 (8)  14,734
 k1   clock tree (11)    --          --        --          --         --         --           --
 e3   ECO (12)           +0.5        0         -4.3        --         --         --           --
 f2   detailed place     +55.8 (13)  0         --          --         --         --           --
@@ -84,9 +85,10 @@ t36  global route (28)  --          --        +10.0 (10)  --         --         
 (22) Far-register move and branch trim on r11's placement through routing and sign-off; slack as (5), hold -0.4 ps at FF; see ``r11_clock_trim.rst``.
 (23) On r11's placement: t15 with the trim's spread bar, t16 with a late-register move as well (reverted); figures as (15); see ``r11_clock_trim.rst``.
 (24) One clean ``make signoff`` from commit d2d0d11; slack as in (5); SIGNOFF PASS with 28 passed, see ``r12_clean_run.rst``.
-(25) Clock tree sized for power on r12's placed database, figures as (15); see ``r13_power_trials.rst``, ``r13_clean_run.rst``.
+(25) Clock tree sized for power on r12's placed database, figures as (15); see ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``.
 (26) One clean ``make signoff`` from commit 7192256; slack as in (5); SIGNOFF FAIL on one hold endpoint and one clock pin's slew, and the clock check's skew, see ``r13_clean_run.rst``.
 (27) After run r13, on r12's placed database, figures as (15); t29 to t31 also through global routing, hold as (10); see ``r13_power_trials.rst``.
 (28) Long tree nets split (``clock_split_far``), on r12's placed database through the tree and global routing, hold as (10); see ``r13_power_trials.rst``.
+(29) One clean ``make signoff`` from commit be5a7e4; slack as in (5); every check's items passed, and the verdict was SIGNOFF FAIL only on two stale pending rows, see ``r14_clean_run.rst``; release 1.1's build.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``.
