@@ -190,21 +190,23 @@ Review of the power recovery (release 1.1)
        branches that run in every cycle, so a trial judged by buffer count thins the gated branches and gains 0.2 mW
      - serious
      - baseline by branch activity, trials judged by the running branches' power
-     - ``runs/r12_power_baseline.rst``; running-branch power at each of trials t17 to t27 (``runs/r13_power_trials.rst``)
+     - ``runs/r12_power_baseline.rst``; running-branch power at each of trials t17 to t27 (``runs/r13_power_trials.rst``);
+       sign-off's clock network power in run r14, 9.25 mW against 18.85 mW in r12
    * - P2
      - gating or resizing moves the mean ``clk`` arrival that every port budget counts from, and the worst paths are port paths
      - serious
      - each trial reports the port registers' offsets and port slacks, port registers stay off new gates, gated branches keep
        their arrival
-     - clock check's port lines at each trial and in run r13 (trial t20 lost 6 ps of ingest hold this way, t25 restored it);
-       r13 still missed hold by 0.08 ps at FF on one ingest input, which stays open (more hold margin on the port registers was
-       tried in trial t30 and reverted)
+     - clock check's port lines at each trial and in runs r13 and r14 (trial t20 lost 6 ps of ingest hold this way, t25 restored
+       it); r13 missed hold by 0.08 ps at FF on one ingest input, and trials t32 to t36 traced the ingest's losses to a long
+       fifth-level tree net; run r14, with that net split and 6 ps more flow hold margin on the port registers, reads ingest
+       offsets of -9.2 to +26.9 ps at SS, port skew 28.0 ps and hold +3.0 ps at FF (``runs/r14_clean_run.rst``)
    * - P3
      - a new clock-gate enable adds mutants that the locked testbench cannot answer
      - serious
      - flow-side levers first, each RTL change through the mutation check before it lands
-     - no RTL change was made, since the tree alone met the goal (r13: 39.49 mW); sign-off's mutation check in run r13, 90% and 90%
-       with the same five survivors
+     - no RTL change was made, since the tree alone met the goal (r13: 39.49 mW, r14: 39.51 mW); sign-off's mutation check in runs
+       r13 and r14, 90% and 90% with the same five survivors
    * - P4
      - a static estimate counts a gated branch at the full clock rate
      - serious

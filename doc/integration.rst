@@ -3,7 +3,8 @@ Dulcimer-SIC integration notes
 
 ``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
-This page gives what the top must provide and what it can rely on. Figures that name run r12 come from the block's signed-off build:
+This page gives what the top must provide and what it can rely on. Release 1.1 (run r14) keeps release 1.0's function, outline, pins
+and power grid; its power is in the table below, and its other figures have not yet been read onto this page. Figures that name run r12 come from release 1.0's build:
 one ``make signoff`` at commit d2d0d11 from an empty build folder, which gave SIGNOFF PASS (record ``runs/r12_clean_run.rst``), and its views.
 That build is release 1.0. Figures that name run r11 come from the clean run before it (commit 107784d, ``runs/r11_clean_run.rst``), which did not pass sign-off.
 The few that still name run r04, the first full pass of the block, were not measured again since.
@@ -100,22 +101,23 @@ above it, at y = 17.28 + 21.6k um, in the macro's coordinates. The block's stati
 The worst points are ``clk`` leaf buffers, which are SLVT from run r10 on (run r09's tree was RVT).
 The chip's own drop down to its M8 straps comes on top of these figures.
 
-Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench (run r12, as in r11; run r09 98.5 mW).
+Sign-off put the block's power at 103.8 mW at 1.0 GHz and TT on the workload of its testbench in release 1.0 (run r12, as in r11; run r09
+98.5 mW), and at 94.1 mW in release 1.1 (run r14, ``runs/r14_clean_run.rst``), whose tree is sized for power.
 It counts each SRAM at 6.82 mW. The fakeram's Liberty gives 2.82 mW of that, which is the internal power of the SRAM's clock pin in every cycle,
 accessed or not, and its leakage. Sign-off adds the statement of work's 4.0 mW for an access in every cycle on top. The static IR analysis above
 draws the same 6.82 mW from each SRAM. The SRAM figures are estimates, because they rest on the fakeram's abstract, typical-only model.
 
-=====================================  =========  ==========================================
-group (run r12, TT, workload)          mW         note
-=====================================  =========  ==========================================
-total                                  103.8      estimate, since it holds the SRAMs
-SRAMs, eight                           54.6       estimate, 6.82 mW each
-clock network                          18.9       tree buffers, dummy loads and clock gates
-registers                              11.9
-combinational logic                    18.5
-standard cells                         49.2       the three rows above
-leakage                                1.5        1.0 mW of it in the SRAMs (estimate)
-=====================================  =========  ==========================================
+=====================================  ===========  ===========  ==========================================
+group (TT, workload), mW               1.0 (r12)    1.1 (r14)    note
+=====================================  ===========  ===========  ==========================================
+total                                  103.8        94.1         estimate, since it holds the SRAMs
+SRAMs, eight                           54.6         54.6         estimate, 6.82 mW each
+clock network                          18.9         9.2          tree buffers, dummy loads and clock gates
+registers                              11.9         11.8
+combinational logic                    18.5         18.4
+standard cells                         49.2         39.5         the three rows above
+leakage                                1.5          1.4          1.0 mW of it in the SRAMs (estimate)
+=====================================  ===========  ===========  ==========================================
 
 ``runs/r12_power_baseline.rst`` splits these groups further, with the clock tree by branch activity.
 
