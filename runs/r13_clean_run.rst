@@ -136,6 +136,10 @@ Three changes followed, each judged on r12's placement (``r13_power_trials.rst``
 The flow's default is now r13's tree with the far-register buffer. The skew and hold misses have no fix that has held through
 global routing, and the next clean ``make signoff`` would repeat them.
 
+Later: trials t32 to t36 found the cause of the loss after global routing, a long fifth-level tree net, and the flow now splits such
+nets, keeps the port registers' hold margin and aims early gated branches at the mean (``r13_power_trials.rst``, section "The long
+fifth-level nets"). Run r14 built that flow and passed every item (``r14_clean_run.rst``).
+
 Not checked
 -----------
 
