@@ -27,7 +27,12 @@ Sign-off::
 Every timing, slew and port-skew item passed. The two failures are the pending rows that run r13's misses had put in
 ``signoff/pending``: sign-off fails a row under which nothing fails any more. The rows were removed in commit ca89595, which also
 holds r14's record in ``signoff.csv``. Every own check of ``make signoff`` passed: floorplan, slices, cells, the clock check in both
-modes at SS and FF, the scan flush and the views. The release run on r14's build from that commit is in the README.
+modes at SS and FF, the scan flush and the views. From a clone of that commit beside the lock, on r14's build folder, the release run::
+
+    signoff run signoff/dulcimer_sic.toml -D variant=r14 --release -j 10 --out build/signoff/release-r14
+
+gave ``SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check
+19 of 19, from 23:31 to 00:17. r14's build is release 1.1.
 
 Power
 -----

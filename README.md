@@ -12,7 +12,7 @@ Routed layout of run r14 (signal and clock wires, supplies hidden): SRAM pairs a
 **Status: release 1.1 signed off.** Release 1.1 is release 1.0's function, outline and frequency with less power: 39.51 mW of standard-cell power at TT on the workload against release 1.0's 49.21 mW and the goal of at most 41.8 mW, which `signoff/dulcimer_sic.toml` holds.
 Its build is run r14, one `make signoff NUM_CORES=10 FLOW_VARIANT=r14 SIGNOFF_ARGS=--record` from a fresh clone of commit `be5a7e4` beside the lock, with an empty build folder: synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 3 h 17 min (`runs/r14_clean_run.rst`).
 Every item of every check passed, and every own check of `make signoff` passed, the clock check included (`clk` 363.1 ps of insertion and 65.4 ps of skew at SS). Its verdict was nonetheless `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`, because `signoff/pending` still held run r13's rows for those two checks and sign-off fails a row under which nothing fails; commit `ca89595` removed the rows and holds r14's record.
-RELEASE_LINE
+**Release 1.1** is r14's build, released from commit `ca89595`, the commit that holds r14's record: `signoff run signoff/dulcimer_sic.toml -D variant=r14 --release -j 10` from a clone of `ca89595` beside the lock, on r14's build folder, gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 19 of 19), from 23:31 to 00:17 at ten threads.
 
 **Release 1.0** is run r12's build (one clean `make signoff` from `d2d0d11`, `SIGNOFF PASS dulcimer_sic: 28 passed`, `runs/r12_clean_run.rst`), released from commit `a81aa25` with `SIGNOFF PASS dulcimer_sic: 29 passed` in its release run.
 
@@ -70,7 +70,7 @@ Each column comes from `signoff run` and the project's checks in one clean `make
 | figure | release 1.0 (r12, `d2d0d11`) | release 1.1 (r14, `be5a7e4`) | r13 (`7192256`) |
 |---|---|---|---|
 | verdict of the build's run | SIGNOFF PASS, 28 passed | every item passed; SIGNOFF FAIL on two stale pending rows | SIGNOFF FAIL, 26 passed (slack, clocks) |
-| release run | SIGNOFF PASS, 29 passed (`a81aa25`) | RELEASE_CELL | none |
+| release run | SIGNOFF PASS, 29 passed (`a81aa25`) | SIGNOFF PASS, 29 passed (`ca89595`) | none |
 | total power, TT, workload | 103.78 mW | 94.08 mW | 94.06 mW |
 | SRAMs (estimate: 2.82 mW Liberty and 4.0 mW access charge each) | 54.57 mW | 54.57 mW | 54.57 mW |
 | standard cells (goal at most 41.8 mW) | 49.21 mW | 39.51 mW | 39.49 mW |
@@ -102,7 +102,7 @@ constraints and exceptions, the die area, and the project's checks of the floorp
 and the scan chains (with the `scan_en` rule asserted). Nothing is pending: `signoff/pending` was removed at `ca89595`, since nothing failed under its rows in r14.
 
 Open, or thin:
-- Run r14's own verdict was SIGNOFF FAIL, on the two stale pending rows alone; the release run from `ca89595` on r14's build is release 1.1's sign-off.
+- Run r14's own verdict was SIGNOFF FAIL, on the two stale pending rows alone (they were not removed before the run); the release run from `ca89595` on r14's build, SIGNOFF PASS, is release 1.1's sign-off.
 - The views of r14 were built (all nine files), but `doc/integration.rst` keeps release 1.0's port, pin and clock figures except for power; release 1.1's views have not been read for it, nor used at a top.
 - Probe after r13: the project's clock check reads the flow's own extraction (`6_final.spef`). Read with sign-off's SS extraction instead, release 1.0's tree gives 82.5 ps of skew, not 78.7 ps (r13: 99.0 ps against 89.6 ps). r14 was not read that way, and the check has not been changed to read sign-off's extraction.
 - No register was gated in the RTL for power, and operand holding in the lanes was not tried (design review P3 and P5); the tree alone met the goal. The estimate has been compared with sign-off on builds whose trees differ, never on two whose gating differs (P4).
