@@ -12,7 +12,7 @@ Routed layout of run r14 (signal and clock wires, supplies hidden): SRAM pairs a
 **Status: release 1.1 signed off.** Release 1.1 is release 1.0's function, outline and frequency with less power: 39.51 mW of standard-cell power at TT on the workload against release 1.0's 49.21 mW and the goal of at most 41.8 mW, which `signoff/dulcimer_sic.toml` holds.
 Its build is run r14, one `make signoff NUM_CORES=10 FLOW_VARIANT=r14 SIGNOFF_ARGS=--record` from a fresh clone of commit `be5a7e4` beside the lock, with an empty build folder: synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 3 h 17 min (`runs/r14_clean_run.rst`).
 Every item of every check passed, and every own check of `make signoff` passed, the clock check included (`clk` 363.1 ps of insertion and 65.4 ps of skew at SS). Its verdict was nonetheless `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`, because `signoff/pending` still held run r13's rows for those two checks and sign-off fails a row under which nothing fails; commit `ca89595` removed the rows and holds r14's record.
-**Release 1.1** is r14's build, released from commit `ca89595`, the commit that holds r14's record: `signoff run signoff/dulcimer_sic.toml -D variant=r14 --release -j 10` from a clone of `ca89595` beside the lock, on r14's build folder, gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 19 of 19), from 23:31 to 00:17 at ten threads.
+**Release 1.1** is r14's build, released from commit `ca89595`, the commit that holds r14's record: `signoff run signoff/dulcimer_sic.toml -D variant=r14 --release -j 10` from a clone of `ca89595` beside the lock, on r14's build folder, gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 19 of 19), from 23:31 to 00:17 at ten threads. Commits after `be5a7e4` change only documents, comments in the flow's scripts, the record, the layout picture and the pending file.
 
 **Release 1.0** is run r12's build (one clean `make signoff` from `d2d0d11`, `SIGNOFF PASS dulcimer_sic: 28 passed`, `runs/r12_clean_run.rst`), released from commit `a81aa25` with `SIGNOFF PASS dulcimer_sic: 29 passed` in its release run.
 
