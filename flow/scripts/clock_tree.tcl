@@ -218,13 +218,19 @@ proc clock_inputs {inst} {
 # Each detached spare flop on the leaf of the ungated tree whose nearest register is nearest
 # Leaves that feed only clock gates run some 140 ps ahead of the registers (trial t39), so only
 # the registers' leaves count, and the distance is to a register, where the wire would join.
-# Spares within clock_spare_reach join the leaf itself. The others share one BUFx4f for each
+# Spares within clock_spare_reach join the leaf itself. The others share BUFx4f buffers of each
 # leaf, placed at the leaf buffer and fed from the same net, so that they switch with the leaf's
 # registers and the leaf carries no long wire. Trial t41 hung spares up to 25 um away on the
 # leaves and far ones through buffers beside them: one leaf then carried 20 fF against 6 fF and
 # slewed 60 ps at SS.
+# A buffer serves at most clock_spare_fanout spares within clock_spare_span um (Manhattan) of the
+# first one it took; a leaf's other far spares get further buffers beside it. In run r15 one
+# buffer fed all eleven far spares of its leaf, spread over 44 by 55 um, and its furthest flop's
+# clock slewed 69 ps at TT on sign-off's extraction, over the 60 ps limit (five pins over).
 set ::clock_spare_reach 8.0
 set ::clock_spare_master BUFx4f_ASAP7_75t_SL
+set ::clock_spare_fanout 4
+set ::clock_spare_span 15.0
 
 proc clock_attach_spares {block} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -251,6 +257,7 @@ proc clock_attach_spares {block} {
   }
   set count 0
   set farthest 0.0
+  set buffers 0
   set shared [dict create]
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
@@ -276,8 +283,21 @@ proc clock_attach_spares {block} {
       set farthest [expr {max($farthest, $distance)}]
       continue
     }
-    if {![dict exists $shared [$net getName]]} {
-      set index [dict size $shared]
+    # A buffer of this leaf with room and its first spare near, else a new one
+    set output ""
+    if {[dict exists $shared [$net getName]]} {
+      foreach entry [dict get $shared [$net getName]] {
+        lassign $entry candidate sx sy
+        if {[llength [$candidate getITerms]] - 1 < $::clock_spare_fanout
+            && (abs($sx - $x) + abs($sy - $y)) / $dbu <= $::clock_spare_span} {
+          set output $candidate
+          break
+        }
+      }
+    }
+    if {$output eq ""} {
+      set index $buffers
+      incr buffers
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_spare_master] "clock_spare_buffer_$index"]
       lassign [$driver getLocation] dx dy
       $buffer setLocation $dx [expr {$dy + [[$driver getMaster] getHeight]}]
@@ -286,11 +306,11 @@ proc clock_attach_spares {block} {
       $output setSigType CLOCK
       [$buffer findITerm A] connect [[lindex [clock_inputs $driver] 0] getNet]
       [$buffer findITerm Y] connect $output
-      dict set shared [$net getName] $output
+      dict lappend shared [$net getName] [list $output $x $y]
     }
-    $iterm connect [dict get $shared [$net getName]]
+    $iterm connect $output
   }
-  return [list $count [dict size $shared] $farthest]
+  return [list $count $buffers $farthest]
 }
 
 # Detached SRAM clock pins of a database saved between the hooks: list of {inst net}
@@ -1207,6 +1227,11 @@ proc clock_rehang_far {block clock limit} {
 # farther than clock_split_reach um (Manhattan) from the driver to new buffers: the farthest such
 # sink and the others within clock_split_reach of it go to one buffer, and so on.
 # The net's driver then carries one short wire to each new buffer instead of every far wire.
+# The new buffer takes its input from the net that feeds the driver, one level up, so that its
+# sinks pass as many buffers as their neighbours. Fed from the long net itself, as in run r15,
+# the buffer added a level: on sign-off's extraction the 24 leaves' registers behind the two split
+# buffers arrived at 360 to 397 ps at SS against a mean of 337 ps, and held the block's latest
+# arrival and 93.5 ps of the 98.7 ps skew.
 set ::clock_split_slew 100.0
 set ::clock_split_reach 60.0
 set ::clock_split_master BUFx12f_ASAP7_75t_SL
@@ -1261,6 +1286,12 @@ proc clock_split_far {block clock} {
     set far [lsort -real -decreasing -index 4 $far]
     incr split
     set touched [list $net]
+    set feed $net
+    set driver_input [$driver findITerm A]
+    if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+      set feed [$driver_input getNet]
+      lappend touched $feed
+    }
     while {[llength $far] > 0} {
       lassign [lindex $far 0] seed sx sy
       set group {}
@@ -1293,7 +1324,7 @@ proc clock_split_far {block clock} {
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block "clock_split_$count"]
       $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $output
       set names {}
       foreach sink $group {
@@ -1304,8 +1335,8 @@ proc clock_split_far {block clock} {
       }
       lappend touched $output
       incr count
-      puts [format "clock_split_far: %s (worst sink slew %.1f ps) gives %d sinks to %s at (%.1f, %.1f): %s" \
-        [$net getName] $worst [llength $group] $name $cx $cy [join $names " "]]
+      puts [format "clock_split_far: %s (worst sink slew %.1f ps) gives %d sinks to %s at (%.1f, %.1f), fed from %s: %s" \
+        [$net getName] $worst [llength $group] $name $cx $cy [$feed getName] [join $names " "]]
     }
     clock_trim_estimate $touched
   }

@@ -46,8 +46,8 @@ if {![info exists ::sram_clock_pins]} {
 }
 clock_attach_srams $block $::sram_clock_pins clk
 lassign [clock_attach_spares $block] spares buffered farthest
-puts [format "cts_post: %d spare flops on the ungated tree, %d buffers beside leaves for those further than %.0f um, the others at most %.1f um from a register of their leaf" \
-  $spares $buffered $::clock_spare_reach $farthest]
+puts [format "cts_post: %d spare flops on the ungated tree, %d buffers beside leaves (at most %d spares within %.0f um each) for those further than %.0f um, the others at most %.1f um from a register of their leaf" \
+  $spares $buffered $::clock_spare_fanout $::clock_spare_span $::clock_spare_reach $farthest]
 puts "cts_post: SRAM clock arrivals before repair"
 clock_report_srams $block clk
 

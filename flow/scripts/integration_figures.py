@@ -702,7 +702,8 @@ def spares_block(run, lef, design):
     if not pitch:
         fail(f"no SPARE_PITCH in {config}")
     half = float(pitch.group(1)) / 2
-    origin = [value / units + half for value in found["core"]]
+    # The lattice's first node is the core's lower-left corner (spares.tcl).
+    origin = [value / units for value in found["core"]]
     columns = max(group["column"] for group in groups.values()) + 1
     marks = {(group["column"], group["row"]): group["place"][0] for group in groups.values()}
     map_rows = [(f"{row:02d}", f"{origin[1] + half * row:.2f}", *(marks.get((column, row), "") for column in range(columns)))

@@ -265,11 +265,12 @@ set groups 0
 set placed_cells 0
 set dropped 0
 
-# Name from the nearest point of the half-pitch lattice that the grid is drawn on
+# Name from the nearest node of the half-pitch lattice, whose first node is the core's lower-left
+# corner, so that cover points can sit on the core's edges
 proc spare_name {x y} {
   set half [expr {$::pitch / 2}]
-  set column [expr {round(double($x - [$::core xMin] - $half) / $half)}]
-  set row [expr {round(double($y - [$::core yMin] - $half) / $half)}]
+  set column [expr {max(0, round(double($x - [$::core xMin]) / $half))}]
+  set row [expr {max(0, round(double($y - [$::core yMin]) / $half))}]
   set prefix [format "spare_c%02d_r%02d" $column $row]
   if {[$::block findNet ${prefix}_hi] ne "NULL"} {
     return ""
@@ -317,7 +318,10 @@ proc spare_group {prefix left bottom orients layout} {
 # further than three quarters of a pitch from any point. The tree and the repairs later put cells
 # up to a few um beyond the placed logic, so the area to cover is every 2 um square that holds a
 # cell or lies within SPARE_COVER_MARGIN of one, outside the SRAMs. Each square left uncovered
-# gets the nearest node of the half-pitch lattice as a point of its own.
+# gets the nearest node of the half-pitch lattice as a point of its own. The lattice starts on
+# the core's edges, so a node lies within half a pitch (Manhattan) of every square: with the
+# first node half a pitch inside the core, as in run r15, a cell in the very corner stayed
+# 20.7 um from the nearest spare flop.
 set cover_radius $keep_radius
 set square [expr {2 * $dbu}]
 set reach [expr {round($::env(SPARE_COVER_MARGIN) * $dbu) / $square}]
@@ -379,10 +383,10 @@ foreach place [lsort -dictionary [dict keys $area_squares]] {
   if {[spare_covered $x $y $cover_radius]} {
     continue
   }
-  set column [expr {max(0, round(double($x - [$core xMin] - $half) / $half))}]
-  set row [expr {max(0, round(double($y - [$core yMin] - $half) / $half))}]
-  set px [expr {min([$core xMin] + $half + $column * $half, [$core xMax] - $half / 2)}]
-  set py [expr {min([$core yMin] + $half + $row * $half, [$core yMax] - $half / 2)}]
+  set column [expr {round(double($x - [$core xMin]) / $half)}]
+  set row [expr {round(double($y - [$core yMin]) / $half)}]
+  set px [expr {min([$core xMin] + $column * $half, [$core xMax] - $half / 2)}]
+  set py [expr {min([$core yMin] + $row * $half, [$core yMax] - $half / 2)}]
   lappend points [list $px $py $column $row cover]
   spare_add_point $px $py
   incr cover_points
