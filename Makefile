@@ -171,7 +171,7 @@ ECO_ENV = ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_C
 ECO_RUN = $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(1)
 ECO_TIMING = ECO_TIMING_ODB=$(1)/6_final.odb ECO_TIMING_SPEF=$(1)/6_final.spef ECO_TIMING_LABEL=$(2) \
 	ECO_TIMING_REPORT=$(REPORTS)/6_eco_timing.rpt ECO_ENDPOINTS="$$(cat $(RESULTS)/6_eco_endpoints.txt)" \
-	$(ORFS) run CORNERS=WC RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$(2)
+	$(ORFS) run CORNERS=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$(2)_$(3)
 
 .PHONY: eco-metal
 eco-metal:
@@ -190,8 +190,11 @@ eco-metal:
 # Extraction runs in the final report's own session, after it has written the database and DEF.
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
-	$(call ECO_TIMING,$(BASE_RESULTS),$(BASE))
-	$(call ECO_TIMING,$(RESULTS),$(FLOW_VARIANT))
+# Setup at SS and hold at FF, one corner a session, on the base and on the variant
+	$(call ECO_TIMING,$(BASE_RESULTS),$(BASE),WC)
+	$(call ECO_TIMING,$(RESULTS),$(FLOW_VARIANT),WC)
+	$(call ECO_TIMING,$(BASE_RESULTS),$(BASE),BC)
+	$(call ECO_TIMING,$(RESULTS),$(FLOW_VARIANT),BC)
 	$(MAKE) --no-print-directory -o finish views FLOW_VARIANT=$(FLOW_VARIANT)
 	{ echo "Metal-only ECO $(FLOW_VARIANT) on $(BASE), change list $(ECO_CHANGES)"; echo; \
 	  cat $(REPORTS)/6_eco_changes.rpt; echo; cat $(REPORTS)/6_eco_nets.rpt; \

@@ -84,22 +84,28 @@ Sign-off configuration
 ----------------------
 
 ``signoff/dulcimer_sic_eco.toml`` includes the block's configuration, so every limit and check stands, and its ``files`` follow
-``variant``. It adds the frozen check against the base's ``6_final.odb`` (``-D base=r15``) and goals on its figures:
+``variant``. It adds the frozen check against the base's ``6_final.odb`` (``-D base=...``) and goals on its figures:
 
 ==============================================  ===========================================================================
 goal                                            why
 ==============================================  ===========================================================================
 ``cells_added``, ``cells_removed``,             a metal-only change places, moves, resizes and removes nothing
 ``cells_moved``, ``cells_resized`` at most 0
-``nets_rerouted`` equal to 3                    the change list's count: a buffer on one net touches that net, the
-                                                buffer's output and the group's tie net
-``setup_gain_ns`` at least 1 ps                 worst setup slack at SS in func, less the base's (``-D base_setup_ns``)
+``nets_rerouted_less_listed`` equal to 0        ``nets_rerouted`` less the change list's count (``-D eco_nets``): a buffer on
+                                                one net touches that net, the buffer's output and the group's tie net
+``slack_gain_ns`` at least 1 ps                 the figure that the change aims at (``-D gain_figure``:
+                                                ``setup_slack_func_SS_ns``, the default, or ``hold_slack_ns``), less the
+                                                base's (``-D base_slack_ns``)
 ==============================================  ===========================================================================
 
-Sign-off gives setup slack only as the worst of each mode and corner, so a goal can't name one endpoint's gain exactly. The
-rehearsal aims at the base's worst setup endpoint, and the variant's worst slack can't be better than that endpoint's own, so the gain
-in worst slack is a lower bound on the endpoint's gain. The endpoint's own slack before and after is in the stage's report, on the
-flow's extraction. Without ``-D base_setup_ns`` the formula names no figure and the goal fails.
+Sign-off gives slack only as the worst of each mode and corner, so a goal can't name one endpoint's gain exactly. The change aims at
+the base's worst endpoints of its kind, and the variant's worst slack can't be better than theirs, so the gain in worst slack is a
+lower bound on each named endpoint's gain, and at most the distance to the next endpoint that the change leaves alone. Each named
+endpoint's own slack before and after is in the stage's report, on the flow's extraction: setup at SS and hold at FF, each corner in
+a session of its own. Without ``-D eco_nets`` or ``-D base_slack_ns`` a formula names no figure and its goal fails. (Until the
+rehearsal on release 1.2's build, the goals were ``nets_rerouted`` equal to 3 and ``setup_gain_ns``; on that build the worst setup
+endpoints are 29 ingest port registers within 10 ps of each other (r15: +13.2 to +23.9 ps at SS), so one buffer could not move the
+worst setup slack by 1 ps, and the rehearsal adds delay on the worst hold endpoints instead.)
 
 The frozen check holds the base layers, pins and outline, and every layer from V5 up. M2 to M5 with V1 to V4 are the ECO's. M1 can't be
 held, though it carries no signal wire here: each new V1 lands on a cell pin with an M1 pad, which the check counts as a change on M1

@@ -1,5 +1,5 @@
-Run r15: release 1.2's build, through routing
-=============================================
+Run r15: the first build with spares, and why it is not release 1.2
+===================================================================
 
 Run r15 is the first full build with spare cells, the 14 ps hold repair, the 10 ps hold target of the swap ECO and the
 clock check after sign-off. It is one ``make signoff NUM_CORES=10 FLOW_VARIANT=r15 SIGNOFF_ARGS=--record`` in a fresh clone
@@ -80,5 +80,62 @@ register ``u_ram/addr_q[56]`` at the bottom of the third channel; the earliest i
 303.0 ps. So release 1.2's tree misses the clock check's skew, with or without the spares, and its insertion by 1.7 ps
 with them.
 
-What was not checked: sign-off's slack, hold goal, power and every other check on r15; the clock check in ``shift``; the
-scan flush; the views.
+Sign-off on r15's build, the next session
+-----------------------------------------
+
+The next session ran ``signoff run signoff/dulcimer_sic.toml -D variant=r15 -j 6 --out build/signoff/dulcimer_sic-r15``
+from the same clone (``939d9f8``) on r15's build, 06:35 to 07:42 (1 h 7 min at six threads, beside trials), without
+``--record``. It is a resume of the stopped ``make signoff``, not the clean build that a release needs, and the views and
+own checks were not run again. Verdict: ``SIGNOFF FAIL dulcimer_sic (not signed off): 28 passed; failed: clocks``.
+
+=====================================================  ==================================================================
+figure (sign-off on r15)                               value
+=====================================================  ==================================================================
+setup, ``func``, SS / TT / FF                          +13.2 / +118.9 / +177.9 ps (worst at SS: ``grid_tdata[120]`` to
+                                                       ``u_ingest/port_data[120]``; the next 28 endpoints are ingest port
+                                                       registers up to +23.9 ps)
+hold, both modes, FF / TT / SS                         +8.7 / +21.7 / +24.3 ps (goal at least 6 ps: met); worst at FF
+                                                       ``u_lane_0/regen_q_q[3][0]`` SI, then +8.9 and +9.8 ps on two more
+                                                       scan-in pins and +10.2 ps on ``u_ingest/wr_data[96]``
+clock-pin slew at TT (limit 60 ps)                     68.98 ps on ``spare_c00_r11_dff_1/CLK``, five spare flops over: failed
+port skew, ``clk``                                     28.4 ps
+standard-cell power at TT (goal at most 41.8 mW)       40.00 mW (r14: 39.51 mW): clock network 9.45, registers 12.03,
+                                                       combinational 18.51, leakage 1.36 mW; total with the SRAMs 94.57 mW
+IR drop, worst rail                                    0.94%
+DRC, LVS, routing, equivalence, RTL, gate-level bench  passed
+=====================================================  ==================================================================
+
+Causes, read on r15's final database and sign-off's extraction:
+
+- The five slow clock pins are all on one net. ``clock_attach_spares`` had given each register leaf one BUFx4f for all its
+  spare flops further than 8 um, and leaf ``clknet_5_3__leaf_clk_regs`` got eleven, spread from (12, 78) to (56, 133) um:
+  ``clock_spare_17`` runs to every one of them from the buffer at (55.6, 101.0).
+- The late tail of ``clk``: of 13,541 clock pins of ``clk`` (ICGs included), 181 arrive after 360 ps at SS, against 78 in
+  r14. 113 of them hang on the 12 leaves behind the two split buffers of ``clock_split_far``, 32 on one gated branch of
+  the third SRAM pair's ingest clock, 21 on spare clock buffers and 15 on two other leaves. The split
+  buffer took its input from the long fifth-level net itself and so added a level: ``u_ram/addr_q[56]`` reaches its
+  fifth-level buffer at 306.1 ps and its register at 396.5 ps, 89 ps later (r14: 288.8 ps and 362.2 ps). The fourth root
+  delay buffer adds 24 ps to every register of the ungated tree, but the mean rose only 7.6 ps against r14.
+
+Fixes for the next build (commit ``3639b57``):
+
+- ``clock_split_far`` feeds each split buffer from the net that feeds the long net's driver, one level up.
+- ``clock_attach_spares`` gives a leaf's far spares one BUFx4f for at most four within 15 um of the first.
+- The spare lattice's first node is the core's lower-left corner, so that cover points reach the die's corners. With the
+  spares made again by the new script on r15's global placement (the old ones removed), every function cell of r15's final
+  database had each spare kind within 19.5 um (``buf`` and ``oai22`` worst); 146 groups, 1,752 cells.
+
+Trials on r15's placed database (tree and global routing at four threads, clock check on placement parasitics, SS, ``func``):
+
+=====================  =========================  =========================  ==========  ======  =========  ============
+trial                  ``clk`` with spares        function registers         spare       setup   hold       hold buffers
+                       (insertion, skew)          (insertion, skew)          clock bufs  (tree)  (tree)     (tree; GRT)
+=====================  =========================  =========================  ==========  ======  =========  ============
+r15 (as built)         438.4 ps, 97.1 ps          426.7 ps, 85.4 ps          35          --      --         2,560; 2,646
+t43 (split fix only)   420.1 ps, 76.7 ps          397.4 ps, 54.0 ps          35          --      --         --
+t44 (both fixes)       406.8 ps, 63.5 ps          399.6 ps, 56.2 ps          63          +10.9   +6.6       2,670; 2,706
+=====================  =========================  =========================  ==========  ======  =========  ============
+
+On this measure r15 read 37 ps more insertion than sign-off's extraction later gave (438.4 against 401.7 ps), and about the
+same skew. t43 was stopped after the tree, when t44 had its tree too. In t44 the latest pin is still a spare flop
+(``spare_c22_r04_dff_1``, 406.8 ps) and the latest function register ``u_ram/addr_q[25]``.
