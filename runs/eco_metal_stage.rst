@@ -104,7 +104,7 @@ lower bound on each named endpoint's gain, and at most the distance to the next 
 endpoint's own slack before and after is in the stage's report, on the flow's extraction: setup at SS and hold at FF, each corner in
 a session of its own. Without ``-D eco_nets`` or ``-D base_slack_ns`` a formula names no figure and its goal fails. (Until the
 rehearsal on release 1.2's build, the goals were ``nets_rerouted`` equal to 3 and ``setup_gain_ns``; on that build the worst setup
-endpoints are 29 ingest port registers within 10 ps of each other (r15: +13.2 to +23.9 ps at SS), so one buffer could not move the
+endpoints are 29 ingest port registers within 11 ps of each other (r15: +13.2 to +23.9 ps at SS), so one buffer could not move the
 worst setup slack by 1 ps, and the rehearsal adds delay on the worst hold endpoints instead.)
 
 The frozen check holds the base layers, pins and outline, and every layer from V5 up. M2 to M5 with V1 to V4 are the ECO's. M1 can't be
@@ -233,6 +233,62 @@ router's wires with ``net2447`` left out               ``FLW-0965 net net2447 ha
 one point of ``net2447`` moved by 36 nm                ``FLW-0969 the spliced wire of net2447 differs from the router's``
 ``net2447`` given the tie net's wire                   ``FLW-0966`` on both pins of ``net2447``, ``FLW-0967``
 =====================================================  ==============================================================================
+
+E4 again, with the goals of release 1.2's rehearsal
+---------------------------------------------------
+
+The goals were rewritten for the rehearsal (``nets_rerouted_less_listed`` and ``slack_gain_ns``, above), so E4 was shown again,
+on r15: r15w is r15's ``6_final.odb`` read and written again with a string property on the block (bytes differ, layout does
+not), beside copies of r15's synthesized netlist and GDS. ``signoff run signoff/dulcimer_sic_eco.toml -D variant=r15w -D base=r15
+-D eco_nets=9 -D gain_figure=hold_slack_ns -D base_slack_ns=0.008739 --only frozen,placement,parasitics,slack,goals`` passed
+frozen (11 of 11), placement, parasitics and slack, and failed the goals::
+
+    fail nets_rerouted_less_listed/min: -9 (at least 0)
+    fail slack_gain_ns: 0 (at least 0.001)
+
+The goals of the block's own configuration that need checks outside ``--only`` (bench cycles, power) failed as unmeasured, as on
+d14w.
+
+Dry run on r15
+--------------
+
+Run r15 has spares from the flow (145 groups placed after global placement, through the tree, repair and routing), so it was the
+first base on which the stage met spares that it had not put in by hand. r15 is not a release build (``r15_clean_run.rst``); this
+is a dry run of the path, ahead of the rehearsal on the release build. The change list (``/var/cache`` scratch, since it names
+r15's nets) put a spare buffer in front of each of r15's three worst hold endpoints at FF, all scan-in pins::
+
+    endpoint u_lane_0/regen_q_q[3][0]$_DFFE_PP_/SI
+    endpoint u_seq/act_q[621]$_DFF_P_/SI
+    endpoint u_lane_0/offset_high_q[5]$_DFF_P_/SI
+    buffer net8562 u_lane_0/regen_q_q[3][0]$_DFFE_PP_/SI
+    buffer net8547 u_seq/act_q[621]$_DFF_P_/SI
+    buffer u_lane_0/_00992_ u_lane_0/offset_high_q[5]$_DFF_P_/SI
+
+``make eco-metal BASE=r15 FLOW_VARIANT=r15e1 ECO_CHANGES=... NUM_CORES=2`` took 30.3 minutes (07:26 to 07:56, beside a build at
+ten threads and a sign-off run). It took the BUFx4 of groups ``spare_c05_r02``, ``spare_c12_r14`` and ``spare_c05_r10``, about 7 to 10 um
+from their loads; 9 nets touched, 9 re-routed, 106,881 held as special wires, 0 router violations, new wires on M1 to M4 (V1 to V3).
+
+=================================================  ==========================  ==========================
+flow's extraction, ``func``                        r15                         r15e1
+=================================================  ==========================  ==========================
+worst setup, SS                                    +13.2 ps                    +13.2 ps
+worst hold, FF                                     +8.7 ps                     +10.2 ps
+hold at the three endpoints, FF                    +8.7, +8.9, +9.8 ps         +26.2, +26.2, +26.9 ps
+setup at the three endpoints, SS                   +807.5, +780.8, +776.9 ps   +773.8, +747.6, +753.1 ps
+=================================================  ==========================  ==========================
+
+The next hold endpoint, ``u_ingest/wr_data[96]`` at +10.2 ps, becomes the worst, so the worst hold figure can gain at most 1.5 ps.
+The spare check on r15e1 lists the three used groups and finds no function cell that lost its cover to them (the worst ``buf``
+distance is 19.87 um); it still fails on r15's uncovered corner cell ``hold10425``, as on r15.
+
+Sign-off of r15e1 with the ECO configuration, ``signoff run signoff/dulcimer_sic_eco.toml -D variant=r15e1 -D base=r15 -D eco_nets=9
+-D gain_figure=hold_slack_ns -D base_slack_ns=0.008739 -j 4``, from 07:54 at four threads beside run r16's build. It had passed
+24 checks when it was stopped at 08:52, because run r16's detailed route had reached 30 GB and was still growing
+towards r15's 37.7 GB on a 47 GB machine: frozen (11 of 11), placement, parasitics, slack (36 of 36), electrical, corners, sdc,
+constrained, exceptions, power, IR, LVS, routing (6 of 6: no open, short or spacing marker, unlike the hand-placed spares of d14),
+the gate-level bench (24 of 24), equivalence, the bench on the RTL, coverage, crossings, structure, design, grid, macros, size and lock. It had failed
+one: clocks, on the same five spare flop clock pins at TT as r15 itself (69.0 ps against 60), which the ECO did not touch. DRC,
+the RTL check, mutants and the goals had not reported. GOALS_R15E1
 
 Not done
 --------

@@ -61,19 +61,19 @@ commit that holds its record, then the rehearsal through ``make eco-metal``.
 Sign-off had written its extraction (``parasitics/SS.spef`` and ``FF.spef``, 06:14) when the landing came, so the clock
 check was run by hand on it in ``func`` (the same script and inputs as ``make check-clock``; ``shift`` was not run):
 
-=====================================================  ======================  ======================
-figure (sign-off's extraction)                          SS                      FF
-=====================================================  ======================  ======================
-``clk`` insertion, every register (limit 400 ps at SS)  401.7 ps, failed        279.2 ps
-``clk`` skew, every register (limit 80 ps at SS)        98.7 ps, failed         98.5 ps
-``clk`` insertion and skew, function registers          396.5 ps, 93.5 ps       274.5 ps, 93.8 ps
-``clk`` mean register arrival                           336.7 ps                214.2 ps
-SRAM leads (window 40 to 80 ps at SS)                   50.3 to 66.0 ps         --
-``ring_clk`` insertion and skew                         235.0 ps, 39.3 ps       --
-ingest registers from the mean                          +1.9 to +20.7 ps        +13.6 to +29.8 ps
-``res_tready`` registers from the mean                  -0.2 to +12.2 ps        +9.1 to +18.4 ps
-hold buffers in the block                               2,620 (r14: 2,041)
-=====================================================  ======================  ======================
+=======================================================  ======================  ======================
+figure (sign-off's extraction)                           SS                      FF
+=======================================================  ======================  ======================
+``clk`` insertion, every register (limit 400 ps at SS)   401.7 ps, failed        279.2 ps
+``clk`` skew, every register (limit 80 ps at SS)         98.7 ps, failed         98.5 ps
+``clk`` insertion and skew, function registers           396.5 ps, 93.5 ps       274.5 ps, 93.8 ps
+``clk`` mean register arrival                            336.7 ps                214.2 ps
+SRAM leads (window 40 to 80 ps at SS)                    50.3 to 66.0 ps         --
+``ring_clk`` insertion and skew                          235.0 ps, 39.3 ps       --
+ingest registers from the mean                           +1.9 to +20.7 ps        +13.6 to +29.8 ps
+``res_tready`` registers from the mean                   -0.2 to +12.2 ps        +9.1 to +18.4 ps
+hold buffers in the block                                2,620 (r14: 2,041)
+=======================================================  ======================  ======================
 
 The latest register is the spare flop ``spare_c19_r02_dff_1`` behind a shared spare buffer, and the latest function
 register ``u_ram/addr_q[56]`` at the bottom of the third channel; the earliest is ``u_lane_3/product_sum_q[120]`` at

@@ -5,62 +5,65 @@ Each row is one run of the flow on the full design. Slack is setup slack at the 
 10% on the SRAMs and 30 ps uncertainty, from OpenSTA with placement parasitics unless the row says otherwise.
 Area is the standard-cell area without the SRAMs. A dash means that the stage did not produce the figure.
 
-===  =================  ==========  ========  ==========  =========  =========  ===========  ==========
-run  stage reached      WNS (ps)    TNS (ps)  hold (ps)   overflow   DRC count  cells        area (um2)
-===  =================  ==========  ========  ==========  =========  =========  ===========  ==========
-r01  synthesis          +27 (1)     0         --          --         --         103,939      13,144
-r02  detailed place     -78         -1,366    --          0.194 (2)  --         108,039 (3)  14,344 (3)
-r03  detailed place     -15.8       -31       --          --         --         100,375 (4)  14,095 (4)
-r04  sign-off (5)       +13.7       0         -4.3        0 (6)      58 (7)     112,598 (8)  15,286 (8)
-r05  clock tree (9)     --          --        --          --         --         --           --
-r06  global route       +10.7 (10)  0 (10)    +3.8 (10)   0 (6)      --         --           --
-r07  sign-off (14)      -6.7        -13.4     -9.1        0 (6)      0          106,929 (8)  15,272
-r09  sign-off (18)      -0.5        -0.5      met (5)     0 (6)      0          106,048 (8)  15,202
-r10  global route       +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
-r11  sign-off (19)      +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
-r12  sign-off (24)      +24.3       0         +1.4 (5)    0 (6)      0          105,759 (8)  15,179
-r13  sign-off (26)      +25.3       0         -0.08 (5)   0 (6)      0          105,648 (8)  14,720
-r14  sign-off (29)      +19.2       0         +3.0 (5)    0 (6)      0          105,832 (8)  14,734
-k1   clock tree (11)    --          --        --          --         --         --           --
-e3   ECO (12)           +0.5        0         -4.3        --         --         --           --
-f2   detailed place     +55.8 (13)  0         --          --         --         --           --
-t3   clock tree (15)    +10.3 (10)  0 (10)    +3.4 (10)   --         --         --           --
-t8   clock tree (17)    +30.7 (10)  0 (10)    +9.7 (10)   --         --         105,040      15,129
-e7   ECO (16)           +35.1       --        -6.3        --         --         --           --
-c1   CI place (20)      --          --        --          --         --         --           --
-t12  global route       +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
-t13  clock tree (21)    -14.8 (15)  --        +9.7 (15)   --         --         --           --
-t14  sign-off (22)      +21.8       0         -0.4 (5)    0 (6)      0          --           15,137
-t15  clock tree (23)    +7.9 (15)   --        +9.7 (15)   --         --         --           --
-t16  clock tree (23)    +7.9 (15)   --        +9.7 (15)   --         --         --           --
-t17  clock tree (25)    +8.4 (15)   --        +9.6 (15)   --         --         --           --
-t18  clock tree (25)    +13.3 (15)  --        +9.9 (15)   --         --         --           --
-t19  clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
-t20  clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
-t21  clock tree (25)    +15.9 (15)  --        +9.8 (15)   --         --         --           --
-t22  clock tree (25)    +20.4 (15)  --        +9.4 (15)   --         --         --           --
-t23  clock tree (25)    +21.3 (15)  --        +9.8 (15)   --         --         --           --
-t24  clock tree (25)    +21.3 (15)  --        +9.4 (15)   --         --         --           --
-t25  clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
-t26  clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
-t27  clock tree (25)    +13.3 (15)  --        +9.5 (15)   --         --         --           --
-t28  clock tree (27)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
-t29  global route (27)  --          --        +10.0 (10)  --         --         --           --
-t30  global route (27)  --          --        +5.1 (10)   --         --         --           --
-t31  global route (27)  --          --        +10.0 (10)  --         --         --           --
-t32  global route (28)  --          --        +10.0 (10)  --         --         --           --
-t33  global route (28)  --          --        +10.0 (10)  --         --         --           --
-t34  global route (28)  --          --        +10.0 (10)  --         --         --           --
-t35  global route (28)  --          --        +10.0 (10)  --         --         --           --
-t36  global route (28)  --          --        +10.0 (10)  --         --         --           --
-t37  global route (30)  +7.1 (30)   --        +10.1 (30)  --         --         --           --
-t38  global route (30)  +8.2 (30)   --        +6.9 (30)   --         --         --           --
-t39  global route (30)  --          --        --          --         --         --           --
-t40  global route (30)  --          --        --          --         --         --           --
-t41  global route (30)  --          --        --          --         --         --           --
-t42  global route (30)  --          --        --          --         --         --           --
-r15  detailed route     +16.5 (31)  --        +7.2 (31)   0 (6)      0 (31)     108,187 (8)  14,989
-===  =================  ==========  ========  ==========  =========  =========  ===========  ==========
+=====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
+run    stage reached      WNS (ps)    TNS (ps)  hold (ps)   overflow   DRC count  cells        area (um2)
+=====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
+r01    synthesis          +27 (1)     0         --          --         --         103,939      13,144
+r02    detailed place     -78         -1,366    --          0.194 (2)  --         108,039 (3)  14,344 (3)
+r03    detailed place     -15.8       -31       --          --         --         100,375 (4)  14,095 (4)
+r04    sign-off (5)       +13.7       0         -4.3        0 (6)      58 (7)     112,598 (8)  15,286 (8)
+r05    clock tree (9)     --          --        --          --         --         --           --
+r06    global route       +10.7 (10)  0 (10)    +3.8 (10)   0 (6)      --         --           --
+r07    sign-off (14)      -6.7        -13.4     -9.1        0 (6)      0          106,929 (8)  15,272
+r09    sign-off (18)      -0.5        -0.5      met (5)     0 (6)      0          106,048 (8)  15,202
+r10    global route       +11.4 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
+r11    sign-off (19)      +21.7       0         +2.0 (5)    0 (6)      0          105,189 (8)  15,138
+r12    sign-off (24)      +24.3       0         +1.4 (5)    0 (6)      0          105,759 (8)  15,179
+r13    sign-off (26)      +25.3       0         -0.08 (5)   0 (6)      0          105,648 (8)  14,720
+r14    sign-off (29)      +19.2       0         +3.0 (5)    0 (6)      0          105,832 (8)  14,734
+k1     clock tree (11)    --          --        --          --         --         --           --
+e3     ECO (12)           +0.5        0         -4.3        --         --         --           --
+f2     detailed place     +55.8 (13)  0         --          --         --         --           --
+t3     clock tree (15)    +10.3 (10)  0 (10)    +3.4 (10)   --         --         --           --
+t8     clock tree (17)    +30.7 (10)  0 (10)    +9.7 (10)   --         --         105,040      15,129
+e7     ECO (16)           +35.1       --        -6.3        --         --         --           --
+c1     CI place (20)      --          --        --          --         --         --           --
+t12    global route       +10.1 (10)  0 (10)    +10.0 (10)  0 (6)      --         --           --
+t13    clock tree (21)    -14.8 (15)  --        +9.7 (15)   --         --         --           --
+t14    sign-off (22)      +21.8       0         -0.4 (5)    0 (6)      0          --           15,137
+t15    clock tree (23)    +7.9 (15)   --        +9.7 (15)   --         --         --           --
+t16    clock tree (23)    +7.9 (15)   --        +9.7 (15)   --         --         --           --
+t17    clock tree (25)    +8.4 (15)   --        +9.6 (15)   --         --         --           --
+t18    clock tree (25)    +13.3 (15)  --        +9.9 (15)   --         --         --           --
+t19    clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t20    clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t21    clock tree (25)    +15.9 (15)  --        +9.8 (15)   --         --         --           --
+t22    clock tree (25)    +20.4 (15)  --        +9.4 (15)   --         --         --           --
+t23    clock tree (25)    +21.3 (15)  --        +9.8 (15)   --         --         --           --
+t24    clock tree (25)    +21.3 (15)  --        +9.4 (15)   --         --         --           --
+t25    clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t26    clock tree (25)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t27    clock tree (25)    +13.3 (15)  --        +9.5 (15)   --         --         --           --
+t28    clock tree (27)    +20.4 (15)  --        +9.8 (15)   --         --         --           --
+t29    global route (27)  --          --        +10.0 (10)  --         --         --           --
+t30    global route (27)  --          --        +5.1 (10)   --         --         --           --
+t31    global route (27)  --          --        +10.0 (10)  --         --         --           --
+t32    global route (28)  --          --        +10.0 (10)  --         --         --           --
+t33    global route (28)  --          --        +10.0 (10)  --         --         --           --
+t34    global route (28)  --          --        +10.0 (10)  --         --         --           --
+t35    global route (28)  --          --        +10.0 (10)  --         --         --           --
+t36    global route (28)  --          --        +10.0 (10)  --         --         --           --
+t37    global route (30)  +7.1 (30)   --        +10.1 (30)  --         --         --           --
+t38    global route (30)  +8.2 (30)   --        +6.9 (30)   --         --         --           --
+t39    global route (30)  --          --        --          --         --         --           --
+t40    global route (30)  --          --        --          --         --         --           --
+t41    global route (30)  --          --        --          --         --         --           --
+t42    global route (30)  --          --        --          --         --         --           --
+r15    sign-off (32)      +13.2       0         +8.7 (5)    0 (6)      0          108,187 (8)  14,989
+t43    clock tree (33)    --          --        --          --         --         --           --
+t44    global route (33)  +10.9 (33)  --        +6.6 (33)   --         --         --           --
+r15e1  ECO (34)           +13.2       --        +10.2       --         --         --           --
+=====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
 (2) Final density overflow of global placement.
@@ -103,5 +106,12 @@ r15  detailed route     +16.5 (31)  --        +7.2 (31)   0 (6)      0 (31)     
 (31) One ``make signoff`` from commit 939d9f8, stopped by the landing before sign-off; slack from the swap ECO's own view
      after its swaps (flow mode, OpenRCX parasitics), router violations from the detailed router, cells and area from the
      cell check; no sign-off run, see ``r15_clean_run.rst``.
+(32) Run r15's build (31), judged by ``signoff run`` in the next session as a resume of its ``make signoff``, without
+     ``--record``; slack as (5); SIGNOFF FAIL, 28 passed, failed clocks (spare flop clock pins at TT), see ``r15_clean_run.rst``.
+(33) On r15's placed database with the fixes of commit 3639b57: t43 the split buffers fed one level up (stopped after the tree),
+     t44 that and the spare flops at most four to a buffer; slack and hold at the tree, flow mode, both corners, placement
+     parasitics; see ``r15_clean_run.rst``.
+(34) Metal-only ECO on r15 (three spare buffers on the worst hold endpoints), the flow's extraction: setup at SS, hold at FF;
+     see ``eco_metal_stage.rst``.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``.
