@@ -168,7 +168,10 @@ clean-flow:
 ECO_TOP_LAYER ?= M5
 BASE_RESULTS = $(WORK_HOME)/results/asap7/dulcimer_sic/$(BASE)
 ECO_ENV = ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
-ECO_RUN = $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(1)
+# The change list's path goes on the sub-make's command line as well: make hands a command-line
+# ECO_CHANGES on to sub-makes, where it would override the absolute path in the environment.
+ECO_RUN = $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+	ECO_CHANGES=$(abspath $(ECO_CHANGES))
 ECO_TIMING = ECO_TIMING_ODB=$(1)/6_final.odb ECO_TIMING_SPEF=$(1)/6_final.spef ECO_TIMING_LABEL=$(2) \
 	ECO_TIMING_REPORT=$(REPORTS)/6_eco_timing.rpt ECO_ENDPOINTS="$$(cat $(RESULTS)/6_eco_endpoints.txt)" \
 	$(ORFS) run CORNERS=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$(2)_$(3)

@@ -288,7 +288,19 @@ towards r15's 37.7 GB on a 47 GB machine: frozen (11 of 11), placement, parasiti
 constrained, exceptions, power, IR, LVS, routing (6 of 6: no open, short or spacing marker, unlike the hand-placed spares of d14),
 the gate-level bench (24 of 24), equivalence, the bench on the RTL, coverage, crossings, structure, design, grid, macros, size and lock. It had failed
 one: clocks, on the same five spare flop clock pins at TT as r15 itself (69.0 ps against 60), which the ECO did not touch. DRC,
-the RTL check, mutants and the goals had not reported. GOALS_R15E1
+the RTL check, mutants and the goals had not reported. After r16's detailed route had finished, the goals were judged on their own, ``--only
+frozen,placement,parasitics,slack,goals`` with the same ``-D`` values (10:21 to 10:32, two threads). Every goal of the ECO
+configuration passed, and ``hold_slack_ns`` of the block's own goals too::
+
+    pass hold_slack_ns: 0.010228 (at least 0.006)
+    pass cells_added: 0 (at most 0)          (likewise cells_removed, cells_moved, cells_resized)
+    pass nets_rerouted_less_listed/min: 0 (at least 0)
+    pass nets_rerouted_less_listed/max: 0 (at most 0)
+    pass slack_gain_ns: 0.001489 (at least 0.001)
+
+The goals check still failed, only on the block's goals whose figures come from checks outside ``--only`` (bench cycles and
+standard-cell power: "this run measured no figure"). So r15e1 is shown through every check except DRC, the RTL check and mutants,
+and through every goal in separate runs, not in one full run.
 
 Not done
 --------
