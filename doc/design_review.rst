@@ -236,35 +236,44 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
        on ``clk`` and dont_touch on the flop, the tree builder stops
      - serious
      - spare flops are on ``clk`` from their creation, leave the net for the tree and join the nearest register leaf after it,
-       through one buffer a leaf beyond 8 um (``clock_attach_spares``); data and set and reset tied, out of the chains;
-       dont_touch on the gates, ties and tie nets only
-     - CI's early sign-off on the placed database with spares (constrained, 19 of 19); trials t39 to t42
-       (``runs/r15_spare_trials.rst``); the clock check's sink count on run r15's tree (13,259 ``clk`` registers, 145 of them spares); run r15's constrained and clocks checks, not yet run
+       through buffers beside the leaf beyond 8 um, at most four spares within 15 um to a buffer (``clock_attach_spares``);
+       data and set and reset tied, out of the chains; dont_touch on the gates, ties and tie nets only
+     - CI's early sign-off on the placed database with spares (constrained, 19 of 19); trials t39 to t44
+       (``runs/r15_spare_trials.rst``, ``runs/r15_clean_run.rst``); sign-off on run r15: constrained passed, clocks failed
+       on five spare flops that shared one buffer (69.0 ps of clock slew at TT against 60); sign-off on run r16 with at most
+       four to a buffer: constrained and clocks passed (47.8 ps worst clock-pin slew at TT) (``runs/r16_clean_run.rst``)
    * - E2
      - the clock check ran beside sign-off, which empties its folder first, so it found no extraction or the previous build's
      - serious
      - the check runs after sign-off in ``make signoff`` and ``spef_match.tcl`` compares the extraction with the database by
        content
      - failing once on a missing and once on a stale extraction, then r12 and r14 read on sign-off's extraction
-       (``runs/e2_clock_check_signoff_spef.rst``); run r15's clock check on sign-off's extraction, run by hand in ``func`` before the landing (it fails on skew, ``runs/r15_clean_run.rst``)
+       (``runs/e2_clock_check_signoff_spef.rst``); run r15's clock check on sign-off's extraction, run by hand in ``func`` (it
+       fails on skew, ``runs/r15_clean_run.rst``); run r16's, after sign-off inside ``make signoff`` (it passes, 378.6 ps of insertion and 76.3 ps of skew at SS,
+       ``runs/r16_clean_run.rst``)
    * - E3
      - incremental routing of one spare buffer re-routed every net, and extraction in the editing session dropped the router's
        patches
      - serious
      - ``make eco-metal`` holds every untouched net as special wires in a scratch session from the DEF, splices the new routes
        back and extracts in the final report's own session
-     - development base d14 (r14 with four spare groups): 3 nets re-routed, 106,129 unchanged, M1 to M4 touched
-       (``runs/eco_metal_stage.rst``); the rehearsal on release 1.2's base is not yet run
+     - development base d14 (r14 with four spare groups): 3 nets re-routed, 106,129 unchanged, M1 to M4 touched; dry run
+       r15e1 on run r15 (three spare buffers): 9 nets re-routed, 106,881 held, 0 router violations, sign-off's routing check
+       passed; rehearsal r16e1 on release 1.2's base r16 (one spare buffer): 3 nets re-routed, 108,274 held, 0 router violations, new wires on M1 to M5, but sign-off's routing check fails on three M3 corner-spacing markers between the re-routed net and held neighbours, which the stage's router did not report; an open fault of the stage (``runs/eco_metal_stage.rst``)
    * - E4
      - a failed detailed route leaves the copied base in place, and the frozen check passes it
      - serious
      - the stage empties its variant first; ``dulcimer_sic_eco.toml`` has goals on cells added, moved, resized and removed,
        on the nets re-routed and on the setup gain
-     - an unchanged copy of d14 fails the goals (nets re-routed 0 against 3, gain 0), d14e1 passes them
-       (``runs/eco_metal_stage.rst``); the rehearsal's sign-off is not yet run
+     - an unchanged copy of d14 fails the goals (nets re-routed 0 against 3, gain 0), d14e1 passes them; with the goals as
+       rewritten for the rehearsal (``nets_rerouted_less_listed``, ``slack_gain_ns``) an unchanged copy of r15 fails them
+       (-9 and 0) and r15e1 passes them (``runs/eco_metal_stage.rst``); on the rehearsal r16e1 the full ECO configuration's run passed the frozen check and all 14 goals (nets re-routed equal to the list's 3, hold gain 4.27 ps) and failed routing and DRC
    * - E5
      - on a 20 um grid, once a group's buffer is used, cells nearby lose their cover, so a rule on every ECO variant fails
      - serious
      - the 20 um rule holds on the base (``check-spares``), and an ECO record lists the groups it used and the cells that lost
        cover
-     - ``check-spares`` fails on r14 (no spares), on a used and on a removed group (``runs/spare_cover_check.rst``); on run r15 after detailed placement it passes with 19.55 um worst (``buf``); on r15's final database it fails on one hold buffer in the south-west corner, 20.7 um from a spare flop (``runs/r15_clean_run.rst``)
+     - ``check-spares`` fails on r14 (no spares), on a used and on a removed group (``runs/spare_cover_check.rst``); on r15's
+       final database it fails on one hold buffer in the south-west corner, 20.7 um from a spare flop, which the lattice
+       from the core's edge mends (``runs/r15_clean_run.rst``); on r15e1 it lists the three used groups and no cell that
+       lost cover to them; on r16's final database it passes (19.55 um worst, ``buf``); on r16e1 it fails, as the rule must on a variant, on one hold buffer that lost its buffer cover to the used spare (20.4 um), and lists the used group (``runs/eco_metal_stage.rst``)

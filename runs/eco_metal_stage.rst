@@ -5,7 +5,7 @@ Release 1.2 puts groups of spare cells into the base build, so that a late fix c
 where they are, and only wires change. ``make eco-metal`` applies such a fix to a routed base and writes it as a flow variant of its
 own::
 
-    make eco-metal BASE=r15 FLOW_VARIANT=r15e1 ECO_CHANGES=flow/eco/NAME.txt NUM_CORES=2
+    make eco-metal BASE=r16 FLOW_VARIANT=r16e1 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=2
 
 It replaces the rerouting ECO (``eco.tcl``), whose detailed route routed every net again for 83 touched ones in trials e1 and e2
 (``r07_eco_trials.rst``). That script and its settings are gone.
@@ -302,16 +302,83 @@ The goals check still failed, only on the block's goals whose figures come from 
 standard-cell power: "this run measured no figure"). So r15e1 is shown through every check except DRC, the RTL check and mutants,
 and through every goal in separate runs, not in one full run.
 
+Rehearsal on release 1.2's build, r16e1
+---------------------------------------
+
+Run r16 (``r16_clean_run.rst``) met every item of sign-off but one goal: hold at FF read +4.50 ps against 6 ps, on the scan-in of
+``u_ingest/port_last``, which ``u_lane_1/det_inc_q[14]`` drives straight over about 77 um; the next endpoint read +8.76 ps. So the
+rehearsal adds delay on that endpoint, from one spare (``flow/eco/r16_hold.txt``)::
+
+    endpoint u_ingest/port_last$_DFF_P_/SI
+    buffer u_lane_1/_00743_ u_ingest/port_last$_DFF_P_/SI
+
+``make eco-metal BASE=r16 FLOW_VARIANT=r16e1 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=2``. The first start stopped at once:
+make passed the relative ``ECO_CHANGES`` on to the flow's sub-make over the stage's absolute path, and the edit step could not
+open the list (``Makefile`` fixed in ``5e11439``). A second start, at four threads, was taken for failed because the first one's
+return code was still on file, and a third was started beside it; the third's first step emptied the variant's folders under the
+second, which stopped at 10:46 in its final report. Only the third counts: its edit, route and splice (10:43 to 10:47) made
+its own ``6_1_fill.odb`` from the base's database, and its final report, which writes every ``6_final`` file again, started at
+10:47, after the second had stopped. Both wrote the same console log, so the stage's report (``6_eco.rpt``) is the record.
+
+The counted run took 29.6 minutes at two threads (10:43 to 11:13), beside run r16's sign-off at ten threads. It took the BUFx4
+of ``spare_c00_r10``, a cover group on the core's west edge 7.8 um from the flop (a group that the lattice from the core's edge
+added, ``r15_clean_run.rst``); 3 nets touched and re-routed, 108,274 held as special wires, 0 router violations. The buffered
+net's new wire climbs to M5 (V4), inside ``ECO_TOP_LAYER``; the frozen layers start at V5.
+
+=================================================  ==========================  ==========================
+flow's extraction, ``func``                        r16                         r16e1
+=================================================  ==========================  ==========================
+worst setup, SS                                    +16.7 ps                    +16.7 ps
+worst hold, FF                                     +4.5 ps                     +8.8 ps
+hold at ``u_ingest/port_last`` SI, FF              +4.5 ps                     +53.4 ps
+setup at ``u_ingest/port_last`` SI, SS             +713.2 ps                   +632.6 ps
+=================================================  ==========================  ==========================
+
+The endpoint gains 48.9 ps of hold: the buffer and the new wire from ``u_lane_1`` to the cover group. The worst hold figure gains
+4.3 ps, up to the next endpoint (``u_lane_3/x_i_neg_q[1]`` SI, +8.76 ps on r16). The scan flush passes on r16e1's netlist
+(8 chains; the buffer does not invert). The spare check on r16e1 lists the used group and one cell that lost its cover to it:
+``hold11173`` at (1.3, 112.5) um, whose nearest free buffer now lies 20.4 um away, so the check fails on the variant, as the
+20 um rule on an ECO variant must (design review row E5); no other group lost cover.
+
+Two sign-off runs judged r16e1 side by side, beside each other at five and ten threads:
+
+- the ECO configuration, ``signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e1 -D base=r16 -D eco_nets=3
+  -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497 -j 5`` (from 10:57): ``SIGNOFF FAIL dulcimer_sic_eco-r16e1 (not signed off): 27 passed; failed: routing, drc, record`` at 12:12.
+  The frozen check passed (11 of 11) and every goal (14 of 14): no cell added, removed, moved or resized,
+  ``nets_rerouted_less_listed`` 0, ``slack_gain_ns`` 0.004266, ``hold_slack_ns`` 0.008763, standard-cell power 40.30 mW. The record
+  check failed because ``runs/signoff.csv`` has no row under the ECO configuration's name; the run was not made with ``--record``.
+- the block's own configuration with the release bars, ``signoff run signoff/dulcimer_sic.toml -D variant=r16e1 --release -j 10``
+  from a clone of ``593fe88``, the commit that holds r16's record (from 11:19): ``SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: routing, drc`` at 12:09. Its goals
+  passed (7 of 7, ``hold_slack_ns`` 0.008763) and so did its record check (19 of 19, against r16's record); the DRC deck
+  found two of the routing check's three spots (``M3.S.6``, corner-to-corner spacing of 20 nm on M3).
+
+Sign-off's timing on r16e1 equals the flow's: hold +8.76 ps at FF in both modes (``u_lane_3/x_i_neg_q[1]`` SI), setup +16.7 ps at
+SS, so the hold goal is met and the ECO's gain in worst hold is 4.27 ps. The routing check failed on three markers::
+
+    Corner Spacing/M3: u_lane_0/u_table/_0962_ and u_lane_1/_00743_ at 22.887 110.875 um
+    Corner Spacing/M3: u_lane_0/u_table/_0989_ and u_lane_1/_00743_ at 20.403 109.963 um
+    Corner Spacing/M3: u_lane_1/_00743_ and u_lane_1/_03991_ at 38.223 110.761 um
+
+All three pair the re-routed net with a net that the stage held, where its new M3 wire runs west along y = 110 um to the spare.
+The stage's own router reported 0 violations: it routed against the held nets as special wires, and it did not report corner
+spacing against them (not traced further in the router). r15e1's nine nets met no such case. Until the stage checks the new wires
+against the held nets itself, for instance with the router's check on the spliced database in a session where every net is
+regular, and routes a touched net again where it fails, a variant from it can pass every check of the stage and still fail
+sign-off's routing check. This is the rehearsal's finding; r16e1 is therefore not released.
+
+
 Not done
 --------
 
+- The stage's own router does not report corner spacing between a new wire and a held net (three markers on r16e1, found only by
+  sign-off's routing check, above); the stage has no check of its own for them yet.
 - The stage's stop on router violations and on nets that the scratch session left unrouted was not seen to fail: no input at hand made
   the router leave a violation, and ``ECO_TOP_LAYER=M2`` stopped earlier (``ODB-0137``, no layer range). Its stops on a missing name,
   a missing or changed wire and an unreached pin were (above).
-- A development base whose spare flops sit clear of the old wires, so that sign-off's routing check passes on base and ECO alike.
-- Sign-off ran on d14e1 with only the checks listed above, not drc, lvs, power, ir or the function checks.
+- Sign-off ran on d14e1 with only the checks listed above, not drc, lvs, power, ir or the function checks; on r15e1 every check but
+  DRC, the RTL check and mutants, and the goals in a run of their own.
 - The stage stops on a wire opcode that it does not carry (a non-default rule, mask colours); no touched net had one here, but a clock
   net with the tree's rule would.
 - Which cells lose a spare within 20 um after an ECO is for the project's spare-cover check; the stage lists the spares it used.
-- The rehearsal on release 1.2's base (r15) is still to come, with its own change list in ``flow/eco/`` and ``base_setup_ns`` from r15's
-  sign-off.
+- The rehearsal aims at hold, not setup: on release 1.2's builds one buffer cannot move the worst setup slack by 1 ps (above). A
+  setup change through the stage has only been shown on d14.

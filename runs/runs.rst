@@ -63,6 +63,8 @@ r15    sign-off (32)      +13.2       0         +8.7 (5)    0 (6)      0        
 t43    clock tree (33)    --          --        --          --         --         --           --
 t44    global route (33)  +10.9 (33)  --        +6.6 (33)   --         --         --           --
 r15e1  ECO (34)           +13.2       --        +10.2       --         --         --           --
+r16    sign-off (35)      +16.7       0         +4.5 (5)    0 (6)      0          109,599 (8)  15,094
+r16e1  ECO (36)           +16.7       0         +8.8 (5)    --         3 (36)     109,599 (8)  15,094
 =====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -113,5 +115,9 @@ r15e1  ECO (34)           +13.2       --        +10.2       --         --       
      parasitics; see ``r15_clean_run.rst``.
 (34) Metal-only ECO on r15 (three spare buffers on the worst hold endpoints), the flow's extraction: setup at SS, hold at FF;
      see ``eco_metal_stage.rst``.
+(35) One clean ``make signoff`` from commit 3639b57 with ``--record``; slack as (5); SIGNOFF FAIL, 27 passed, failed goals on
+     hold alone (+4.50 ps against 6 ps), see ``r16_clean_run.rst``.
+(36) Metal-only ECO on r16 (one spare buffer on the worst hold endpoint); slack as (5), from the sign-off runs on r16e1; DRC
+     count: sign-off's routing check, three M3 corner-spacing markers of the re-routed net; see ``eco_metal_stage.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst``.

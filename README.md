@@ -5,19 +5,23 @@ It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stre
 picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream.
 Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-![routed layout of run r14](runs/images/r14_routed.png)
+![routed layout of run r16](runs/images/r16_routed.png)
 
-Routed layout of run r14 (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of run r16, release 1.2's base (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
-**Release 1.2 (in progress).** Release 1.2 keeps release 1.1's RTL, function, outline, pins, frequency and power goal, and adds what a chip integration needs for late changes:
-spare cells in the base layers (`flow/scripts/spares.tcl`, trials t37 to t42 in `runs/r15_spare_trials.rst`), a metal-only ECO stage (`make eco-metal`, `runs/eco_metal_stage.rst`),
+**Release 1.2: not signed off; release 1.1 stays the release.** Release 1.2 keeps release 1.1's RTL, function, outline, pins, frequency and power goal, and adds what a chip integration needs for late changes:
+146 groups of spare cells in the base layers (1,752 cells, `flow/scripts/spares.tcl`), a metal-only ECO stage (`make eco-metal`, `runs/eco_metal_stage.rst`),
 at least 6 ps of hold at every corner in both modes as a goal in `signoff/dulcimer_sic.toml`, and a clock check that reads sign-off's own extraction of the same database (`runs/e2_clock_check_signoff_spef.rst`).
-Its build, run r15 (one `make signoff` from `939d9f8`, `runs/r15_clean_run.rst`), routed with 0 violations and 145 spare groups (1,740 cells), but the session's six hours ended during its sign-off run, which the landing stopped, so it has no verdict yet.
-On its final database the project's spare check fails on one cell, a hold buffer in the south-west corner 20.7 um from a spare flop, and on sign-off's extraction (read by hand in `func`) its `clk` tree misses the clock check: 98.7 ps of skew and 401.7 ps of insertion at SS with the spare flops counted, 93.5 ps and 396.5 ps for the function registers alone (r14: 65.4 ps and 363.1 ps), with 2,620 hold buffers (r14: 2,041).
-Until release 1.2 is signed off, release 1.1 below is the release.
+Its base is run r16, one `make signoff NUM_CORES=10 FLOW_VARIANT=r16 SIGNOFF_ARGS=--record` from a fresh clone of commit `3639b57` beside the lock with an empty build folder, 07:23 to 11:29 (4 h 6 min) (`runs/r16_clean_run.rst`).
+Its sign-off verdict was `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: goals`, and every own check of `make signoff` passed: the floorplan, slices, cells (109,599 standard cells, SLVT 22.6%), the scan flush, the spare check (every function cell has a free spare of each kind within 20 um, 19.55 um worst) and the clock check on sign-off's extraction (`clk` 378.6 ps of insertion and 76.3 ps of skew at SS with the spare flops, against 400 and 80 ps).
+Its one miss is the hold goal: `u_ingest/port_last`'s scan-in, fed straight from its chain predecessor `u_lane_1/det_inc_q[14]` about 77 um away, read +4.50 ps at FF against 6 ps; every other endpoint had at least +8.76 ps.
+The rehearsal of the metal-only ECO stage on that build, variant r16e1, put one spare buffer (`spare_c00_r10_buf_1`, a BUFx4 SLVT 7.8 um from the flop, in a cover group on the core's west edge) in front of that scan-in and re-routed three nets on M1 to M5 (`flow/eco/r16_hold.txt`, no cell added or moved), which takes the worst hold to +8.76 ps at FF on sign-off's figures (the next endpoint, `u_lane_3/x_i_neg_q[1]`'s scan-in) with setup unchanged at +16.7 ps.
+But sign-off's routing check failed on r16e1 with three M3 corner-spacing markers between the re-routed net `u_lane_1/_00743_` and three held neighbours near (20 to 38, 110) um, which the stage's own router, routing against the held nets as special wires, did not report (0 violations). So r16e1 is a record of the ECO path, not a release, and the stage needs a spacing check against the held nets before its result can be released (`runs/eco_metal_stage.rst`).
+A release run on r16e1 with the block's own configuration, `signoff run signoff/dulcimer_sic.toml -D variant=r16e1 --release -j 10` from a clone of `593fe88` (the commit that holds r16's record), 11:19 to 12:09, gave `SIGNOFF FAIL dulcimer_sic (not signed off): 27 passed; failed: routing, drc`: the goals (hold +8.76 ps) and the record passed, and the DRC deck found two of the same spots (M3.S.6, corner-to-corner spacing). The ECO configuration's own run on r16e1 (frozen check and the ECO goals) gave `SIGNOFF FAIL dulcimer_sic_eco-r16e1 (not signed off): 27 passed; failed: routing, drc, record`: the frozen check (11 of 11) and all 14 goals passed (no cell added, removed, moved or resized; the nets re-routed equal to the change list's three; hold gain 4.27 ps), routing and DRC failed on the same spots, and the record check failed because `runs/signoff.csv` has no row under the ECO configuration's name (the run was not made with `--record`).
 
+The first build with spares, run r15 (`939d9f8`), is not release 1.2: sign-off failed its clock-pin slew at TT on five spare flops that shared one buffer, its `clk` tree read 98.7 ps of skew at SS on sign-off's extraction, and one corner hold buffer lacked spare cover. Commit `3639b57` mends all three (`runs/r15_clean_run.rst`).
 
-**Status: release 1.1 signed off.** Release 1.1 is release 1.0's function, outline and frequency with less power: 39.51 mW of standard-cell power at TT on the workload against release 1.0's 49.21 mW and the goal of at most 41.8 mW, which `signoff/dulcimer_sic.toml` holds.
+**Release 1.1** (signed off) is release 1.0's function, outline and frequency with less power: 39.51 mW of standard-cell power at TT on the workload against release 1.0's 49.21 mW and the goal of at most 41.8 mW, which `signoff/dulcimer_sic.toml` holds.
 Its build is run r14, one `make signoff NUM_CORES=10 FLOW_VARIANT=r14 SIGNOFF_ARGS=--record` from a fresh clone of commit `be5a7e4` beside the lock, with an empty build folder: synthesis to GDS, the views, the project's own checks and `signoff run` in both modes at all three corners, in 3 h 17 min (`runs/r14_clean_run.rst`).
 Every item of every check passed, and every own check of `make signoff` passed, the clock check included (`clk` 363.1 ps of insertion and 65.4 ps of skew at SS). Its verdict was nonetheless `SIGNOFF FAIL dulcimer_sic: 26 passed; failed: slack, clocks`, because `signoff/pending` still held run r13's rows for those two checks and sign-off fails a row under which nothing fails; commit `ca89595` removed the rows and holds r14's record.
 **Release 1.1** is r14's build, released from commit `ca89595`, the commit that holds r14's record: `signoff run signoff/dulcimer_sic.toml -D variant=r14 --release -j 10` from a clone of `ca89595` beside the lock, on r14's build folder, gave `SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 19 of 19), from 23:31 to 00:17 at ten threads. Commits after `be5a7e4` up to `ca89595` changed only documents, comments in the flow's scripts, the record, the layout picture and the pending file; the commits after that change the flow for release 1.2.
@@ -32,7 +36,7 @@ The flow now splits those nets (commit `fb9126b`), gives the port registers the 
 
 ## Targets and results
 
-Figures come from run r14, release 1.1's build (one clean `make signoff` at commit `be5a7e4`, `runs/r14_clean_run.rst`), unless a row names another run; release 1.0's (r12) are in `runs/r12_clean_run.rst` and, for power, timing and the tree, in the next section.
+Figures come from run r14, release 1.1's build (one clean `make signoff` at commit `be5a7e4`, `runs/r14_clean_run.rst`), unless a row names another run; release 1.2's are in the next section; release 1.0's (r12) are in `runs/r12_clean_run.rst` and, for power, timing and the tree, in the next section.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -69,63 +73,60 @@ Figures come from run r14, release 1.1's build (one clean `make signoff` at comm
 | power at the signed-off period | figure | 94.08 mW at TT: SRAMs 54.57 mW (6.82 mW each, estimate), standard cells 39.51 mW (clock network 9.25, registers 11.84, combinational 18.42), leakage 1.35 mW | `signoff run`, r14 |
 | standard-cell power, release 1.1 goal | at most 41.8 mW at TT | 39.51 mW (release 1.0, r12: 49.21 mW) | `signoff run`, r14 and r12 |
 | `make signoff`, whole build | figure | 3 h 17 min at ten threads (r12: 3 h 15 min) | run r14 |
-| CI | aim 20 min | 827 s for the last landing (stop 17); `.ci/run` in a fresh clone of `0d9e85a` (spares in the placed database) with an empty build folder and home passed 6 of 6 steps in 999 s at two and three threads and nice 19, beside run r15's synthesis and trial t42 | CI report and a local run |
+| CI | aim 20 min | 825 s for the last landing (stop 20); `.ci/run` in a fresh clone of `f72e6ac` with an empty build folder and home passed 6 of 6 steps in 1,006 s at two and three threads and nice 19, beside run r16's detailed route | CI report and a local run |
 
-## Release 1.0 and release 1.1
+## Releases 1.0, 1.1 and 1.2
 
-Each column comes from `signoff run` and the project's checks in one clean `make signoff`. Run r13, the first build for release 1.1, is not signed off.
+The first three columns come from `signoff run` and the project's checks in one clean `make signoff` each; r16e1 is the metal-only ECO on r16's build, judged by the release run (`dulcimer_sic.toml`) and by the ECO configuration's run. Runs r13 and r15 are in `runs/r13_clean_run.rst` and `runs/r15_clean_run.rst`.
 
-| figure | release 1.0 (r12, `d2d0d11`) | release 1.1 (r14, `be5a7e4`) | r13 (`7192256`) |
-|---|---|---|---|
-| verdict of the build's run | SIGNOFF PASS, 28 passed | every item passed; SIGNOFF FAIL on two stale pending rows | SIGNOFF FAIL, 26 passed (slack, clocks) |
-| release run | SIGNOFF PASS, 29 passed (`a81aa25`) | SIGNOFF PASS, 29 passed (`ca89595`) | none |
-| total power, TT, workload | 103.78 mW | 94.08 mW | 94.06 mW |
-| SRAMs (estimate: 2.82 mW Liberty and 4.0 mW access charge each) | 54.57 mW | 54.57 mW | 54.57 mW |
-| standard cells (goal at most 41.8 mW) | 49.21 mW | 39.51 mW | 39.49 mW |
-| clock network | 18.85 mW | 9.25 mW | 9.22 mW |
-| registers | 11.90 mW | 11.84 mW | 11.84 mW |
-| combinational logic | 18.46 mW | 18.42 mW | 18.43 mW |
-| leakage | 1.47 mW | 1.35 mW | 1.35 mW |
-| setup at SS / TT / FF, `func` | +24.3 / +123.7 / +180.0 ps | +19.2 / +133.9 / +185.7 ps | +25.3 / +136.5 / +189.4 ps |
-| hold at FF / TT / SS | +1.4 / +8.5 / +21.5 ps | +3.0 / +7.0 / +7.1 ps | -0.08 / +11.9 / +17.8 ps |
-| worst clock-pin slew at TT | 48.6 ps | 43.0 ps | 70.3 ps (limit 60) |
-| `clk` insertion and skew at SS | 380.5 ps, 78.7 ps | 363.1 ps, 65.4 ps | 364.8 ps, 89.6 ps (limit 80) |
-| `clk` insertion and skew at FF | 269.2 ps, 70.2 ps | 250.8 ps, 71.3 ps | 257.1 ps, 87.8 ps |
-| ingest port registers from the mean `clk` arrival, SS / FF (clock check, flow's extraction) | +0.7 to +18.9 / +5.7 to +22.6 ps | -9.2 to +26.9 / +5.9 to +30.4 ps | -15.5 to +10.4 / +6.3 to +21.1 ps |
-| `grid_tready` register, SS / FF | -2.2 / +3.1 ps | -18.6 / -3.1 ps | -16.8 / -2.4 ps |
-| `res_tready` registers, SS / FF | +2.8 to +15.9 / +5.2 to +19.0 ps | -9.1 to +0.0 / +4.3 to +12.2 ps | -8.7 to +1.2 / +3.8 to +12.0 ps |
-| port skew, `clk`, at SS (sign-off, limit 50 ps) | not taken from r12's report here | 28.0 ps | 22.7 ps |
-| hold buffers | 2,373 | 2,041 | 1,863 |
-| SLVT share | 22.7% | 22.9% | 23.0% |
-| IR, worst rail | 1.25% | 0.93% | 1.00% |
-| mutants | 90% and 90%, five survivors | 90% and 90%, the same five | 90% and 90%, the same five |
-| `make signoff` | 3 h 15 min | 3 h 17 min | 3 h 07 min |
+| figure | release 1.0 (r12, `d2d0d11`) | release 1.1 (r14, `be5a7e4`) | r16 (`3639b57`), release 1.2's base | r16e1 (ECO on r16) |
+|---|---|---|---|---|
+| verdict of the build's run | SIGNOFF PASS, 28 passed | every item passed; SIGNOFF FAIL on two stale pending rows | SIGNOFF FAIL, 27 passed; failed goals (hold 4.50 ps against 6) | ECO configuration: SIGNOFF FAIL, 27 passed; failed routing, drc, record (frozen 11 of 11, goals 14 of 14) |
+| release run | SIGNOFF PASS, 29 passed (`a81aa25`) | SIGNOFF PASS, 29 passed (`ca89595`) | none (its verdict failed) | SIGNOFF FAIL, 27 passed; failed routing, drc (`593fe88`) |
+| total power, TT, workload | 103.78 mW | 94.08 mW | 94.87 mW | 94.87 mW |
+| SRAMs (estimate: 2.82 mW Liberty and 4.0 mW access charge each) | 54.57 mW | 54.57 mW | 54.57 mW | 54.57 mW |
+| standard cells (goal at most 41.8 mW) | 49.21 mW | 39.51 mW | 40.30 mW | 40.30 mW |
+| clock network | 18.85 mW | 9.25 mW | 9.75 mW | 9.75 mW |
+| registers | 11.90 mW | 11.84 mW | 12.03 mW | 12.03 mW |
+| combinational logic | 18.46 mW | 18.42 mW | 18.53 mW | 18.53 mW |
+| leakage | 1.47 mW | 1.35 mW | 1.36 mW | 1.36 mW |
+| setup at SS / TT / FF, `func` | +24.3 / +123.7 / +180.0 ps | +19.2 / +133.9 / +185.7 ps | +16.7 / +126.8 / +180.8 ps | +16.7 / +126.8 / +180.8 ps |
+| hold at FF / TT / SS, both modes (goal from release 1.2: at least 6 ps) | +1.4 / +8.5 / +21.5 ps | +3.0 / +7.0 / +7.1 ps | +4.5 / +17.3 / +33.5 ps | +8.8 / +17.3 / +33.5 ps |
+| worst clock-pin slew at TT (limit 60 ps) | 48.6 ps | 43.0 ps | 47.8 ps | 47.8 ps |
+| `clk` insertion and skew at SS, sign-off's extraction, every register (limits 400 and 80 ps) | 380.5 ps, 78.7 ps | 363.1 ps, 65.4 ps | 378.6 ps, 76.3 ps (function registers alone 374.7 ps, 72.4 ps) | 378.6 ps, 76.3 ps (own check on the release run's extraction) |
+| `clk` insertion and skew at FF | 269.2 ps, 70.2 ps | 250.8 ps, 71.3 ps | 259.0 ps, 70.8 ps | 259.0 ps, 70.8 ps |
+| SRAM leads over their channel registers, SS (window 40 to 80 ps) | -- | 52.7 to 64.2 ps | 51.3 to 58.1 ps | 51.3 to 58.1 ps |
+| ingest port registers from the mean `clk` arrival, SS / FF | +0.7 to +18.9 / +5.7 to +22.6 ps | -9.2 to +26.9 / +5.9 to +30.4 ps | +7.3 to +26.4 / +16.0 to +37.7 ps | +7.3 to +26.4 / +16.0 to +37.7 ps |
+| `grid_tready` register, SS / FF | -2.2 / +3.1 ps | -18.6 / -3.1 ps | -2.9 / +8.3 ps | -2.9 / +8.3 ps |
+| `res_tready` registers, SS / FF | +2.8 to +15.9 / +5.2 to +19.0 ps | -9.1 to +0.0 / +4.3 to +12.2 ps | +2.8 to +34.3 / +10.5 to +37.6 ps | +2.8 to +34.3 / +10.5 to +37.6 ps |
+| port skew, `clk`, at SS (sign-off, limit 50 ps) | not taken from r12's report here | 28.0 ps | 35.9 ps | 35.9 ps |
+| hold buffers | 2,373 | 2,041 | 3,983 | 3,983 |
+| standard cells, SLVT share | 105,759, 22.7% | 105,832, 22.9% | 109,599, 22.6% | 109,599, 22.6% (no cell added) |
+| spare cells | none | none | 146 groups, 1,752 cells, 208.6 um2, 6.2 uW leakage at TT (Liberty); sign-off: 187.7 uW in the spare flops' clock pins | 1 buffer used (`spare_c00_r10`) |
+| IR, worst rail | 1.25% | 0.93% | 0.93% | 0.93% |
+| mutants | 90% and 90%, five survivors | 90% and 90%, the same five | 90% and 90%, the same five | 90% and 90%, the same five |
+| `make signoff` | 3 h 15 min | 3 h 17 min | 4 h 6 min | stage: 29.6 min at two threads |
 
 ## What is closed and what is open
 
-Closed in run r14 (every item passed in sign-off, and the project's own checks passed): the testbench on RTL and on the final netlist, coverage, mutants (five survivors, see below),
-size against the corrected plan, equivalence of the final and the synthesized netlist, the final netlist against the RTL, structure, crossings, placement, macros, grid,
-routing, DRC, LVS, power and the standard-cell power goal, IR, corners, parasitics, setup and hold in both modes at every corner, data slew, capacitance and fanout, clock-pin slew and port skew,
-constraints and exceptions, the die area, and the project's checks of the floorplan, slices, cell mix, utilization, the clock tree (insertion, skew and SRAM leads at SS)
-and the scan chains (with the `scan_en` rule asserted). Nothing is pending: `signoff/pending` was removed at `ca89595`, since nothing failed under its rows in r14.
+Release 1.1 stays closed as before (run r14; every item of sign-off passed, nothing pending). For release 1.2:
+
+Closed on run r16 (sign-off, 27 checks passed, and the project's own checks of `make signoff`): every check's items but one goal, that is the bench on RTL and on the final netlist, coverage, mutants (the same five survivors), size, equivalence, the final netlist against the RTL, structure, crossings, placement, macros, grid, routing (0 router violations), DRC, LVS, power and the standard-cell power goal (40.30 mW), IR, corners, parasitics, setup and slack in both modes at every corner, clock-pin slew (the spare flops included), port skew, constraints and exceptions, the die area; and the own checks of the floorplan, slices, cell mix (SLVT 22.6%), utilization (55.49%), the clock tree on sign-off's extraction (378.6 ps, 76.3 ps at SS) and the scan flush. The rehearsal variant r16e1 meets the hold goal on sign-off's figures (+8.76 ps at FF) and passes the ECO configuration's frozen check, its goals and every check but routing, DRC and the record (frozen 11 of 11, goals 14 of 14; no record row under that configuration's name).
 
 Open, or thin:
-- Run r14's own verdict was SIGNOFF FAIL, on the two stale pending rows alone (they were not removed before the run); the release run from `ca89595` on r14's build, SIGNOFF PASS, is release 1.1's sign-off.
-- `doc/integration.rst` now gives release 1.1's figures, read from r14's views and sign-off output by `flow/scripts/integration_figures.py`; the views have not been used at a top.
-- The clock check now reads sign-off's extraction of the same database and fails on a missing or stale one. On it r12 reads 78.7 ps of skew and r14 65.4 ps at SS, the same as on the flow's extraction, since both files hold the same parasitics. The 82.5 ps once given for r12 (and 99.0 ps for r13) came from reading sign-off's exported database, where 2,035 tree nets went unannotated (`runs/e2_clock_check_signoff_spef.rst`).
-- No register was gated in the RTL for power, and operand holding in the lanes was not tried (design review P3 and P5); the tree alone met the goal. The estimate has been compared with sign-off on builds whose trees differ, never on two whose gating differs (P4).
-- Margins are small: hold +3.0 ps at FF (`u_prs_gen/bcast_d_i[2]` to a scan-in pin) and +7.1 ps at SS on `scan_in[6]`, setup +19.2 ps at SS. `signoff help closing` reports that hold inside a block read 4 to 6 ps worse in a top's flat timing than alone; no top timing was run here.
-- The swap ECO's own view still reads hold in the flow's mode, with the port registers' 14 ps: in r14 it left -1.09 ps there on `scan_in[6]`'s first register, which sign-off, at 8 ps, read as +7.1 ps at SS and passed at FF.
-- Hold repair needs 2,041 buffers, 178 more than r13 and 332 fewer than r12; where the extra ones against r13 sit was not counted.
-- The long-net split puts its buffer at the corner of the far group's box nearest the driver, so `u_ingest/port_last` still hangs 103 um from it and takes the far-register buffer; the latest register, `u_ram/addr_q[57]`, sits below the split buffer of a 138 um net. A buffer halfway along such a net was not tried.
-- The branch trim (`CLOCK_TRIM=1`, off by default) refuses moves that widen the spread of arrivals. At the tree it gained 3 ps of skew on r11's placement (trial t15), and it was not taken through routing (`runs/r11_clock_trim.rst`).
-- The rerouting ECO is gone. `make eco-metal` routes only the nets that a change list touches and holds the others as special wires; it was shown on r14 with four spare groups added (3 nets re-routed, 8.8 ps gained), not yet on a base built with spares, and its stop on router violations was never seen to fail (`runs/eco_metal_stage.rst`). The swap-only ECO runs in the flow; in r14 it swapped three cells for hold.
-- The swap ECO's own view printed about -1,100 ps of setup after its swaps (r13, r14: -1,118.55 ps). It was a stale entry in the timer's incremental worst slack, minus one ingest register's arrival; no swap decision read it. The summary now invalidates arrivals first and reads +19.22 ps on r14 (`runs/eco_swap_view.rst`).
-- Release 1.2 is open: run r15 has no sign-off run, release run or ECO rehearsal yet, and the 6 ps hold goal is unmeasured on it. The next steps are the sign-off part of `make signoff` on r15's build, the release run from the commit that holds its record, and `make eco-metal` with a change list from r15's worst setup path.
-- On r15's final database one hold buffer (`hold10425`, in the south-west corner) has no free AOI22 within 20 um (20.1 um) and no spare flop within 20 um (20.7 um), so `check-spares` fails. The spare lattice's first node lies 11 um inside the core on each axis, so a cell in the very corner is about 20 um from the nearest group whatever the cover margin (12 um instead of 8 adds no group there, tried on r14's placement); a cover point on the core's edge would reach it, and that needs the lattice's naming to allow it.
-- With spares, the tree builder gave `clk` four delay buffers at the root against three in r14 (about 21 ps later everywhere), and the latest registers sit at the bottom of the third SRAM channel; at the tree stage `clk` read 426.7 ps of insertion and 85.4 ps of skew for the function registers against r14's 400.5 ps and 71.2 ps, and routed r15 read 93.5 ps of skew for the function registers on sign-off's extraction, so the clock check fails. Not traced further (`runs/r15_spare_trials.rst`, `runs/r15_clean_run.rst`).
+- Run r16's own verdict is SIGNOFF FAIL on the hold goal alone: +4.50 ps at FF on `u_ingest/port_last`'s scan-in, against 6 ps. The flow cannot see it: it repairs the port registers with 14 ps of hold uncertainty (sign-off's 8 ps plus 6 ps), read -1.50 ps there after its swaps, and no Vt swap slows a bare wire. The rehearsal r16e1 puts one spare buffer there (+8.76 ps), but sign-off's routing check fails it on three M3 corner-spacing markers between the re-routed net `u_lane_1/_00743_` and held neighbours; the stage's router, routing against the held nets as special wires, reported none. A spacing check of the new wires against the held nets in the stage, with a repair of the touched nets, is the next step; then a variant of r16 can be judged for release 1.2.
+- The clean builds so far for the hold goal: r15 met it (+8.7 ps) and failed clock-pin slew on its spare flops; r16 mends the slew and misses hold by 1.5 ps on one scan-in. Neither is a third attempt's evidence that the goal can't be met, so `signoff/pending` holds no row for it.
+- Hold repair took 3,983 buffers in r16 (r15: 2,620; r14: 2,041). At the tree, the ingest port registers behind `clkbuf_leaf_1` and `clkbuf_leaf_5` arrived 38 ps after the mean on placement parasitics, because their fifth-level net `clknet_5_0__leaf_clk_regs` runs long without tripping the long-net split's 100 ps slew bar; the repair added 3,692 buffers there and ended at -5.6 ps in the flow's mode (`runs/r16_clean_run.rst`). A lower bar for that split, or a split by length, was not tried.
+- `check-spares` passes on r16 (19.55 um worst, `buf`). On r16e1 it fails by design of the rule: the used buffer was the only free one within 20 um of one hold buffer, `hold11173` at (1.3, 112.5) um, whose nearest free buffer now lies 20.4 um away; the check lists the used group and that cell, as design review row E5 asks of an ECO record.
+- The spare groups are 1,752 cells, 209 um2 (r15's 1,740: 207.2 um2 and 6.2 uW of leakage at TT by Liberty); the spare flops' clock pins and the 66 spare clock buffers add to the clock network, which drew 9.75 mW at TT in r16 against 9.25 mW in r14.
+- The ECO stage's stop on router violations and on unrouted nets has not been seen to fail, and a touched net whose old wire used M6 or M7 would need `ECO_TOP_LAYER` and the frozen layers raised together (`runs/eco_metal_stage.rst`).
+- `doc/integration.rst` still describes release 1.1 (run r14's views), with the spare cells in prose only; its tables are to be rewritten from release 1.2's views once it is released (the generator ran without error on r16's views and sign-off output, `--print`, not written).
+- No register was gated in the RTL for power, and operand holding in the lanes was not tried (design review P3 and P5).
+- `signoff help closing` reports hold inside a block 4 to 6 ps worse in a top's flat timing than alone; the 6 ps goal is meant to cover that, and no top timing was run here.
+- The swap ECO's own view once printed about -1,100 ps of setup after its swaps (r13, r14: -1,118.55 ps): a stale entry in the timer's incremental worst slack, minus one ingest register's arrival; no swap decision read it. It now invalidates arrivals first (`runs/eco_swap_view.rst`).
+- The branch trim (`CLOCK_TRIM=1`, off by default) was not taken through routing (`runs/r11_clock_trim.rst`).
 - Five mutants survive the testbench. Four leave every port trace unchanged in all 12 bench runs, and one only moves record timing that the specification leaves free (`runs/r09_mutant_survivors.rst`). No test was added, since the bench is locked.
-- The RTL check proves 44,071 of 44,083 compare points; 12 (`restart_term_q` of the lanes) rest on 20,000 random cycles.
+- The RTL check proves 44,071 of 44,083 compare points in r16; 12 (`restart_term_q` of the lanes) rest on 20,000 random cycles (14 in r15's run).
 - Placement fences for the lanes and strips (record r08) were tried and not adopted.
 
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -145,9 +146,10 @@ Tools: the installed `signoff` command (the project's sign-off; only its SIGNOFF
     make check-cells check-spares scan-flush         # cell mix, spare groups and their cover, scan chains on 6_final
     make check-clock                                 # clock tree on sign-off's extraction, after signoff run
     make views                                       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode in build/views
-    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (3 h 17 min in r14)
-    make eco-metal BASE=r15 FLOW_VARIANT=r15e1 ECO_CHANGES=flow/eco/NAME.txt   # metal-only ECO on a routed base
-    signoff run signoff/dulcimer_sic_eco.toml -D variant=r15e1 -D base=r15 -D base_setup_ns=...   # its sign-off, frozen check and goals
+    make signoff NUM_CORES=10                        # whole build to GDS, then views, own checks and the sign-off command side by side (about 4 h 15 min in r16)
+    make eco-metal BASE=r16 FLOW_VARIANT=r16e1 ECO_CHANGES=flow/eco/r16_hold.txt   # metal-only ECO on a routed base
+    signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e1 -D base=r16 -D eco_nets=3 \
+        -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497   # its sign-off, frozen check and goals
     bash .ci/run                                     # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine); every result is rebuilt from the committed files.
