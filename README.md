@@ -114,7 +114,7 @@ Release 1.1 stays closed as before (run r14; every item of sign-off passed, noth
 Closed on run r16 (sign-off, 27 checks passed, and the project's own checks of `make signoff`): every check's items but one goal, that is the bench on RTL and on the final netlist, coverage, mutants (the same five survivors), size, equivalence, the final netlist against the RTL, structure, crossings, placement, macros, grid, routing (0 router violations), DRC, LVS, power and the standard-cell power goal (40.30 mW), IR, corners, parasitics, setup and slack in both modes at every corner, clock-pin slew (the spare flops included), port skew, constraints and exceptions, the die area; and the own checks of the floorplan, slices, cell mix (SLVT 22.6%), utilization (55.49%), the clock tree on sign-off's extraction (378.6 ps, 76.3 ps at SS) and the scan flush. The rehearsal variant r16e1 meets the hold goal on sign-off's figures (+8.76 ps at FF) and passes the ECO configuration's frozen check, its goals and every check but routing, DRC and the record (frozen 11 of 11, goals 14 of 14; no record row under that configuration's name).
 
 Open, or thin:
-- Run r16's own verdict is SIGNOFF FAIL on the hold goal alone: +4.50 ps at FF on `u_ingest/port_last`'s scan-in, against 6 ps. The flow cannot see it: it repairs the port registers with 14 ps of hold uncertainty (sign-off's 8 ps plus 6 ps), read -1.50 ps there after its swaps, and no Vt swap slows a bare wire. The rehearsal r16e1 puts one spare buffer there (+8.76 ps), but sign-off's routing check fails it on three M3 corner-spacing markers between the re-routed net `u_lane_1/_00743_` and held neighbours; the stage's router, routing against the held nets as special wires, reported none. A spacing check of the new wires against the held nets in the stage, with a repair of the touched nets, is the next step; then a variant of r16 can be judged for release 1.2.
+- Run r16's own verdict is SIGNOFF FAIL on the hold goal alone: +4.50 ps at FF on `u_ingest/port_last`'s scan-in, against 6 ps. The flow saw it as -1.50 ps in its own mode, which gives the port registers 14 ps of hold uncertainty (sign-off's 8 ps plus 6 ps), and its swap ECO found no cell to slow on that bare wire. The rehearsal r16e1 puts one spare buffer there (+8.76 ps), but sign-off's routing check fails it on three M3 corner-spacing markers between the re-routed net `u_lane_1/_00743_` and held neighbours; the stage's router, routing against the held nets as special wires, reported none. A spacing check of the new wires against the held nets in the stage, with a repair of the touched nets, is the next step; then a variant of r16 can be judged for release 1.2.
 - The clean builds so far for the hold goal: r15 met it (+8.7 ps) and failed clock-pin slew on its spare flops; r16 mends the slew and misses hold by 1.5 ps on one scan-in. Neither is a third attempt's evidence that the goal can't be met, so `signoff/pending` holds no row for it.
 - Hold repair took 3,983 buffers in r16 (r15: 2,620; r14: 2,041). At the tree, the ingest port registers behind `clkbuf_leaf_1` and `clkbuf_leaf_5` arrived 38 ps after the mean on placement parasitics, because their fifth-level net `clknet_5_0__leaf_clk_regs` runs long without tripping the long-net split's 100 ps slew bar; the repair added 3,692 buffers there and ended at -5.6 ps in the flow's mode (`runs/r16_clean_run.rst`). A lower bar for that split, or a split by length, was not tried.
 - `check-spares` passes on r16 (19.55 um worst, `buf`). On r16e1 it fails by design of the rule: the used buffer was the only free one within 20 um of one hold buffer, `hold11173` at (1.3, 112.5) um, whose nearest free buffer now lies 20.4 um away; the check lists the used group and that cell, as design review row E5 asks of an ECO record.
