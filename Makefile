@@ -170,8 +170,13 @@ BASE_RESULTS = $(WORK_HOME)/results/asap7/dulcimer_sic/$(BASE)
 ECO_ENV = ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 # The change list's path goes on the sub-make's command line as well: make hands a command-line
 # ECO_CHANGES on to sub-makes, where it would override the absolute path in the environment.
-ECO_RUN = $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+# $(1) is the step, $(2) more environment, $(3) the log's suffix.
+ECO_RUN = $(ECO_ENV) $(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(1)$(3) \
 	ECO_CHANGES=$(abspath $(ECO_CHANGES))
+# Rounds of route, splice and the router's check on the spliced database (eco_metal_check.tcl):
+# a round whose check finds markers on touched nets hands their spots to the next round's route
+# as obstructions. The stage fails if markers remain after the last round.
+ECO_ROUNDS ?= 3
 ECO_TIMING = ECO_TIMING_ODB=$(1)/6_final.odb ECO_TIMING_SPEF=$(1)/6_final.spef ECO_TIMING_LABEL=$(2) \
 	ECO_TIMING_REPORT=$(REPORTS)/6_eco_timing.rpt ECO_ENDPOINTS="$$(cat $(RESULTS)/6_eco_endpoints.txt)" \
 	$(ORFS) run CORNERS=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$(2)_$(3)
@@ -188,8 +193,20 @@ eco-metal:
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
 	$(call ECO_RUN,edit)
-	$(call ECO_RUN,route)
-	$(call ECO_RUN,splice)
+	rm -f $(RESULTS)/6_eco_blocks.txt
+	round=1; while :; do \
+	  rm -f $(RESULTS)/6_eco_check.txt; \
+	  $(call ECO_RUN,route,,_$$round) && \
+	  $(call ECO_RUN,splice,,_$$round) && \
+	  $(call ECO_RUN,check,ECO_CHECK_ROUND=$$round ECO_CHECK_RESULT=$(RESULTS)/6_eco_check.txt,_$$round) || exit 1; \
+	  markers=$$(cat $(RESULTS)/6_eco_check.txt) || exit 1; \
+	  test "$$markers" = 0 && break; \
+	  test "$$markers" -gt 0 || { echo "eco-metal: unreadable check result '$$markers'"; exit 1; }; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "eco-metal: $$markers markers on touched nets after round $$round of $(ECO_ROUNDS)"; exit 1; \
+	  fi; \
+	  round=$$((round + 1)); \
+	done
 # Extraction runs in the final report's own session, after it has written the database and DEF.
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
@@ -201,9 +218,21 @@ eco-metal:
 	$(MAKE) --no-print-directory -o finish views FLOW_VARIANT=$(FLOW_VARIANT)
 	{ echo "Metal-only ECO $(FLOW_VARIANT) on $(BASE), change list $(ECO_CHANGES)"; echo; \
 	  cat $(REPORTS)/6_eco_changes.rpt; echo; cat $(REPORTS)/6_eco_nets.rpt; \
-	  grep -h "^eco: " $(LOGS)/6_eco_route.log; echo; cat $(REPORTS)/6_eco_timing.rpt; echo; \
+	  grep -h "^eco: " $$(ls -v $(LOGS)/6_eco_route_*.log $(LOGS)/6_eco_check_*.log); echo; \
+	  cat $$(ls -v $(REPORTS)/6_eco_check_[0-9]*.rpt); echo; cat $(REPORTS)/6_eco_timing.rpt; echo; \
 	  echo "run time $$(( $$(date +%s) - $$(cat $(REPORTS)/6_eco_start) )) s"; } > $(REPORTS)/6_eco.rpt
 	cat $(REPORTS)/6_eco.rpt
+
+# The router's check of the ECO stage alone, on the spliced database of the variant FLOW_VARIANT
+# (round 0 in its report): fails if any marker names a touched net
+.PHONY: eco-check
+eco-check:
+	@test -f $(RESULTS)/6_1_fill.odb -a -f $(RESULTS)/6_eco_nets.txt || { echo "eco-check: $(FLOW_VARIANT) has no spliced database"; exit 1; }
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(RESULTS)/6_eco_check.txt $(RESULTS)/6_eco_blocks.txt
+	$(call ECO_RUN,check,ECO_CHECK_ROUND=0 ECO_CHECK_RESULT=$(RESULTS)/6_eco_check.txt,_0)
+	@markers=$$(cat $(RESULTS)/6_eco_check.txt) || exit 1; cat $(REPORTS)/6_eco_check_0.rpt; \
+	test "$$markers" = 0 || { echo "eco-check: $$markers markers on touched nets"; exit 1; }
 
 # Layout picture of the final database, or of ODB_FILE, into IMAGE
 IMAGE ?= build/images/$(FLOW_VARIANT)_routed.png

@@ -29,6 +29,11 @@ step                        what it does
                             opcode with their shapes
 ``eco_metal_splice.tcl``    reads the patched database, writes each new wire into its net, compares its shapes with the
                             router's, checks that every pin of a touched net is reached, and writes ``6_1_fill.odb``
+``eco_metal_check.tcl``     the router's rule check (``drt::check_drc``) on ``6_1_fill.odb``, where every net is regular,
+                            in a box 1 um around each touched net's wire; a marker that names a touched net sends its spot,
+                            grown by 72 nm, to the next round's route as an obstruction on its layer, and the route,
+                            splice and check run again, up to ``ECO_ROUNDS`` (3) rounds; markers left after the last
+                            round stop the stage
 ORFS ``do-6_report``        writes ``6_final.odb``, ``.def`` and ``.v``, then extracts ``6_final.spef`` in the same session
 ORFS ``do-gds``             the flow's GDS merge
 ``eco_metal_timing.tcl``    setup at SS in func on the base and on the variant, each with its own extraction: worst slack and

@@ -67,6 +67,30 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as special wires ($shapes shapes), [dict size $touched] nets to route"
 
+# Spots where an earlier round's check (eco_metal_check.tcl) found a marker on a touched net, as
+# obstructions on their layer, so that the touched nets are routed around them. The obstructions
+# live in this scratch database only.
+set blocks_file $results/6_eco_blocks.txt
+set blocks 0
+if {[file exists $blocks_file]} {
+  set tech [[ord::get_db] getTech]
+  set stream [open $blocks_file]
+  while {[gets $stream line] >= 0} {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![string is integer -strict $x1] || ![string is integer -strict $y2]} {
+      utl::error FLW 946 "eco: bad line in $blocks_file: $line"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr blocks
+  }
+  close $stream
+}
+puts "eco: $blocks obstructions from earlier rounds' checks"
+
 # Global route of the touched nets
 # The held wires already take their tracks from the capacity, so the flow's adjustments, which
 # stand in for wires not yet routed, are left out. Overflow is left to the detailed router.
