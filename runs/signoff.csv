@@ -16,3 +16,22 @@ dulcimer_sic,standard_cell_power_mw,40.3015
 dulcimer_sic,synth_cells,104362
 dulcimer_sic,timed_endpoints,59250
 dulcimer_sic,wire_length_um,588580
+dulcimer_sic_eco-r16e2,bench_cancel_cycles,4084
+dulcimer_sic_eco-r16e2,bench_cancel_redetect_cycles,36875
+dulcimer_sic_eco-r16e2,bench_detect_cycles,32791
+dulcimer_sic_eco-r16e2,cell_area_um2,15094
+dulcimer_sic_eco-r16e2,core_area_um2,47794.4
+dulcimer_sic_eco-r16e2,die_area_um2,48769.8
+dulcimer_sic_eco-r16e2,excepted_endpoints,3484
+dulcimer_sic_eco-r16e2,exceptions,8
+dulcimer_sic_eco-r16e2,hold_slack_ns,0.008763
+dulcimer_sic_eco-r16e2,max_delays_ns,1
+dulcimer_sic_eco-r16e2,nets_rerouted_less_listed,0
+dulcimer_sic_eco-r16e2,period_ns,1
+dulcimer_sic_eco-r16e2,power_mw,94.8723
+dulcimer_sic_eco-r16e2,setup_slack_ns,0.016725
+dulcimer_sic_eco-r16e2,slack_gain_ns,0.004266
+dulcimer_sic_eco-r16e2,standard_cell_power_mw,40.3018
+dulcimer_sic_eco-r16e2,synth_cells,104362
+dulcimer_sic_eco-r16e2,timed_endpoints,59250
+dulcimer_sic_eco-r16e2,wire_length_um,588595
