@@ -218,7 +218,9 @@ eco-metal:
 	$(MAKE) --no-print-directory -o finish views FLOW_VARIANT=$(FLOW_VARIANT)
 	{ echo "Metal-only ECO $(FLOW_VARIANT) on $(BASE), change list $(ECO_CHANGES)"; echo; \
 	  cat $(REPORTS)/6_eco_changes.rpt; echo; cat $(REPORTS)/6_eco_nets.rpt; \
-	  grep -h "^eco: " $$(ls -v $(LOGS)/6_eco_route_*.log $(LOGS)/6_eco_check_*.log); echo; \
+	  for log in $$(ls -v $(LOGS)/6_eco_route_*.log); do \
+	    round=$${log##*_}; grep -h "^eco: " $$log $(LOGS)/6_eco_check_$$round; \
+	  done; echo; \
 	  cat $$(ls -v $(REPORTS)/6_eco_check_[0-9]*.rpt); echo; cat $(REPORTS)/6_eco_timing.rpt; echo; \
 	  echo "run time $$(( $$(date +%s) - $$(cat $(REPORTS)/6_eco_start) )) s"; } > $(REPORTS)/6_eco.rpt
 	cat $(REPORTS)/6_eco.rpt

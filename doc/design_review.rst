@@ -259,7 +259,7 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
        back and extracts in the final report's own session
      - development base d14 (r14 with four spare groups): 3 nets re-routed, 106,129 unchanged, M1 to M4 touched; dry run
        r15e1 on run r15 (three spare buffers): 9 nets re-routed, 106,881 held, 0 router violations, sign-off's routing check
-       passed; rehearsal r16e1 on release 1.2's base r16 (one spare buffer): 3 nets re-routed, 108,274 held, 0 router violations, new wires on M1 to M5, but sign-off's routing check fails on three M3 corner-spacing markers between the re-routed net and held neighbours, which the stage's router did not report; an open fault of the stage (``runs/eco_metal_stage.rst``)
+       passed; rehearsal r16e1 on release 1.2's base r16 (one spare buffer): 3 nets re-routed, 108,274 held, 0 router violations, new wires on M1 to M5, but sign-off's routing check fails on three M3 corner-spacing markers between the re-routed net and held neighbours, which the stage's router did not report, since the router's checker does not judge special wires; the stage now runs the router's check on the spliced database each round (``eco_metal_check.tcl``, seen to fail on r16e1 with exactly sign-off's three markers and to pass on r15e1) and routes again around its markers: rehearsal r16e2, two rounds, 3 nets re-routed, SIGNOFF PASS with the ECO configuration, routing and DRC clean (``runs/eco_metal_stage.rst``)
    * - E4
      - a failed detailed route leaves the copied base in place, and the frozen check passes it
      - serious
@@ -267,7 +267,7 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
        on the nets re-routed and on the setup gain
      - an unchanged copy of d14 fails the goals (nets re-routed 0 against 3, gain 0), d14e1 passes them; with the goals as
        rewritten for the rehearsal (``nets_rerouted_less_listed``, ``slack_gain_ns``) an unchanged copy of r15 fails them
-       (-9 and 0) and r15e1 passes them (``runs/eco_metal_stage.rst``); on the rehearsal r16e1 the full ECO configuration's run passed the frozen check and all 14 goals (nets re-routed equal to the list's 3, hold gain 4.27 ps) and failed routing and DRC
+       (-9 and 0) and r15e1 passes them (``runs/eco_metal_stage.rst``); on the rehearsal r16e1 the full ECO configuration's run passed the frozen check and all 14 goals (nets re-routed equal to the list's 3, hold gain 4.27 ps) and failed routing and DRC; on r16e2 it passed every check (SIGNOFF PASS, 29 passed, frozen 11 of 11, goals 14 of 14)
    * - E5
      - on a 20 um grid, once a group's buffer is used, cells nearby lose their cover, so a rule on every ECO variant fails
      - serious

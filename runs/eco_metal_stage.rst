@@ -369,14 +369,131 @@ The stage's own router reported 0 violations: it routed against the held nets as
 spacing against them (not traced further in the router). r15e1's nine nets met no such case. Until the stage checks the new wires
 against the held nets itself, for instance with the router's check on the spliced database in a session where every net is
 regular, and routes a touched net again where it fails, a variant from it can pass every check of the stage and still fail
-sign-off's routing check. This is the rehearsal's finding; r16e1 is therefore not released.
+sign-off's routing check. This is the rehearsal's finding; r16e1 is therefore not released. The stage now checks every round
+itself (next section).
+
+The router's check in the scratch session and in a normal one
+-------------------------------------------------------------
+
+The router's own rule check, ``drt::check_drc -box``, was run on r16e1's databases in a box from (10, 100) to (50, 120) um, at four
+threads:
+
+- on r16e1's ``6_final.odb``, every net regular: 29 markers, the three corner-spacing markers of sign-off's routing check among
+  them, with the same places and nets; 37 s, 5.7 GB;
+- in a scratch session built as the stage's route step builds it (r16e1's final DEF, every net but the three touched ones made a
+  special net with its shapes as special wires): no marker at all, and the report file left empty.
+
+So the router's checker does not judge shapes of special wires, and a route made against them can break rules that only show once
+the nets are regular again. Of the 26 other markers in the box, none names a touched net, and sign-off's routing check on the same
+database reported none of them; they lie in r16's own wiring and were not traced further (the check's box cuts shapes at its edge,
+which may account for some).
+
+The check in the stage
+----------------------
+
+``eco_metal_check.tcl`` runs after each splice, in a session of its own on ``6_1_fill.odb``: one box a touched net, 1 um around
+its new wire's shapes, and ``drt::check_drc`` in each. A marker counts when its sources name a touched net; the others are counted
+and left (the report says how many). Each counted marker's box, grown by 72 nm on every side, is appended to ``6_eco_blocks.txt``,
+and the next round's scratch route reads that file and puts an obstruction on the marker's layer there, in the scratch database
+only. The route, the splice and the check then run again; after ``ECO_ROUNDS`` (3) rounds with markers left, the stage stops. The
+check stops the stage on a touched net with no shapes, a missing report, a line of the report that it cannot parse and a layer
+that the technology lacks. ``make eco-check FLOW_VARIANT=...`` runs it alone on a variant's spliced database (round 0).
+
+Seen on inputs with a known answer (``make eco-check`` at four threads, on copies of the variants' ``6_1_fill.odb`` and touched-net
+lists):
+
+=================================================  ===========================================================================
+input                                              result
+=================================================  ===========================================================================
+r16e1 (sign-off's routing check: 3 markers)        fails: ``eco-check: 3 markers on touched nets``, the three corner-spacing
+                                                   markers of sign-off's check, same nets and places; 35 markers elsewhere;
+                                                   53 s
+r15e1 (sign-off's routing check passed)            passes: 0 markers on the 9 touched nets, 9 elsewhere; 73 s
+r16e1 with ``u_lane_1/falling\[12\]`` listed     fails: 5 markers on that net at (27.90, 120.08) um (M3 spacing and
+as touched                                         end-of-line), which sign-off's routing check and DRC did not report on
+                                                   r16 or r16e1
+=================================================  ===========================================================================
+
+The last row shows that the checker also reports markers in r16's own wiring that sign-off does not. On a touched net such a
+marker costs the stage another round, a detour of the new wire or a stop after the last round; it cannot let a fault through.
+Names stand in the check's report as in the database, brackets escaped, and so they do in the list of touched nets.
+
+Rehearsal with the check, r16e2
+-------------------------------
+
+The same change list on the same base, through the stage as committed in ``7d12adf``. The check script was edited while the run
+went on: a comment, and for a few minutes a removal of the backslashes from marker names that was undone when the test above showed
+that the database keeps them; for names without brackets, as all three here, every version reads the same markers::
+
+    make eco-metal BASE=r16 FLOW_VARIANT=r16e2 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=4
+
+From 12:38 to 13:09 (1,867 s, 31.1 minutes, at four threads, beside the short check runs above). The stage took
+``spare_c00_r10_buf_1`` again and touched the same three nets. Round 1 routed them with 0 router violations, and its check found
+the three corner-spacing markers of r16e1 on ``u_lane_1/_00743_``, at the same places (round 1's wires were overwritten by round 2's
+and not compared with r16e1's). Round 2 routed the three nets again with three obstructions on M3 at those
+spots: 0 router violations and 0 markers on touched nets (35 elsewhere, as in round 1), so the stage went on to the final report::
+
+    eco: round 1, router's check: 3 markers on touched nets, 35 elsewhere
+    eco: 3 obstructions from earlier rounds' checks
+    eco: router violations 0
+    eco: round 2, router's check: 0 markers on touched nets, 35 elsewhere
+    nets re-routed: 3 of 3 touched
+    routing layers touched: M1 M2 M3 M4 M5 V1 V2 V3 V4
+
+=================================================  ==========================  ==========================
+flow's extraction, ``func``                        r16                         r16e2
+=================================================  ==========================  ==========================
+worst setup, SS                                    +16.7 ps                    +16.7 ps
+worst hold, FF                                     +4.5 ps                     +8.8 ps
+hold at ``u_ingest/port_last`` SI, FF              +4.5 ps                     +53.3 ps
+setup at ``u_ingest/port_last`` SI, SS             +713.2 ps                   +632.7 ps
+=================================================  ==========================  ==========================
+
+Sign-off of r16e2 with the ECO configuration and ``--record``, from the working copy at ``7d12adf`` (uncommitted then: only the
+order of lines in the stage's report and an option of the integration notes' generator, neither read by sign-off), 13:05 to 13:53
+at twelve threads::
+
+    signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e2 -D base=r16 -D eco_nets=3 \
+      -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497 -j 12 --record
+    SIGNOFF PASS dulcimer_sic_eco-r16e2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Routing passed (6 of 6: no open, short or spacing marker) and so did DRC (3 of 3, 0 violations), the frozen check (11 of 11) and
+all 14 goals: no cell added, removed, moved or resized, ``nets_rerouted_less_listed`` 0, ``slack_gain_ns`` 0.004266,
+``hold_slack_ns`` 0.008763, standard-cell power 40.30 mW. The record check wrote the variant's 19 figures to ``runs/signoff.csv``
+(commit ``9b3f223``). Sign-off's timing: setup +16.7 / +126.8 / +180.8 ps at SS / TT / FF in ``func`` (+594.3 / +695.4 /
++745.8 ps in ``shift``), hold +33.5 / +17.3 / +8.8 ps in both modes. Wire length 588,595 um and 1,071,847 vias (r16: 588,580 um
+and 1,071,752).
+
+The project's checks on r16e2: the clock check on that run's extraction passed in both modes (``clk`` 378.6 ps of insertion and
+76.3 ps of skew at SS, 259.0 and 70.8 ps at FF, as on r16); the scan flush passed (8 chains, 824 s); the spare check failed, as
+on r16e1 and as the rule must on a variant (design review row E5): it lists the used group and ``hold11173`` at (1.3, 112.5) um,
+whose nearest free buffer now lies 20.4 um away.
+
+Release runs, from two clones of ``9b3f223`` (the commit that holds r16e2's record) beside the lock, on r16's build folder,
+side by side at seven threads each, 13:54 to 14:51::
+
+    signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e2 -D base=r16 -D eco_nets=3 \
+      -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497 --release -j 7
+    SIGNOFF PASS dulcimer_sic_eco-r16e2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/dulcimer_sic.toml -D variant=r16e2 --release -j 7
+    SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first compared r16e2 with its own record (21 of 21), the second with run r16's (19 of 19). So r16e2 is released as release 1.2,
+with the reason given in the README: the spares and this stage are there for such a late fix, and the variant passes every item.
+
+Rehearsal figures, as issue 19 asks for them: 3 nets re-routed (the buffered net, the buffer's output and the group's tie net),
+metal layers M1 to M5 with V1 to V4 touched, 0 cells added or moved, 1 spare used (``spare_c00_r10_buf_1``, BUFx4 SLVT at
+(2.56, 111.11) um), 1 group whose cover was lost for one cell (below), 4.27 ps of worst hold gained on sign-off's figures
+(48.8 ps at the endpoint on the flow's extraction), and 31.1 minutes for the stage at four threads.
 
 
 Not done
 --------
 
-- The stage's own router does not report corner spacing between a new wire and a held net (three markers on r16e1, found only by
-  sign-off's routing check, above); the stage has no check of its own for them yet.
+- The router does not judge rules against the held nets' special wires in the scratch session; the stage's check on the spliced
+  database makes up for it (above). The check reads a box around each touched net, not the whole die, and its obstructions
+  only steer the next round; a change whose markers persist stops the stage after three rounds, which no input here has shown.
 - The stage's stop on router violations and on nets that the scratch session left unrouted was not seen to fail: no input at hand made
   the router leave a violation, and ``ECO_TOP_LAYER=M2`` stopped earlier (``ODB-0137``, no layer range). Its stops on a missing name,
   a missing or changed wire and an unreached pin were (above).

@@ -68,7 +68,7 @@ setup, ``func``, SS / TT / FF                          +16.7 / +126.8 / +180.8 p
 hold, both modes, FF / TT / SS                         +4.5 / +17.3 / +33.5 ps; worst at FF ``u_ingest/port_last`` SI,
                                                        then +8.76 ps on ``u_lane_3/x_i_neg_q[1]`` SI
 clock-pin slew at TT (limit 60 ps)                     47.8 ps worst, passed
-port skew, ``clk`` (limit 50 ps)                       35.9 ps
+port skew, ``clk`` (limit 50 ps)                       33.9 ps at SS, 35.9 ps at FF (``u_result/res_tdata[3]``)
 standard-cell power at TT (goal at most 41.8 mW)       40.30 mW: clock network 9.75, registers 12.03, combinational 18.53,
                                                        leakage 1.36 mW; total with the SRAMs 94.87 mW
 IR drop, worst rail                                    0.93%
@@ -109,5 +109,6 @@ The miss is the scan-in of ``u_ingest/port_last``: its chain predecessor ``u_lan
 about 77 um, and the flop's clock comes through ``clock_far_buffer_0``, late against the predecessor's. The rehearsal of the
 metal-only ECO stage puts one spare buffer in front of that pin (``eco_metal_stage.rst``, variant r16e1). It meets the hold goal
 there (+8.76 ps at FF on sign-off's figures), but sign-off's routing check fails it on three M3 corner-spacing markers of the
-re-routed net, so release 1.2 is not signed off and release 1.1 stays the release.
+re-routed net. With the stage's router check added, variant r16e2 makes the same change clean in two rounds and passes every
+item of sign-off; it is release 1.2 (``eco_metal_stage.rst``, README).
 

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes the build figures of the integration notes from one run's hand-off views, final DEF and sign-off output.
 
-usage: integration_figures.py RUN [BUILD] [--notes FILE | --print]
+usage: integration_figures.py RUN [BUILD] [--signoff NAME] [--notes FILE | --print]
 
 BUILD is the build folder of that run, with views/RUN/, signoff/dulcimer_sic-RUN/ and the flow's results beneath it
-(build/ by default). The spare cells are read from views/RUN/dulcimer_sic.def, or from the flow's 6_final.def where the
+(build/ by default). --signoff names another sign-off output folder under BUILD/signoff, such as the ECO configuration's
+dulcimer_sic_eco-RUN. The spare cells are read from views/RUN/dulcimer_sic.def, or from the flow's 6_final.def where the
 views hold no DEF. Every table between ".. generated: NAME" and ".. end generated: NAME" in the notes
 (doc/integration.rst by default) is rewritten, and the list of spare cells is written to views/RUN/dulcimer_sic_spares.txt.
 Nothing is written unless every table could be made. --print writes the tables and the list to stdout instead.
@@ -71,10 +72,10 @@ def ps(value_ns):
 
 
 class Run:
-    def __init__(self, run, build):
+    def __init__(self, run, build, signoff=None):
         self.run = run
         self.views = os.path.join(build, "views", run)
-        self.signoff = os.path.join(build, "signoff", f"dulcimer_sic-{run}")
+        self.signoff = os.path.join(build, "signoff", signoff or f"dulcimer_sic-{run}")
         self.results = os.path.join(build, "flow", "results", "asap7", "dulcimer_sic", run)
         self.report = json.loads(read(os.path.join(self.signoff, "report.json")))
         self.figures = self.report.get("figures", {})
@@ -783,10 +784,17 @@ def main():
             sys.exit(__doc__.strip().splitlines()[2])
         notes = arguments.pop(position + 1)
         arguments.remove("--notes")
+    signoff = None
+    if "--signoff" in arguments:
+        position = arguments.index("--signoff")
+        if position + 1 >= len(arguments):
+            sys.exit(__doc__.strip().splitlines()[2])
+        signoff = arguments.pop(position + 1)
+        arguments.remove("--signoff")
     arguments = [argument for argument in arguments if argument != "--print"]
     if len(arguments) not in (1, 2) or arguments[0].startswith("-"):
         sys.exit(__doc__.strip().splitlines()[2])
-    run = Run(arguments[0], arguments[1] if len(arguments) == 2 else "build")
+    run = Run(arguments[0], arguments[1] if len(arguments) == 2 else "build", signoff)
 
     made, files = blocks(run)
     if show:
