@@ -479,7 +479,9 @@ side by side at seven threads each, 13:54 to 14:51::
     signoff run signoff/dulcimer_sic.toml -D variant=r16e2 --release -j 7
     SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The first compared r16e2 with its own record (21 of 21), the second with run r16's (19 of 19). So r16e2 is released as release 1.2,
+The first compared r16e2 with its own record (21 of 21), the second with run r16's (19 of 19). Excerpts: the stage's report
+``r16e2_eco_report.txt`` and the first release run's console output ``r16e2_release_signoff.txt``; the picture of the three nets,
+``images/r16e2_eco.png``, is in the README. So r16e2 is released as release 1.2,
 with the reason given in the README: the spares and this stage are there for such a late fix, and the variant passes every item.
 
 Rehearsal figures, as issue 19 asks for them: 3 nets re-routed (the buffered net, the buffer's output and the group's tie net),

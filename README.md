@@ -9,6 +9,10 @@ Cell lists, windows and thresholds come in over a daisy-chained register ring. T
 
 Routed layout of run r16, release 1.2's base; the ECO of release 1.2 (r16e2) changes three nets near the west edge at y of about 110 um and is not visible at this scale (signal and clock wires, supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
+![release 1.2's ECO in r16e2](runs/images/r16e2_eco.png)
+
+Release 1.2's metal-only ECO (variant r16e2), 0 to 60 um by 100 to 140 um, cell outlines and the three re-routed nets alone: the buffered net `u_lane_1/_00743_` (green), which comes from `u_lane_1` at the east down and along y of about 111 um to the spare group `spare_c00_r10` on the west edge, the spare buffer's output (yellow) to `u_ingest/port_last`'s scan-in, and the group's tie net (cyan). Made by `make image FLOW_VARIANT=r16e2 IMAGE=runs/images/r16e2_eco.png IMAGE_AREA="0 100 60 140" IMAGE_NETS="u_lane_1/_00743_ eco_spare_c00_r10_buf_1 spare_c00_r10_hi" IMAGE_WIDTH=1200`.
+
 **Release 1.2 is variant r16e2: run r16's build with one metal-only ECO, signed off (`SIGNOFF PASS dulcimer_sic_eco-r16e2: 30 passed` in its release run).** Release 1.2 keeps release 1.1's RTL, function, outline, pins, frequency and power goal, and adds what a chip integration needs for late changes:
 146 groups of spare cells in the base layers (1,752 cells, `flow/scripts/spares.tcl`), a metal-only ECO stage (`make eco-metal`, `runs/eco_metal_stage.rst`),
 at least 6 ps of hold at every corner in both modes as a goal in `signoff/dulcimer_sic.toml`, and a clock check that reads sign-off's own extraction of the same database (`runs/e2_clock_check_signoff_spef.rst`).
