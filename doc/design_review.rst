@@ -250,7 +250,8 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
      - failing once on a missing and once on a stale extraction, then r12 and r14 read on sign-off's extraction
        (``runs/e2_clock_check_signoff_spef.rst``); run r15's clock check on sign-off's extraction, run by hand in ``func`` (it
        fails on skew, ``runs/r15_clean_run.rst``); run r16's, after sign-off inside ``make signoff`` (it passes, 378.6 ps of insertion and 76.3 ps of skew at SS,
-       ``runs/r16_clean_run.rst``)
+       ``runs/r16_clean_run.rst``); release 1.2's r16e2, on the extraction of its ECO configuration's sign-off run (the same
+       figures, ``runs/eco_metal_stage.rst``)
    * - E3
      - incremental routing of one spare buffer re-routed every net, and extraction in the editing session dropped the router's
        patches
@@ -276,4 +277,4 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
      - ``check-spares`` fails on r14 (no spares), on a used and on a removed group (``runs/spare_cover_check.rst``); on r15's
        final database it fails on one hold buffer in the south-west corner, 20.7 um from a spare flop, which the lattice
        from the core's edge mends (``runs/r15_clean_run.rst``); on r15e1 it lists the three used groups and no cell that
-       lost cover to them; on r16's final database it passes (19.55 um worst, ``buf``); on r16e1 it fails, as the rule must on a variant, on one hold buffer that lost its buffer cover to the used spare (20.4 um), and lists the used group (``runs/eco_metal_stage.rst``)
+       lost cover to them; on r16's final database it passes (19.55 um worst, ``buf``); on r16e1 and on release 1.2's r16e2 it fails, as the rule must on a variant, on one hold buffer that lost its buffer cover to the used spare (20.4 um), and lists the used group (``runs/eco_metal_stage.rst``)
