@@ -80,7 +80,7 @@ Figures come from release 1.2: variant r16e2 (the metal-only ECO on run r16's bu
 | power at the signed-off period | figure | 94.87 mW at TT: SRAMs 54.57 mW (6.82 mW each, estimate), standard cells 40.30 mW (clock network 9.75, registers 12.03, combinational 18.53), leakage 1.36 mW | `signoff run`, r16e2 |
 | standard-cell power, goal since release 1.1 | at most 41.8 mW at TT | 40.30 mW (release 1.1, r14: 39.51 mW; release 1.0, r12: 49.21 mW) | `signoff run`, r16e2 |
 | `make signoff`, whole build | figure | 4 h 6 min at ten threads (r14: 3 h 17 min); the ECO stage 31.1 min at four threads | runs r16 and r16e2 |
-| CI | aim 20 min | 795 s for the last landing (stop 21); `.ci/run` in a fresh clone of `f72e6ac` with an empty build folder and home passed 6 of 6 steps in 1,006 s at two and three threads and nice 19, beside run r16's detailed route | CI report and a local run |
+| CI | aim 20 min | 795 s for the last landing (stop 21); `.ci/run` in a fresh clone of `0618a29` with an empty build folder, an empty home and a bare environment (`env -i` with only `PATH` and `FLOW_HOME`) passed 6 of 6 steps in 475 s at six and eight threads, alone on the machine | CI report and a local run |
 
 ## Releases 1.0, 1.1 and 1.2
 
