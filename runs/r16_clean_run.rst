@@ -100,7 +100,22 @@ hold buffers in the block                              3,983                   -
 
 The latest register is a spare flop, ``spare_c23_r05_dff_1``, and the latest function register ``u_peak/tap_gain_i[36]`` at SS;
 the earliest is ``u_lane_3/product_sum_q[121]`` at 302.3 ps. Against r15 the split buffer's leaves no longer set the tail.
-The block holds 3,983 hold buffers (r15: 2,620; r14: 2,041).
+The block holds 3,983 hold buffers (r15: 2,620; r14: 2,041), 3,929 of them BUFx2 RVT. Where they sit, counted on r16e2's final
+database (the ECO adds none) by the last part of the name (``hold<N>``) and the cell's centre:
+
+=====================================================  ======
+region                                                 buffers
+=====================================================  ======
+SRAM row (y below 85 um), west of pair 0 (x < 44.3)    1,100
+SRAM row, channel of pair 0 / 1 / 2 / 3                420 / 112 / 1,059 / 53
+SRAM row, east of pair 3                               12
+above the SRAM row, x < 70 / 70 to 139 / 139 to 210    249 / 421 / 356
+above the SRAM row, x from 210 um                      201
+=====================================================  ======
+
+By the module in their names: 1,131 in ``u_ram`` (the SRAM inputs' 50 ps of hold), 335 in ``u_ingest``, 257 in ``u_lane_2``,
+92 in ``u_seq``, 76, 61 and 2 in lanes 0, 1 and 3, 64 in ``u_prs_gen``, and 1,961 on nets of the top level, which the flat netlist
+names without a module. The channel counts are the clock check's own (``check-clock``).
 
 The hold goal and the rehearsal
 -------------------------------
