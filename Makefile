@@ -88,6 +88,37 @@ check-clock:
 	done; \
 	exit $$status
 
+# Hold gap of the tree and global-routing databases against sign-off's extraction of the final
+# database, in sign-off's modes and in the flow's own, one corner a session
+HOLD_GAP_DIR = build/hold_gap/$(FLOW_VARIANT)
+HOLD_GAP_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 flow/scripts/hold_gap.tcl
+
+.PHONY: hold-gap
+hold-gap:
+	mkdir -p $(HOLD_GAP_DIR)
+	@for corner in WC:SS BC:FF; do \
+	  c=$${corner%:*}; \
+	  for mode in func shift; do \
+	    CORNER=$$c MODE=$$mode PARASITICS=spef ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(SIGNOFF_PARASITICS)/$${corner#*:}.spef \
+	      DUMP_FILE=$(HOLD_GAP_DIR)/final_$${c}_$$mode.tsv $(HOLD_GAP_RUN) > $(HOLD_GAP_DIR)/final_$${c}_$$mode.log 2>&1 \
+	      || { tail -n 3 $(HOLD_GAP_DIR)/final_$${c}_$$mode.log; exit 1; }; \
+	  done; \
+	  for mode in func shift flow; do \
+	    CORNER=$$c MODE=$$mode PARASITICS=placement ODB_FILE=$(RESULTS)/4_cts.odb \
+	      DUMP_FILE=$(HOLD_GAP_DIR)/cts_$${c}_$$mode.tsv $(HOLD_GAP_RUN) > $(HOLD_GAP_DIR)/cts_$${c}_$$mode.log 2>&1 \
+	      || { tail -n 3 $(HOLD_GAP_DIR)/cts_$${c}_$$mode.log; exit 1; }; \
+	    CORNER=$$c MODE=$$mode PARASITICS=global_routing ODB_FILE=$(RESULTS)/5_1_grt.odb GUIDE_FILE=$(RESULTS)/route.guide \
+	      DUMP_FILE=$(HOLD_GAP_DIR)/grt_$${c}_$$mode.tsv $(HOLD_GAP_RUN) > $(HOLD_GAP_DIR)/grt_$${c}_$$mode.log 2>&1 \
+	      || { tail -n 3 $(HOLD_GAP_DIR)/grt_$${c}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/scripts/hold_gap.py --dumps $(HOLD_GAP_DIR) --report $(SIGNOFF_OUT)/report.json --logs $(LOGS) --out $(HOLD_GAP_DIR)/tables.rst
+
+# The route stage's hold stop alone, on the variant's global-routing database or on GRT_HOLD_ODB
+.PHONY: grt-hold-check
+grt-hold-check:
+	GRT_HOLD_ODB=$${GRT_HOLD_ODB:-$(RESULTS)/5_1_grt.odb} $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_hold_check.tcl RUN_LOG_NAME_STEM=grt_hold_check
+
 # Scan shift through every chain of the final netlist
 scan-flush:
 	tb/run_scan_flush.sh $(RESULTS)/6_final.v build/scanflush/$(FLOW_VARIANT).log

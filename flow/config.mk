@@ -104,10 +104,13 @@ export SETUP_SLACK_MARGIN = 10
 # repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-# Hold is repaired to 14 ps so that sign-off reads at least 6 ps everywhere. Run r14, repaired to
-# 10 ps, read +3.0 ps at FF. On r14's placement with the spares, 14 ps took 2,813 hold buffers
-# through global routing against 2,046 at 10 ps (trials t37 and t38).
-export HOLD_SLACK_MARGIN = 14
+# Hold margins are clock-pin uncertainty in the flow's mode, by capturing register and stage
+# (flow/sdc/hold_margins.tcl), so the repair itself takes none. Run r16 repaired to 14 ps on top of
+# 14 ps of uncertainty at the port registers and SRAMs and took 3,983 hold buffers.
+export HOLD_SLACK_MARGIN = 0
+# Delay cells that only hold repair may use (flow/scripts/hold_cells.tcl); the dont-use list
+# bars them everywhere else.
+export HOLD_REPAIR_CELLS ?=
 
 # Reports
 # The stock metrics take several minutes a stage at this size. Our hooks print the slack,
@@ -133,6 +136,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
+# The route stage's hold margins go on before its repair, and the run stops after it if any hold
+# endpoint is left below its margin.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_post.tcl
 export PLACE_DENSITY = 0.60
 
 # Routed-database ECO

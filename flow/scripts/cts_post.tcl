@@ -52,8 +52,9 @@ puts "cts_post: SRAM clock arrivals before repair"
 clock_report_srams $block clk
 
 # Timing repair at both corners
+source [file join [file dirname [info script]] hold_cells.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_split repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect

@@ -97,7 +97,9 @@ proc eco_summary {title} {
 }
 
 # Parasitics of the routed database, each corner
+# Hold is judged here as sign-off judges it, and the ECO's own target carries the margin.
 set ::clock_tree_built 1
+set ::env(FLOW_HOLD_STAGE) routed
 source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 

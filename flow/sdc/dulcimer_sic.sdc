@@ -25,33 +25,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# SRAM captures in the flow's own mode
-# The SRAM needs 50 ps of hold at every corner, and its inputs bind at FF only. The flow repairs
-# hold on estimated wires, with one set of parasitics for both corners, to 10 ps of margin; the
-# routed block then read as little as +3.1 ps at FF at sign-off on SRAM inputs in run r11, and
-# -0.4 ps on two inputs of u_sram_b3 in trial t14. So the flow's own mode gives the SRAMs' clock
-# pins 6 ps more hold uncertainty than the other clock pins. A pin's own uncertainty replaces the
-# clock's, so setup is set again at the clock's 30 ps. Sign-off's modes do not read this.
+# Hold margins in the flow's own mode
 if {$sdc_mode eq "flow"} {
-  set sram_clock_pins [get_pins -quiet u_ram/u_sram_*/u_mem/clk]
-  if {[llength $sram_clock_pins] != 8} {
-    error "dulcimer_sic.sdc: [llength $sram_clock_pins] SRAM clock pins found, not 8"
-  }
-  set_clock_uncertainty -setup 30 $sram_clock_pins
-  set_clock_uncertainty -hold 14 $sram_clock_pins
-
-  # The registers that capture from the input ports get the same 14 ps. Run r13's routed block read
-  # -0.08 ps of hold at FF on grid_tdata[126] at sign-off after the flow's repair to 10 ps, and
-  # run r12 +1.4 ps on scan_in[0]. After global routing, trial t33 read +14.4 ps of ingest hold at FF
-  # with this against +8.3 ps without it (t32), and +17.4 against +22.1 ps of ingest setup at SS.
-  set port_registers [get_fanout -from [get_ports {grid_tdata[*] grid_tvalid grid_tlast res_tready scan_in[*]}] \
-    -endpoints_only -only_cells -flat]
-  set port_clock_pins [get_pins -quiet -of_objects $port_registers -filter "is_register_clock"]
-  if {[llength $port_clock_pins] < 203} {
-    error "dulcimer_sic.sdc: [llength $port_clock_pins] port register clock pins found, not at least 203"
-  }
-  set_clock_uncertainty -setup 30 $port_clock_pins
-  set_clock_uncertainty -hold 14 $port_clock_pins
+  source [file join [file dirname [info script]] hold_margins.tcl]
 }
 
 # Scan enable

@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+"""Hold gap between the flow's estimates and sign-off's extraction, by capturing register."""
+
+import argparse
+import json
+import re
+import statistics
+import sys
+from pathlib import Path
+
+STAGES = {"cts": "tree (4_cts, placement estimate)", "grt": "global routing (5_1_grt, global-routing estimate)"}
+CORNERS = {"WC": "SS", "BC": "FF"}
+MODES = ("func", "shift")
+CLASSES = (
+    ("ingest", "ingest port registers"),
+    ("ready", "res_tready registers"),
+    ("sram", "SRAMs"),
+    ("register", "other registers"),
+)
+GOAL_PS = 6.0
+
+# Endpoints this close to the goal at sign-off, for the near-critical column beside the margin
+NEAR_PS = 30.0
+
+# Endpoints that may stand in one dump and not in the other, by pattern, with the reason.
+# Hold buffers are not endpoints, so the stages and sign-off should time the same pins.
+TOLERATED = {}
+
+
+class GapError(Exception):
+    pass
+
+
+def read_dump(path):
+    if not path.is_file():
+        raise GapError(f"missing dump {path}")
+    rows = {}
+    with path.open() as handle:
+        header = None
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if header[:4] != ["endpoint", "instance", "slack_ps", "class"]:
+                    raise GapError(f"{path}: header not understood: {line.strip()}")
+                continue
+            if len(fields) != len(header):
+                raise GapError(f"{path} line {number}: {len(fields)} fields, not {len(header)}")
+            row = dict(zip(header, fields))
+            try:
+                row["slack_ps"] = float(row["slack_ps"])
+            except ValueError:
+                raise GapError(f"{path} line {number}: slack '{row['slack_ps']}' is not a number")
+            if row["endpoint"] in rows:
+                raise GapError(f"{path} line {number}: endpoint {row['endpoint']} twice")
+            rows[row["endpoint"]] = row
+    if not rows:
+        raise GapError(f"{path} holds no endpoint")
+    return rows
+
+
+def tolerated(name):
+    return any(re.fullmatch(pattern, name) for pattern in TOLERATED)
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    index = min(len(ordered) - 1, max(0, round(fraction * (len(ordered) - 1))))
+    return ordered[index]
+
+
+def join(stage_rows, signoff_rows, label):
+    only_stage = sorted(set(stage_rows) - set(signoff_rows))
+    only_signoff = sorted(set(signoff_rows) - set(stage_rows))
+    strays = [name for name in only_stage + only_signoff if not tolerated(name)]
+    if strays:
+        raise GapError(f"{label}: {len(only_stage)} endpoints only in the stage's dump, {len(only_signoff)} only in "
+                       f"sign-off's (first: {', '.join(strays[:5])})")
+    joined = []
+    for name, reference in signoff_rows.items():
+        if name not in stage_rows:
+            continue
+        stage = stage_rows[name]
+        joined.append({
+            "endpoint": name,
+            "instance": reference["instance"],
+            "class": reference["class"],
+            "stage": stage["slack_ps"],
+            "signoff": reference["slack_ps"],
+            "difference": stage["slack_ps"] - reference["slack_ps"],
+            "hop_from": reference.get("hop_from", ""),
+            "hop_um": reference.get("hop_um", ""),
+            "hop_wire_um": reference.get("hop_wire_um", ""),
+        })
+    return joined, len(only_stage) + len(only_signoff)
+
+
+def by_register(joined):
+    """Each capturing instance takes the larger difference of its pins; output ports stay apart."""
+    worst = {}
+    for row in joined:
+        key = row["endpoint"] if row["class"] == "output" else row["instance"]
+        if key not in worst or row["difference"] > worst[key]["difference"]:
+            worst[key] = row
+    return list(worst.values())
+
+
+def table(headers, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def literal(name):
+    return f"``{name}``"
+
+
+def summary_row(label, groups):
+    values = [row["difference"] for row in groups]
+    worst = max(groups, key=lambda row: row["difference"])
+    return [label, len(values), f"{statistics.median(values):+.2f}", f"{percentile(values, 0.99):+.2f}",
+            f"{worst['difference']:+.2f}", literal(worst["endpoint"])]
+
+
+def flow_log_figures(logs):
+    cts_log = logs / "4_1_cts.log"
+    grt_log = logs / "5_1_grt.log"
+    for path in (cts_log, grt_log):
+        if not path.is_file():
+            raise GapError(f"missing flow log {path}")
+    found = re.findall(r"^worst slack min (\S+)$", cts_log.read_text(), re.M)
+    if not found:
+        raise GapError(f"{cts_log}: no 'worst slack min' line")
+    cts = float(found[-1])
+
+    # The global-routing stage prints no worst-slack line, so its figure is the last row of its
+    # hold repair, which reports the worst hold slack that the repair left.
+    text = grt_log.read_text()
+    start = text.rfind("Iteration | Resized | Buffers | Cloned Gates")
+    if start < 0:
+        raise GapError(f"{grt_log}: no hold repair table")
+    final = re.search(r"^\s+final \|[^|]*\|[^|]*\|[^|]*\|[^|]*\|\s*(\S+)\s*\|[^|]*\|\s*(\S+)", text[start:], re.M)
+    if not final:
+        raise GapError(f"{grt_log}: hold repair table has no final row")
+    return {"cts": (cts, "worst slack min"), "grt": (float(final.group(1)), f"hold repair, final row at {final.group(2)}")}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dumps", type=Path, required=True, help="folder of hold_gap.tcl dumps")
+    parser.add_argument("--report", type=Path, required=True, help="sign-off's report.json of the run")
+    parser.add_argument("--logs", type=Path, required=True, help="the run's flow logs")
+    parser.add_argument("--out", type=Path, help="reStructuredText tables (default: standard output)")
+    args = parser.parse_args()
+
+    out = []
+    report = json.loads(args.report.read_text()) if args.report.is_file() else None
+    if report is None:
+        raise GapError(f"missing sign-off report {args.report}")
+    figures = report.get("figures", {})
+
+    # Sign-off's extraction against sign-off's own figures
+    signoff = {}
+    check_rows = []
+    for corner, process in CORNERS.items():
+        for mode in MODES:
+            rows = read_dump(args.dumps / f"final_{corner}_{mode}.tsv")
+            signoff[corner, mode] = rows
+            key = f"hold_slack_{mode}_{process}_ns"
+            if key not in figures:
+                raise GapError(f"sign-off report has no figure {key}")
+            figure = figures[key]
+            figure = figure.get("value") if isinstance(figure, dict) else figure
+            expected = float(figure) * 1000.0
+            worst = min(rows.values(), key=lambda row: row["slack_ps"])
+            if abs(worst["slack_ps"] - expected) > 0.01:
+                raise GapError(f"{process} {mode}: worst hold {worst['slack_ps']:+.3f} ps on sign-off's extraction, "
+                               f"sign-off reports {expected:+.3f} ps")
+            check_rows.append([process, mode, f"{expected:+.3f}", f"{worst['slack_ps']:+.3f}", literal(worst["endpoint"])])
+    out.append("Worst hold on sign-off's extraction against sign-off's report")
+    out.append("")
+    out.append(table(["corner", "mode", "sign-off (ps)", "hold_gap.tcl (ps)", "endpoint"], check_rows))
+    out.append("")
+
+    # Flow's own mode against the flow's logs
+    logged = flow_log_figures(args.logs)
+    flow_rows = []
+    for stage in STAGES:
+        worst = None
+        for corner in CORNERS:
+            rows = read_dump(args.dumps / f"{stage}_{corner}_flow.tsv")
+            candidate = min(rows.values(), key=lambda row: row["slack_ps"])
+            if worst is None or candidate["slack_ps"] < worst[0]["slack_ps"]:
+                worst = (candidate, CORNERS[corner])
+        figure, source = logged[stage]
+        flow_rows.append([stage, f"{figure:+.3f}", source, f"{worst[0]['slack_ps']:+.3f}", worst[1],
+                          literal(worst[0]["endpoint"]), f"{worst[0]['slack_ps'] - figure:+.3f}"])
+    out.append("Worst hold in the flow's own mode against the flow's log")
+    out.append("")
+    out.append(table(["stage", "log (ps)", "log line", "hold_gap.tcl (ps)", "corner", "endpoint", "difference (ps)"],
+                     flow_rows))
+    out.append("")
+
+    # Differences by stage, corner and mode
+    margins = {}
+    mismatches = []
+    for stage, stage_label in STAGES.items():
+        everything = []
+        for corner, process in CORNERS.items():
+            for mode in MODES:
+                label = f"{stage} {process} {mode}"
+                joined, missing = join(read_dump(args.dumps / f"{stage}_{corner}_{mode}.tsv"), signoff[corner, mode],
+                                       label)
+                mismatches.append([stage, process, mode, len(joined), missing])
+                for row in joined:
+                    row["corner"] = process
+                    row["mode"] = mode
+                everything.extend(joined)
+                groups = by_register(joined)
+                rows = []
+                for name, class_label in CLASSES:
+                    members = [row for row in groups if row["class"] == name]
+                    if not members:
+                        raise GapError(f"{label}: no endpoint of class {name}")
+                    rows.append(summary_row(class_label, members))
+                pins = [row for row in joined if row["class"] == "sram"]
+                rows.append(summary_row("SRAM input pins", pins))
+                outputs = [row for row in groups if row["class"] == "output"]
+                if not outputs:
+                    raise GapError(f"{label}: no output port")
+                rows.append(summary_row("output ports", outputs))
+                out.append(f"{stage_label}, {process}, {mode}: stage slack minus sign-off slack (ps)")
+                out.append("")
+                out.append(table(["class", "count", "median", "99th pct", "worst", "worst endpoint"], rows))
+                out.append("")
+
+        margin_rows = []
+        for name, class_label in CLASSES:
+            members = [row for row in everything if row["class"] == name]
+            worst = max(members, key=lambda row: row["difference"])
+            at = {process: max(row["difference"] for row in members if row["corner"] == process)
+                  for process in CORNERS.values()}
+            margins[stage, name] = worst["difference"] + GOAL_PS
+            near = [row for row in members if row["signoff"] < NEAR_PS]
+            near_worst = max(near, key=lambda row: row["difference"]) if near else None
+            near_text = (f"{near_worst['difference']:+.2f} ({len(near)}, {literal(near_worst['endpoint'])})"
+                         if near_worst else "none")
+            margin_rows.append([class_label, f"{at['FF']:+.2f}", f"{at['SS']:+.2f}", f"{worst['difference']:+.2f}",
+                                f"{worst['difference'] + GOAL_PS:.2f}",
+                                f"{literal(worst['endpoint'])} ({worst['corner']}, {worst['mode']})", near_text])
+        out.append(f"{stage_label}: margin per class, worst difference over both corners and modes plus the "
+                   f"{GOAL_PS:.0f} ps goal (ps)")
+        out.append("")
+        out.append(table(["class", "worst at FF", "worst at SS", "worst", "margin", "worst endpoint",
+                          f"worst below {NEAR_PS:.0f} ps at sign-off (entries)"], margin_rows))
+        out.append("")
+
+        per_endpoint = {}
+        for row in everything:
+            if row["class"] == "output":
+                continue
+            if row["endpoint"] not in per_endpoint or row["difference"] > per_endpoint[row["endpoint"]]["difference"]:
+                per_endpoint[row["endpoint"]] = row
+        top = sorted(per_endpoint.values(), key=lambda row: row["difference"], reverse=True)[:5]
+        top_rows = []
+        for row in top:
+            hop = ""
+            if row["endpoint"].endswith("/SI") and row["hop_from"]:
+                hop = f"{row['hop_wire_um'] or row['hop_um']} um from {literal(row['hop_from'])}"
+            top_rows.append([literal(row["endpoint"]), row["corner"], row["mode"], f"{row['difference']:+.2f}",
+                             f"{row['stage']:+.2f}", f"{row['signoff']:+.2f}", hop])
+        out.append(f"{stage_label}: five worst differences (ps)")
+        out.append("")
+        out.append(table(["endpoint", "corner", "mode", "difference", "stage", "sign-off", "scan hop (routed)"],
+                         top_rows))
+        out.append("")
+
+    out.append("Endpoints joined, and endpoints in one dump only")
+    out.append("")
+    out.append(table(["stage", "corner", "mode", "joined", "in one dump only"], mismatches))
+    out.append("")
+
+    text = "\n".join(out)
+    if args.out:
+        args.out.write_text(text)
+    else:
+        print(text)
+    for (stage, name), margin in margins.items():
+        print(f"margin {stage} {name} {margin:.2f} ps", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except GapError as error:
+        print(f"hold_gap.py: {error}", file=sys.stderr)
+        sys.exit(1)
