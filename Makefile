@@ -54,6 +54,11 @@ synth-timing:
 scan-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_check.tcl RUN_LOG_NAME_STEM=scan_check
 
+# Chains of ODB_FILE taken apart and stitched again into ODB_OUT, for trials on saved placements
+.PHONY: scan-restitch
+scan-restitch:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_restitch.tcl RUN_LOG_NAME_STEM=scan_restitch
+
 # Floorplan, pin, macro, layer and scan targets
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

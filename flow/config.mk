@@ -42,6 +42,10 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_post.tcl
+# Longest hop (um, cell centre to cell centre) between two chained flops; the stitcher stops on a
+# longer one. Run r16's 77 um bare hop into u_ingest/port_last's scan-in missed the hold goal.
+# Port hops are reported and not capped.
+export SCAN_HOP_LIMIT = 40
 
 # Spare cells
 # Groups sit on a staggered grid of SPARE_PITCH (um) where at least SPARE_KEEP_CELLS cells lie

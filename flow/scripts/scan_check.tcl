@@ -61,14 +61,17 @@ dict for {inst clock} $domain {
 }
 
 # Trace from each scan input to its scan output
+set hop_limit [::scan::hop_limit]
 set visited [dict create]
 set lengths {}
+set hop_lines {}
 for {set index 0} {$index < 8} {incr index} {
   set expected_clock [expr {$index < 7 ? "clk" : "ring_clk"}]
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set last ""
+  set chain_flops {}
   while {$net ne "NULL"} {
     set sinks [::scan::sinks_of $net]
     set scan_inputs {}
@@ -103,6 +106,7 @@ for {set index 0} {$index < 8} {incr index} {
       }
     }
     set last $inst
+    lappend chain_flops $inst
     incr length
     set net [[$inst findITerm QN] getNet]
   }
@@ -114,7 +118,29 @@ for {set index 0} {$index < 8} {incr index} {
   }
   lappend lengths $length
   puts [format "chain %d  %-8s  %6d flops" $index $expected_clock $length]
+
+  # Hops
+  if {$length == 0} {
+    continue
+  }
+  set hops [::scan::hop_summary $chain_flops]
+  set longest [dict get $hops longest]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  lappend hop_lines [format "%5d  %11.1f  %7d  %7d  %11.1f  %12.1f  %s -> %s" $index $longest \
+    [dict get $hops over_20] [dict get $hops over_40] [::scan::port_hop $bterm [lindex $chain_flops 0]] \
+    [expr {$scan_out eq "NULL" ? 0.0 : [::scan::port_hop $scan_out [lindex $chain_flops end]]}] \
+    [[dict get $hops from] getName] [[dict get $hops to] getName]]
+  if {$longest > $hop_limit} {
+    lappend failures [format "chain %d: hop of %.1f um from %s to %s is over SCAN_HOP_LIMIT (%s um)" \
+      $index $longest [[dict get $hops from] getName] [[dict get $hops to] getName] $hop_limit]
+  }
 }
+
+# Hops are Manhattan between cell centres, in um, and the port hops are not capped.
+puts ""
+puts "chain  longest hop  over 20  over 40  scan_in hop  scan_out hop  longest hop between"
+puts [join $hop_lines \n]
+puts ""
 
 # Coverage and balance
 set missing [expr {[dict size $domain] - [dict size $visited]}]
@@ -133,4 +159,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   utl::error FLW 930 "scan_check: [llength $failures] failures in $odb_file"
 }
-puts "scan_check: 8 chains, [dict size $domain] flops, clk chains within $spread flops, PASS"
+puts "scan_check: 8 chains, [dict size $domain] flops, clk chains within $spread flops, no hop over $hop_limit um, PASS"

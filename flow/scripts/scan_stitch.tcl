@@ -2,12 +2,15 @@
 
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk, so no chain crosses clocks. Inside a
 # chain, the flops of one clock-gate group (the flops behind one clock gate, or the ungated ones)
-# follow each other: a step between two groups crosses two branches of the tree, whose arrivals
-# differ, and every such step needs hold buffers. Run r04, stitched by location alone, crossed
-# branches at most steps and took 8,613 hold buffers, mostly on scan-in pins. A flop whose
-# output feeds only the next flop of a shift register (a synchronizer above all) keeps that flop
-# as its successor in the chain, so a synchronizer stage never feeds anything but its next stage.
-# No chain ends on a flop that captures another clock domain.
+# follow each other where they lie together: a step between two groups crosses two branches of
+# the tree, whose arrivals differ, and every such step needs hold buffers. Run r04, stitched by
+# location alone, crossed branches at most steps and took 8,613 hold buffers, mostly on scan-in
+# pins. No hop between two chained flops may exceed SCAN_HOP_LIMIT (um, cell centre to cell
+# centre), because the placement estimate of a long bare wire strays furthest from sign-off's
+# extraction and no later repair step delays such a wire. A flop whose output feeds only the next flop of a
+# shift register (a synchronizer above all) keeps that flop as its successor in the chain, so a
+# synchronizer stage never feeds anything but its next stage. No chain ends on a flop that
+# captures another clock domain.
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_util.tcl]
@@ -46,6 +49,8 @@ set captures_foreign [::scan::foreign_captures $domain]
 # Shift-register links
 # F links to G when every load of F is G's D pin, or a gate whose only load is G's D pin, and
 # both hang from the same clock gate.
+set hop_limit [::scan::hop_limit]
+set links_cut 0
 set successor [dict create]
 set predecessor [dict create]
 foreach inst $flops {
@@ -106,6 +111,13 @@ foreach inst $flops {
   if {[::scan::clock_group $next] ne [::scan::clock_group $inst]} {
     continue
   }
+  # A link longer than the hop limit is cut unless its first flop captures another domain,
+  # because only that flop must shift into its functional successor.
+  if {![dict exists $captures_foreign $inst]
+      && [::scan::distance [::scan::center $inst] [::scan::center $next]] > $hop_limit} {
+    incr links_cut
+    continue
+  }
   dict set successor $inst $next
   dict set predecessor $next $inst
 }
@@ -153,77 +165,392 @@ foreach inst [concat $heads $flops] {
   lappend segments $segment
 }
 
-# Order of a group of segments
-# The route runs down the western half in rows of bands and back up the eastern half,
-# so a chain starts and ends near the north edge, where its scan ports are.
-proc ::scan::route {group band} {
-  set by_x [lsort -integer -index 1 $group]
-  set total 0
-  foreach segment $by_x {
-    incr total [llength [lindex $segment 3]]
-  }
-  set west {}
-  set east {}
-  set count 0
-  foreach segment $by_x {
-    if {$count < $total / 2} {
-      lappend west $segment
-    } else {
-      lappend east $segment
-    }
-    incr count [llength [lindex $segment 3]]
-  }
-
-  set ordered {}
-  foreach {half downward} [list $west 1 $east 0] {
-    set bands [dict create]
-    foreach segment $half {
-      dict lappend bands [expr {[lindex $segment 2] / $band}] $segment
-    }
-    set band_keys [lsort -integer [dict keys $bands]]
-    if {$downward} {
-      set band_keys [lreverse $band_keys]
-    }
-    set eastward 1
-    foreach key $band_keys {
-      set row [lsort -integer -index 1 [dict get $bands $key]]
-      if {!$eastward} {
-        set row [lreverse $row]
-      }
-      lappend ordered {*}$row
-      set eastward [expr {!$eastward}]
-    }
-  }
-  return $ordered
+# Place of every flop
+foreach inst $flops {
+  set ::scan::xy($inst) [::scan::center $inst]
 }
 
-# Order of a group of segments, one clock-gate group after another
-# The location route gives each segment a place; each clock-gate group takes the mean place of
-# its segments, and its segments follow each other in their own order along the route. A
-# segment belongs to the group of its first flop.
-proc ::scan::route_grouped {group band} {
-  set ordered [route $group $band]
-  set members [dict create]
-  set place 0
-  foreach segment $ordered {
-    dict lappend members [clock_group [lindex [lindex $segment 3] 0]] [list $place $segment]
-    incr place
+proc ::scan::head {segment} {
+  return $::scan::xy([lindex $segment 3 0])
+}
+
+proc ::scan::tail {segment} {
+  return $::scan::xy([lindex $segment 3 end])
+}
+
+proc ::scan::root {parents_name index} {
+  upvar $parents_name parent
+  while {$parent($index) != $index} {
+    set parent($index) $parent($parent($index))
+    set index $parent($index)
   }
-  set keyed {}
-  dict for {key entries} $members {
-    set sum 0
-    foreach entry $entries {
-      incr sum [lindex $entry 0]
+  return $index
+}
+
+# Pieces of a strip
+# A piece holds segments of one clock-gate group that lie together. The ungated group spreads
+# over the whole strip, and kept whole its segments would step over the gated groups between
+# them (77 um into u_ingest/port_last in run r16), so it is cut into bands of 20 um first.
+# Each group or band then splits into clusters of segments less than 20 um apart, a cluster is
+# ordered along rows of 2 um, and the order is cut wherever a step is longer than 15 um.
+proc ::scan::pieces {segments} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {20 * $dbu}]
+  set reach [expr {20 * $dbu}]
+  set row_height [expr {2 * $dbu}]
+  set cut [expr {15 * $dbu}]
+
+  set keyed [dict create]
+  set key_group [dict create]
+  foreach segment $segments {
+    set group [clock_group [lindex $segment 3 0]]
+    set key $group
+    if {[string match port:* $group]} {
+      append key " band [expr {[lindex $segment 2] / $band}]"
     }
-    lappend keyed [list [expr {double($sum) / [llength $entries]}] $key]
+    dict lappend keyed $key $segment
+    dict set key_group $key $group
   }
+
+  set pieces {}
+  dict for {key members} $keyed {
+    # Single-linkage clusters
+    array unset parent
+    array unset cells
+    set count [llength $members]
+    for {set i 0} {$i < $count} {incr i} {
+      set parent($i) $i
+      lassign [lrange [lindex $members $i] 1 2] x y
+      lappend cells([expr {$x / $reach}],[expr {$y / $reach}]) $i
+    }
+    foreach cell [array names cells] {
+      lassign [split $cell ,] cell_x cell_y
+      foreach i $cells($cell) {
+        lassign [lrange [lindex $members $i] 1 2] x y
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set near [expr {$cell_x + $dx}],[expr {$cell_y + $dy}]
+            if {![info exists cells($near)]} {
+              continue
+            }
+            foreach j $cells($near) {
+              if {$j <= $i} {
+                continue
+              }
+              lassign [lrange [lindex $members $j] 1 2] u v
+              if {abs($x - $u) + abs($y - $v) <= $reach} {
+                set parent([root parent $i]) [root parent $j]
+              }
+            }
+          }
+        }
+      }
+    }
+    set clusters [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+      dict lappend clusters [root parent $i] [lindex $members $i]
+    }
+
+    # Rows down the western half of the cluster and back up the eastern half
+    # Both ends of a piece then lie at its north side, so a piece in a channel between two
+    # SRAMs is left where it was entered, and the channel is no dead end.
+    dict for {id cluster} $clusters {
+      set by_x [lsort -integer -index 1 $cluster]
+      set middle [expr {([llength $by_x] + 1) / 2}]
+      set ordered {}
+      foreach half [list [lrange $by_x 0 [expr {$middle - 1}]] [lrange $by_x $middle end]] direction {-decreasing -increasing} {
+        set rows [dict create]
+        foreach segment $half {
+          dict lappend rows [expr {[lindex $segment 2] / $row_height}] $segment
+        }
+        set eastward 1
+        foreach row_key [lsort -integer $direction [dict keys $rows]] {
+          set row [lsort -integer -index 1 [dict get $rows $row_key]]
+          if {!$eastward} {
+            set row [lreverse $row]
+          }
+          lappend ordered {*}$row
+          set eastward [expr {!$eastward}]
+        }
+      }
+      set piece [list [lindex $ordered 0]]
+      foreach segment [lrange $ordered 1 end] {
+        lassign [tail [lindex $piece end]] x y
+        lassign [head $segment] u v
+        if {abs($x - $u) + abs($y - $v) > $cut} {
+          lappend pieces [list [dict get $key_group $key] $piece]
+          set piece {}
+        }
+        lappend piece $segment
+      }
+      lappend pieces [list [dict get $key_group $key] $piece]
+    }
+  }
+  return $pieces
+}
+
+# Cost of the step from one oriented piece to the next
+# An oriented piece is 2 * piece + 1 when its segments run backwards. Steps are paid by length,
+# by a change of clock-gate group, and heavily by any length over 20 um.
+proc ::scan::step_cost {from to} {
+  variable end_x
+  variable end_y
+  variable start_x
+  variable start_y
+  variable piece_group
+  set length [expr {abs($end_x($from) - $start_x($to)) + abs($end_y($from) - $start_y($to))}]
+  set cost $length
+  if {$piece_group([expr {$from >> 1}]) ne $piece_group([expr {$to >> 1}])} {
+    set cost [expr {$cost + $::scan::change_cost}]
+  }
+  if {$length > $::scan::soft_length} {
+    set cost [expr {$cost + 100 * ($length - $::scan::soft_length)}]
+  }
+  return $cost
+}
+
+# Order of the pieces of a strip, from the scan_in pin
+# A greedy walk is followed by reversals of runs of pieces and moves of one to three pieces,
+# while any of them lowers the cost.
+proc ::scan::order {pieces pin} {
+  variable end_x
+  variable end_y
+  variable start_x
+  variable start_y
+  variable piece_group
+  array unset end_x
+  array unset end_y
+  array unset start_x
+  array unset start_y
+  array unset piece_group
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::scan::change_cost [expr {30 * $dbu}]
+  set ::scan::soft_length [expr {20 * $dbu}]
+
+  set count [llength $pieces]
+  for {set p 0} {$p < $count} {incr p} {
+    lassign [lindex $pieces $p] group segments
+    set piece_group($p) $group
+    lassign [head [lindex $segments 0]] start_x([expr {2 * $p}]) start_y([expr {2 * $p}])
+    lassign [tail [lindex $segments end]] end_x([expr {2 * $p}]) end_y([expr {2 * $p}])
+    lassign [head [lindex $segments end]] start_x([expr {2 * $p + 1}]) start_y([expr {2 * $p + 1}])
+    lassign [tail [lindex $segments 0]] end_x([expr {2 * $p + 1}]) end_y([expr {2 * $p + 1}])
+  }
+
+  # Greedy walk
+  lassign $pin pin_x pin_y
+  set first 0
+  set best ""
+  for {set k 0} {$k < 2 * $count} {incr k} {
+    set length [expr {abs($start_x($k) - $pin_x) + abs($start_y($k) - $pin_y)}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+      set first $k
+    }
+  }
+  set order [list $first]
+  set left [dict create]
+  for {set p 0} {$p < $count} {incr p} {
+    if {$p != $first >> 1} {
+      dict set left $p 1
+    }
+  }
+  while {[dict size $left]} {
+    set from [lindex $order end]
+    set best ""
+    foreach p [dict keys $left] {
+      foreach k [list [expr {2 * $p}] [expr {2 * $p + 1}]] {
+        set cost [step_cost $from $k]
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set next $k
+        }
+      }
+    }
+    lappend order $next
+    dict unset left [expr {$next >> 1}]
+  }
+
+  # Reversals and moves
+  for {set round 0} {$round < 20} {incr round} {
+    set changed 0
+    set size [llength $order]
+    for {set i 0} {$i < $size - 1} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+        set old 0
+        set new 0
+        set head_piece [lindex $order $i]
+        set tail_piece [lindex $order $j]
+        if {$i > 0} {
+          set before [lindex $order [expr {$i - 1}]]
+          set old [expr {$old + [step_cost $before $head_piece]}]
+          set new [expr {$new + [step_cost $before [expr {$tail_piece ^ 1}]]}]
+        }
+        if {$j < $size - 1} {
+          set after [lindex $order [expr {$j + 1}]]
+          set old [expr {$old + [step_cost $tail_piece $after]}]
+          set new [expr {$new + [step_cost [expr {$head_piece ^ 1}] $after]}]
+        }
+        if {$new < $old} {
+          set reversed {}
+          foreach k [lreverse [lrange $order $i $j]] {
+            lappend reversed [expr {$k ^ 1}]
+          }
+          set order [lreplace $order $i $j {*}$reversed]
+          set changed 1
+        }
+      }
+    }
+    foreach run_size {1 2 3} {
+      for {set i 0} {$i + $run_size <= [llength $order]} {incr i} {
+        set size [llength $order]
+        set run [lrange $order $i [expr {$i + $run_size - 1}]]
+        set rest [lreplace $order $i [expr {$i + $run_size - 1}]]
+        set before [expr {$i > 0 ? [lindex $order [expr {$i - 1}]] : ""}]
+        set after [expr {$i + $run_size < $size ? [lindex $order [expr {$i + $run_size}]] : ""}]
+        set gain 0
+        if {$before ne ""} {
+          set gain [expr {$gain + [step_cost $before [lindex $run 0]]}]
+        }
+        if {$after ne ""} {
+          set gain [expr {$gain + [step_cost [lindex $run end] $after]}]
+        }
+        if {$before ne "" && $after ne ""} {
+          set gain [expr {$gain - [step_cost $before $after]}]
+        }
+        set backwards {}
+        foreach k [lreverse $run] {
+          lappend backwards [expr {$k ^ 1}]
+        }
+        set best ""
+        for {set j 0} {$j <= [llength $rest]} {incr j} {
+          set x [expr {$j > 0 ? [lindex $rest [expr {$j - 1}]] : ""}]
+          set y [expr {$j < [llength $rest] ? [lindex $rest $j] : ""}]
+          foreach candidate [list $run $backwards] {
+            set add 0
+            if {$x ne ""} {
+              set add [expr {$add + [step_cost $x [lindex $candidate 0]]}]
+            }
+            if {$y ne ""} {
+              set add [expr {$add + [step_cost [lindex $candidate end] $y]}]
+            }
+            if {$x ne "" && $y ne ""} {
+              set add [expr {$add - [step_cost $x $y]}]
+            }
+            if {$best eq "" || $add < [lindex $best 0]} {
+              set best [list $add $j $candidate]
+            }
+          }
+        }
+        if {[lindex $best 0] < $gain} {
+          set order [linsert $rest [lindex $best 1] {*}[lindex $best 2]]
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+
   set result {}
-  foreach item [lsort -real -index 0 $keyed] {
-    foreach entry [dict get $members [lindex $item 1]] {
-      lappend result [lindex $entry 1]
+  foreach k $order {
+    set segments [lindex $pieces [expr {$k >> 1}] 1]
+    if {$k & 1} {
+      set segments [lreverse $segments]
     }
+    lappend result $segments
   }
   return $result
+}
+
+# Detours for hops over the limit
+# One to three pieces on either side of a long hop move into the gap, inside another piece if
+# need be, whose longest new hop is shortest, when that is shorter than the long hop. This
+# serves small islands that have only one neighbour within reach.
+proc ::scan::detour {pieces limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$limit * $dbu}]
+  for {set attempt 0} {$attempt < 50} {incr attempt} {
+    set long ""
+    for {set i 0} {$i < [llength $pieces] - 1} {incr i} {
+      lassign [tail [lindex $pieces $i end]] x y
+      lassign [head [lindex $pieces [expr {$i + 1}] 0]] u v
+      set length [expr {abs($x - $u) + abs($y - $v)}]
+      if {$length > $limit} {
+        set long $i
+        break
+      }
+    }
+    if {$long eq ""} {
+      return $pieces
+    }
+
+    set best ""
+    set runs {}
+    foreach size {1 2 3} {
+      lappend runs [list [expr {$long + 1}] [expr {$long + $size}]] [list [expr {$long - $size + 1}] $long]
+    }
+    foreach span $runs {
+      lassign $span first last
+      if {$first < 0 || $last >= [llength $pieces]} {
+        continue
+      }
+      set run [lrange $pieces $first $last]
+      set rest [lreplace $pieces $first $last]
+      set close 0
+      if {$first > 0 && $last < [llength $pieces] - 1} {
+        lassign [tail [lindex $pieces [expr {$first - 1}] end]] x y
+        lassign [head [lindex $pieces [expr {$last + 1}] 0]] u v
+        set close [expr {abs($x - $u) + abs($y - $v)}]
+      }
+      set inner 0
+      for {set i 0} {$i < [llength $run] - 1} {incr i} {
+        lassign [tail [lindex $run $i end]] x y
+        lassign [head [lindex $run [expr {$i + 1}] 0]] u v
+        set inner [expr {max($inner, abs($x - $u) + abs($y - $v))}]
+      }
+      set backwards {}
+      foreach piece [lreverse $run] {
+        lappend backwards [lreverse $piece]
+      }
+      foreach candidate [list $run $backwards] {
+        lassign [head [lindex $candidate 0 0]] run_x run_y
+        lassign [tail [lindex $candidate end end]] out_x out_y
+        for {set q 0} {$q < [llength $rest]} {incr q} {
+          set segments [lindex $rest $q]
+          for {set k 0} {$k < [llength $segments]} {incr k} {
+            lassign [tail [lindex $segments $k]] x y
+            set worst [expr {max($close, $inner, abs($x - $run_x) + abs($y - $run_y))}]
+            if {$k + 1 < [llength $segments]} {
+              lassign [head [lindex $segments [expr {$k + 1}]]] u v
+            } elseif {$q + 1 < [llength $rest]} {
+              lassign [head [lindex $rest [expr {$q + 1}] 0]] u v
+            } else {
+              set u $out_x
+              set v $out_y
+            }
+            set worst [expr {max($worst, abs($out_x - $u) + abs($out_y - $v))}]
+            if {$best eq "" || $worst < [lindex $best 0]} {
+              set best [list $worst $first $last $candidate $q $k]
+            }
+          }
+        }
+      }
+    }
+    lassign $best worst first last candidate q k
+    if {$worst >= $length} {
+      return $pieces
+    }
+    set rest [lreplace $pieces $first $last]
+    set segments [lindex $rest $q]
+    set split [list [lrange $segments 0 $k] {*}$candidate]
+    if {$k + 1 < [llength $segments]} {
+      lappend split [lrange $segments [expr {$k + 1}] end]
+    }
+    set pieces [lreplace $rest $q $q {*}$split]
+  }
+  return $pieces
 }
 
 # Chains
@@ -250,38 +577,89 @@ foreach segment [lsort -integer -index 1 $clk_segments] {
   incr before [llength [lindex $segment 3]]
 }
 
-set band [expr {2 * [$block getDbUnitsPerMicron]}]
+proc ::scan::pin_center {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 917 "scan_stitch: no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set chains {}
 for {set index 0} {$index < $clk_chains} {incr index} {
   if {![dict exists $strips $index]} {
     utl::error FLW 914 "scan_stitch: $clk_total clk flops are too few for $clk_chains chains"
   }
-  lappend chains [list clk [::scan::route_grouped [dict get $strips $index] $band]]
+  set pieces [::scan::order [::scan::pieces [dict get $strips $index]] [::scan::pin_center $block "scan_in\[$index\]"]]
+  lappend chains [list clk [concat {*}[::scan::detour $pieces $hop_limit]]]
 }
 if {![llength $ring_segments]} {
   utl::error FLW 915 "scan_stitch: no flop on ring_clk"
 }
-lappend chains [list ring_clk [::scan::route_grouped $ring_segments $band]]
+set pieces [::scan::order [::scan::pieces $ring_segments] [::scan::pin_center $block "scan_in\[$clk_chains\]"]]
+lappend chains [list ring_clk [concat {*}[::scan::detour $pieces $hop_limit]]]
 
 # Chain ends
-# A segment whose last flop captures another domain moves away from the end of its chain.
+# No chain ends on a flop that captures another domain. When one does, the segment whose move
+# to the end gives the shortest new hops goes there.
+proc ::scan::hop_between {from to} {
+  return [distance [tail $from] [head $to]]
+}
+
 set chain_flops {}
+set index 0
 foreach chain $chains {
   lassign $chain clock ordered
-  set last [llength $ordered]
-  while {$last > 0 && [dict exists $captures_foreign [lindex [lindex $ordered [expr {$last - 1}] 3] end]]} {
-    incr last -1
+  set count [llength $ordered]
+  if {[dict exists $captures_foreign [lindex $ordered end 3 end]]} {
+    set best ""
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set segment [lindex $ordered $i]
+      if {[dict exists $captures_foreign [lindex $segment 3 end]]} {
+        continue
+      }
+      set worst [::scan::hop_between [lindex $ordered end] $segment]
+      if {$i > 0} {
+        set worst [expr {max($worst, [::scan::hop_between [lindex $ordered [expr {$i - 1}]] [lindex $ordered [expr {$i + 1}]]])}]
+      }
+      if {$best eq "" || $worst < [lindex $best 0]} {
+        set best [list $worst $i]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 916 "scan_stitch: every segment of chain $index ends on a flop that captures another domain"
+    }
+    set i [lindex $best 1]
+    set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
   }
-  if {$last == 0} {
-    utl::error FLW 916 "scan_stitch: every segment of a $clock chain ends on a flop that captures another domain"
-  }
-  set tail [lindex $ordered [expr {$last - 1}]]
-  set ordered [concat [lreplace $ordered [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
   set flops_in_order {}
   foreach segment $ordered {
     lappend flops_in_order {*}[lindex $segment 3]
   }
   lappend chain_flops [list $clock $flops_in_order]
+  incr index
+}
+
+# Hop limit
+# Checked on every chain before any net changes. Port hops are left out, because the scan pins
+# sit together on the north edge and most strips lie far from them.
+set index 0
+foreach chain $chain_flops {
+  set over 0
+  set previous ""
+  foreach inst [lindex $chain 1] {
+    if {$previous ne "" && [::scan::distance $::scan::xy($previous) $::scan::xy($inst)] > $hop_limit} {
+      incr over
+    }
+    set previous $inst
+  }
+  if {$over} {
+    set summary [::scan::hop_summary [lindex $chain 1]]
+    utl::error FLW 921 [format "scan_stitch: chain %d has %d hops over SCAN_HOP_LIMIT (%s um), the longest %.1f um from %s to %s" \
+      $index $over $hop_limit [dict get $summary longest] [[dict get $summary from] getName] [[dict get $summary to] getName]]
+  }
+  incr index
 }
 
 # Stitching
@@ -332,9 +710,12 @@ proc ::scan::port_buffer {block bterm name from to} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report "chain  clock     length  group changes  first -> last"
+puts $report "Hops are Manhattan between cell centres, in um. Flop hops are capped at SCAN_HOP_LIMIT ($hop_limit um), port hops are not."
+puts $report ""
+puts $report "chain  clock     length  group changes  longest hop  over 20  over 40  scan_in hop  scan_out hop"
 set total_between 0
 set index 0
+set ends {}
 foreach chain $chain_flops {
   lassign $chain clock ordered
 
@@ -382,12 +763,19 @@ foreach chain $chain_flops {
     set last_group $group
   }
   incr total_between $steps_between
-  puts $report [format "%5d  %-8s  %6d  %6d  %s -> %s" $index $clock [llength $ordered] $steps_between \
-    [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+  set hops [::scan::hop_summary $ordered]
+  puts $report [format "%5d  %-8s  %6d  %13d  %11.1f  %7d  %7d  %11.1f  %12.1f" $index $clock [llength $ordered] \
+    $steps_between [dict get $hops longest] [dict get $hops over_20] [dict get $hops over_40] \
+    [::scan::port_hop $scan_in [lindex $ordered 0]] [::scan::port_hop $scan_out [lindex $ordered end]]]
+  lappend ends [format "%5d  %s -> %s  longest hop %s -> %s" $index [[lindex $ordered 0] getName] \
+    [[lindex $ordered end] getName] [[dict get $hops from] getName] [[dict get $hops to] getName]]
   incr index
 }
 puts $report ""
-puts $report "[dict size $successor] flops keep their shift-register successor, [dict size $captures_foreign] capture another domain"
+puts $report "chain  first -> last  longest hop"
+puts $report [join $ends \n]
+puts $report ""
+puts $report "[dict size $successor] flops keep their shift-register successor, $links_cut links over the hop limit cut, [dict size $captures_foreign] capture another domain"
 puts $report "$total_between steps of all chains go from one clock-gate group to another"
 close $report
 

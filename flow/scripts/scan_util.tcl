@@ -165,3 +165,58 @@ proc ::scan::foreign_captures {domain} {
   }
   return $captures
 }
+
+# Hops
+# A hop is the Manhattan distance between cell centres, in um. Port hops run from the pin
+# centre to the cell centre of the chain's first or last flop.
+proc ::scan::hop_limit {} {
+  set limit 40
+  if {[info exists ::env(SCAN_HOP_LIMIT)] && $::env(SCAN_HOP_LIMIT) ne ""} {
+    set limit $::env(SCAN_HOP_LIMIT)
+  }
+  if {![string is double -strict $limit] || $limit <= 0} {
+    utl::error FLW 922 "scan: SCAN_HOP_LIMIT '$limit' is not a length in um"
+  }
+  return $limit
+}
+
+proc ::scan::distance {from to} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  return [expr {double(abs($from_x - $to_x) + abs($from_y - $to_y)) / $dbu}]
+}
+
+proc ::scan::port_hop {bterm inst} {
+  set box [$bterm getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [distance $pin [center $inst]]
+}
+
+# Longest hop of a chain with its two flops, and the hops over 20 and over 40 um
+proc ::scan::hop_summary {flops} {
+  set longest 0.0
+  set from ""
+  set to ""
+  set over_20 0
+  set over_40 0
+  set previous ""
+  foreach inst $flops {
+    if {$previous ne ""} {
+      set length [distance [center $previous] [center $inst]]
+      if {$length > $longest} {
+        set longest $length
+        set from $previous
+        set to $inst
+      }
+      if {$length > 20} {
+        incr over_20
+      }
+      if {$length > 40} {
+        incr over_40
+      }
+    }
+    set previous $inst
+  }
+  return [dict create longest $longest from $from to $to over_20 $over_20 over_40 $over_40]
+}
