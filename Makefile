@@ -117,7 +117,7 @@ hold-gap:
 	      || { tail -n 3 $(HOLD_GAP_DIR)/grt_$${c}_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	python3 flow/scripts/hold_gap.py --dumps $(HOLD_GAP_DIR) --report $(SIGNOFF_OUT)/report.json --logs $(LOGS) --out $(HOLD_GAP_DIR)/tables.rst
+	python3 flow/scripts/hold_gap.py --dumps $(HOLD_GAP_DIR) --report $(SIGNOFF_OUT)/report.json --logs $(LOGS) --check-margins flow/sdc/hold_margins.tcl --out $(HOLD_GAP_DIR)/tables.rst
 
 # The route stage's hold stop alone, on the variant's global-routing database or on GRT_HOLD_ODB
 .PHONY: grt-hold-check

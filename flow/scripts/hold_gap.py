@@ -19,8 +19,11 @@ CLASSES = (
 )
 GOAL_PS = 6.0
 
-# Endpoints this close to the goal at sign-off, for the near-critical column beside the margin
-NEAR_PS = 30.0
+# Names in hold_margins.tcl
+FLOW_STAGES = {"cts": "tree", "grt": "route"}
+FLOW_CLASSES = {"ingest": "ingest", "ready": "result", "sram": "sram", "register": "other"}
+
+SWEEP_PS = (20.0, 30.0, 45.0, 60.0, None)
 
 # Endpoints that may stand in one dump and not in the other, by pattern, with the reason.
 # Hold buffers are not endpoints, so the stages and sign-off should time the same pins.
@@ -107,6 +110,43 @@ def by_register(joined):
     return list(worst.values())
 
 
+def long_hop(row, limit):
+    return row["endpoint"].endswith("/SI") and row["hop_um"] != "" and float(row["hop_um"]) > limit
+
+
+# Pins are filtered before the worst is taken, which is the same as each register taking the
+# worse of its D and SI among the pins that stay.
+def window_worst(members, window, hop_limit):
+    kept = [row for row in members if (window is None or row["signoff"] < window) and not long_hop(row, hop_limit)]
+    if not kept:
+        return None, 0
+    return max(kept, key=lambda row: row["difference"]), len({row["endpoint"] for row in kept})
+
+
+def flow_margins(path):
+    """Margins in hold_margins.tcl by stage and class."""
+    if not path.is_file():
+        raise GapError(f"missing {path}")
+    text = path.read_text()
+    found = {}
+    for stage, tcl_stage in FLOW_STAGES.items():
+        match = re.search(rf"^\s*{tcl_stage}\s+\{{([^}}]*)\}}", text, re.M)
+        if not match:
+            raise GapError(f"{path}: no margins for stage {tcl_stage}")
+        words = match.group(1).split()
+        if len(words) % 2:
+            raise GapError(f"{path}: stage {tcl_stage} margins not in pairs: {match.group(1)}")
+        values = dict(zip(words[::2], words[1::2]))
+        for name, tcl_name in FLOW_CLASSES.items():
+            if tcl_name not in values:
+                raise GapError(f"{path}: stage {tcl_stage} has no margin {tcl_name}")
+            try:
+                found[stage, name] = float(values[tcl_name])
+            except ValueError:
+                raise GapError(f"{path}: stage {tcl_stage} margin {tcl_name} '{values[tcl_name]}' is not a number")
+    return found
+
+
 def table(headers, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -157,6 +197,12 @@ def main():
     parser.add_argument("--report", type=Path, required=True, help="sign-off's report.json of the run")
     parser.add_argument("--logs", type=Path, required=True, help="the run's flow logs")
     parser.add_argument("--out", type=Path, help="reStructuredText tables (default: standard output)")
+    parser.add_argument("--window", type=float, default=30.0,
+                        help="take a class's margin over endpoints below this sign-off slack, ps (default 30)")
+    parser.add_argument("--hop-limit", type=float, default=40.0,
+                        help="leave out scan-ins behind a chain hop longer than this, um (default 40)")
+    parser.add_argument("--check-margins", type=Path,
+                        help="hold_margins.tcl to compare with the margins, to 0.1 ps")
     args = parser.parse_args()
 
     out = []
@@ -209,6 +255,8 @@ def main():
 
     # Differences by stage, corner and mode
     margins = {}
+    literal_margins = {}
+    sweep = {}
     mismatches = []
     for stage, stage_label in STAGES.items():
         everything = []
@@ -241,24 +289,40 @@ def main():
                 out.append("")
 
         margin_rows = []
+        window_rows = []
         for name, class_label in CLASSES:
             members = [row for row in everything if row["class"] == name]
             worst = max(members, key=lambda row: row["difference"])
             at = {process: max(row["difference"] for row in members if row["corner"] == process)
                   for process in CORNERS.values()}
-            margins[stage, name] = worst["difference"] + GOAL_PS
-            near = [row for row in members if row["signoff"] < NEAR_PS]
-            near_worst = max(near, key=lambda row: row["difference"]) if near else None
-            near_text = (f"{near_worst['difference']:+.2f} ({len(near)}, {literal(near_worst['endpoint'])})"
-                         if near_worst else "none")
+            literal_margins[stage, name] = worst["difference"] + GOAL_PS
             margin_rows.append([class_label, f"{at['FF']:+.2f}", f"{at['SS']:+.2f}", f"{worst['difference']:+.2f}",
                                 f"{worst['difference'] + GOAL_PS:.2f}",
-                                f"{literal(worst['endpoint'])} ({worst['corner']}, {worst['mode']})", near_text])
-        out.append(f"{stage_label}: margin per class, worst difference over both corners and modes plus the "
-                   f"{GOAL_PS:.0f} ps goal (ps)")
+                                f"{literal(worst['endpoint'])} ({worst['corner']}, {worst['mode']})"])
+
+            chosen, count = window_worst(members, args.window, args.hop_limit)
+            if chosen is None:
+                raise GapError(f"{stage}: no {name} endpoint below {args.window:g} ps at sign-off")
+            margins[stage, name] = chosen["difference"] + GOAL_PS
+            long_hops = {row["endpoint"] for row in members if long_hop(row, args.hop_limit)}
+            window_rows.append([class_label, f"{margins[stage, name]:.2f}", f"{chosen['difference']:+.2f}",
+                                f"{literal(chosen['endpoint'])} ({chosen['corner']}, {chosen['mode']})",
+                                f"{chosen['signoff']:+.2f}", count, len(long_hops)])
+            for window in SWEEP_PS:
+                swept, _ = window_worst(members, window, args.hop_limit)
+                sweep[stage, name, window] = swept["difference"] + GOAL_PS if swept else None
+
+        out.append(f"{stage_label}: margin per class by the plan's rule, worst difference over every endpoint, both "
+                   f"corners and modes, plus the {GOAL_PS:.0f} ps goal (ps)")
         out.append("")
-        out.append(table(["class", "worst at FF", "worst at SS", "worst", "margin", "worst endpoint",
-                          f"worst below {NEAR_PS:.0f} ps at sign-off (entries)"], margin_rows))
+        out.append(table(["class", "worst at FF", "worst at SS", "worst", "margin", "worst endpoint"], margin_rows))
+        out.append("")
+        out.append(f"{stage_label}: margin per class as the flow takes it, worst difference over endpoints below "
+                   f"{args.window:g} ps at sign-off at their corner, scan-ins behind hops over {args.hop_limit:g} um "
+                   f"left out, plus the {GOAL_PS:.0f} ps goal (ps)")
+        out.append("")
+        out.append(table(["class", "margin", "difference", "endpoint", "sign-off", "endpoints in window",
+                          "scan-ins over the hop limit"], window_rows))
         out.append("")
 
         per_endpoint = {}
@@ -281,6 +345,38 @@ def main():
                          top_rows))
         out.append("")
 
+    sweep_rows = []
+    for stage in STAGES:
+        for name, class_label in CLASSES:
+            cells = [f"{sweep[stage, name, window]:.2f}" if sweep[stage, name, window] is not None else "none"
+                     for window in SWEEP_PS]
+            sweep_rows.append([stage, class_label, *cells, f"{literal_margins[stage, name]:.2f}"])
+    out.append(f"Margin against the window, scan-ins behind hops over {args.hop_limit:g} um left out except in the "
+               f"plan's rule (ps)")
+    out.append("")
+    out.append(table(["stage", "class", *[f"below {window:g}" if window else "no window" for window in SWEEP_PS],
+                      "plan's rule"], sweep_rows))
+    out.append("")
+
+    failed = []
+    if args.check_margins:
+        taken = flow_margins(args.check_margins)
+        check_rows = []
+        for stage in STAGES:
+            for name, class_label in CLASSES:
+                computed = margins[stage, name]
+                agrees = abs(taken[stage, name] - computed) <= 0.05 + 1e-9
+                if not agrees:
+                    failed.append(f"{FLOW_STAGES[stage]} {FLOW_CLASSES[name]} {taken[stage, name]:g} ps against "
+                                  f"{computed:.2f} ps")
+                check_rows.append([stage, class_label, f"{taken[stage, name]:g}", f"{computed:.2f}",
+                                   "yes" if agrees else "NO"])
+        out.append(f"Margins in {args.check_margins.name} against the margins above")
+        out.append("")
+        out.append(table(["stage", "class", "hold_margins.tcl (ps)", "hold_gap.py (ps)", "equal to 0.1 ps"],
+                         check_rows))
+        out.append("")
+
     out.append("Endpoints joined, and endpoints in one dump only")
     out.append("")
     out.append(table(["stage", "corner", "mode", "joined", "in one dump only"], mismatches))
@@ -292,7 +388,10 @@ def main():
     else:
         print(text)
     for (stage, name), margin in margins.items():
-        print(f"margin {stage} {name} {margin:.2f} ps", file=sys.stderr)
+        print(f"margin {stage} {name} {margin:.2f} ps (plan's rule {literal_margins[stage, name]:.2f} ps)",
+              file=sys.stderr)
+    if failed:
+        raise GapError(f"{args.check_margins} differs from the measured margins: {'; '.join(failed)}")
 
 
 if __name__ == "__main__":

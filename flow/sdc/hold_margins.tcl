@@ -19,6 +19,13 @@ set margin [dict get $hold_margins $hold_stage]
 
 set_clock_uncertainty -hold [expr {8 + [dict get $margin other]}] [all_clocks]
 
+# Pin uncertainty from an earlier reading stays when the constraints are read again, and the
+# registers behind the ports change once the chains are stitched.
+set register_clock_pins [all_registers -clock_pins]
+if {[llength $register_clock_pins] > 0} {
+  unset_clock_uncertainty -setup -hold $register_clock_pins
+}
+
 # Pin uncertainty replaces the clock's, so setup is set again at the clock's 30 ps.
 proc hold_margin_pins {pins margin} {
   set_clock_uncertainty -setup 30 $pins
