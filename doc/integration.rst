@@ -17,7 +17,7 @@ with one metal-only ECO made from a spare buffer (``make eco-metal``, record ``r
 ``signoff run --release`` in the ECO configuration from commit 9b3f223. Every figure from a build on this page is read from r16e2's views or from that
 release run's sign-off output, unless a line names another run.
 Release 1.2 keeps release 1.1's function, outline, pins and power grid, and adds spare cells in the base layers (below).
-The README compares the three releases.
+``runs/releases.rst`` compares the three releases.
 
 Hand-off views
 --------------

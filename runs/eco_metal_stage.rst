@@ -481,10 +481,10 @@ side by side at seven threads each, 13:54 to 14:51::
 
 The first compared r16e2 with its own record (21 of 21), the second with run r16's (19 of 19). Excerpts: the stage's report
 ``r16e2_eco_report.txt`` and the first release run's console output ``r16e2_release_signoff.txt``; the picture of the three nets,
-``images/r16e2_eco.png``, is in the README. So r16e2 is released as release 1.2,
-with the reason given in the README: the spares and this stage are there for such a late fix, and the variant passes every item.
+``images/r16e2_eco.png``, is in ``releases.rst``. So r16e2 is released as release 1.2,
+with the reason given there: the spares and this stage are there for such a late fix, and the variant passes every item.
 
-Rehearsal figures, as issue 19 asks for them: 3 nets re-routed (the buffered net, the buffer's output and the group's tie net),
+Rehearsal figures: 3 nets re-routed (the buffered net, the buffer's output and the group's tie net),
 metal layers M1 to M5 with V1 to V4 touched, 0 cells added or moved, 1 spare used (``spare_c00_r10_buf_1``, BUFx4 SLVT at
 (2.56, 111.11) um), 1 group whose cover was lost for one cell (below), 4.27 ps of worst hold gained on sign-off's figures
 (48.8 ps at the endpoint on the flow's extraction), and 31.1 minutes for the stage at four threads.

@@ -116,7 +116,7 @@ Release bars
 ------------
 
 ``signoff run signoff/dulcimer_sic.toml -D variant=r11 --release`` ran on the same build from a second clone of 107784d, beside the
-recorded run, at four threads. Its result is in the README.
+recorded run, at four threads.
 
 Not checked
 -----------
