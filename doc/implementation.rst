@@ -91,20 +91,23 @@ same margin (commit 30c7721), since run r13 read -0.08 ps at FF on ``grid_tdata[
 ingest hold at FF with it against +8.3 ps without it (t32), for 4.7 ps of ingest setup at SS.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
-before the tree is built. Afterwards each pair gets one buffer in its channel, fed from the tree net whose measured arrival puts both SRAM clocks
-about 60 ps ahead of the mean arrival at the lane's ``rd_word_q`` and ``wr_word_q`` registers. Where the nearest tree levels straddle the target
-and the SRAMs come out more than 15 ps early, a second buffer goes in series. The constraints are then read again, so that the port budgets
+before the tree is built. Afterwards each pair gets one buffer in its channel, fed from a tree net within 40 um below the deepest buffer shared by the
+registers that launch into its ``wd_in`` (the lane's ``wr_word_q`` and the pair's ``ing_word_q``), so that launch and capture share
+their clock path down to that buffer. Tap and strength are chosen from the arrivals at both corners: the SRAM clocks aim at 60 ps ahead
+of those registers' mean at SS and must lead by at least 25 ps at FF, where the pair's hold binds. Where a pair comes out early on its
+latest tap, a second buffer goes in series. The constraints are then read again, so that the port budgets
 count from the built tree, and timing is repaired at both corners.
 
-The tree is held to these targets at the slow corner (SS, 0.63 V, 100 C), measured by the project's clock check on the final layout:
+The tree is held to these targets at the slow corner (SS, 0.63 V, 100 C), measured by the project's clock check on the final layout.
+The SRAM lead's floor at FF is the one figure taken at the fast corner.
 
-==========================================  ==================
+==========================================  ==========================================
 figure                                      target
-==========================================  ==================
+==========================================  ==========================================
 insertion delay, ``clk`` and ``ring_clk``   at most 400 ps
 skew over each clock's registers            at most 80 ps
-SRAM clock lead over the channel registers  40 to 80 ps
-==========================================  ==================
+SRAM clock lead over the launch registers   40 to 80 ps at SS, at least 25 ps at FF
+==========================================  ==========================================
 
 The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``). The sign-off command holds clock pins to 60 ps of slew at TT, and data pins to the Liberty limits.
 

@@ -219,7 +219,7 @@ figure (r16e2, ps)                                                              
 The spare flops hang on the tree through their own buffers and set the worst insertion at SS (``spare_c23_r05_dff_1``).
 
 The block's own targets at SS are 400 ps of insertion delay and 80 ps of skew, which the project's clock check holds the tree to.
-The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps binding at SS only,
+The SRAM clocks are scheduled ahead of the channel registers to meet the SRAMs' 50 ps hold, with a window of 40 to 80 ps at SS and a floor of 25 ps at FF,
 and the clock check holds every SRAM to that window. Hold at the SRAM inputs is met at every corner all the same, and the slack table under the port budgets gives its worst figure.
 
 Resets
