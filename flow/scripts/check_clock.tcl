@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] slices.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] spef_match.tcl]
 
-# Limits in ps, binding at the slow corner
+# Limits in ps, binding at the slow corner, and the SRAM clock lead's floor at the fast one
 set insertion_limit 400.0
 set skew_limit 80.0
 set lead_low 40.0
 set lead_high 80.0
+set lead_fast_low 25.0
 
 set failures 0
 proc fail {message} {
@@ -325,25 +326,31 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# SRAM clock lead over the lane's channel registers
+# SRAM clock lead over the registers that launch into wd_in
 set leads [clock_sram_leads $block clk]
-if {[llength $leads] != 8} {
-  fail "[llength $leads] SRAMs found, not 8"
+set srams [lsort -unique [lmap entry $leads {lindex $entry 0}]]
+if {[llength $srams] != 8 || [llength $leads] != 8} {
+  fail "[llength $leads] SRAM clock leads on [llength $srams] SRAMs, not one on each of 8"
 }
 foreach entry $leads {
-  lassign $entry name pair time lead
+  lassign $entry name pair - time lead
   if {$time eq ""} {
-    fail "$name/clk has no arrival of clk or pair $pair has no channel registers"
+    fail "$name/clk has no arrival of clk or pair $pair has no launch registers"
     continue
   }
-  set figure [format "%s/clk at %.1f ps, lead %.1f ps over the mean of pair %s's channel registers (%.1f ps)" \
+  set figure [format "%s/clk at %.1f ps, lead %.1f ps over the mean of pair %s's wr_word_q and ing_word_q (%.1f ps)" \
     $name $time $lead $pair [expr {$time + $lead}]]
-  if {!$binding} {
-    pass "$figure, no limit at $corner"
-  } elseif {$lead >= $lead_low && $lead <= $lead_high} {
-    pass "$figure, window [format %.0f $lead_low] to [format %.0f $lead_high] ps"
+  if {$binding} {
+    set good [expr {$lead >= $lead_low && $lead <= $lead_high}]
+    set limit "window [format %.0f $lead_low] to [format %.0f $lead_high] ps"
   } else {
-    fail "$figure, window [format %.0f $lead_low] to [format %.0f $lead_high] ps"
+    set good [expr {$lead >= $lead_fast_low}]
+    set limit "at least [format %.0f $lead_fast_low] ps at $corner"
+  }
+  if {$good} {
+    pass "$figure, $limit"
+  } else {
+    fail "$figure, $limit"
   }
 }
 

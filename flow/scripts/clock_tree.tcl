@@ -1,10 +1,16 @@
 # Clock tree procedures for the tree hooks and the clock check
 
-# SRAM clock lead over the channel registers, in ps
+# SRAM clock lead over the registers that launch into wd_in, in ps: the target and window at the
+# slow corner, and the floor at the fast one, where the pair's hold binds
 set ::sram_clock_lead 60.0
+set ::sram_clock_window {40.0 80.0}
+set ::sram_clock_fast_lead 25.0
+set ::sram_clock_slow_corner WC
+set ::sram_clock_fast_corner BC
 
 # Farthest tree buffer that may feed a pair's SRAM clock buffer, in um
-set ::sram_clock_reach 120.0
+# At 120 um run r16 hung pair 2 on a net 72.5 um away in pair 1's channel.
+set ::sram_clock_reach 40.0
 
 # Most loads below a tree net that may feed a pair's SRAM clock buffer
 # A pair's buffer and its wire on an upper level of the H-tree delayed half of the registers by
@@ -126,28 +132,30 @@ proc clock_net_loads {net memo_name} {
   return $count
 }
 
-# Mean late arrival at each lane's channel registers: dict pair -> ps
+# Mean arrival at each corner over the registers that launch into a pair's wd_in, the lane's
+# wr_word_q and the pair's ing_word_q: dict pair -> corner -> ps
+# The read registers stay out. In run r16 lane 0's arrived 19 ps after its write registers at SS.
 proc clock_channel_means {block clock} {
   clock_update
   set arrivals [dict create]
   foreach register [slice_registers $block] {
-    lassign $register inst bus lane
-    if {$bus ni {rd_word_q wr_word_q}} {
+    lassign $register inst bus pair
+    if {$bus ni {wr_word_q ing_word_q}} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
-        set time [clock_pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]" $clock]
-        if {$time ne ""} {
-          dict lappend arrivals $lane $time
+        set times [clock_pin_corner_arrivals "[$inst getName]/[[$iterm getMTerm] getName]" $clock]
+        if {[dict size $times] > 0} {
+          dict lappend arrivals $pair $times
         }
         break
       }
     }
   }
   set means [dict create]
-  dict for {lane times} $arrivals {
-    dict set means $lane [clock_mean $times]
+  dict for {pair list} $arrivals {
+    dict set means $pair [clock_corner_means $list]
   }
   return $means
 }
@@ -215,22 +223,45 @@ proc clock_inputs {inst} {
   return $inputs
 }
 
-# Each detached spare flop on the leaf of the ungated tree whose nearest register is nearest
+# Each detached spare flop on the ungated leaf with the nearest register clock pin
 # Leaves that feed only clock gates run some 140 ps ahead of the registers (trial t39), so only
-# the registers' leaves count, and the distance is to a register, where the wire would join.
-# Spares within clock_spare_reach join the leaf itself. The others share BUFx4f buffers of each
-# leaf, placed at the leaf buffer and fed from the same net, so that they switch with the leaf's
-# registers and the leaf carries no long wire. Trial t41 hung spares up to 25 um away on the
-# leaves and far ones through buffers beside them: one leaf then carried 20 fF against 6 fF and
-# slewed 60 ps at SS.
-# A buffer serves at most clock_spare_fanout spares within clock_spare_span um (Manhattan) of the
-# first one it took; a leaf's other far spares get further buffers beside it. In run r15 one
-# buffer fed all eleven far spares of its leaf, spread over 44 by 55 um, and its furthest flop's
-# clock slewed 69 ps at TT on sign-off's extraction, over the 60 ps limit (five pins over).
+# the registers' leaves count, and the distance is to a register's clock pin, where the wire would
+# join. Spares within clock_spare_reach join the leaf itself. The others share BUFx4f buffers fed
+# from the leaf's input net, so that they switch with the leaf's registers and the leaf carries no
+# long wire. Trial t41 hung spares up to 25 um away on the leaves and far ones through buffers
+# beside them: one leaf then carried 20 fF against 6 fF and slewed 60 ps at SS.
+# A buffer serves at most clock_spare_fanout spares and sits at the corner of their bounding box
+# nearest the leaf driver, with no spare more than clock_spare_span um (Manhattan) from it. In run
+# r16 the buffers stood at their leaf buffer and drove up to 85 um to their spares, and
+# spare_c23_r05_dff_1 at the end of a 64 um wire set the latest arrival (378.6 ps at SS on
+# sign-off's extraction). In run r15 one buffer fed all eleven far spares of its leaf, spread over
+# 44 by 55 um, and its furthest flop's clock slewed 69 ps at TT on sign-off's extraction.
 set ::clock_spare_reach 8.0
 set ::clock_spare_master BUFx4f_ASAP7_75t_SL
 set ::clock_spare_fanout 4
 set ::clock_spare_span 15.0
+
+# Point of a box {x0 y0 x1 y1} nearest a point
+proc clock_box_nearest {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+proc clock_points_box {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Farthest Manhattan distance from a point to a list of points
+proc clock_points_reach {x y points} {
+  set reach 0.0
+  foreach point $points {
+    lassign $point px py
+    set reach [expr {max($reach, abs($px - $x) + abs($py - $y))}]
+  }
+  return $reach
+}
 
 proc clock_attach_spares {block} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -244,10 +275,9 @@ proc clock_attach_spares {block} {
         continue
       }
       foreach sink [[$iterm getNet] getITerms] {
-        set sink_inst [$sink getInst]
-        if {[string match SDFH* [[$sink_inst getMaster] getName]]} {
-          lassign [$sink_inst getLocation] x y
-          lappend leaves [list $x $y [$iterm getNet] $inst]
+        if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+          lassign [clock_iterm_centre $sink] x y
+          lappend leaves [list [expr {$x / $dbu}] [expr {$y / $dbu}] [$iterm getNet] $inst]
         }
       }
     }
@@ -255,10 +285,12 @@ proc clock_attach_spares {block} {
   if {[llength $leaves] == 0} {
     error "clock_attach_spares: no ungated leaf buffer"
   }
+
+  # Nearest leaf of each spare
   set count 0
   set farthest 0.0
-  set buffers 0
-  set shared [dict create]
+  set far [dict create]
+  set drivers [dict create]
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
       continue
@@ -267,11 +299,13 @@ proc clock_attach_spares {block} {
     if {[$iterm getNet] ne "NULL"} {
       continue
     }
-    lassign [$inst getLocation] x y
+    lassign [clock_iterm_centre $iterm] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
     set best ""
     foreach leaf $leaves {
       lassign $leaf lx ly net driver
-      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $net $driver]
       }
@@ -283,34 +317,50 @@ proc clock_attach_spares {block} {
       set farthest [expr {max($farthest, $distance)}]
       continue
     }
-    # A buffer of this leaf with room and its first spare near, else a new one
-    set output ""
-    if {[dict exists $shared [$net getName]]} {
-      foreach entry [dict get $shared [$net getName]] {
-        lassign $entry candidate sx sy
-        if {[llength [$candidate getITerms]] - 1 < $::clock_spare_fanout
-            && (abs($sx - $x) + abs($sy - $y)) / $dbu <= $::clock_spare_span} {
-          set output $candidate
-          break
+    dict lappend far [$net getName] [list $x $y $iterm]
+    dict set drivers [$net getName] $driver
+  }
+
+  # Buffers for the far spares of each leaf, the spare farthest from the leaf driver first
+  set buffers 0
+  set longest 0.0
+  dict for {name spares} $far {
+    set driver [dict get $drivers $name]
+    lassign [clock_iterm_centre [lindex [clock_inputs $driver] 0]] dx dy
+    set dx [expr {$dx / $dbu}]
+    set dy [expr {$dy / $dbu}]
+    set spares [lsort -real -decreasing -index 0 [lmap spare $spares {
+      list [expr {abs([lindex $spare 0] - $dx) + abs([lindex $spare 1] - $dy)}] {*}$spare
+    }]]
+    while {[llength $spares] > 0} {
+      set group [list [lrange [lindex $spares 0] 1 end]]
+      set rest {}
+      foreach spare [lrange $spares 1 end] {
+        set trial [concat $group [list [lrange $spare 1 end]]]
+        lassign [clock_box_nearest [clock_points_box $trial] $dx $dy] bx by
+        if {[llength $trial] <= $::clock_spare_fanout && [clock_points_reach $bx $by $trial] <= $::clock_spare_span} {
+          set group $trial
+        } else {
+          lappend rest $spare
         }
       }
-    }
-    if {$output eq ""} {
-      set index $buffers
-      incr buffers
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_spare_master] "clock_spare_buffer_$index"]
-      lassign [$driver getLocation] dx dy
-      $buffer setLocation $dx [expr {$dy + [[$driver getMaster] getHeight]}]
+      set spares $rest
+      lassign [clock_box_nearest [clock_points_box $group] $dx $dy] bx by
+      set longest [expr {max($longest, [clock_points_reach $bx $by $group])}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_spare_master] "clock_spare_buffer_$buffers"]
+      $buffer setLocation [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "clock_spare_$index"]
+      set output [odb::dbNet_create $block "clock_spare_$buffers"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect [[lindex [clock_inputs $driver] 0] getNet]
       [$buffer findITerm Y] connect $output
-      dict lappend shared [$net getName] [list $output $x $y]
+      foreach spare $group {
+        [lindex $spare 2] connect $output
+      }
+      incr buffers
     }
-    $iterm connect $output
   }
-  return [list $count $buffers $farthest]
+  return [list $count $buffers $farthest $longest]
 }
 
 # Detached SRAM clock pins of a database saved between the hooks: list of {inst net}
@@ -325,35 +375,177 @@ proc clock_detached_srams {block} {
   return $detached
 }
 
-# Tree buffers near a point that can feed a pair's SRAM clock buffer: list of {cost net arrival}
-proc clock_tap_choices {candidates x y wanted} {
-  set choices {}
-  foreach candidate $candidates {
-    lassign $candidate arrival cx cy net
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance > $::sram_clock_reach} {
+# Latest rising arrival of the clock at a pin at each loaded corner: dict corner -> ps
+# The tree hooks time WC and BC in one session, and the pair's hold binds at BC while the lead's
+# window binds at WC, so neither corner can stand for the other.
+proc clock_corner_arrivals {pin clock} {
+  set latest [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq "NULL" || $vertex eq ""} {
+    return $latest
+  }
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> corner name] || $name ne $clock} {
       continue
     }
-    lappend choices [list [expr {abs($arrival - $wanted) + 0.05 * $distance}] $net $arrival]
+    set time [expr {[$path arrival] * 1e12}]
+    if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+      dict set latest $corner $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc clock_pin_corner_arrivals {name clock} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return [dict create]
+  }
+  return [clock_corner_arrivals $pin $clock]
+}
+
+# Mean of each corner over a list of corner dicts
+proc clock_corner_means {arrivals} {
+  set times [dict create]
+  foreach entry $arrivals {
+    dict for {corner time} $entry {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict create]
+  dict for {corner values} $times {
+    dict set means $corner [clock_mean $values]
+  }
+  return $means
+}
+
+# Buffers and gates from a net's driver up to the clock port, nearest first
+proc clock_driver_chain {net} {
+  set chain {}
+  for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [$inst getName]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Deepest tree buffer that every register launching into a pair's wd_in passes: dict pair -> name
+# A tap below it shares the launch clock's path down to that buffer, so reconvergence pessimism
+# gives that much back. In run r16 pair 2 hung on the gate tree's other half and got 5.6 ps of it
+# at FF, against 15 to 17 ps in the other pairs.
+proc clock_sram_anchors {block} {
+  set chains [dict create]
+  foreach register [slice_registers $block] {
+    lassign $register inst bus pair
+    if {$bus ni {wr_word_q ing_word_q}} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend chains $pair [clock_driver_chain [$iterm getNet]]
+  }
+  set anchors [dict create]
+  dict for {pair list} $chains {
+    set first [lindex $list 0]
+    foreach name $first {
+      set shared 1
+      foreach chain [lrange $list 1 end] {
+        if {$name ni $chain} {
+          set shared 0
+          break
+        }
+      }
+      if {$shared && [regexp {^BUFx} [[[$block findInst $name] getMaster] getName]]} {
+        dict set anchors $pair $name
+        break
+      }
+    }
+  }
+  return $anchors
+}
+
+# Tree nets within reach of a point that can feed a pair's SRAM clock buffer: list of {distance net arrivals}
+proc clock_tap_choices {candidates x y anchor} {
+  set choices {}
+  foreach candidate $candidates {
+    lassign $candidate arrivals cx cy net chain
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance > $::sram_clock_reach || ($anchor ne "" && $anchor ni $chain)} {
+      continue
+    }
+    lappend choices [list $distance $net $arrivals]
   }
   return [lsort -real -index 0 $choices]
 }
 
-# One buffer a pair, in the channel between the two clock pins, fed from the tree net and of
-# the strength that put the SRAM clocks the lead ahead of the lane's channel registers. Each
-# buffer's delay is measured for every strength, the tap and strength are chosen from those
-# delays, and then corrected from the measured arrival until it lands within 8 ps.
+# Mean SRAM clock arrival of a pair at each corner
 proc clock_sram_arrival {pins clock} {
-  return [clock_mean [lmap pin $pins {clock_pin_arrival $pin $clock}]]
+  return [clock_corner_means [lmap pin $pins {clock_pin_corner_arrivals $pin $clock}]]
 }
 
-proc clock_sram_choice {candidates x y wanted_by_master} {
+# Lead of the launch registers' mean over the SRAM clocks, each corner
+proc clock_sram_lead_of {means arrivals} {
+  set leads [dict create]
+  dict for {corner time} $arrivals {
+    if {[dict exists $means $corner]} {
+      dict set leads $corner [expr {[dict get $means $corner] - $time}]
+    }
+  }
+  return $leads
+}
+
+# How far a pair's leads miss: the distance from the target at the slow corner, with four times
+# any shortfall against the fast floor or against the window, each kept a few ps inside
+proc clock_sram_miss {leads} {
+  foreach corner [list $::sram_clock_slow_corner $::sram_clock_fast_corner] {
+    if {![dict exists $leads $corner]} {
+      error "clock_attach_srams: no SRAM clock lead at corner $corner"
+    }
+  }
+  set slow [dict get $leads $::sram_clock_slow_corner]
+  set fast [dict get $leads $::sram_clock_fast_corner]
+  lassign $::sram_clock_window low high
+  set short [expr {max(0.0, $low + 5.0 - $slow) + max(0.0, $slow - $high + 5.0) \
+    + max(0.0, $::sram_clock_fast_lead + 3.0 - $fast)}]
+  return [expr {abs($slow - $::sram_clock_lead) + 4.0 * $short}]
+}
+
+# Tap and strength whose predicted leads miss least: {cost net master leads arrivals}
+# delays: master -> corner -> delay from the tap net to the SRAM clock pins
+proc clock_sram_choice {choices means delays} {
   set best ""
-  dict for {master delay} $wanted_by_master {
-    foreach choice [clock_tap_choices $candidates $x $y $delay] {
-      lassign $choice cost net arrival
+  foreach choice $choices {
+    lassign $choice distance net arrivals
+    dict for {master by_corner} $delays {
+      set predicted [dict create]
+      dict for {corner delay} $by_corner {
+        if {[dict exists $arrivals $corner]} {
+          dict set predicted $corner [expr {[dict get $arrivals $corner] + $delay}]
+        }
+      }
+      set leads [clock_sram_lead_of $means $predicted]
+      set cost [expr {[clock_sram_miss $leads] + 0.05 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $arrival $master]
+        set best [list $cost $net $master $leads $predicted]
       }
     }
   }
@@ -372,6 +564,18 @@ proc clock_sram_set {block buffer delay net name} {
   }
 }
 
+proc clock_sram_format {leads} {
+  set parts {}
+  foreach corner [lsort [dict keys $leads]] {
+    lappend parts [format "%.1f ps at %s" [dict get $leads $corner] $corner]
+  }
+  return [join $parts ", "]
+}
+
+# One buffer a pair, in the channel between the two clock pins, on a tree net below the pair's
+# anchor and within reach. Each strength's delay to the SRAM pins is measured at each corner,
+# the tap and strength are chosen from those delays, and the choice is corrected from the
+# measured arrivals until the leads settle.
 proc clock_attach_srams {block detached clock} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set root [$block findNet [lindex $detached 0 1]]
@@ -379,27 +583,31 @@ proc clock_attach_srams {block detached clock} {
     error "clock_attach_srams: no net [lindex $detached 0 1]"
   }
   set means [clock_channel_means $block $clock]
+  set anchors [clock_sram_anchors $block]
 
-  # Tree taps with their arrival and place, below the upper levels
+  # Tree taps with their arrivals, place and chain, below the upper levels
   set candidates {}
   foreach candidate [clock_tree_buffers $root] {
     lassign $candidate driver pin net
     if {[clock_net_loads $net loads] > $::sram_clock_tap_loads} {
       continue
     }
-    set arrival [clock_pin_arrival $pin $clock]
-    if {$arrival eq ""} {
+    set arrivals [clock_pin_corner_arrivals $pin $clock]
+    if {[dict size $arrivals] == 0} {
       continue
     }
     lassign [$driver getLocation] cx cy
-    lappend candidates [list $arrival [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net]
+    lappend candidates [list $arrivals [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net [clock_driver_chain $net]]
   }
 
-  # A buffer a pair on the nearest tap
+  # A buffer a pair on the nearest tap below its anchor
   set buffers [dict create]
   dict for {pair halves} [slice_srams $block] {
     if {![dict exists $means $pair]} {
-      error "clock_attach_srams: no channel registers for pair $pair"
+      error "clock_attach_srams: no launch registers for pair $pair"
+    }
+    if {![dict exists $anchors $pair]} {
+      error "clock_attach_srams: the launch registers of pair $pair share no tree buffer"
     }
     set pins {}
     set xs {}
@@ -417,11 +625,14 @@ proc clock_attach_srams {block detached clock} {
     }
     set x [clock_mean $xs]
     set y [clock_mean $ys]
-    set choices [clock_tap_choices $candidates $x $y [expr {[dict get $means $pair] - $::sram_clock_lead}]]
+    set anchor [dict get $anchors $pair]
+    set choices [clock_tap_choices $candidates $x $y $anchor]
+    puts [format "clock_attach_srams: pair %s, %d taps below %s within %.0f um" \
+      $pair [llength $choices] $anchor $::sram_clock_reach]
     if {[llength $choices] == 0} {
-      error "clock_attach_srams: no tree buffer within $::sram_clock_reach um of pair $pair"
+      error "clock_attach_srams: no tree net below $anchor within $::sram_clock_reach um of pair $pair"
     }
-    lassign [lindex $choices 0] cost net arrival
+    set net [lindex $choices 0 1]
     set master [[ord::get_db] findMaster [lindex $::sram_clock_masters 0]]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$pair]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -433,10 +644,10 @@ proc clock_attach_srams {block detached clock} {
     foreach pin $pins {
       $iterms($pin) connect $output
     }
-    dict set buffers $pair [list $buffer $x $y $pins]
+    dict set buffers $pair [list $buffer $x $y $pins $choices]
   }
 
-  # Delay from the tap to the SRAM pins, each strength
+  # Delay from the tap to the SRAM pins, each strength and corner
   set delays [dict create]
   foreach name $::sram_clock_masters {
     set master [[ord::get_db] findMaster $name]
@@ -447,54 +658,62 @@ proc clock_attach_srams {block detached clock} {
     clock_update
     dict for {pair entry} $buffers {
       lassign $entry buffer x y pins
-      set input [clock_pin_arrival "[$buffer getName]/A" $clock]
-      dict set delays $pair $name [expr {[clock_sram_arrival $pins $clock] - $input}]
+      set input [clock_pin_corner_arrivals "[$buffer getName]/A" $clock]
+      dict for {corner time} [clock_sram_arrival $pins $clock] {
+        dict set delays $pair $name $corner [expr {$time - [dict get $input $corner]}]
+      }
     }
   }
 
-  # Tap and strength, corrected from the measured arrival
+  # Tap and strength, corrected from the measured arrivals
   # A correction shifts every strength's delay alike, since it comes from the wire to the tap.
-  # Taps lie about 40 ps apart, so the passes can swing about the target, and the closest
-  # setting seen is kept.
+  # Taps lie tens of ps apart, so the passes can swing about the target, and the setting that
+  # missed least is kept.
   set delayed [dict create]
-  set taps [dict create]
   set best [dict create]
   foreach pass {1 2 3 4 5 6} {
+    set predicted [dict create]
     dict for {pair entry} $buffers {
-      lassign $entry buffer x y pins
-      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-      set wanted [dict create]
-      dict for {name delay} [dict get $delays $pair] {
-        dict set wanted $name [expr {$target - $delay}]
-      }
-      lassign [clock_sram_choice $candidates $x $y $wanted] cost net arrival name
-      dict set taps $pair $arrival
+      lassign $entry buffer x y pins choices
+      lassign [clock_sram_choice $choices [dict get $means $pair] [dict get $delays $pair]] cost net name leads arrivals
+      dict set predicted $pair $arrivals
       clock_sram_set $block $buffer [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}] $net $name
     }
     estimate_parasitics -placement
     set means [clock_channel_means $block $clock]
     set settled 1
     dict for {pair entry} $buffers {
-      lassign $entry buffer x y pins
-      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
+      lassign $entry buffer x y pins choices
       set measured [clock_sram_arrival $pins $clock]
-      set error [expr {$measured - $target}]
+      set leads [clock_sram_lead_of [dict get $means $pair] $measured]
+      set miss [clock_sram_miss $leads]
       set name [[$buffer getMaster] getName]
       set input [expr {[dict exists $delayed $pair] ? [[dict get $delayed $pair] findITerm A] : [$buffer findITerm A]}]
-      puts [format "clock_attach_srams: pass %d pair %s %s, target %.1f ps, measured %.1f ps" \
-        $pass $pair $name $target $measured]
-      if {![dict exists $best $pair] || abs($error) < abs([lindex [dict get $best $pair] 0])} {
-        dict set best $pair [list $error [[$input getNet] getName] $name]
+      puts [format "clock_attach_srams: pass %d pair %s %s on %s, leads %s, miss %.1f ps" \
+        $pass $pair $name [[$input getNet] getName] [clock_sram_format $leads] $miss]
+      if {![dict exists $best $pair] || $miss < [lindex [dict get $best $pair] 0]} {
+        dict set best $pair [list $miss [[$input getNet] getName] $name]
       }
-      if {abs($error) <= 8.0} {
+      dict for {corner time} $measured {
+        set error [expr {$time - [dict get $predicted $pair $corner]}]
+        dict for {other by_corner} [dict get $delays $pair] {
+          dict set delays $pair $other $corner [expr {[dict get $by_corner $corner] + $error}]
+        }
+      }
+      if {$miss <= 8.0} {
         continue
       }
       set settled 0
 
-      # Early with the latest tap in reach: a delay buffer ahead of the SRAM buffer
-      if {$error < -8.0 && ![dict exists $delayed $pair]} {
-        set latest [lindex [lsort -real -index 2 [clock_tap_choices $candidates $x $y 0.0]] end 2]
-        if {$latest ne "" && [dict get $taps $pair] >= $latest - 1.0} {
+      # Early on the latest tap in reach, with room at the fast corner: a delay buffer ahead
+      set slow [dict get $leads $::sram_clock_slow_corner]
+      set fast [dict get $leads $::sram_clock_fast_corner]
+      if {$slow > $::sram_clock_lead + 8.0 && $fast > $::sram_clock_fast_lead + 8.0 && ![dict exists $delayed $pair]} {
+        set tap [[$input getNet] getName]
+        set latest [lindex [lsort -real -index 1 [lmap choice $choices {
+          list [lindex $choice 1] [dict get [lindex $choice 2] $::sram_clock_slow_corner]
+        }]] end 0]
+        if {$latest ne "" && [$latest getName] eq $tap} {
           set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_delay_master] sram_clock_delay_$pair]
           $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
           $delay setPlacementStatus PLACED
@@ -508,10 +727,8 @@ proc clock_attach_srams {block detached clock} {
           $input connect $between
           dict set delayed $pair $delay
           dict unset best $pair
+          puts "clock_attach_srams: pair $pair early on its latest tap, $::sram_clock_delay_master ahead of its buffer"
         }
-      }
-      dict for {other delay} [dict get $delays $pair] {
-        dict set delays $pair $other [expr {$delay + $error}]
       }
     }
     if {$settled} {
@@ -519,10 +736,10 @@ proc clock_attach_srams {block detached clock} {
     }
   }
 
-  # Closest setting seen, then one more choice for a pair that the others' settings moved
+  # Setting that missed least, then one more choice for a pair that the others' settings moved
   dict for {pair entry} $buffers {
     if {[dict exists $best $pair]} {
-      lassign [dict get $best $pair] error net name
+      lassign [dict get $best $pair] miss net name
       set delay [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}]
       clock_sram_set $block [lindex $entry 0] $delay [$block findNet $net] $name
     }
@@ -531,20 +748,16 @@ proc clock_attach_srams {block detached clock} {
   set means [clock_channel_means $block $clock]
   set retried [dict create]
   dict for {pair entry} $buffers {
-    lassign $entry buffer x y pins
-    set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-    set error [expr {[clock_sram_arrival $pins $clock] - $target}]
-    if {abs($error) <= 12.0} {
+    lassign $entry buffer x y pins choices
+    set leads [clock_sram_lead_of [dict get $means $pair] [clock_sram_arrival $pins $clock]]
+    set miss [clock_sram_miss $leads]
+    if {$miss <= 12.0} {
       continue
     }
     set delay [expr {[dict exists $delayed $pair] ? [dict get $delayed $pair] : ""}]
     set input [expr {$delay ne "" ? [$delay findITerm A] : [$buffer findITerm A]}]
-    dict set retried $pair [list $error [[$input getNet] getName] [[$buffer getMaster] getName] $delay]
-    set wanted [dict create]
-    dict for {name value} [dict get $delays $pair] {
-      dict set wanted $name [expr {$target - $value - $error}]
-    }
-    lassign [clock_sram_choice $candidates $x $y $wanted] cost net arrival name
+    dict set retried $pair [list $miss [[$input getNet] getName] [[$buffer getMaster] getName] $delay]
+    lassign [clock_sram_choice $choices [dict get $means $pair] [dict get $delays $pair]] cost net name
     clock_sram_set $block $buffer $delay $net $name
   }
   if {[dict size $retried] > 0} {
@@ -552,11 +765,10 @@ proc clock_attach_srams {block detached clock} {
     set means [clock_channel_means $block $clock]
     dict for {pair previous} $retried {
       lassign [dict get $buffers $pair] buffer x y pins
-      lassign $previous error net name delay
-      set target [expr {[dict get $means $pair] - $::sram_clock_lead}]
-      set now [expr {[clock_sram_arrival $pins $clock] - $target}]
-      puts [format "clock_attach_srams: pair %s chosen again, %.1f ps off the target against %.1f ps" $pair $now $error]
-      if {abs($now) > abs($error)} {
+      lassign $previous miss net name delay
+      set now [clock_sram_miss [clock_sram_lead_of [dict get $means $pair] [clock_sram_arrival $pins $clock]]]
+      puts [format "clock_attach_srams: pair %s chosen again, miss %.1f ps against %.1f ps" $pair $now $miss]
+      if {$now > $miss} {
         clock_sram_set $block $buffer $delay [$block findNet $net] $name
       }
     }
@@ -565,7 +777,8 @@ proc clock_attach_srams {block detached clock} {
   estimate_parasitics -placement
 }
 
-# SRAM clock lead over the channel registers: list of {sram pair arrival lead}
+# SRAM clock lead over the launch registers at each corner: list of {sram pair corner arrival lead}
+# A session with one corner loaded gives one entry an SRAM.
 proc clock_sram_leads {block clock} {
   clock_update
   set means [clock_channel_means $block $clock]
@@ -573,12 +786,18 @@ proc clock_sram_leads {block clock} {
   dict for {pair halves} [slice_srams $block] {
     foreach half {a b} {
       set name [[dict get $halves $half] getName]
-      set time [clock_pin_arrival "$name/clk" $clock]
-      if {$time eq "" || ![dict exists $means $pair]} {
-        lappend leads [list $name $pair "" ""]
+      set arrivals [clock_pin_corner_arrivals "$name/clk" $clock]
+      if {[dict size $arrivals] == 0 || ![dict exists $means $pair]} {
+        lappend leads [list $name $pair "" "" ""]
         continue
       }
-      lappend leads [list $name $pair $time [expr {[dict get $means $pair] - $time}]]
+      dict for {corner time} $arrivals {
+        if {![dict exists $means $pair $corner]} {
+          lappend leads [list $name $pair $corner "" ""]
+          continue
+        }
+        lappend leads [list $name $pair $corner $time [expr {[dict get $means $pair $corner] - $time}]]
+      }
     }
   }
   return $leads
@@ -586,11 +805,11 @@ proc clock_sram_leads {block clock} {
 
 proc clock_report_srams {block clock} {
   foreach entry [clock_sram_leads $block $clock] {
-    lassign $entry name pair time lead
+    lassign $entry name pair corner time lead
     if {$time eq ""} {
-      puts "  $name: no clock arrival"
+      puts "  $name: no clock arrival at [expr {$corner eq "" ? "any corner" : $corner}]"
     } else {
-      puts [format "  %s: arrival %.1f ps, %.1f ps ahead of lane %s's channel registers" $name $time $lead $pair]
+      puts [format "  %s: arrival %.1f ps at %s, %.1f ps ahead of pair %s's launch registers" $name $time $corner $lead $pair]
     }
   }
 }
@@ -748,6 +967,162 @@ proc clock_branch_means {branches clock} {
   }]
 }
 
+# Early gated branches on later taps
+# A branch that its slowest root still leaves more than clock_gate_early ps ahead of the mean
+# register arrival moves its gate copy's clock pin to a later net of the tree. In run r16 lane 3's
+# run-gate copies 16, 17, 18 and 20 hung on leaves fed straight from clkbuf_3_5_0_clk, so they
+# missed a level that their siblings pass (delaybuf_4_clk) and read 15.8 ps early at the tree and
+# 27.7 ps at sign-off, and delay-cell roots gained only 5 to 8 ps. The siblings' own leaf took
+# copy 17 46 ps past the mean, so a tap is taken only within clock_gate_tap_window ps after the
+# present one, and a move that ends past the mean is undone.
+set ::clock_gate_early 10.0
+set ::clock_gate_tap_window 25.0
+# Leaf nets only. On a trunk net the copy's wire would delay every register below it.
+set ::clock_gate_tap_loads 40
+
+# Branches whose clock gate hangs on a net
+proc clock_gates_on {block branches net_name} {
+  set found {}
+  foreach branch $branches {
+    set gate [$block findInst [lindex $branch 0]]
+    set net [[$gate findITerm CLK] getNet]
+    if {$net ne "NULL" && [$net getName] eq $net_name} {
+      lappend found $branch
+    }
+  }
+  return $found
+}
+
+proc clock_retap_gated {block clock branches} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set time [clock_late_arrival $pin $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set mean [clock_mean $times]
+
+  # Leaf nets of the tree, with their place
+  set candidates {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    if {[string match sram_clock* [$net getName]] || [clock_net_loads $net loads] > $::clock_gate_tap_loads} {
+      continue
+    }
+    lassign [$driver getLocation] cx cy
+    lappend candidates [list $pin [expr {$cx / $dbu}] [expr {$cy / $dbu}] $net]
+  }
+
+  set moved 0
+  set taken [dict create]
+  set means [clock_branch_means $branches $clock]
+  while {1} {
+    # Earliest branch not yet tried
+    set pick ""
+    set gap $::clock_gate_early
+    foreach branch $branches now $means {
+      set name [lindex $branch 0]
+      if {$now eq "" || [dict exists $taken $name]} {
+        continue
+      }
+      if {$mean - $now > $gap} {
+        set gap [expr {$mean - $now}]
+        set pick [list $branch $now]
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lassign $pick branch now
+    set name [lindex $branch 0]
+    dict set taken $name 1
+    set gate [$block findInst $name]
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set present [clock_pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock]
+    lassign [$gate getLocation] gx gy
+    set gx [expr {$gx / $dbu}]
+    set gy [expr {$gy / $dbu}]
+
+    # Taps up to the window after the present one, nearest the mean first
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate pin cx cy tap
+      if {[$tap getName] eq [$net getName]} {
+        continue
+      }
+      set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
+      if {$distance > $::clock_trim_reach} {
+        continue
+      }
+      set arrival [clock_pin_arrival $pin $clock]
+      if {$arrival eq "" || $arrival <= $present || $arrival > $present + $::clock_gate_tap_window} {
+        continue
+      }
+      set predicted [expr {$now + $arrival - $present}]
+      if {$predicted > $mean} {
+        continue
+      }
+      lappend ranked [list [expr {$mean - $predicted + 0.05 * $distance}] $tap $predicted]
+    }
+    # A try must raise the earliest branch left on the present net, since the copies that stay
+    # there switch earlier once this one leaves. In trial t61, three of four gates moved off
+    # clknet_leaf_47_clk and left the fourth 28.6 ps early, the block's earliest.
+    set siblings [clock_gates_on $block $branches [$net getName]]
+    set siblings [lsearch -all -inline -not -exact -index 0 $siblings $name]
+    set floor [tcl::mathfunc::min $now {*}[clock_branch_means $siblings $clock]]
+    set best ""
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
+      lassign $item cost tap predicted
+      set neighbours [clock_gates_on $block $branches [$tap getName]]
+      set was [clock_branch_means $neighbours $clock]
+      $iterm disconnect
+      $iterm connect $tap
+      clock_trim_estimate [list $net $tap]
+      set after [lindex [clock_branch_means [list $branch] $clock] 0]
+      set left [tcl::mathfunc::min $after {*}[clock_branch_means $siblings $clock]]
+      # The gates already on the tap net may slip by 1 ps under the new wire. In trial t62 a
+      # stricter test kept lane 3's copy 17 on its early leaf.
+      set pushed 0
+      foreach time [clock_branch_means $neighbours $clock] before $was {
+        if {$time > max($mean, $before) + 1.0} {
+          set pushed 1
+        }
+      }
+      puts [format "clock_size_gated:   %s on %s: predicted %+.1f ps, estimated %+.1f ps from the mean, earliest on the present net %+.1f ps" \
+        $name [$tap getName] [expr {$predicted - $mean}] [expr {$after - $mean}] [expr {$left - $mean}]]
+      if {$after <= $mean && !$pushed && $left > $floor + 0.5 && ($best eq "" || $left > [lindex $best 0])} {
+        set best [list $left $tap $after]
+      }
+      $iterm disconnect
+      $iterm connect $net
+      clock_trim_estimate [list $net $tap]
+    }
+    if {$best eq ""} {
+      puts [format "clock_size_gated: %s at %+.1f ps from the mean (%.1f ps), no later tap within %.0f um and %.0f ps" \
+        $name [expr {$now - $mean}] $mean $::clock_trim_reach $::clock_gate_tap_window]
+      continue
+    }
+    lassign $best left tap after
+    $iterm disconnect
+    $iterm connect $tap
+    clock_trim_estimate [list $net $tap]
+    incr moved
+    puts [format "clock_size_gated: %s from %s to %s, %+.1f to %+.1f ps from the mean (%.1f ps)" \
+      $name [$net getName] [$tap getName] [expr {$now - $mean}] [expr {$after - $mean}] $mean]
+    set means [clock_branch_means $branches $clock]
+  }
+  return $moved
+}
+
 proc clock_size_gated {block clock master_name root_names {to_mean 0}} {
   # Branches of this clock only
   set branches {}
@@ -817,9 +1192,11 @@ proc clock_size_gated {block clock master_name root_names {to_mean 0}} {
     }
   }
   estimate_parasitics -placement
+  set retapped [clock_retap_gated $block $clock $branches]
+  estimate_parasitics -placement
   set after [clock_branch_means $branches $clock]
   set shifts [lmap now $after was $before {expr {$now - $was}}]
-  return [list [llength $branches] $resized [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+  return [list [llength $branches] $resized [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts] $retapped]
 }
 
 # Branch trim after the tree
@@ -1122,7 +1499,7 @@ proc clock_rehang_far {block clock limit} {
   foreach candidate [clock_tree_buffers $root] {
     lassign $candidate driver pin net
     dict set ungated [$net getName] 1
-    if {[string match sram_clock* [$net getName]]} {
+    if {[string match sram_clock* [$net getName]] || [string match clock_spare* [$net getName]]} {
       continue
     }
     set registers 0
@@ -1217,24 +1594,488 @@ proc clock_rehang_far {block clock limit} {
   return [list $moved $buffered]
 }
 
+# Port registers toward the mean
+# An input port's budget counts from the mean register arrival, so a late port register costs its
+# paths that much hold or setup. In run r16 the ingest registers read +7.3 to +26.4 ps at SS and
+# the res_tready registers up to +34.3 ps at SS and +37.6 ps at FF on sign-off's extraction.
+# Each register that captures from one of these ports on the ungated tree and lies more than
+# clock_port_window ps from the mean at a loaded corner moves to the ungated leaf within
+# clock_port_reach um (Manhattan, to the leaf driver) whose registers arrive nearest the mean at
+# both corners, one register at a time with the two nets estimated again. A move that does not
+# bring the register nearer the mean once made is undone.
+set ::clock_port_window 12.0
+set ::clock_port_reach 30.0
+set ::clock_port_inputs {grid_tdata[*] grid_tvalid grid_tlast scan_in[*] res_tready}
+# Delay cells that may stand between an earlier tap and a leaf of port registers, least delay first
+set ::clock_port_delay_masters {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
+# A tap takes no further leaf once its worst sink slews over this, since every leaf already on
+# it would then move later
+set ::clock_port_tap_slew 60.0
+# Nor once its own sinks switch this many ps later than before the first leaf joined it. In trial
+# t52, without this bound, the net clock_split_feed_0 took leaves up to a fanout of 11, and
+# u_ram/addr_q[57] below it arrived at 412.3 ps at SS against 398.3 ps in trial t51.
+set ::clock_port_tap_push 5.0
+
+# Worst distance from the mean over the corners
+proc clock_port_offset {arrivals means} {
+  set worst 0.0
+  dict for {corner mean} $means {
+    if {![dict exists $arrivals $corner]} {
+      return Inf
+    }
+    set offset [expr {[dict get $arrivals $corner] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Latest arrival over a list of pins at each corner
+proc clock_pins_late {pins clock} {
+  set late [dict create]
+  foreach pin $pins {
+    dict for {corner time} [clock_corner_arrivals $pin $clock] {
+      if {![dict exists $late $corner] || $time > [dict get $late $corner]} {
+        dict set late $corner $time
+      }
+    }
+  }
+  return $late
+}
+
+# How much later a tap's own sinks switch than before the first leaf joined it, worst corner
+proc clock_port_push {tap_net clock baselines_name} {
+  upvar $baselines_name baselines
+  lassign [dict get $baselines [$tap_net getName]] pins before
+  set push 0.0
+  dict for {corner time} [clock_pins_late $pins $clock] {
+    set push [expr {max($push, $time - [dict get $before $corner])}]
+  }
+  return $push
+}
+
+proc clock_port_registers {block clock} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set root [[$block findBTerm $clock] getNet]
+  clock_update
+
+  # Mean register arrival at each corner, SRAMs apart as in the clock check
+  set sums [dict create]
+  set total 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict for {corner time} [clock_corner_arrivals $pin $clock] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+    incr total
+  }
+  set means [dict map {corner sum} $sums {expr {$sum / $total}}]
+
+  # Ungated leaf nets with their registers and driver place
+  set leaves [dict create]
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver pin net
+    if {[string match sram_clock* [$net getName]] || [string match clock_spare* [$net getName]]} {
+      continue
+    }
+    set registers {}
+    foreach sta_pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      if {$iterm ne "NULL" && [$iterm isInputSignal] && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $sta_pin
+      }
+    }
+    if {[llength $registers] == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+      continue
+    }
+    dict set leaves [$net getName] [list $net {*}[clock_inst_point $driver $dbu] $registers]
+  }
+
+  # Port registers of the ungated leaves
+  set ports {}
+  set skipped 0
+  set cells [get_fanout -from [get_ports $::clock_port_inputs] -endpoints_only -only_cells -flat]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![regexp {^S?DF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $leaves [[$iterm getNet] getName]]} {
+      incr skipped
+      continue
+    }
+    foreach sta_pin [get_pins -of_objects $cell] {
+      if {[sta::sta_to_db_pin $sta_pin] eq $iterm} {
+        lappend ports [list $iterm $sta_pin {*}[clock_inst_point $inst $dbu]]
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    error "clock_port_registers: no port register on an ungated leaf"
+  }
+
+  # Leaves of late or early port registers first, each leaf buffer to another tap of the
+  # ungated tree. On run r16's tree every leaf within reach of the ingest registers hung on the
+  # same late fifth-level net, so a move of one register at a time gained 1 to 2 ps.
+  set taps {}
+  foreach candidate [clock_tree_buffers $root] {
+    lassign $candidate driver driver_pin net
+    if {[string match sram_clock* [$net getName]] || [string match clock_spare* [$net getName]] \
+        || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+      continue
+    }
+    set buffers 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUFx} $name]} {
+        incr buffers
+      } elseif {[regexp {^S?DF} $name]} {
+        incr registers
+      }
+    }
+    # Distribution nets only, so that no leaf hangs below another leaf
+    if {$buffers == 0 || $registers > 0} {
+      continue
+    }
+    lappend taps [list $net [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0] \
+      {*}[clock_inst_point $driver $dbu]]
+  }
+  set retapped 0
+  set delays 0
+  set baselines [dict create]
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_net lx ly registers
+    set own [lsearch -all -inline -index 0 [lmap port $ports {list [[lindex $port 0] getNet] {*}$port}] $leaf_net]
+    if {[llength $own] == 0} {
+      continue
+    }
+    set pins [lmap entry $own {lindex $entry 2}]
+    set present_arrivals [clock_corner_means [lmap pin $pins {clock_corner_arrivals $pin $clock}]]
+    set present [clock_port_offset $present_arrivals $means]
+    if {abs($present) <= $::clock_port_window} {
+      continue
+    }
+    set buffer [clock_driver_of $leaf_net]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set feed_arrivals [clock_corner_arrivals [lindex [get_pins -of_objects [get_nets [$feed getName]] -filter "direction == output"] 0] $clock]
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap tap_net tap_pin tx ty
+      set distance [expr {abs($tx - $lx) + abs($ty - $ly)}]
+      if {$tap_net eq $feed || $tap_net eq $leaf_net || $distance > $::clock_trim_reach} {
+        continue
+      }
+      set shifted [dict map {corner time} [clock_corner_arrivals $tap_pin $clock] {
+        expr {[dict get $present_arrivals $corner] + $time - [dict get $feed_arrivals $corner]}
+      }]
+      set predicted [expr {abs([clock_port_offset $shifted $means]) + 0.05 * $distance}]
+      lappend ranked [list $predicted $tap_net $distance]
+    }
+    set best ""
+    set early ""
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
+      lassign $item predicted tap_net distance
+      if {![dict exists $baselines [$tap_net getName]]} {
+        set tap_pins [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"]
+        dict set baselines [$tap_net getName] [list $tap_pins [clock_pins_late $tap_pins $clock]]
+      }
+      $input disconnect
+      $input connect $tap_net
+      clock_trim_estimate [list $feed $tap_net]
+      set try [clock_port_offset [clock_corner_means [lmap pin $pins {clock_corner_arrivals $pin $clock}]] $means]
+      set tap_slew [lindex [lsort -real -decreasing -index 1 [clock_net_slews $tap_net]] 0 1]
+      set push [clock_port_push $tap_net $clock baselines]
+      puts [format "clock_port_registers:   %s on %s: predicted %+.1f, %+.1f ps once made, tap slew %.1f ps, tap's sinks %+.1f ps" \
+        [$buffer getName] [$tap_net getName] $predicted $try $tap_slew $push]
+      set room [expr {$tap_slew <= $::clock_port_tap_slew && $push <= $::clock_port_tap_push}]
+      if {abs($try) < abs($present) - 1.0 && $room && ($best eq "" || abs($try) < abs([lindex $best 0]))} {
+        set best [list $try $tap_net $distance ""]
+      }
+      if {$try < -$::clock_port_window && $room \
+          && ($early eq "" || $try > [lindex $early 0])} {
+        set early [list $try $tap_net $distance]
+      }
+      $input disconnect
+      $input connect $feed
+      clock_trim_estimate [list $feed $tap_net]
+    }
+
+    # An earlier tap through a delay cell
+    # One level of the register tree is some 50 ps at SS, so a leaf one level up overshoots. The
+    # delay cell also makes the branch scale with the corner as the gated branches do: on run
+    # r16's tree the port registers lay 10 to 15 ps later against the mean at FF than at SS.
+    if {$early ne "" && ($best eq "" || abs([lindex $best 0]) > $::clock_port_window)} {
+      lassign $early - tap_net distance
+      set delay_name "clock_port_delay_$delays"
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_port_delay_masters 0]] $delay_name]
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block $delay_name]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $tap_net
+      [$delay findITerm Y] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      foreach delay_master $::clock_port_delay_masters {
+        if {[[$delay getMaster] getName] ne $delay_master} {
+          $delay swapMaster [[ord::get_db] findMaster $delay_master]
+        }
+        clock_trim_estimate [list $feed $tap_net $delay_net]
+        set try [clock_port_offset [clock_corner_means [lmap pin $pins {clock_corner_arrivals $pin $clock}]] $means]
+        set tap_slew [lindex [lsort -real -decreasing -index 1 [clock_net_slews $tap_net]] 0 1]
+        set push [clock_port_push $tap_net $clock baselines]
+        puts [format "clock_port_registers:   %s on %s through %s: %+.1f ps once made, tap slew %.1f ps, tap's sinks %+.1f ps" \
+          [$buffer getName] [$tap_net getName] $delay_master $try $tap_slew $push]
+        if {abs($try) < abs($present) - 1.0 && $tap_slew <= $::clock_port_tap_slew && $push <= $::clock_port_tap_push \
+            && ($best eq "" || abs($try) < abs([lindex $best 0]))} {
+          set best [list $try $tap_net $distance $delay_master]
+        }
+      }
+      set delay_master [lindex $best 3]
+      if {$delay_master ne ""} {
+        $delay swapMaster [[ord::get_db] findMaster $delay_master]
+        clock_trim_estimate [list $feed $tap_net $delay_net]
+        incr delays
+        incr retapped
+        lappend taps [list $delay_net [lindex [get_pins -of_objects [get_nets $delay_name] -filter "direction == output"] 0] \
+          {*}[clock_inst_point $delay $dbu]]
+        puts [format "clock_port_registers: %s with %d port registers from %s to %s through %s %s (%.1f um), %+.1f to %+.1f ps from the mean" \
+          [$buffer getName] [llength $pins] [$feed getName] [$tap_net getName] $delay_master $delay_name $distance $present [lindex $best 0]]
+        continue
+      }
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      clock_trim_estimate [list $feed $tap_net]
+    }
+
+    if {$best eq ""} {
+      puts [format "clock_port_registers: %s, %d port registers %+.1f ps from the mean, no tap within %.0f um brings them nearer" \
+        [$buffer getName] [llength $pins] $present $::clock_trim_reach]
+      continue
+    }
+    lassign $best try tap_net distance
+    $input disconnect
+    $input connect $tap_net
+    clock_trim_estimate [list $feed $tap_net]
+    incr retapped
+    puts [format "clock_port_registers: %s with %d port registers from %s to %s (%.1f um), %+.1f to %+.1f ps from the mean" \
+      [$buffer getName] [llength $pins] [$feed getName] [$tap_net getName] $distance $present $try]
+  }
+
+  # Worst register first, one move at a time
+  # A leaf's mean arrival is kept until a move touches the leaf. A try is made only where the
+  # prediction gains 2 ps, since each try times the two nets twice.
+  set moved 0
+  set fixed [dict create]
+  set leaf_means [dict create]
+  for {set step 0} {$step < 4 * [llength $ports]} {incr step} {
+    set pick ""
+    foreach port $ports {
+      lassign $port iterm pin
+      set name [get_full_name $pin]
+      if {[dict exists $fixed $name]} {
+        continue
+      }
+      set offset [clock_port_offset [clock_corner_arrivals $pin $clock] $means]
+      if {abs($offset) > $::clock_port_window && ($pick eq "" || abs($offset) > abs([lindex $pick 0]))} {
+        set pick [list $offset {*}$port]
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lassign $pick offset iterm pin rx ry
+    set name [get_full_name $pin]
+    set net [$iterm getNet]
+    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+    set ranked {}
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf leaf_net lx ly registers
+      set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+      if {$leaf_name eq [$net getName] || $distance > $::clock_port_reach} {
+        continue
+      }
+      if {![dict exists $leaf_means $leaf_name]} {
+        dict set leaf_means $leaf_name [clock_corner_means [lmap register $registers {clock_corner_arrivals $register $clock}]]
+      }
+      set predicted [expr {abs([clock_port_offset [dict get $leaf_means $leaf_name] $means])}]
+      if {$predicted < abs($offset) - 2.0} {
+        lappend ranked [list $predicted $leaf_name $distance]
+      }
+    }
+    set best ""
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 1] {
+      lassign $item predicted leaf_name distance
+      set leaf_net [lindex [dict get $leaves $leaf_name] 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      clock_trim_estimate [list $net $leaf_net]
+      set try [clock_port_offset [clock_corner_arrivals $pin $clock] $means]
+      set try_slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+      if {abs($try) < abs($offset) - 1.0 && $try_slew <= max($slew, 60.0) \
+          && ($best eq "" || abs($try) < abs([lindex $best 0]))} {
+        set best [list $try $leaf_name $distance]
+      }
+      $iterm disconnect
+      $iterm connect $net
+      clock_trim_estimate [list $net $leaf_net]
+    }
+    if {$best eq ""} {
+      dict set fixed $name 1
+      puts [format "clock_port_registers: %s %+.1f ps from the mean, no leaf within %.0f um brings it nearer; left" \
+        $name $offset $::clock_port_reach]
+      continue
+    }
+    lassign $best try leaf_name distance
+    set leaf [dict get $leaves $leaf_name]
+    $iterm disconnect
+    $iterm connect [lindex $leaf 0]
+    clock_trim_estimate [list $net [lindex $leaf 0]]
+    dict set leaves $leaf_name [lreplace $leaf 3 3 [concat [lindex $leaf 3] [list $pin]]]
+    set old [dict get $leaves [$net getName]]
+    dict set leaves [$net getName] [lreplace $old 3 3 [lsearch -all -inline -not -exact [lindex $old 3] $pin]]
+    incr moved
+    dict set fixed $name 1
+    dict unset leaf_means $leaf_name
+    dict unset leaf_means [$net getName]
+    puts [format "clock_port_registers: %s from %s to %s (%.1f um), %+.1f to %+.1f ps from the mean" \
+      $name [$net getName] $leaf_name $distance $offset $try]
+  }
+
+  # Offsets after the moves, against the mean of the moved tree
+  clock_update
+  set sums [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict for {corner time} [clock_corner_arrivals $pin $clock] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set means [dict map {corner sum} $sums {expr {$sum / $total}}]
+  set ranges {}
+  dict for {corner mean} $means {
+    set offsets [lmap port $ports {expr {[dict get [clock_corner_arrivals [lindex $port 1] $clock] $corner] - $mean}}]
+    lappend ranges [format "%s %+.1f to %+.1f ps (mean %.1f ps)" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+  return [list [llength $ports] $skipped $retapped $moved [join $ranges ", "]]
+}
+
 # Long nets of the ungated tree, split. The builder's fifth level can reach far: in run r13's
 # tree clknet_5_2__leaf_clk_regs ran from its BUFx24 at (62, 40) to u_ingest/port_last at (6, 107),
 # clkbuf_leaf_40 at (56, 100) and clkbuf_leaf_23 at (3, 53), and its sinks slewed up to 134 ps at
 # SS on placement estimates. After global routing the same net read 94 ps at FF in r13 and 192 ps
 # in trial t31, whose clkbuf_leaf_40 then switched 40 ps later and moved the port registers'
-# reference, which cost the ingest 55 ps of setup against r13 at that stage. Each net of the
-# ungated tree whose worst sink slews over clock_split_slew at the loaded corners gives its sinks
-# farther than clock_split_reach um (Manhattan) from the driver to new buffers: the farthest such
-# sink and the others within clock_split_reach of it go to one buffer, and so on.
-# The net's driver then carries one short wire to each new buffer instead of every far wire.
-# The new buffer takes its input from the net that feeds the driver, one level up, so that its
-# sinks pass as many buffers as their neighbours. Fed from the long net itself, as in run r15,
-# the buffer added a level: on sign-off's extraction the 24 leaves' registers behind the two split
-# buffers arrived at 360 to 397 ps at SS against a mean of 337 ps, and held the block's latest
-# arrival and 93.5 ps of the 98.7 ps skew.
+# reference, which cost the ingest 55 ps of setup against r13 at that stage.
+# A net is taken when its worst sink slews over clock_split_slew at a loaded corner, or, for a net
+# that feeds register leaves, when every sink lies beyond clock_split_reach um (Manhattan) from the
+# driver, or when its box with the driver spans over clock_split_span um of half-perimeter and a
+# sink lies beyond reach. Gate-tree nets are taken on slew alone. Run r16's
+# clknet_5_0__leaf_clk_regs held every sink 69 to 78 um from its driver at 92 um of half-perimeter
+# and read 99 ps before the spare buffers joined it, and 127 ps after, so the slew bar alone let
+# its ingest leaves run 38 ps after the mean.
 set ::clock_split_slew 100.0
 set ::clock_split_reach 60.0
+set ::clock_split_span 90.0
 set ::clock_split_master BUFx12f_ASAP7_75t_SL
+# A group of more sinks than this gets a buffer of the long net's own driver master
+set ::clock_split_group 4
+# Farthest sink of a group from its buffer, in um. In trial t52 a group of two leaves and four
+# spare buffers spread 66 um from its buffer at the corner of their box, and clkbuf_leaf_414_clk_regs
+# switched 45 ps after the buffer and held the latest arrival (412.4 ps at SS).
+set ::clock_split_group_reach 40.0
+# A feed copy that drives further than clock_split_reach to its split buffer is this strong
+set ::clock_split_feed_master BUFx24_ASAP7_75t_SL
+# Share of sinks beyond reach at which the driver moves rather than gives them away
+set ::clock_split_move_share 0.75
+# Split buffers that one feed copy may serve
+set ::clock_split_copy_groups 3
+
+# Worst rising slew at a pin at one corner, in ps
+proc clock_corner_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "clock_corner_slew: no slew of [get_full_name $pin] at $corner in '$text'"
+  }
+  return $slew
+}
+
+# Worst sink slew of a net at each loaded corner: list of {corner slew pin}
+proc clock_net_slews {net} {
+  set worst {}
+  foreach corner [sta::scenes] {
+    set entry [list $corner 0.0 -]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [clock_corner_slew $pin $corner]
+      if {$slew > [lindex $entry 1]} {
+        set entry [list $corner $slew [get_full_name $pin]]
+      }
+    }
+    lappend worst $entry
+  }
+  return $worst
+}
+
+# A buffer that drives registers and no buffer (a register leaf or a spare buffer). The builder's
+# dummy loads, buffers with no output net, do not count as buffers here.
+proc clock_leaf_buffer {inst} {
+  if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^BUFx} $name] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+      return 0
+    }
+    if {[regexp {^S?DF} $name]} {
+      incr registers
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+proc clock_driver_of {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  return [$output getInst]
+}
+
+proc clock_inst_point {inst dbu} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
 
 proc clock_split_far {block clock} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -1250,81 +2091,206 @@ proc clock_split_far {block clock} {
   }
   set master [[ord::get_db] findMaster $::clock_split_master]
   set count 0
+  set copies 0
+  set feed_copies [dict create]
   set split 0
+  set moved 0
+  set checked {}
   foreach entry $nets {
     lassign $entry driver net
+    lassign [clock_inst_point $driver $dbu] dx dy
     set worst 0.0
     set sinks {}
+    set leaf_net 1
+    set buffers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
       set slew [expr {[get_property [get_pins $name] slew_max_rise] * 1.0}]
       set worst [expr {max($worst, $slew)}]
+      if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+        incr buffers
+        if {![clock_leaf_buffer $inst]} {
+          set leaf_net 0
+        }
+      }
       lassign [clock_iterm_centre $iterm] x y
-      lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}] $name]
+      set x [expr {$x / $dbu}]
+      set y [expr {$y / $dbu}]
+      lappend sinks [list $iterm $x $y $name [expr {abs($x - $dx) + abs($y - $dy)}]]
     }
-    if {$worst <= $::clock_split_slew} {
+    if {[llength $sinks] == 0} {
       continue
     }
-    lassign [$driver getLocation] dx dy
-    set dx [expr {$dx / $dbu}]
-    set dy [expr {$dy / $dbu}]
+    set leaf_net [expr {$leaf_net && $buffers > 0}]
+    set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 4}]]
+    set farthest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 4}]]
+    set box [clock_points_box [concat [lmap sink $sinks {lrange $sink 1 2}] [list [list $dx $dy]]]]
+    lassign $box x0 y0 x1 y1
+    set span [expr {$x1 - $x0 + $y1 - $y0}]
+    set reasons {}
+    if {$worst > $::clock_split_slew} {
+      lappend reasons [format "worst sink slew %.1f ps" $worst]
+    }
+    if {$leaf_net && $nearest > $::clock_split_reach} {
+      lappend reasons [format "sinks %.1f to %.1f um away" $nearest $farthest]
+    }
+    if {$leaf_net && $span > $::clock_split_span && $farthest > $::clock_split_reach} {
+      lappend reasons [format "%.1f um of half-perimeter, sinks up to %.1f um away" $span $farthest]
+    }
+    if {[llength $reasons] == 0} {
+      continue
+    }
+    set feed "NULL"
+    set feed_driver ""
+    set driver_input [$driver findITerm A]
+    if {$driver_input ne "NULL"} {
+      set feed [$driver_input getNet]
+    }
+    if {$feed ne "NULL"} {
+      set feed_driver [clock_driver_of $feed]
+    }
+    set moved_here 0
+    set touched [list $net]
+    if {$feed ne "NULL"} {
+      lappend touched $feed
+    }
+
+    # Every sink of a net that feeds register leaves out of reach, or nearly every one: the driver
+    # moves to the far sinks' box, at the point nearest its own driver, so that its input wire
+    # grows by as little as the move allows.
+    # In trial t51 the spare buffers near clkbuf_5_0__f_clk_regs kept it in place, and the split
+    # gave 14 of its 17 sinks to a buffer of its own, fed through a copy of clkbuf_4_0_0_clk_regs,
+    # which left the ingest leaves' input slewing 84 ps at FF.
+    set far_sinks {}
+    foreach sink $sinks {
+      if {[lindex $sink 4] > $::clock_split_reach} {
+        lappend far_sinks $sink
+      }
+    }
+    if {$leaf_net && [llength $far_sinks] >= $::clock_split_move_share * [llength $sinks]} {
+      set sink_box [clock_points_box [lmap sink $far_sinks {lrange $sink 1 2}]]
+      if {$feed_driver ne ""} {
+        lassign [clock_inst_point $feed_driver $dbu] fx fy
+        lassign [clock_box_nearest $sink_box $fx $fy] nx ny
+      } else {
+        set nx [clock_mean [lmap sink $far_sinks {lindex $sink 1}]]
+        set ny [clock_mean [lmap sink $far_sinks {lindex $sink 2}]]
+      }
+      $driver setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+      # A move alone leaves the timer's delays on the driver's nets as they were, so its pins are
+      # connected again before the estimate
+      foreach iterm [list [$driver findITerm A] [$driver findITerm Y]] {
+        set pin_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $pin_net
+      }
+      incr moved
+      set moved_here 1
+      puts [format "clock_split_far: %s (%s) moves %s from (%.1f, %.1f) to (%.1f, %.1f)" \
+        [$net getName] [join $reasons ", "] [$driver getName] $dx $dy $nx $ny]
+      set dx $nx
+      set dy $ny
+      set sinks [lmap sink $sinks {
+        lassign $sink iterm x y name
+        list $iterm $x $y $name [expr {abs($x - $dx) + abs($y - $dy)}]
+      }]
+    }
+
     set far {}
     foreach sink $sinks {
-      lassign $sink iterm x y name
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$distance > $::clock_split_reach} {
-        lappend far [concat $sink $distance]
+      if {[lindex $sink 4] > $::clock_split_reach} {
+        lappend far $sink
       }
     }
     if {[llength $far] == 0} {
-      puts [format "clock_split_far: %s slews %.1f ps with no sink beyond %.1f um; left" [$net getName] $worst $::clock_split_reach]
+      lappend checked {*}$touched
+      if {!$moved_here} {
+        puts [format "clock_split_far: %s (%s) has no sink beyond %.1f um of its driver; left" \
+          [$net getName] [join $reasons ", "] $::clock_split_reach]
+      }
+      clock_trim_estimate $touched
       continue
     }
     set far [lsort -real -decreasing -index 4 $far]
     incr split
-    set touched [list $net]
-    set feed $net
-    set driver_input [$driver findITerm A]
-    if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
-      set feed [$driver_input getNet]
-      lappend touched $feed
+
+    # Each group of far sinks gets a buffer at the point of its box nearest the feed. The buffer
+    # is fed from a copy of the feed's driver, placed beside that driver and fed from its input,
+    # so that its sinks pass as many buffers as their neighbours and the feed net keeps its short
+    # wires. In run r16 the split buffer hung on the feed net clknet_4_14_0_clk_regs itself, 154 um
+    # away, and that net's sinks slewed 122 ps at SS on sign-off's extraction. Fed from the long
+    # net itself, as in run r15, the buffer added a level, and the registers behind the two split
+    # buffers held the block's latest arrival and 93.5 ps of the 98.7 ps skew.
+    set source $feed
+    set fx $dx
+    set fy $dy
+    set copy_input "NULL"
+    if {$feed_driver ne "" && [regexp {^BUFx} [[$feed_driver getMaster] getName]]} {
+      set copy_input [[$feed_driver findITerm A] getNet]
+      lassign [clock_inst_point $feed_driver $dbu] fx fy
+    } elseif {$feed eq "NULL"} {
+      set source $net
     }
     while {[llength $far] > 0} {
-      lassign [lindex $far 0] seed sx sy
-      set group {}
+      set group [list [lindex $far 0]]
       set rest {}
-      foreach sink $far {
-        lassign $sink iterm x y
-        if {abs($x - $sx) + abs($y - $sy) <= $::clock_split_reach} {
+      foreach sink [lrange $far 1 end] {
+        set points [lmap member [concat $group [list $sink]] {lrange $member 1 2}]
+        lassign [clock_box_nearest [clock_points_box $points] $fx $fy] bx by
+        if {[clock_points_reach $bx $by $points] <= $::clock_split_group_reach} {
           lappend group $sink
         } else {
           lappend rest $sink
         }
       }
       set far $rest
-      # The buffer goes to the point of the group's bounding box nearest the driver, where the
-      # group's wires branch off anyway. At the group's centre (trial t33) the wire ran from the
-      # driver past clkbuf_leaf_40 to the centre and back, 134 um against 67 um, and the ingest
-      # registers below clkbuf_leaf_40 and clkbuf_leaf_23 arrived up to 48.7 ps after the mean at SS,
-      # against sign-off's 50 ps.
-      set xs {}
-      set ys {}
-      foreach sink $group {
-        lappend xs [lindex $sink 1]
-        lappend ys [lindex $sink 2]
+      # At the group's centre (trial t33) the wire ran from the driver past clkbuf_leaf_40 to the
+      # centre and back, 134 um against 67 um, and the ingest registers below clkbuf_leaf_40 and
+      # clkbuf_leaf_23 arrived up to 48.7 ps after the mean at SS, against sign-off's 50 ps.
+      lassign [clock_box_nearest [clock_points_box [lmap sink $group {lrange $sink 1 2}]] $fx $fy] cx cy
+      set input $source
+      set via ""
+      # One copy serves a few split buffers, since each copy loads the net above the feed
+      if {$copy_input ne "NULL"} {
+        set length [expr {abs($cx - $fx) + abs($cy - $fy)}]
+        set copy_master [expr {$length > $::clock_split_reach ? $::clock_split_feed_master : [[$feed_driver getMaster] getName]}]
+        set key [$feed_driver getName]
+        if {[dict exists $feed_copies $key] && [lindex [dict get $feed_copies $key] 2] < $::clock_split_copy_groups} {
+          lassign [dict get $feed_copies $key] copy input groups
+          if {$copy_master eq $::clock_split_feed_master && [[$copy getMaster] getName] ne $copy_master} {
+            $copy swapMaster [[ord::get_db] findMaster $copy_master]
+          }
+          dict set feed_copies $key [list $copy $input [expr {$groups + 1}]]
+        } else {
+          set copy [odb::dbInst_create $block [[ord::get_db] findMaster $copy_master] "clock_split_feed_$copies"]
+          lassign [$feed_driver getLocation] px py
+          $copy setLocation $px $py
+          $copy setPlacementStatus PLACED
+          set input [odb::dbNet_create $block "clock_split_feed_$copies"]
+          $input setSigType CLOCK
+          [$copy findITerm A] connect $copy_input
+          [$copy findITerm Y] connect $input
+          dict set feed_copies $key [list $copy $input 1]
+          incr copies
+        }
+        lappend touched $copy_input $input
+        set via [format " (%s, %.1f um to the buffer, beside %s)" [[$copy getMaster] getName] $length [$feed_driver getName]]
       }
-      set cx [expr {min(max($dx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
-      set cy [expr {min(max($dy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
       set name "clock_split_buffer_$count"
-      set buffer [odb::dbInst_create $block $master $name]
+      set group_master $master
+      if {[llength $group] > $::clock_split_group} {
+        set group_master [$driver getMaster]
+      }
+      set buffer [odb::dbInst_create $block $group_master $name]
       $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block "clock_split_$count"]
       $output setSigType CLOCK
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
       set names {}
       foreach sink $group {
@@ -1335,10 +2301,29 @@ proc clock_split_far {block clock} {
       }
       lappend touched $output
       incr count
-      puts [format "clock_split_far: %s (worst sink slew %.1f ps) gives %d sinks to %s at (%.1f, %.1f), fed from %s: %s" \
-        [$net getName] $worst [llength $group] $name $cx $cy [$feed getName] [join $names " "]]
+      puts [format "clock_split_far: %s (%s) gives %d sinks to %s at (%.1f, %.1f), fed from %s%s: %s" \
+        [$net getName] [join $reasons ", "] [llength $group] $name $cx $cy [$input getName] $via [join $names " "]]
     }
-    clock_trim_estimate $touched
+    clock_trim_estimate [lsort -unique $touched]
+    lappend checked {*}$touched
   }
-  return [list $split $count]
+
+  # Worst sink slew of every net touched, at each loaded corner
+  set over 0
+  foreach name [lsort -unique [lmap net $checked {$net getName}]] {
+    set net [$block findNet $name]
+    set figures {}
+    foreach entry [clock_net_slews $net] {
+      lassign $entry corner slew pin
+      lappend figures [format "%s %.1f ps at %s" $corner $slew $pin]
+      if {$slew > $::clock_split_slew} {
+        incr over
+      }
+    }
+    puts "clock_split_far: $name after the split: [join $figures {, }]"
+  }
+  if {$over > 0} {
+    puts "clock_split_far: $over net and corner figures over the $::clock_split_slew ps bar"
+  }
+  return [list $split $count $moved $over]
 }

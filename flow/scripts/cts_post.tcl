@@ -11,10 +11,19 @@ source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Spare flops
+# They join the tree ahead of the long-net split, so that the split sees their buffers' load. In
+# run r16 the seven spare buffers on clknet_5_0__leaf_clk_regs took its worst sink slew from 99 ps
+# to 127 ps at the tree after the split had passed it by.
+lassign [clock_attach_spares $block] spares buffered farthest longest
+puts [format "cts_post: %d spare flops on the ungated tree, %d buffers (at most %d spares, %.1f um from the buffer at most) for those further than %.0f um, the others at most %.1f um from a register of their leaf" \
+  $spares $buffered $::clock_spare_fanout $longest $::clock_spare_reach $farthest]
+estimate_parasitics -placement
+
 # Long nets of the ungated tree get a buffer for their far sinks (clock_split_far in
 # clock_tree.tcl), ahead of the far-register move, which then measures from the new buffers.
-lassign [clock_split_far $block clk] split buffers
-puts "cts_post: $split long tree nets split with $buffers buffers"
+lassign [clock_split_far $block clk] split buffers moved over
+puts "cts_post: $split long tree nets split with $buffers buffers, $moved drivers moved to their sinks, $over net and corner slews over $::clock_split_slew ps"
 
 # Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
 # ungated tree (run r11: one register 116 um from its leaf broke sign-off's clock slew at TT).
@@ -24,14 +33,14 @@ puts "cts_post: $moved far registers moved to a near leaf, $buffered given a buf
 # Buffers below the clock gates
 if {[info exists ::env(CTS_GATED_BUFFER)] && $::env(CTS_GATED_BUFFER) ne ""} {
   set to_mean [expr {[info exists ::env(CTS_GATED_TO_MEAN)] && $::env(CTS_GATED_TO_MEAN) eq "1"}]
-  lassign [clock_size_gated $block clk $::env(CTS_GATED_BUFFER) $::env(CTS_GATED_ROOTS) $to_mean] branches resized early late
-  puts [format "cts_post: %d buffers below %d clock gates set to %s, branches moved %+.1f to %+.1f ps" \
-    $resized $branches $::env(CTS_GATED_BUFFER) $early $late]
+  lassign [clock_size_gated $block clk $::env(CTS_GATED_BUFFER) $::env(CTS_GATED_ROOTS) $to_mean] branches resized early late retapped
+  puts [format "cts_post: %d buffers below %d clock gates set to %s, %d early gate copies on later taps, branches moved %+.1f to %+.1f ps" \
+    $resized $branches $::env(CTS_GATED_BUFFER) $retapped $early $late]
 }
 
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
-# ahead of the SRAM attach, which measures the channel registers' arrival. Only with
+# ahead of the SRAM attach, which measures the launch registers' arrival. Only with
 # CLOCK_TRIM = 1, which trial t14 ran and run r11 did not (runs/r11_clock_trim.rst).
 if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
   lassign [clock_trim $block clk 390.0 70.0 16] branches moved early late
@@ -40,16 +49,24 @@ if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
   puts "cts_post: no clock trim (CLOCK_TRIM is not 1)"
 }
 
+# Port registers toward the mean
+lassign [clock_port_registers $block clk] ports skipped retapped moved ranges
+puts "cts_post: $retapped leaves of port registers moved to another tap, $moved of $ports port registers to another leaf ($skipped gated or on a spare buffer left), $ranges from the mean"
+
 # SRAM clocks
 if {![info exists ::sram_clock_pins]} {
   set ::sram_clock_pins [clock_detached_srams $block]
 }
 clock_attach_srams $block $::sram_clock_pins clk
-lassign [clock_attach_spares $block] spares buffered farthest
-puts [format "cts_post: %d spare flops on the ungated tree, %d buffers beside leaves (at most %d spares within %.0f um each) for those further than %.0f um, the others at most %.1f um from a register of their leaf" \
-  $spares $buffered $::clock_spare_fanout $::clock_spare_span $::clock_spare_reach $farthest]
 puts "cts_post: SRAM clock arrivals before repair"
 clock_report_srams $block clk
+
+# Constraints again before repair
+# The port references were chosen before the steps above moved registers and branches. In run
+# r16 the stale reference read 9 ps early at FF, and the input ports got 9 ps of needless hold.
+estimate_parasitics -placement
+source $::env(BLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Timing repair at both corners
 source [file join [file dirname [info script]] hold_cells.tcl]
