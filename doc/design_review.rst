@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes. A fourth review, of the power recovery for release 1.1, read the plan's section on it with release 1.0's sign-off figures. A fifth found the rows E1 to E5 in the plan's section on release 1.2's spare cells, metal-only ECO path and hold margin.
+The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes. A fourth review, of the power recovery for release 1.1, read the plan's section on it with release 1.0's sign-off figures. A fifth found the rows E1 to E5 in the plan's section on release 1.2's spare cells, metal-only ECO path and hold margin, and a sixth the rows H1 to H5 in its section on release 1.3's hold repair.
 Each row below was shown on a worked case. The fix is in the plan or the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review of the architecture
@@ -278,3 +278,57 @@ Review of the spares, the ECO path and the hold margin (release 1.2)
        final database it fails on one hold buffer in the south-west corner, 20.7 um from a spare flop, which the lattice
        from the core's edge mends (``runs/r15_clean_run.rst``); on r15e1 it lists the three used groups and no cell that
        lost cover to them; on r16's final database it passes (19.55 um worst, ``buf``); on r16e1 and on release 1.2's r16e2 it fails, as the rule must on a variant, on one hold buffer that lost its buffer cover to the used spare (20.4 um), and lists the used group (``runs/eco_metal_stage.rst``)
+
+Review of the hold repair (release 1.3)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - the flow's mode gives the SRAM and port registers' clock pins 14 ps of hold uncertainty against sign-off's 8 ps, so a
+       gap taken in that mode already holds 6 ps of constraint, and those endpoints would be repaired about 6 ps short
+     - serious
+     - the flow's databases are timed again with sign-off's constraints before the gap is taken; the flow's mode then carries
+       each class's margin as clock-pin uncertainty over sign-off's 8 ps, and the repair takes no margin of its own
+       (``HOLD_SLACK_MARGIN = 0``, ``flow/sdc/hold_margins.tcl``)
+     - r16's tree and global-routing databases timed in sign-off's ``func`` and ``shift`` modes at SS and FF against
+       sign-off's extraction, its worst hold reproduced at every corner and mode (``runs/r16_hold_gap.rst``);
+       ``make hold-gap`` fails when the margins in ``hold_margins.tcl`` differ from the measured ones
+   * - H2
+     - a margin over nearly all endpoints leaves out the long scan hops, and r16 failed on one, a 77 um bare hop that no later
+       step could delay
+     - serious
+     - the margin is the worst difference over the class's endpoints within 30 ps of sign-off's slack (the plan's rule over
+       every endpoint gives 25.8 to 101.7 ps, set by endpoints 100 to 240 ps clear at sign-off, and is tabled beside it); the
+       stitcher caps hops at 40 um; the run stops after global routing on any endpoint below its margin
+     - the gap record; the stitcher stopped with a 5 um cap on r16's placement (``runs/r16_scan_hops.rst``); the stop failed
+       on r16's global-routing database (279 endpoints, ``make grt-hold-check``) and passed trial t47 after two more rounds
+       of hold repair; the release build's global-routing figure is open
+   * - H3
+     - one hold margin for the design cannot give a scan-in class its own margin, since D and SI share the clock pin
+     - serious
+     - classes by capturing register (ingest, ``res_tready``, SRAMs, others), each register taking the worse of its D and SI
+     - the gap record by class; ``hold_margins.tcl`` by clock pin
+   * - H4
+     - chains ordered by placement alone undo the stitching by clock-gate group (r04: 8,613 hold buffers against r07's
+       3,510), and the ungated group's segments stepped over gated groups
+     - serious
+     - chains stay stitched one group at a time, the ungated group cut in bands, hops capped at 40 um
+     - on r16's placement: hops over 40 um 96 to none, group changes 196 to 274 (``runs/r16_scan_hops.rst``); tree trial
+       t46 on that stitch, 3,179 hold buffers against 3,736 on r16's (t45); the release build's buffers by region are open
+   * - H5
+     - skew at SS is set by a spare flop and ``u_lane_3/product_sum_q[121]``, and the ``res_tready`` registers sit up to
+       +37.6 ps from the mean, so mending the ingest branch alone leaves about 76 ps and the port target missed
+     - serious
+     - the tree hooks cover the spare flops' clocking, lane 3's early gate copies, the result side's leaves and the SRAM
+       taps; the clock check keeps 80 ps and 70 ps is a target judged on the routed build
+     - the causes traced on r16 (``runs/r16_clock_causes.rst``); tree trials t50 to t54 and t60 to t63 on r16's placement;
+       the clock check on the release build's extraction is open
+
