@@ -72,23 +72,51 @@ The early branches are therefore aimed at the mean arrival instead (``CTS_GATED_
 long tree nets split as below, this took the skew after global routing from 94.2 ps to 71.2 ps at SS on placement estimates (trials t35
 and t36).
 
-After the tree is built, three more steps correct what the builder leaves. A net of the ungated tree whose worst sink slews over 100 ps
-gives its sinks more than 60 um from the driver to a new BUFx12f, one for each group of far sinks, at the corner of the group's bounding
-box nearest the driver. On r12's placement three fifth-level nets qualify; the worst, ``clknet_5_2__leaf_clk_regs``, reached 123 um, and
-how the global router happened to route it moved the ingest's port reference by up to 40 ps, which cost trials t29 to t31 their
-ingest setup (``runs/r13_power_trials.rst``). A register of the ungated tree that hangs more than 60 um from its leaf
-buffer moves to a leaf within 30 um whose driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke
-sign-off's clock slew). Where no such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a
-buffer input (run r13's ``u_ingest/port_last`` hung 123 um from a BUFx24 of the tree's fifth level and slewed 70.3 ps at TT). Then up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to other taps of the
-ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie 10 ps inside the targets below.
-The second step runs only with ``CLOCK_TRIM=1``: in trial t14 it made the routed skew worse, and with a bar on moves that widen the spread
-(trial t15) it gained 3 ps at the tree (``runs/r11_clock_trim.rst``). Run r12 ran the first step alone.
+After the tree is built, ``cts_post.tcl`` reads the constraints with the built tree and corrects what the builder leaves, in this order:
 
-The flow's own mode gives the eight SRAM clock pins 14 ps of hold uncertainty, against 8 ps on every other clock pin, so that hold repair on
-estimated wires leaves room at the SRAM inputs for sign-off's FF extraction: they read +3.1 ps in run r11 and -0.4 ps in trial t14 without it,
-and +7.7 ps in run r12 with it (``runs/r12_clean_run.rst``). Sign-off's modes keep 8 ps. The registers behind the input ports get the
-same margin (commit 30c7721), since run r13 read -0.08 ps at FF on ``grid_tdata[126]``: after global routing, trial t33 read +14.4 ps of
-ingest hold at FF with it against +8.3 ps without it (t32), for 4.7 ps of ingest setup at SS.
+#. Spare flops. They are taken off the clock net before the tree, because the builder would give each lone flop a leaf buffer of
+   its own, and afterwards join the ungated leaf with the nearest register clock pin. A spare within 8 um of that pin hangs on the
+   leaf itself. The others share BUFx4f buffers, at most four spares to a buffer, fed from the leaf's input net and placed at the
+   corner of their spares' box nearest the leaf driver, with no spare more than 15 um away. In run r16 these buffers stood at the
+   leaf buffer and drove up to 85 um, and ``spare_c23_r05_dff_1`` at the end of a 64 um wire set the latest arrival (378.6 ps at
+   SS on sign-off's extraction). The spares now go in first so that the long-net split sees their load.
+#. Long-net split. A net of the ungated tree is split when its worst sink slews over 100 ps at either corner. A net that feeds
+   register leaves is also split when every sink lies more than 60 um (Manhattan) from its driver, or when its box with the driver
+   spans more than 90 um of half-perimeter and a sink lies beyond 60 um. Gate-tree nets are split on slew alone. Each group of far
+   sinks gets a buffer (BUFx12f, or the long net's own driver master for more than four sinks) at the point of its box nearest the
+   feed, with no sink more than 40 um away. The new buffer is fed from a copy of the feed net's driver, placed beside that driver
+   and fed from its input, so that the moved sinks pass as many buffers as their neighbours and the feed net keeps its short wires.
+   Where three quarters of a net's sinks or more lie beyond reach, the driver itself moves to the corner of their box nearest its
+   input instead. Run r16 had both faults (``runs/r16_clock_causes.rst``). Its split buffer hung on the feed net
+   ``clknet_4_14_0_clk_regs`` 154 um away, and the registers behind that net were the block's latest. The ingest net
+   ``clknet_5_0__leaf_clk_regs``, with every sink 69 to 78 um from its driver, read 99 ps when the split looked at it and was left
+   alone, and its seven spare buffers then took it to 127 ps. The split first went in after trials t29 to t31, where
+   ``clknet_5_2__leaf_clk_regs`` on r12's placement reached 123 um and its global route moved the ingest's port reference by up to
+   40 ps (``runs/r13_power_trials.rst``).
+#. Far registers. A register of the ungated tree that hangs more than 60 um from its leaf buffer moves to a leaf within 30 um whose
+   driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke sign-off's clock slew). Where no
+   such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a buffer input (run r13's
+   ``u_ingest/port_last`` hung 123 um from a BUFx24 of the tree's fifth level and slewed 70.3 ps at TT).
+#. Gated branches. The buffers below the clock gates are set to BUFx4f and each branch gets its root, as described above. A gate
+   copy whose branch is still more than 10 ps ahead of the mean register arrival on its slowest root moves its clock pin to a later
+   leaf net, at most 25 ps later than its present tap, and a move that ends past the mean is undone. In run r16 lane 3's run-gate
+   copies 16, 17, 18 and 20 hung on leaves that skip a level of their siblings' path and held the block's earliest registers
+   (``u_lane_3/product_sum_q[121]``, 33.2 ps ahead of the mean at SS on sign-off's extraction). The siblings' own leaf took copy 17
+   46 ps past the mean, hence the 25 ps window.
+#. Branch trim, only with ``CLOCK_TRIM=1``. Up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to
+   other taps of the ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie
+   10 ps inside the targets below. In trial t14 it made the routed skew worse, and with a bar on moves that widen the spread
+   (trial t15) it gained 3 ps at the tree (``runs/r11_clock_trim.rst``). Run r12 ran without it.
+#. Port registers. An input port's budget counts from the mean register arrival, so a late port register costs its paths the
+   same amount of hold. Every ingest and ``res_tready`` register on the ungated tree that lies more than 12 ps from the mean at
+   either corner is moved toward it. Whole leaves of port registers move first, to another tap of the ungated tree, through a
+   delay cell (BUFx2, HB1xp67 or HB2xp67) where one level up would overshoot. Single registers then move to the ungated leaf
+   within 30 um whose registers arrive nearest the mean at both corners. A move that does not bring its register nearer the mean
+   is undone. In run r16 the ingest registers read +7.3 to +26.4 ps at SS, and the ``res_tready`` registers up to +34.3 ps at SS
+   and +37.6 ps at FF.
+#. SRAM clocks, the constraints read again, and timing repair, described below.
+
+None of these changes has yet been through a release build.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from a tree net within 40 um below the deepest buffer shared by the
@@ -97,6 +125,11 @@ their clock path down to that buffer. Tap and strength are chosen from the arriv
 of those registers' mean at SS and must lead by at least 25 ps at FF, where the pair's hold binds. Where a pair comes out early on its
 latest tap, a second buffer goes in series. The constraints are then read again, so that the port budgets
 count from the built tree, and timing is repaired at both corners.
+
+The constraints must be read again after the hooks have edited the tree. When they are first read, each port's hold reference is
+the register nearest the mean at FF, and the steps above then move registers and branches under it. In run r16 the reference
+(``u_ingest/skid_data[78]``) ended up 10 ps ahead of the finished tree's mean at FF, so every input port got about 9 ps of hold
+repair that it did not need (``runs/r16_hold_gap.rst``).
 
 The tree is held to these targets at the slow corner (SS, 0.63 V, 100 C), measured by the project's clock check on the final layout.
 The SRAM lead's floor at FF is the one figure taken at the fast corner.
@@ -112,8 +145,22 @@ SRAM clock lead over the launch registers   40 to 80 ps at SS, at least 25 ps at
 The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``). The sign-off command holds clock pins to 60 ps of slew at TT, and data pins to the Liberty limits.
 
 Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that load rarely.
-Flops are swapped to scan flops and stitched by location in the flow into eight chains, seven on ``clk`` and one on ``ring_clk``, so that no chain crosses clocks.
-No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10.0 ns.
+
+Flops are swapped to scan flops and stitched after global placement into eight chains, seven on ``clk`` and one on ``ring_clk``, so
+that no chain crosses clocks. The ``clk`` flops are cut into seven strips of equal flop count from west to east, one to a chain.
+Inside a strip the flops of one clock-gate group follow each other, because a location order alone gave run r04 8,613 hold buffers,
+against 3,510 in r07 with group stitching. The ungated group spreads over the whole strip, so it is cut
+into bands 20 um high, and its segments no longer step across gated groups. In run r16 one such step fed ``u_ingest/port_last``'s
+scan-in through a bare 77.7 um wire that no repair delayed (``runs/r16_scan_hops.rst``). The pieces are ordered by a walk from the
+chain's ``scan_in`` pin.
+
+No hop between two chained flops may be longer than ``SCAN_HOP_LIMIT`` (40 um, Manhattan, cell centre to cell centre). If one is,
+the stitcher stops with FLW-921 before it changes any net. A shift-register link over the cap is cut, except inside a synchronizer,
+whose stages stay together. The hops from the ``scan_in`` pin to the first flop and from the last flop to
+``scan_out`` are reported and not capped, because the 16 scan pins sit together on the north edge between x = 83 um and x = 191 um
+and most strips cannot reach them within 40 um. The scan report and the scan check give each chain's longest hop and both port hops,
+and the check fails on a hop over the cap. No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` is held at 1
+and both clocks run at 10.0 ns.
 
 Power grid
 ----------
@@ -139,6 +186,60 @@ SRAM hold                                  50 ps at every corner, met by schedul
 
 One cycle holds the SRAM read and the pair's half select into the read register, no more: 1,000 - 240 - 30 leaves about 700 ps for the mux,
 the wire to the channel register and its setup.
+
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold on estimated wires, at the tree on placement parasitics and after global routing on the global routes, while
+sign-off times the routed block on its own extraction. The flow's own mode therefore gives every clock pin a margin as hold
+uncertainty over sign-off's 8 ps, and the repair itself takes none (``HOLD_SLACK_MARGIN = 0``), so each register counts its margin
+once. The margin depends on what the register captures from, and on the stage (``flow/sdc/hold_margins.tcl``):
+
+=====================  =======================================================  =========  ==================
+class                  clock pins                                               tree (ps)  global routing (ps)
+=====================  =======================================================  =========  ==================
+ingest port registers  registers that capture from ``grid_tdata``,              19.5       16.9
+                       ``grid_tvalid``, ``grid_tlast`` or ``scan_in``
+``res_tready``         registers that capture from ``res_tready``               11.2       13.9
+SRAMs                  the eight SRAM clock pins                                13.4       14.4
+other registers        every other clock pin                                    16.6       16.7
+=====================  =======================================================  =========  ==================
+
+For example, an ingest register's clock pin carries 8 + 19.5 = 27.5 ps of hold uncertainty at the tree. A register behind both kinds
+of port takes the larger margin. The swap ECO on the routed block reads the constraints with no margin and judges hold as sign-off
+does.
+
+The margins come from run r16 (``runs/r16_hold_gap.rst``, ``make hold-gap``). We timed its tree and global-routing databases again
+with sign-off's constraints in ``func`` and ``shift`` at SS and FF, and set each hold endpoint's slack beside sign-off's slack for the
+same endpoint on sign-off's extraction of the final database. The difference (stage minus sign-off) then holds only the parasitic
+estimate and the timer's corner handling. A register's D and SI pins share its clock pin, so each register takes the worse of the
+two. A class's margin is its worst difference over the endpoints that have less than 30 ps of hold slack at sign-off, plus the 6 ps
+hold goal. Scan-ins behind a chain hop over 40 um are left out, because the stitcher no longer makes such hops. The one that matters
+in r16 is ``u_ingest/port_last``'s scan-in, which alone would set the ingest margin at the tree to 28.4 ps.
+
+The 30 ps window follows from r16's own repair. It repaired to 14 ps of slack, with 6 ps more uncertainty on the SRAM and
+port-register clock pins, so it brought endpoints to at most 20 ps in sign-off's terms and took 3,983 hold buffers. An endpoint that
+the repair set, and whose slack the estimate flattered, therefore reads less than about 30 ps at sign-off. An endpoint with more
+slack was never set by a margin, and its difference says nothing about the margin that the repair needs. The rule first proposed for
+release 1.3, the worst difference over every endpoint of a class plus 6 ps, gives 25.8 to 101.7 ps over the classes and stages. The
+largest are set by endpoints 100 to 240 ps clear at sign-off (the worst are the D pins of ``u_ram/g_pair[2].ing_word_q`` at SS), and a
+margin of that size would add delay to every hold path with less slack, so we do not use that rule. ``make hold-gap`` fails when a
+margin in ``hold_margins.tcl`` is more than 0.05 ps off the measured one. The margins have not yet been used in a release build.
+
+The global-routing stage puts its own margins on before its repair (``grt_pre.tcl``). After global routing every hold endpoint must
+clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below it. The stage's repair ends at zero, and the legalization and the
+incremental route after it can leave a few endpoints a fraction of a picosecond short (trial t47: three at -0.20 ps at worst), so
+those get up to three more rounds of hold repair, each with its own incremental route. An endpoint still below its margin then stops
+the run before detailed routing, with the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for reading. Setup is not
+judged there, since it reads 20 to 45 ps worse at global routing than after extraction and the swap ECO mends the rest.
+``make grt-hold-check`` runs the stop alone on a saved global-routing database (``GRT_HOLD_ODB``).
+
+``HOLD_REPAIR_CELLS`` lists delay cells that only hold repair may use. They come off the dont-use list for the hold part of each
+repair (at the tree, after global routing and in the extra rounds), so that setup and electrical repair never insert or size them.
+It is empty by default. The candidates are ``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list bars with every other ``xp``
+cell, and which appear in the design only where the tree hooks place them in the clock tree. They give more delay per area than
+BUFx2, but they go into the list only after a routed trial shows them routing clean and signing off with no new DRC, slew,
+clock-pin slew or port-skew fault.
 
 Cycle budgets
 -------------
