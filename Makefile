@@ -164,7 +164,7 @@ views: finish
 # Whole build from the RTL to GDS, then the views, the own checks and the sign-off command side
 # by side, and the clock check once sign-off has written its extraction. It takes hours, so it
 # stays out of CI. Every check runs, and the target fails if any of them fails.
-OWN_CHECKS = check-floorplan check-slices check-cells check-spares check-clock scan-flush
+OWN_CHECKS = check-floorplan check-slices check-cells check-spares check-clock scan-check scan-flush
 AFTER_SIGNOFF = check-clock check-spares
 
 signoff: finish

@@ -27,18 +27,23 @@ groups:
 - Each group or band is split into clusters of segments less than 20 um apart. A cluster runs down its western half and back up its
   eastern half in rows of 2 um, so both of its ends lie at its north side and a cluster in an SRAM channel is no dead end. The run is
   cut wherever a step is longer than 15 um.
-- The pieces are ordered by a greedy walk from the ``scan_in`` pin, followed by reversals and moves of one to three pieces. A step
-  costs its length, 30 um more for a change of clock-gate group, and 100 times its length over 20 um.
+- A step costs its length, 30 um more for a change of clock-gate group, 100 times its length over 20 um and 1,000 times its length
+  over ``SCAN_HOP_LIMIT``. A port hop costs its length times the weight of the pass.
+- Four orders are made for each strip and improved by reversals and moves of one to three pieces. Two are loops, which walk out from
+  the ``scan_in`` pin over the half of the strip on that pin's side and back to the ``scan_out`` pin over the other half, improved with
+  the port hops weighed 10 and 1. The other two are a greedy walk from the ``scan_in`` pin, improved for the flop hops alone, once
+  with and once without a second pass that weighs the port hops 10.
 - A hop still over the limit gets a detour, in which one to three pieces next to it move into another piece.
-- A shift-register link longer than the limit is cut, unless its first flop captures another domain, so synchronizer segments stay
-  intact.
+- Of the orders whose hops all keep the limit and that change clock-gate group at most 10% more often than the plain walk, the one
+  with the shortest port hops is taken. The report names the order taken for each chain.
+- A shift-register link longer than the limit is cut, unless its first flop is a synchronizer stage.
 
 Hops are Manhattan distances between cell centres. ``SCAN_HOP_LIMIT`` (um, default 40) caps every hop between two chained flops, and the
 stitcher stops with FLW-921 before it changes any net if a chain has a hop over it. The port hops, from the ``scan_in`` pin to the first
-flop and from the last flop to the ``scan_out`` pin, are reported and are not capped. The 16 scan pins sit together on the north edge
-between x = 83 um and x = 191 um, while the strips span the block's 279 um, so most strips cannot reach their pins within 40 um. The scan
-report (``scan_chains.rpt``) and ``flow/scripts/scan_check.tcl`` give each chain's longest hop with its two flops, the hops over 20 and
-over 40 um, and both port hops. The scan check fails on a hop over ``SCAN_HOP_LIMIT``.
+flop and from the last flop to the ``scan_out`` pin, are not capped. The eight ``scan_in`` pins sit on the north edge between x = 83 and
+97 um and the eight ``scan_out`` pins between x = 177 and 191 um, while the strips span the block's 279 um, so most strips cannot reach
+both pins within 40 um. The scan report (``scan_chains.rpt``) and ``flow/scripts/scan_check.tcl`` give each chain's longest hop with its
+two flops, the hops over 20 and over 40 um, and both port hops. The scan check fails on a hop over ``SCAN_HOP_LIMIT``.
 
 ``flow/scripts/scan_restitch.tcl`` takes the chains of a saved database apart and stitches them again. It opens every SI pin and removes
 the 16 port buffers, the ``scan_in_buffered_*`` and ``scan_out_buffered_*`` nets and any ``scan_link_*`` net. It stops if a chain does
@@ -46,61 +51,100 @@ not run from its port buffer through single SI pins to the other port buffer, if
 flops taken out differ from the scan flops in the block. After the stitch it compares instance and net counts and every instance's
 place, orientation and status with the input::
 
-    ODB_FILE=build/flow/results/asap7/dulcimer_sic/r16/3_3_place_gp.odb ODB_OUT=r16_restitch_3_3_place_gp.odb REPORTS_DIR=. \
+    ODB_FILE=build/flow/results/asap7/dulcimer_sic/r16/3_3_place_gp.odb ODB_OUT=r16_restitch2_3_3_place_gp.odb REPORTS_DIR=. \
       openroad -no_init -no_splash -exit -threads 2 flow/scripts/scan_restitch.tcl
 
     scan_restitch: 14036 flops unstitched, 16 port buffers and 0 link nets removed
     [INFO FLW-0919] scan_stitch: 14036 flops in 8 chains, see scan_chains.rpt
     scan_restitch: 108909 instances and 101944 nets, as before, none moved
 
-The run took 42 s. A separate dump of both databases gave the same instance names, masters, places, orientations and placement status,
-the same net names and types, and the same connections on all 1,752 spare cells.
+The run took 2 min 29 s, against 42 s with one order a strip. A separate dump of r16's database and the restitched one gave, once
+sorted, the same instance names, masters, places, orientations and placement status, the same net names and types, and the same
+connections on all 1,752 spare cells.
+
+Synchronizer stages
+-------------------
+
+A synchronizer stage must feed nothing but its next stage, and no chain may end on a synchronizer's first stage, or the crossing check
+at sign-off fails after layout. Every synchronizer of the block is a two-flop ``sic_sync`` instance, six in all: the two reset
+synchronizers and the commit and status handshakes, each side. The scan check used to apply that rule to every flop whose D pin sees
+a register of the other clock within three gates. That took in the 849 ``u_seq/pend_q`` flops, which capture the configuration shadow
+``cfg_shadow`` from ``ring_clk`` registers of ``u_ring`` through an inverter alone. They are a qualified crossing: ``u_gate_pend`` clocks them only on
+``cfg_commit``, which follows the synchronized commit request while the ring holds the shadow. Their only load, ``u_seq/act_q``, loads
+within ``clk``. Nothing in them goes metastable, so they may shift into any flop. The check failed on 849 of them on r16 as built and on
+848 after the first restitch. The 16 ``u_ring/status`` flops were in the same set for the same reason.
+
+The check and the stitcher now take the synchronizer stages from the design. They are the flops of a ``sic_sync`` instance, found by
+its hierarchical name in the database (scan replacement moves the flops into the top module), whose output feeds a flop of the same
+instance. For each of the six first stages the check requires that the chain goes on to its next stage and does not end there, and it
+fails if it finds no synchronizer stage at all. Scan loads (SI pins and the ``scan_out`` ports) are left out when a flop's functional
+load is read, so a stage at a chain's end is still recognized.
+
+Both rules were seen to fail on r16's placement after the first restitch, changed in memory and written to a scratch database. With
+``u_ring/u_commit_req_sync/q`` moved ahead of its first stage in chain 2, and with the first stage moved to the end of chain 2::
+
+    FAIL chain 2: synchronizer stage u_ring/u_commit_req_sync/stage\[0\]$_SDFF_PP0_ shifts into u_ring/status_hold\[15\]$_DFFE_PP_, not into its next stage u_ring/u_commit_req_sync/q$_SDFF_PP0_
+    [ERROR FLW-0930] scan_check: 1 failures in bad_sync.odb
+
+    FAIL chain 2: ends on synchronizer stage u_ring/u_commit_req_sync/stage\[0\]$_SDFF_PP0_
+    FAIL chain 2: hop of 153.7 um from u_ram/ce_q\[1\]$_SDFF_PP0_ to u_ring/u_commit_req_sync/stage\[0\]$_SDFF_PP0_ is over SCAN_HOP_LIMIT (40 um)
+    [ERROR FLW-0930] scan_check: 2 failures in bad_end.odb
+
+The second case first passed the end rule, because the stage then drove the ``scan_out`` port buffer and was no longer read as a
+synchronizer stage. The scan loads have been left out since. The guard for a missing ``sic_sync`` was seen to fire as well, in a first
+version that looked for the flops in the ``sic_sync`` modules themselves.
 
 Results
 -------
 
-Hop counts by length in um, on r16's ``3_3_place_gp.odb`` as built and after the new stitcher on the same placement, counted on a trace
+Hop counts by length in um, on r16's ``3_3_place_gp.odb`` as built and after the stitcher on the same placement, counted on a trace
 of each chain from its ``scan_in`` port, as the scan check traces it:
 
 =====  =========================  =========================
 chain  r16 (<=5 / 5-10 / 10-20 /  new (<=5 / 5-10 / 10-20 /
        20-40 / >40)               20-40 / >40)
 =====  =========================  =========================
-0      1740 / 74 / 27 / 20 / 12   1735 / 85 / 47 / 6 / 0
-1      1696 / 100 / 34 / 29 / 13  1689 / 100 / 54 / 29 / 0
-2      1736 / 83 / 24 / 13 / 17   1735 / 95 / 40 / 3 / 0
-3      1662 / 131 / 34 / 22 / 23  1648 / 156 / 54 / 14 / 0
-4      1595 / 145 / 71 / 51 / 11  1595 / 142 / 101 / 35 / 0
-5      1517 / 231 / 106 / 9 / 9   1528 / 252 / 91 / 1 / 0
-6      1483 / 230 / 128 / 26 / 5  1496 / 252 / 123 / 1 / 0
-7      339 / 309 / 173 / 94 / 6   420 / 359 / 142 / 0 / 0
+0      1740 / 74 / 27 / 20 / 12   1736 / 84 / 45 / 8 / 0
+1      1696 / 100 / 34 / 29 / 13  1689 / 101 / 49 / 33 / 0
+2      1736 / 83 / 24 / 13 / 17   1735 / 91 / 44 / 3 / 0
+3      1662 / 131 / 34 / 22 / 23  1644 / 161 / 54 / 13 / 0
+4      1595 / 145 / 71 / 51 / 11  1593 / 144 / 103 / 33 / 0
+5      1517 / 231 / 106 / 9 / 9   1526 / 253 / 92 / 1 / 0
+6      1483 / 230 / 128 / 26 / 5  1494 / 248 / 127 / 3 / 0
+7      339 / 309 / 173 / 94 / 6   417 / 364 / 140 / 0 / 0
 =====  =========================  =========================
 
-=====  ===========  ===========  =============  =============  ====================  ====================
-chain  longest hop  longest hop  group changes  group changes  port hops (in / out)  port hops (in / out)
-       r16 (um)     new (um)     r16            new            r16 (um)              new (um)
-=====  ===========  ===========  =============  =============  ====================  ====================
-0      147.1        31.9         9              22             104.5 / 115.7         26.0 / 285.9
-1      126.6        39.9         8              29             57.9 / 91.2           177.0 / 103.1
-2      148.2        29.2         11             16             104.0 / 62.0          129.7 / 230.2
-3      138.8        39.8         8              17             58.1 / 69.2           211.2 / 82.9
-4      157.7        39.2         33             51             78.0 / 19.6           141.6 / 23.3
-5      166.9        21.4         30             34             123.0 / 33.3          113.0 / 164.4
-6      71.4         24.0         37             40             137.4 / 81.4          140.5 / 198.1
-7      51.5         19.6         60             65             19.9 / 51.7           24.1 / 117.4
-=====  ===========  ===========  =============  =============  ====================  ====================
+The first version of the stitcher walked from the ``scan_in`` pin only, and its port hops reached 285.9 um. Port hops in um (in / out)
+and steps between clock-gate groups, with the distance from each pin to the nearest flop of the chain as the bound:
 
-Over all chains the hops over 40 um go from 96 to none and those over 20 um from 360 to 89. The scan-in of ``u_ingest/port_last`` is now
-fed from ``u_lane_0/sin_q[6]``, 17.0 um away. Steps from one clock-gate group to another go from 196 to 274. 558 flops keep their
-shift-register successor (r16: 572). Chains 1, 3 and 4 come within 1 um of the cap. In chain 1, ten ungated ``u_ram/addr_q`` and
-``we_q`` flops sit alone at the bottom of an SRAM channel, and their nearest flops outside that group lie 29 and 39 um away::
+=====  ==============  ==============  ==============  ==============  =============  ==============
+chain  r16             first version   new             bound           group changes  order taken
+                                                                       (r16 / first
+                                                                       / new)
+=====  ==============  ==============  ==============  ==============  =============  ==============
+0      104.5 / 115.7   26.0 / 285.9    26.0 / 240.4    21.7 / 115.7    9 / 22 / 22    walk
+1      57.9 / 91.2     177.0 / 103.1   177.0 / 103.1   3.4 / 70.6      8 / 29 / 30    walk
+2      104.0 / 62.0    129.7 / 230.2   26.9 / 45.2     26.9 / 45.2     11 / 16 / 15   loop, ports 10
+3      58.1 / 69.2     211.2 / 82.9    84.0 / 21.8     52.9 / 21.8     8 / 17 / 16    loop, ports 10
+4      78.0 / 19.6     141.6 / 23.3    78.0 / 10.4     78.0 / 7.1      33 / 51 / 52   walk, ports 10
+5      123.0 / 33.3    113.0 / 164.4   113.0 / 150.1   113.0 / 19.0    30 / 34 / 34   walk, ports 10
+6      137.4 / 81.4    140.5 / 198.1   136.4 / 42.0    136.0 / 42.0    37 / 40 / 40   loop, ports 10
+7      19.9 / 51.7     24.1 / 117.4    5.8 / 31.9      4.5 / 31.7      60 / 65 / 65   loop, ports 10
+=====  ==============  ==============  ==============  ==============  =============  ==============
 
-    chain  clock     length  group changes  longest hop  over 20  over 40  scan_in hop  scan_out hop
-        1  clk         1873             29         39.9       29        0        177.0         103.1
-        3  clk         1873             17         39.8       14        0        211.2          82.9
+Over all chains the port hops add up to 1,292 um (r16: 1,207, first version: 2,168) and the longest is 240.4 um (r16: 137.4), with
+no hop between flops over 40 um. Steps from one clock-gate group to another stay at 274 (r16: 196), and there are 94 hops over 20 um
+(first version: 89, r16: 360). 558 flops keep their shift-register successor (r16: 572). The scan check passes on the new database::
 
-The cap was seen to fail on r16's placement with a limit of 5 um. The stitcher stopped before it changed any net, and no database was
-written::
+    scan_check: 8 chains, 14036 flops, clk chains within 1 flops, no hop over 40 um, 6 synchronizer stages followed by their next stage, PASS
+
+Three chains keep long port hops. In chain 0 the loop brings the end to 117.1 um from its ``scan_out`` pin but the start to 174.4 um,
+and the plain walk is shorter over both. In chain 1 every order that weighs the port hops keeps a hop of 46 to 47 um after the detours (in one trial
+from ``u_lane_0/tag_q[79]`` to ``u_seq/bin_acc_i[23]``), so the plain walk is taken. Chain
+5 is a strip 28 um wide, whose loop ends 19.0 um from its ``scan_out`` pin but starts 244.1 um from its ``scan_in`` pin.
+
+The cap was seen to fail on r16's placement with a limit of 5 um, with the first version. The stitcher stopped before it changed any net,
+and no database was written::
 
     SCAN_HOP_LIMIT=5 ODB_FILE=build/flow/results/asap7/dulcimer_sic/r16/3_3_place_gp.odb ODB_OUT=limit5.odb REPORTS_DIR=. \
       openroad -no_init -no_splash -exit -threads 2 flow/scripts/scan_restitch.tcl
@@ -108,20 +152,16 @@ written::
     [ERROR FLW-0921] scan_stitch: chain 0 has 120 hops over SCAN_HOP_LIMIT (5 um), the longest 35.1 um from u_lane_0/rd_word\[101\]$_DFF_P_ to u_ingest/skid_data\[101\]$_DFF_P_
     Error: scan_restitch.tcl, 151 FLW-0921
 
-The scan check on r16's own database fails on its hops, for example
+The scan check on r16's own database fails on its hops alone, for example
 ``FAIL chain 5: hop of 166.9 um from u_lane_3/wr_word\[125\]$_SDFF_PN1_ to u_prs_gen/g_bank\[0\].g_symbol\[10\].start_x2_q\[13\]$_DFF_P_``.
 
 Not checked
 -----------
 
-- The scan check still fails on both databases, on a rule that r16 as built already broke: 849 ``u_seq/pend_q`` flops on r16 and 848 on
-  the new chains capture another domain and shift into a flop other than their only functional load, ``u_seq/act_q``. The stitcher has
-  not linked them since chains were stitched by clock-gate group, because ``pend_q`` and ``act_q`` hang from different gates. Every other
-  part of the check passes on the new chains: scan enables, one SI pin per step, clocks, coverage of all 14,036 flops and the chain
-  lengths.
-- The port hops grew, to 285.9 um at most (r16: 137.4 um). They run from a BUFx2 at the pin, and the order does not yet weigh the end
-  of a chain against its ``scan_out`` pin.
+- The cap was not run again with a limit of 5 um on the new orders.
 - Nothing after global placement was run on the restitched database: no tree, hold repair, routing, sign-off or scan shift simulation.
   Its hold buffers by region are therefore not known.
 - A clean build with the new stitcher in the flow's hook was not run. The restitched database is meant to be that step's result on
   r16's placement, which the counts, places and spare cells above support but a build does not confirm.
+- The new database was written before scan loads were left out of a flop's functional load. The stitcher reads the netlist before any
+  SI pin or ``scan_out`` port is connected, so its chains do not depend on that change, and the scan check was run with it.

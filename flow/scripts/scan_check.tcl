@@ -11,45 +11,18 @@ read_db $odb_file
 set block [ord::get_db_block]
 
 set domain [::scan::flop_domains $block]
-set captures_foreign [::scan::foreign_captures $domain]
 set failures {}
 
-# Flops that one functional load only follows
-proc ::scan::functional_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set targets {}
-  foreach sink [sinks_of $net] {
-    if {[string match port:* $sink]} {
-      return ""
-    }
-    set load [$sink getInst]
-    set pin [[$sink getMTerm] getName]
-    if {[string match SDFH* [[$load getMaster] getName]]} {
-      if {$pin eq "SI"} {
-        continue
-      }
-      lappend targets $load
-      continue
-    }
-    foreach iterm [$load getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach gate_sink [sinks_of [$iterm getNet]] {
-          if {[string match port:* $gate_sink]} {
-            return ""
-          }
-          lappend targets [$gate_sink getInst]
-        }
-      }
-    }
-  }
-  set targets [lsort -unique $targets]
-  if {[llength $targets] == 1 && [string match SDFH* [[[lindex $targets 0] getMaster] getName]]} {
-    return [lindex $targets 0]
-  }
-  return ""
+# Synchronizer stages
+# A synchronizer stage may feed only its next stage, so in the chain its successor must be that
+# stage and no chain ends on it. Qualified crossings (the configuration shadow into u_seq/pend_q)
+# capture a held value and are free to shift anywhere.
+set synchronizers [::scan::synchronizer_stages $domain]
+if {![dict size $synchronizers]} {
+  lappend failures "no synchronizer stage found (sic_sync flops that feed their next stage)"
+}
+dict for {stage next} $synchronizers {
+  puts "synchronizer stage [$stage getName] -> [$next getName]"
 }
 
 # Scan enable on every flop
@@ -99,19 +72,16 @@ for {set index 0} {$index < 8} {incr index} {
     if {[dict get $domain $inst] ne $expected_clock} {
       lappend failures "chain $index: [$inst getName] is on [dict get $domain $inst], not $expected_clock"
     }
-    if {$last ne ""} {
-      set wanted [::scan::functional_successor $last]
-      if {$wanted ne "" && $wanted ne $inst && [dict exists $captures_foreign $last]} {
-        lappend failures "chain $index: [$last getName] shifts into [$inst getName] but feeds only [$wanted getName]"
-      }
+    if {$last ne "" && [dict exists $synchronizers $last] && [dict get $synchronizers $last] ne $inst} {
+      lappend failures "chain $index: synchronizer stage [$last getName] shifts into [$inst getName], not into its next stage [[dict get $synchronizers $last] getName]"
     }
     set last $inst
     lappend chain_flops $inst
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  if {$last ne "" && [dict exists $captures_foreign $last]} {
-    lappend failures "chain $index: ends on [$last getName], which captures another domain"
+  if {$last ne "" && [dict exists $synchronizers $last]} {
+    lappend failures "chain $index: ends on synchronizer stage [$last getName]"
   }
   if {$length == 0} {
     lappend failures "chain $index: scan_in\[$index\] reaches no flop"
@@ -159,4 +129,5 @@ foreach failure $failures {
 if {[llength $failures]} {
   utl::error FLW 930 "scan_check: [llength $failures] failures in $odb_file"
 }
-puts "scan_check: 8 chains, [dict size $domain] flops, clk chains within $spread flops, no hop over $hop_limit um, PASS"
+puts "scan_check: 8 chains, [dict size $domain] flops, clk chains within $spread flops, no hop over $hop_limit um,\
+  [dict size $synchronizers] synchronizer stages followed by their next stage, PASS"

@@ -9,8 +9,9 @@
 # centre), because the placement estimate of a long bare wire strays furthest from sign-off's
 # extraction and no later repair step delays such a wire. A flop whose output feeds only the next flop of a
 # shift register (a synchronizer above all) keeps that flop as its successor in the chain, so a
-# synchronizer stage never feeds anything but its next stage. No chain ends on a flop that
-# captures another clock domain.
+# synchronizer stage never feeds anything but its next stage. No chain ends on a synchronizer
+# stage. Each chain starts near its scan_in pin and ends near its scan_out pin where the hop
+# limit allows.
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_util.tcl]
@@ -44,7 +45,7 @@ set flops [dict keys $domain]
 if {![llength $flops]} {
   utl::error FLW 912 "scan_stitch: no SDFH flops, so scan_replace has not run"
 }
-set captures_foreign [::scan::foreign_captures $domain]
+set synchronizers [::scan::synchronizer_stages $domain]
 
 # Shift-register links
 # F links to G when every load of F is G's D pin, or a gate whose only load is G's D pin, and
@@ -111,9 +112,9 @@ foreach inst $flops {
   if {[::scan::clock_group $next] ne [::scan::clock_group $inst]} {
     continue
   }
-  # A link longer than the hop limit is cut unless its first flop captures another domain,
+  # A link longer than the hop limit is cut unless its first flop is a synchronizer stage,
   # because only that flop must shift into its functional successor.
-  if {![dict exists $captures_foreign $inst]
+  if {![dict exists $synchronizers $inst]
       && [::scan::distance [::scan::center $inst] [::scan::center $next]] > $hop_limit} {
     incr links_cut
     continue
@@ -168,6 +169,7 @@ foreach inst [concat $heads $flops] {
 # Place of every flop
 foreach inst $flops {
   set ::scan::xy($inst) [::scan::center $inst]
+  set ::scan::group_of($inst) [::scan::clock_group $inst]
 }
 
 proc ::scan::head {segment} {
@@ -291,7 +293,8 @@ proc ::scan::pieces {segments} {
 
 # Cost of the step from one oriented piece to the next
 # An oriented piece is 2 * piece + 1 when its segments run backwards. Steps are paid by length,
-# by a change of clock-gate group, and heavily by any length over 20 um.
+# by a change of clock-gate group, heavily by any length over 20 um and ten times as heavily by
+# any length over the hop limit.
 proc ::scan::step_cost {from to} {
   variable end_x
   variable end_y
@@ -306,51 +309,50 @@ proc ::scan::step_cost {from to} {
   if {$length > $::scan::soft_length} {
     set cost [expr {$cost + 100 * ($length - $::scan::soft_length)}]
   }
+  if {$length > $::scan::hard_length} {
+    set cost [expr {$cost + 1000 * ($length - $::scan::hard_length)}]
+  }
   return $cost
 }
 
-# Order of the pieces of a strip, from the scan_in pin
-# A greedy walk is followed by reversals of runs of pieces and moves of one to three pieces,
-# while any of them lowers the cost.
-proc ::scan::order {pieces pin} {
+# Step from a scan pin or to one, "" standing for the pin
+# Port hops are paid by length alone, times the weight of the pass, because they are not capped.
+proc ::scan::link_cost {from to} {
   variable end_x
   variable end_y
   variable start_x
   variable start_y
-  variable piece_group
-  array unset end_x
-  array unset end_y
-  array unset start_x
-  array unset start_y
-  array unset piece_group
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set ::scan::change_cost [expr {30 * $dbu}]
-  set ::scan::soft_length [expr {20 * $dbu}]
-
-  set count [llength $pieces]
-  for {set p 0} {$p < $count} {incr p} {
-    lassign [lindex $pieces $p] group segments
-    set piece_group($p) $group
-    lassign [head [lindex $segments 0]] start_x([expr {2 * $p}]) start_y([expr {2 * $p}])
-    lassign [tail [lindex $segments end]] end_x([expr {2 * $p}]) end_y([expr {2 * $p}])
-    lassign [head [lindex $segments end]] start_x([expr {2 * $p + 1}]) start_y([expr {2 * $p + 1}])
-    lassign [tail [lindex $segments 0]] end_x([expr {2 * $p + 1}]) end_y([expr {2 * $p + 1}])
+  if {$from eq "" && $to eq ""} {
+    return 0
   }
+  if {$from eq ""} {
+    return [expr {$::scan::port_weight * (abs($start_x($to) - $::scan::in_x) + abs($start_y($to) - $::scan::in_y))}]
+  }
+  if {$to eq ""} {
+    return [expr {$::scan::port_weight * (abs($end_x($from) - $::scan::out_x) + abs($end_y($from) - $::scan::out_y))}]
+  }
+  return [step_cost $from $to]
+}
 
-  # Greedy walk
+# Greedy walk over some pieces from a pin
+# Step lengths read the same both ways, so a walk from the scan_out pin, reversed, ends there.
+proc ::scan::walk {members pin} {
+  variable start_x
+  variable start_y
   lassign $pin pin_x pin_y
-  set first 0
   set best ""
-  for {set k 0} {$k < 2 * $count} {incr k} {
-    set length [expr {abs($start_x($k) - $pin_x) + abs($start_y($k) - $pin_y)}]
-    if {$best eq "" || $length < $best} {
-      set best $length
-      set first $k
+  foreach p $members {
+    foreach k [list [expr {2 * $p}] [expr {2 * $p + 1}]] {
+      set length [expr {abs($start_x($k) - $pin_x) + abs($start_y($k) - $pin_y)}]
+      if {$best eq "" || $length < $best} {
+        set best $length
+        set first $k
+      }
     }
   }
   set order [list $first]
   set left [dict create]
-  for {set p 0} {$p < $count} {incr p} {
+  foreach p $members {
     if {$p != $first >> 1} {
       dict set left $p 1
     }
@@ -370,86 +372,124 @@ proc ::scan::order {pieces pin} {
     lappend order $next
     dict unset left [expr {$next >> 1}]
   }
+  return $order
+}
+
+# Order of the pieces of a strip, from the scan_in pin to the scan_out pin
+# A walk or a loop is followed by reversals of runs of pieces and moves of one to three pieces,
+# while any of them lowers the cost, once for each weight of the port hops.
+proc ::scan::order {pieces pin_in pin_out shape port_weights} {
+  variable end_x
+  variable end_y
+  variable start_x
+  variable start_y
+  variable piece_group
+  array unset end_x
+  array unset end_y
+  array unset start_x
+  array unset start_y
+  array unset piece_group
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::scan::change_cost [expr {30 * $dbu}]
+  set ::scan::soft_length [expr {20 * $dbu}]
+  set ::scan::hard_length [expr {[hop_limit] * $dbu}]
+
+  set count [llength $pieces]
+  for {set p 0} {$p < $count} {incr p} {
+    lassign [lindex $pieces $p] group segments
+    set piece_group($p) $group
+    lassign [head [lindex $segments 0]] start_x([expr {2 * $p}]) start_y([expr {2 * $p}])
+    lassign [tail [lindex $segments end]] end_x([expr {2 * $p}]) end_y([expr {2 * $p}])
+    lassign [head [lindex $segments end]] start_x([expr {2 * $p + 1}]) start_y([expr {2 * $p + 1}])
+    lassign [tail [lindex $segments 0]] end_x([expr {2 * $p + 1}]) end_y([expr {2 * $p + 1}])
+  }
+
+  # Start
+  # A loop walks out from the scan_in pin over one half of the strip, the half on the side of
+  # that pin, and back to the scan_out pin over the other half.
+  set ::scan::port_weight 1
+  lassign $pin_in ::scan::in_x ::scan::in_y
+  lassign $pin_out ::scan::out_x ::scan::out_y
+  set members {}
+  for {set p 0} {$p < $count} {incr p} {
+    lappend members [list $p [expr {($start_x([expr {2 * $p}]) + $end_x([expr {2 * $p}])) / 2}]]
+  }
+  set members [lsort -integer -index 1 $members]
+  set middle [expr {$count / 2}]
+  set west [lsearch -all -inline -index 0 -subindices [lrange $members 0 [expr {$middle - 1}]] *]
+  set east [lsearch -all -inline -index 0 -subindices [lrange $members $middle end] *]
+  if {$shape eq "loop" && [llength $west] && [llength $east]} {
+    if {$::scan::in_x <= $::scan::out_x} {
+      set order [walk $west $pin_in]
+      set back [walk $east $pin_out]
+    } else {
+      set order [walk $east $pin_in]
+      set back [walk $west $pin_out]
+    }
+    foreach k [lreverse $back] {
+      lappend order [expr {$k ^ 1}]
+    }
+  } else {
+    set order [walk [concat $west $east] $pin_in]
+  }
 
   # Reversals and moves
-  for {set round 0} {$round < 20} {incr round} {
-    set changed 0
-    set size [llength $order]
-    for {set i 0} {$i < $size - 1} {incr i} {
-      for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
-        set old 0
-        set new 0
-        set head_piece [lindex $order $i]
-        set tail_piece [lindex $order $j]
-        if {$i > 0} {
-          set before [lindex $order [expr {$i - 1}]]
-          set old [expr {$old + [step_cost $before $head_piece]}]
-          set new [expr {$new + [step_cost $before [expr {$tail_piece ^ 1}]]}]
-        }
-        if {$j < $size - 1} {
-          set after [lindex $order [expr {$j + 1}]]
-          set old [expr {$old + [step_cost $tail_piece $after]}]
-          set new [expr {$new + [step_cost [expr {$head_piece ^ 1}] $after]}]
-        }
-        if {$new < $old} {
-          set reversed {}
-          foreach k [lreverse [lrange $order $i $j]] {
-            lappend reversed [expr {$k ^ 1}]
-          }
-          set order [lreplace $order $i $j {*}$reversed]
-          set changed 1
-        }
-      }
-    }
-    foreach run_size {1 2 3} {
-      for {set i 0} {$i + $run_size <= [llength $order]} {incr i} {
-        set size [llength $order]
-        set run [lrange $order $i [expr {$i + $run_size - 1}]]
-        set rest [lreplace $order $i [expr {$i + $run_size - 1}]]
-        set before [expr {$i > 0 ? [lindex $order [expr {$i - 1}]] : ""}]
-        set after [expr {$i + $run_size < $size ? [lindex $order [expr {$i + $run_size}]] : ""}]
-        set gain 0
-        if {$before ne ""} {
-          set gain [expr {$gain + [step_cost $before [lindex $run 0]]}]
-        }
-        if {$after ne ""} {
-          set gain [expr {$gain + [step_cost [lindex $run end] $after]}]
-        }
-        if {$before ne "" && $after ne ""} {
-          set gain [expr {$gain - [step_cost $before $after]}]
-        }
-        set backwards {}
-        foreach k [lreverse $run] {
-          lappend backwards [expr {$k ^ 1}]
-        }
-        set best ""
-        for {set j 0} {$j <= [llength $rest]} {incr j} {
-          set x [expr {$j > 0 ? [lindex $rest [expr {$j - 1}]] : ""}]
-          set y [expr {$j < [llength $rest] ? [lindex $rest $j] : ""}]
-          foreach candidate [list $run $backwards] {
-            set add 0
-            if {$x ne ""} {
-              set add [expr {$add + [step_cost $x [lindex $candidate 0]]}]
+  foreach ::scan::port_weight $port_weights {
+    for {set round 0} {$round < 20} {incr round} {
+      set changed 0
+      set size [llength $order]
+      for {set i 0} {$i < $size} {incr i} {
+        for {set j $i} {$j < $size} {incr j} {
+          set head_piece [lindex $order $i]
+          set tail_piece [lindex $order $j]
+          set before [expr {$i > 0 ? [lindex $order [expr {$i - 1}]] : ""}]
+          set after [expr {$j < $size - 1 ? [lindex $order [expr {$j + 1}]] : ""}]
+          set old [expr {[link_cost $before $head_piece] + [link_cost $tail_piece $after]}]
+          set new [expr {[link_cost $before [expr {$tail_piece ^ 1}]] + [link_cost [expr {$head_piece ^ 1}] $after]}]
+          if {$new < $old} {
+            set reversed {}
+            foreach k [lreverse [lrange $order $i $j]] {
+              lappend reversed [expr {$k ^ 1}]
             }
-            if {$y ne ""} {
-              set add [expr {$add + [step_cost [lindex $candidate end] $y]}]
-            }
-            if {$x ne "" && $y ne ""} {
-              set add [expr {$add - [step_cost $x $y]}]
-            }
-            if {$best eq "" || $add < [lindex $best 0]} {
-              set best [list $add $j $candidate]
-            }
+            set order [lreplace $order $i $j {*}$reversed]
+            set changed 1
           }
         }
-        if {[lindex $best 0] < $gain} {
-          set order [linsert $rest [lindex $best 1] {*}[lindex $best 2]]
-          set changed 1
+      }
+      foreach run_size {1 2 3} {
+        for {set i 0} {$i + $run_size <= [llength $order]} {incr i} {
+          set size [llength $order]
+          set run [lrange $order $i [expr {$i + $run_size - 1}]]
+          set rest [lreplace $order $i [expr {$i + $run_size - 1}]]
+          set before [expr {$i > 0 ? [lindex $order [expr {$i - 1}]] : ""}]
+          set after [expr {$i + $run_size < $size ? [lindex $order [expr {$i + $run_size}]] : ""}]
+          set gain [expr {[link_cost $before [lindex $run 0]] + [link_cost [lindex $run end] $after]
+            - [link_cost $before $after]}]
+          set backwards {}
+          foreach k [lreverse $run] {
+            lappend backwards [expr {$k ^ 1}]
+          }
+          set best ""
+          for {set j 0} {$j <= [llength $rest]} {incr j} {
+            set x [expr {$j > 0 ? [lindex $rest [expr {$j - 1}]] : ""}]
+            set y [expr {$j < [llength $rest] ? [lindex $rest $j] : ""}]
+            foreach candidate [list $run $backwards] {
+              set add [expr {[link_cost $x [lindex $candidate 0]] + [link_cost [lindex $candidate end] $y]
+                - [link_cost $x $y]}]
+              if {$best eq "" || $add < [lindex $best 0]} {
+                set best [list $add $j $candidate]
+              }
+            }
+          }
+          if {[lindex $best 0] < $gain} {
+            set order [linsert $rest [lindex $best 1] {*}[lindex $best 2]]
+            set changed 1
+          }
         }
       }
-    }
-    if {!$changed} {
-      break
+      if {!$changed} {
+        break
+      }
     }
   }
 
@@ -586,22 +626,66 @@ proc ::scan::pin_center {block name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Segments of one chain in order
+# Four orders are tried: loops with the port hops weighed 10 and 1, a walk ordered for the flop
+# hops alone and then with the port hops weighed 10, and that walk without the second pass. Of
+# those whose hops all keep the limit after the detours and that change clock-gate group at most
+# 10% more often than the last one, the one with the shortest port hops is taken. Weighing the
+# port hops can leave a hop over the limit that no detour mends (chain 1 of r16, 46 um), and when
+# no order keeps the limit the last one goes on to the FLW-921 stop.
+proc ::scan::chain_order {segments pin_in pin_out limit} {
+  variable xy
+  variable group_of
+  variable order_used
+  set pieces [pieces $segments]
+  set candidates {}
+  foreach {shape weights} {loop {10} loop {1} walk {0 10} walk {0}} {
+    set ordered [concat {*}[detour [order $pieces $pin_in $pin_out $shape $weights] $limit]]
+    set flops {}
+    foreach segment $ordered {
+      lappend flops {*}[lindex $segment 3]
+    }
+    set changes 0
+    set previous ""
+    foreach inst $flops {
+      if {$previous ne "" && $group_of($previous) ne $group_of($inst)} {
+        incr changes
+      }
+      set previous $inst
+    }
+    set ports [expr {[distance $pin_in $xy([lindex $flops 0])] + [distance $xy([lindex $flops end]) $pin_out]}]
+    set valid [expr {[dict get [hop_summary $flops] longest] <= $limit}]
+    lappend candidates [list $valid $ports $changes $ordered "$shape $weights"]
+  }
+  set allowed [expr {[lindex $candidates end 2] * 1.1}]
+  set best [lindex $candidates end]
+  foreach candidate $candidates {
+    lassign $candidate valid ports changes
+    if {$valid && $changes <= $allowed && (![lindex $best 0] || $ports < [lindex $best 1])} {
+      set best $candidate
+    }
+  }
+  lappend order_used [lindex $best 4]
+  return [lindex $best 3]
+}
+
+set ::scan::order_used {}
 set chains {}
 for {set index 0} {$index < $clk_chains} {incr index} {
   if {![dict exists $strips $index]} {
     utl::error FLW 914 "scan_stitch: $clk_total clk flops are too few for $clk_chains chains"
   }
-  set pieces [::scan::order [::scan::pieces [dict get $strips $index]] [::scan::pin_center $block "scan_in\[$index\]"]]
-  lappend chains [list clk [concat {*}[::scan::detour $pieces $hop_limit]]]
+  lappend chains [list clk [::scan::chain_order [dict get $strips $index] [::scan::pin_center $block "scan_in\[$index\]"] \
+    [::scan::pin_center $block "scan_out\[$index\]"] $hop_limit]]
 }
 if {![llength $ring_segments]} {
   utl::error FLW 915 "scan_stitch: no flop on ring_clk"
 }
-set pieces [::scan::order [::scan::pieces $ring_segments] [::scan::pin_center $block "scan_in\[$clk_chains\]"]]
-lappend chains [list ring_clk [concat {*}[::scan::detour $pieces $hop_limit]]]
+lappend chains [list ring_clk [::scan::chain_order $ring_segments [::scan::pin_center $block "scan_in\[$clk_chains\]"] \
+  [::scan::pin_center $block "scan_out\[$clk_chains\]"] $hop_limit]]
 
 # Chain ends
-# No chain ends on a flop that captures another domain. When one does, the segment whose move
+# No chain ends on a synchronizer stage. When one does, the segment whose move
 # to the end gives the shortest new hops goes there.
 proc ::scan::hop_between {from to} {
   return [distance [tail $from] [head $to]]
@@ -612,11 +696,11 @@ set index 0
 foreach chain $chains {
   lassign $chain clock ordered
   set count [llength $ordered]
-  if {[dict exists $captures_foreign [lindex $ordered end 3 end]]} {
+  if {[dict exists $synchronizers [lindex $ordered end 3 end]]} {
     set best ""
     for {set i 0} {$i < $count - 1} {incr i} {
       set segment [lindex $ordered $i]
-      if {[dict exists $captures_foreign [lindex $segment 3 end]]} {
+      if {[dict exists $synchronizers [lindex $segment 3 end]]} {
         continue
       }
       set worst [::scan::hop_between [lindex $ordered end] $segment]
@@ -628,7 +712,7 @@ foreach chain $chains {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 916 "scan_stitch: every segment of chain $index ends on a flop that captures another domain"
+      utl::error FLW 916 "scan_stitch: every segment of chain $index ends on a synchronizer stage"
     }
     set i [lindex $best 1]
     set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
@@ -775,8 +859,9 @@ puts $report ""
 puts $report "chain  first -> last  longest hop"
 puts $report [join $ends \n]
 puts $report ""
-puts $report "[dict size $successor] flops keep their shift-register successor, $links_cut links over the hop limit cut, [dict size $captures_foreign] capture another domain"
+puts $report "[dict size $successor] flops keep their shift-register successor, $links_cut links over the hop limit cut, [dict size $synchronizers] synchronizer stages"
 puts $report "$total_between steps of all chains go from one clock-gate group to another"
+puts $report "orders taken (shape and port hop weights), chain by chain: [join $::scan::order_used {, }]"
 close $report
 
 utl::info FLW 919 "scan_stitch: [llength $flops] flops in [llength $chain_flops] chains, see scan_chains.rpt"

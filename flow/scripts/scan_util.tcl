@@ -88,44 +88,6 @@ proc ::scan::sinks_of {net} {
   return $sinks
 }
 
-# Registers and ports in the fan-in of a net, up to a few gates deep
-proc ::scan::sources_of {net depth} {
-  set sources {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend sources port:[$bterm getName]
-    }
-  }
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return $sources
-  }
-  set inst [$driver getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend sources $inst
-  } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend sources {*}[sources_of [$iterm getNet] [expr {$depth - 1}]]
-      }
-    }
-  }
-  return $sources
-}
-
-proc ::scan::port_domain {name} {
-  if {$name in {rst_n ring_rst_n}} {
-    return async
-  }
-  if {[string match ring_in_* $name]} {
-    return ring_clk
-  }
-  if {[string match scan_* $name]} {
-    return ""
-  }
-  return clk
-}
-
 proc ::scan::center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -148,22 +110,71 @@ proc ::scan::flop_domains {block} {
   return $domain
 }
 
-# Flops whose D pin sees a register or port of another domain
-proc ::scan::foreign_captures {domain} {
-  set captures [dict create]
-  dict for {inst own} $domain {
-    foreach source [sources_of [[$inst findITerm D] getNet] 3] {
-      if {[string match port:* $source]} {
-        set source_domain [port_domain [string range $source 5 end]]
-      } else {
-        set source_domain [dict get $domain $source]
+# The one scan flop that a flop's output reaches, through at most one gate, or ""
+# SI pins and the scan_out ports are scan loads and are skipped, so a stitched flop is read the
+# same as an unstitched one.
+proc ::scan::functional_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set targets {}
+  foreach sink [sinks_of $net] {
+    if {[string match port:scan_out* $sink]} {
+      continue
+    }
+    if {[string match port:* $sink]} {
+      return ""
+    }
+    set load [$sink getInst]
+    set pin [[$sink getMTerm] getName]
+    if {[string match SDFH* [[$load getMaster] getName]]} {
+      if {$pin eq "SI"} {
+        continue
       }
-      if {$source_domain ne "" && $source_domain ne $own} {
-        dict set captures $inst 1
+      lappend targets $load
+      continue
+    }
+    foreach iterm [$load getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach gate_sink [sinks_of [$iterm getNet]] {
+          if {[string match port:* $gate_sink]} {
+            return ""
+          }
+          lappend targets [$gate_sink getInst]
+        }
       }
     }
   }
-  return $captures
+  set targets [lsort -unique $targets]
+  if {[llength $targets] == 1 && [string match SDFH* [[[lindex $targets 0] getMaster] getName]]} {
+    return [lindex $targets 0]
+  }
+  return ""
+}
+
+# Synchronizer stages and the next stage of each
+# Every synchronizer of the block is a sic_sync instance. Its flops were replaced by scan flops
+# in the top module, so they are found by the instance's hierarchical name. A stage whose output
+# feeds a flop of the same instance is mapped to that flop, and the last stage is left out.
+proc ::scan::synchronizer_stages {domain} {
+  set paths [dict create]
+  foreach module_inst [[ord::get_db_block] getModInsts] {
+    if {[string match sic_sync* [[$module_inst getMaster] getName]]} {
+      dict set paths [$module_inst getHierarchicalName] 1
+    }
+  }
+  set stages [dict create]
+  dict for {inst clock} $domain {
+    if {![regexp {^(.*)/[^/]*$} [$inst getName] -> path] || ![dict exists $paths $path]} {
+      continue
+    }
+    set next [functional_successor $inst]
+    if {$next ne "" && [string first "$path/" [$next getName]] == 0} {
+      dict set stages $inst $next
+    }
+  }
+  return $stages
 }
 
 # Hops
