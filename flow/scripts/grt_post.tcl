@@ -15,18 +15,12 @@ set below [grt_hold_misses]
 
 # The stage's repair ends at zero, and the legalization and the incremental route after it can
 # leave a few endpoints a fraction of a picosecond short (trial t47: three at -0.20 ps at worst,
-# then one at -0.08 ps after a round). Those get up to three more rounds of hold repair.
-set hold_cells [expr {[info exists ::env(HOLD_REPAIR_CELLS)] ? $::env(HOLD_REPAIR_CELLS) : ""}]
+# then one at -0.08 ps after a round). Those get up to three more rounds of hold repair with the
+# stock buffers.
 for {set round 1} {$round <= 3 && [llength $below] > 0 && ![info exists ::grt_hold_standalone]} {incr round} {
   puts "grt_post: [llength $below] hold endpoints below their margin, hold repair round $round"
   global_route -start_incremental
-  if {$hold_cells ne ""} {
-    unset_dont_use $hold_cells
-  }
   repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-  if {$hold_cells ne ""} {
-    set_dont_use $hold_cells
-  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_round_$round.rpt
   estimate_parasitics -global_routing

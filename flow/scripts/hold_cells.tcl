@@ -1,4 +1,4 @@
-# Timing repair with delay cells for hold alone
+# Timing repair with delay cells for hold
 
 # HOLD_REPAIR_CELLS come off the dont-use list only while hold is repaired, so that setup and
 # electrical repair never size or insert a delay cell. Without the setting this is the flow's
@@ -13,4 +13,8 @@ proc repair_timing_split {repair} {
   unset_dont_use $cells
   $repair -hold
   set_dont_use $cells
+
+  # The resizer inserts only the delay cell it rates best (HB4xp67 in trial t70) and passes over
+  # endpoints whose setup has no room for its delay, so those get the stock buffers after it.
+  $repair -hold
 }
