@@ -112,6 +112,7 @@ export CAP_MARGIN = 15
 # (flow/sdc/hold_margins.tcl), so the repair itself takes none. Run r16 repaired to 14 ps on top of
 # 14 ps of uncertainty at the port registers and SRAMs and took 3,983 hold buffers.
 export HOLD_SLACK_MARGIN = 0
+export HOLD_MARGINS_TCL = $(PROJECT_DIR)/flow/sdc/hold_margins.tcl
 # Delay cells that only hold repair may use (flow/scripts/hold_cells.tcl); the dont-use list
 # bars them everywhere else.
 export HOLD_REPAIR_CELLS ?=

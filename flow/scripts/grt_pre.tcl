@@ -2,7 +2,7 @@
 
 # The stage reads the tree's written SDC, which holds the tree's margins.
 set ::env(FLOW_HOLD_STAGE) route
-source [file join [file dirname [file dirname [file normalize [info script]]]] sdc hold_margins.tcl]
+source $::env(HOLD_MARGINS_TCL)
 
 source [file join [file dirname [info script]] hold_cells.tcl]
 if {[info commands ::repair_timing_stock] eq ""} {

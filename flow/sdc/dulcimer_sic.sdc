@@ -26,8 +26,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold margins in the flow's own mode
+# The flow reads copies of this file from its results folder, so the margins come by the path in
+# HOLD_MARGINS_TCL where the flow sets it.
 if {$sdc_mode eq "flow"} {
-  source [file join [file dirname [info script]] hold_margins.tcl]
+  if {[info exists ::env(HOLD_MARGINS_TCL)] && $::env(HOLD_MARGINS_TCL) ne ""} {
+    source $::env(HOLD_MARGINS_TCL)
+  } else {
+    source [file join [file dirname [info script]] hold_margins.tcl]
+  }
 }
 
 # Scan enable

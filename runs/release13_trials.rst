@@ -1,0 +1,84 @@
+Release 1.3 trials: hold repair at its cause
+=============================================
+
+Run r16 took 3,983 hold buffers, 3,692 of them at the tree, and reached sign-off 1.5 ps short of the hold goal. The causes
+were read on r16's databases (``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``) and each fix was
+judged on trials that start from r16's saved placement, run the tree and the global-routing stages, and stop there. No
+trial below is a release build, and none went through sign-off except where it says so.
+
+Trials
+------
+
+Every trial uses today's hold margins (``flow/sdc/hold_margins.tcl``) unless noted. "r16 placement" means r16's
+``3_place.odb`` with r16's own chains; "new stitch" means r16's ``3_3_place_gp.odb`` stitched again by
+``make scan-restitch`` with the 40 um hop cap (the first version of the stitcher, before port hops were weighed), then
+legalized by the flow. Hold cells are counted by instance name (``hold*``) on the stage's database, since the resizer's
+own count (RSZ-0032) covers only the last pass when delay cells are in use.
+
+=====  =======================================================  =====  =====  ======  ====================
+trial  start and changes                                        tree   route  hold    stop after global
+                                                                cells  cells  (ps)    routing
+=====  =======================================================  =====  =====  ======  ====================
+t45    r16 placement and hooks, new margins (ingest 28.4 ps)    3,736  3,963  -27.95  115 below margin
+t46    new stitch, r16 hooks, margins as t45                    3,179  3,434  -15.13  65 below margin
+t47    new stitch, r16 hooks, final margins, reference again    3,058  3,245  -1.08   passed, 2 more rounds
+t51    r16 placement, tree hooks in progress (first version)    2,790         -5.57
+t54    r16 placement, tree hooks in progress                    2,737         -3.13
+t62    r16 placement, tree hooks in progress                    2,635         -4.47
+t71    new stitch, every fix, stock buffers                     2,591  2,713  -0.26   passed, 1 more round
+t70    as t71, HB1xp67 to HB4xp67 for hold repair, one pass     1,581  1,663  -22.34  59 below margin
+t72    as t70, the stock buffers after the delay cells          1,667  1,772  -0.26   passed
+=====  =======================================================  =====  =====  ======  ====================
+
+"Tree cells" and "route cells" are the hold cells on the tree's and the global-routing stage's databases, "hold" the
+worst hold at the tree in the flow's mode, and "reference again" the constraints read again before the tree's repair.
+Trials t51 to t62 stopped after the tree.
+
+The hold cells by place, on each trial's global-routing database (by cell centre; the SRAM row's pairs by the pairs' x
+span, the band west of pair 0 below the SRAM row's top):
+
+=====================  =====  =====  =====  =====  =====
+region                 t45    t47    t71    t70    t72
+=====================  =====  =====  =====  =====  =====
+west of pair 0         1,211  848    859    274    354
+pair 0                 203    508    117    84     84
+pair 1                 25     68     22     16     16
+pair 2                 842    42     48     36     36
+pair 3                 35     37     33     24     24
+east of pair 3         19     12     12     11     11
+above the SRAM row     1,628  1,730  1,622  1,218  1,247
+=====================  =====  =====  =====  =====  =====
+
+What each step gave
+-------------------
+
+The margins alone (t45) moved little: the ingest class then took 28.4 ps from r16's 77 um scan hop, and the ingest port
+registers, behind late leaves, could not be repaired without breaking their setup (RSZ-0066, -27.8 ps). Stitching with
+the hop cap took 557 cells off at the tree (t46). Reading the constraints again before repair, so that the input ports'
+hold reference is taken on the edited tree, and the ingest margin without the long hop (19.5 ps) brought the tree's worst
+hold from -15.1 to -1.1 ps (t47).
+
+The tree fixes, tried while both sets were being written, took the tree's count from 3,736 to between 2,635 and 2,790 on
+r16's own chains (t51 to t62). Pair 2's channel fell
+from 747 to 33 at the tree once its SRAM clock tapped the east half of the gate tree below its launch registers' shared
+buffer. With every fix on the new stitch, t71 ended at 2,713 cells after global routing, 859 of them still in the band west
+of pair 0, where the ingest registers remain up to +30 ps late at FF on the estimate.
+
+Freed for hold repair, the resizer put HB4xp67 on every endpoint it took and passed over those without setup room for the
+cell's delay, so t70 left the ingest inputs at -22.3 ps and the route stage stopped on 59 endpoints. With the stock buffers
+after the delay cells (t72), 1,575 HB4xp67 and 92 BUFx2 at the tree and 23 BUFx2 more at global routing met every margin.
+Worst setup after the route stage's repair read +10.8 ps in t72 against +20.9 ps in t71, in the flow's mode with its 10 ps
+setup margin. Global routing had no overflow in either.
+
+The clock check on t71's global-routing database (placement estimate) read 390.2 ps of insertion and 66.2 ps of skew at
+WC, and SRAM leads of 57.2 to 62.3 ps at WC and 27.4 to 35.2 ps at BC. The hold cells in the SRAM channels by the check's
+own count were 117, 22, 48 and 33 for pairs 0 to 3 (r16: 420, 112, 1,059 and 53 on its final database).
+
+Not done
+--------
+
+- No trial stitched with the final stitcher, which also weighs the port hops; the clean build will.
+- The port target (every ingest and ``res_tready`` register within 20 ps of the mean at SS and FF) was missed at the tree in
+  every trial: the pass leaves ingest registers at -2.4 to +30.4 ps at BC in t71 and t72.
+- Trials t50 and t60 stopped in the tree stage on a script fault that was then mended; t52, t53, t61 and t63 are the other
+  tree trials and are left out of the table.
