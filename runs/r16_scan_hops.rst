@@ -34,12 +34,17 @@ groups:
   the port hops weighed 10 and 1. The other two are a greedy walk from the ``scan_in`` pin, improved for the flop hops alone, once
   with and once without a second pass that weighs the port hops 10.
 - A hop still over the limit gets a detour, in which one to three pieces next to it move into another piece.
+- A hop that the detour leaves over the limit is repaired on the chain's segments, so a cluster may split at any point. A run of one
+  to eight segments next to the hop may move to any place in the chain, either end included, a run from anywhere may move into the
+  hop, or the stretch from the hop to any other point may be reversed. Only a move that leaves fewer hops over the limit is taken, and
+  of those the one of lowest step cost. The report gives the number of repair moves in each chain's order.
 - Of the orders whose hops all keep the limit and that change clock-gate group at most 10% more often than the plain walk, the one
   with the shortest port hops is taken. The report names the order taken for each chain.
 - A shift-register link longer than the limit is cut, unless its first flop is a synchronizer stage.
 
 Hops are Manhattan distances between cell centres. ``SCAN_HOP_LIMIT`` (um, default 40) caps every hop between two chained flops, and the
-stitcher stops with FLW-921 before it changes any net if a chain has a hop over it. The port hops, from the ``scan_in`` pin to the first
+stitcher stops with FLW-921 before it changes any net if a chain has a hop over it. If a flop at the longest hop reaches, in hops within
+the limit, only part of its strip, no order can keep the limit, and the message says so. The port hops, from the ``scan_in`` pin to the first
 flop and from the last flop to the ``scan_out`` pin, are not capped. The eight ``scan_in`` pins sit on the north edge between x = 83 and
 97 um and the eight ``scan_out`` pins between x = 177 and 191 um, while the strips span the block's 279 um, so most strips cannot reach
 both pins within 40 um. The scan report (``scan_chains.rpt``) and ``flow/scripts/scan_check.tcl`` give each chain's longest hop with its
@@ -97,15 +102,15 @@ version that looked for the flops in the ``sic_sync`` modules themselves.
 Results
 -------
 
-Hop counts by length in um, on r16's ``3_3_place_gp.odb`` as built and after the stitcher on the same placement, counted on a trace
-of each chain from its ``scan_in`` port, as the scan check traces it:
+Hop counts by length in um, on r16's ``3_3_place_gp.odb`` as built and after the stitcher with its repair step on the same placement,
+counted on a trace of each chain from its ``scan_in`` port, as the scan check traces it:
 
 =====  =========================  =========================
 chain  r16 (<=5 / 5-10 / 10-20 /  new (<=5 / 5-10 / 10-20 /
        20-40 / >40)               20-40 / >40)
 =====  =========================  =========================
-0      1740 / 74 / 27 / 20 / 12   1736 / 84 / 45 / 8 / 0
-1      1696 / 100 / 34 / 29 / 13  1689 / 101 / 49 / 33 / 0
+0      1740 / 74 / 27 / 20 / 12   1733 / 83 / 48 / 9 / 0
+1      1696 / 100 / 34 / 29 / 13  1689 / 100 / 51 / 32 / 0
 2      1736 / 83 / 24 / 13 / 17   1735 / 91 / 44 / 3 / 0
 3      1662 / 131 / 34 / 22 / 23  1644 / 161 / 54 / 13 / 0
 4      1595 / 145 / 71 / 51 / 11  1593 / 144 / 103 / 33 / 0
@@ -122,8 +127,8 @@ chain  r16             first version   new             bound           group cha
                                                                        (r16 / first
                                                                        / new)
 =====  ==============  ==============  ==============  ==============  =============  ==============
-0      104.5 / 115.7   26.0 / 285.9    26.0 / 240.4    21.7 / 115.7    9 / 22 / 22    walk
-1      57.9 / 91.2     177.0 / 103.1   177.0 / 103.1   3.4 / 70.6      8 / 29 / 30    walk
+0      104.5 / 115.7   26.0 / 285.9    142.2 / 115.7   21.7 / 115.7    9 / 22 / 23    loop, ports 10
+1      57.9 / 91.2     177.0 / 103.1   177.0 / 79.4    3.4 / 70.6      8 / 29 / 30    loop, ports 1
 2      104.0 / 62.0    129.7 / 230.2   26.9 / 45.2     26.9 / 45.2     11 / 16 / 15   loop, ports 10
 3      58.1 / 69.2     211.2 / 82.9    84.0 / 21.8     52.9 / 21.8     8 / 17 / 16    loop, ports 10
 4      78.0 / 19.6     141.6 / 23.3    78.0 / 10.4     78.0 / 7.1      33 / 51 / 52   walk, ports 10
@@ -132,16 +137,17 @@ chain  r16             first version   new             bound           group cha
 7      19.9 / 51.7     24.1 / 117.4    5.8 / 31.9      4.5 / 31.7      60 / 65 / 65   loop, ports 10
 =====  ==============  ==============  ==============  ==============  =============  ==============
 
-Over all chains the port hops add up to 1,292 um (r16: 1,207, first version: 2,168) and the longest is 240.4 um (r16: 137.4), with
-no hop between flops over 40 um. Steps from one clock-gate group to another stay at 274 (r16: 196), and there are 94 hops over 20 um
+Over all chains the port hops add up to 1,260 um (r16: 1,207, first version: 2,168) and the longest is 177.0 um (r16: 137.4), with
+no hop between flops over 40 um. There are 275 steps from one clock-gate group to another (r16: 196) and 94 hops over 20 um
 (first version: 89, r16: 360). 558 flops keep their shift-register successor (r16: 572). The scan check passes on the new database::
 
     scan_check: 8 chains, 14036 flops, clk chains within 1 flops, no hop over 40 um, 6 synchronizer stages followed by their next stage, PASS
 
-Three chains keep long port hops. In chain 0 the loop brings the end to 117.1 um from its ``scan_out`` pin but the start to 174.4 um,
-and the plain walk is shorter over both. In chain 1 every order that weighs the port hops keeps a hop of 46 to 47 um after the detours (in one trial
-from ``u_lane_0/tag_q[79]`` to ``u_seq/bin_acc_i[23]``), so the plain walk is taken. Chain
-5 is a strip 28 um wide, whose loop ends 19.0 um from its ``scan_out`` pin but starts 244.1 um from its ``scan_in`` pin.
+Before the repair step, chains 0 and 1 took the plain walk. In chain 1 every order that weighs the port hops kept a hop of 46 to 47 um
+after the detours (in one trial from ``u_lane_0/tag_q[79]`` to ``u_seq/bin_acc_i[23]``). With the repair step a loop keeps the limit in
+each of them after one repair move and is taken. That brings their port hops from 266.4 to 257.9 um and from 280.1 to 256.4 um, for one
+more group change in chain 0. The two chains still start 142.2 and 177.0 um from their ``scan_in`` pins. Chain 5 is a strip 28 um wide,
+whose loop ends 19.0 um from its ``scan_out`` pin but starts 244.1 um from its ``scan_in`` pin, so its walk is taken.
 
 The cap was seen to fail on r16's placement with a limit of 5 um, with the first version. The stitcher stopped before it changed any net,
 and no database was written::
@@ -155,13 +161,70 @@ and no database was written::
 The scan check on r16's own database fails on its hops alone, for example
 ``FAIL chain 5: hop of 166.9 um from u_lane_3/wr_word\[125\]$_SDFF_PN1_ to u_prs_gen/g_bank\[0\].g_symbol\[10\].start_x2_q\[13\]$_DFF_P_``.
 
+Global placement in CI
+----------------------
+
+CI places the block without the timing-driven and routability-driven modes, and on that placement the stitcher stopped at the commit
+before the repair step::
+
+    make global-place FLOW_VARIANT=ci NUM_CORES=3 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+    [ERROR FLW-0921] scan_stitch: chain 1 has 1 hops over SCAN_HOP_LIMIT (40 um), the longest 43.9 um from u_ram/g_pair\[0\].ing_word_q\[7\]$_DFF_P_ to u_lane_1/regen_i_q\[2\]\[15\]$_DFFE_PP_
+
+Each of chain 1's four orders kept one hop over the limit. The detours move only the one to three pieces next to a long hop, into
+another piece, and they did not mend it. We took a placement before stitching from the same settings with ``SCAN_HOP_LIMIT=100`` on
+the make command line (``flow/config.mk`` assigns the variable, and make lets that assignment override the environment). Restitched
+at 40 um with the previous scripts, it stopped with the same message.
+
+With the repair step the same restitch passes. One repair move in chain 1 and one in chain 4 mend the orders taken. Figures on the CI
+placement, hops in um:
+
+=====  ===========  =======  =============  ===============  ==============  ============
+chain  longest hop  over 20  group changes  port hops        order taken     repair moves
+                                            (in / out)
+=====  ===========  =======  =============  ===============  ==============  ============
+0      34.4         6        16             42.8 / 174.5     walk, ports 10  0
+1      32.8         14       21             168.3 / 95.6     loop, ports 10  1
+2      37.6         8        16             155.1 / 49.3     loop, ports 10  0
+3      39.4         26       20             51.8 / 225.3     loop, ports 1   0
+4      38.9         26       42             154.3 / 9.8      loop, ports 10  1
+5      23.8         2        40             112.2 / 20.0     loop, ports 10  0
+6      22.5         2        24             140.1 / 57.5     walk, ports 10  0
+7      19.5         0        62             3.8 / 31.1       loop, ports 10  0
+=====  ===========  =======  =============  ===============  ==============  ============
+
+All chains change clock-gate group 241 times, and 84 hops are over 20 um. The port hops add up to 1,491 um, the longest 225.3 um.
+565 flops keep their shift-register successor and 7 links over the limit are cut.
+
+The full CI step, ``make global-place FLOW_VARIANT=ci NUM_CORES=3 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0`` from synthesis on
+with the default limit, passed in 8 min 34 s and wrote the same chains as the restitch. The scan check passes on its
+``3_3_place_gp.odb``::
+
+    scan_check: 8 chains, 14036 flops, clk chains within 1 flops, no hop over 40 um, 6 synchronizer stages followed by their next stage, PASS
+
+The stranded case was seen to fail on a bad input. We moved ``u_lane_1/prod_i_q[13]`` of chain 1's strip 60 um south of the die,
+keeping its x, in a scratch copy of the CI placement, and the restitch stopped before it changed any net::
+
+    [ERROR FLW-0921] scan_stitch: chain 1 has 1 hops over SCAN_HOP_LIMIT (40 um), the longest 83.7 um from u_lane_1/prod_i_q\[13\]$_SDFF_PN0_ to u_ram/ce_q\[4\]$_SDFF_PP0_, and no order keeps the limit, because u_lane_1/prod_i_q\[13\]$_SDFF_PN0_ lies more than 40 um from every other flop of the strip
+
+A first try moved the flop to the emptiest spot of its strip, 46 um from the nearest flop by our estimate of the strip, with an earlier
+version of the repair. It did not fail, and the chain kept every hop within the limit, so a flop of the real strip lay within 40 um.
+
+On r16's placement the restitch with the repair step took 2 min 49 s, and with the previous scripts 2 min 52 s, both at one thread. On
+the CI placement it took 2 min 19 s, and the stop with the previous scripts came after 2 min 5 s.
+
 Not checked
 -----------
 
 - The cap was not run again with a limit of 5 um on the new orders.
+- The FLW-921 message for a strip whose flops all lie within the limit of another, but whose long hop the repair does not mend, was not
+  seen, for want of such a placement.
+- The repair is a local search. It mends every long hop on r16's placement and on the CI placement, but a strip that no single move
+  can mend would stop with FLW-921 although an order within the limit might exist.
 - Nothing after global placement was run on the restitched database: no tree, hold repair, routing, sign-off or scan shift simulation.
   Its hold buffers by region are therefore not known.
-- A clean build with the new stitcher in the flow's hook was not run. The restitched database is meant to be that step's result on
-  r16's placement, which the counts, places and spare cells above support but a build does not confirm.
-- The new database was written before scan loads were left out of a flop's functional load. The stitcher reads the netlist before any
-  SI pin or ``scan_out`` port is connected, so its chains do not depend on that change, and the scan check was run with it.
+- A clean build of r16 with the new stitcher in the flow's hook was not run (the CI step above ran the hook on the CI placement only).
+  The restitched database is meant to be that step's result on r16's placement, which the counts, places and spare cells above support
+  but a build does not confirm.
+- The separate dump that compared spare cells was made on the second restitch and not repeated on the third
+  (``r16_restitch3_3_3_place_gp.odb``, with the repair step), whose own comparison of counts and places passed.

@@ -593,6 +593,262 @@ proc ::scan::detour {pieces limit} {
   return $pieces
 }
 
+# Repair of the hops still over the limit
+# The chain is read as a list of segments, so a cluster can split at any point. For a hop over
+# the limit, a run of one to eight segments next to it may move anywhere in the chain (either
+# chain end included, where only one flop hop is capped), a run from anywhere may move into it,
+# or the stretch from it to any other point may be reversed. Only a move that leaves fewer hops
+# over the limit is taken, and of those the one that costs least by the terms of step_cost.
+proc ::scan::repair_load {segments} {
+  variable repair_hx
+  variable repair_hy
+  variable repair_tx
+  variable repair_ty
+  variable repair_group
+  variable group_of
+  array unset repair_hx
+  array unset repair_hy
+  array unset repair_tx
+  array unset repair_ty
+  array unset repair_group
+  set i 0
+  foreach segment $segments {
+    lassign [head $segment] repair_hx($i) repair_hy($i)
+    lassign [tail $segment] repair_tx($i) repair_ty($i)
+    set repair_group($i) $group_of([lindex $segment 3 0])
+    incr i
+  }
+}
+
+# Hop from segment i to segment j as {over cost}, -1 standing for a chain end
+proc ::scan::repair_hop {i j} {
+  variable repair_hx
+  variable repair_hy
+  variable repair_tx
+  variable repair_ty
+  variable repair_group
+  variable repair_limit
+  variable repair_soft
+  variable repair_change
+  if {$i < 0 || $j < 0} {
+    return {0 0}
+  }
+  set length [expr {abs($repair_tx($i) - $repair_hx($j)) + abs($repair_ty($i) - $repair_hy($j))}]
+  set cost $length
+  if {$repair_group($i) ne $repair_group($j)} {
+    set cost [expr {$cost + $repair_change}]
+  }
+  if {$length > $repair_soft} {
+    set cost [expr {$cost + 100 * ($length - $repair_soft)}]
+  }
+  return [list [expr {$length > $repair_limit}] $cost]
+}
+
+# Added hops less the removed ones
+proc ::scan::repair_delta {removed added} {
+  set over 0
+  set cost 0
+  foreach hop $added {
+    lassign [repair_hop {*}$hop] hop_over hop_cost
+    set over [expr {$over + $hop_over}]
+    set cost [expr {$cost + $hop_cost}]
+  }
+  foreach hop $removed {
+    lassign [repair_hop {*}$hop] hop_over hop_cost
+    set over [expr {$over - $hop_over}]
+    set cost [expr {$cost - $hop_cost}]
+  }
+  return [list $over $cost]
+}
+
+# Better move: fewer hops over the limit, then lower cost
+proc ::scan::repair_better {delta best} {
+  lassign $delta over cost
+  if {$over >= 0} {
+    return 0
+  }
+  if {$best eq ""} {
+    return 1
+  }
+  lassign [lindex $best 0] best_over best_cost
+  return [expr {$over < $best_over || ($over == $best_over && $cost < $best_cost)}]
+}
+
+# Segments from first to last, forwards or backwards, with the hops inside the run
+proc ::scan::repair_run {first last backwards} {
+  set indices {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend indices $i
+  }
+  set removed {}
+  set added {}
+  if {$backwards} {
+    for {set i $first} {$i < $last} {incr i} {
+      lappend removed [list $i [expr {$i + 1}]]
+      lappend added [list [expr {$i + 1}] $i]
+    }
+    set indices [lreverse $indices]
+  }
+  return [list $indices $removed $added]
+}
+
+proc ::scan::repair {segments limit} {
+  variable repair_limit
+  variable repair_soft
+  variable repair_change
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set repair_limit [expr {$limit * $dbu}]
+  set repair_soft [expr {20 * $dbu}]
+  set repair_change [expr {30 * $dbu}]
+  set longest_run 8
+
+  # A hop that no move mends is not tried again, to bound the run time on a bad placement.
+  set stuck [dict create]
+  for {set attempt 0} {$attempt < 200} {incr attempt} {
+    set count [llength $segments]
+    repair_load $segments
+    set gaps {}
+    for {set g 0} {$g < $count - 1} {incr g} {
+      if {[lindex [repair_hop $g [expr {$g + 1}]] 0]} {
+        lappend gaps $g
+      }
+    }
+    if {![llength $gaps]} {
+      return $segments
+    }
+
+    set best ""
+    foreach g $gaps {
+      set h [expr {$g + 1}]
+      set key [list [lindex $segments $g 3 end] [lindex $segments $h 3 0]]
+      if {[dict exists $stuck $key]} {
+        continue
+      }
+
+      # Run next to the hop, to another place
+      set spans {}
+      for {set size 1} {$size <= $longest_run} {incr size} {
+        if {$g - $size + 1 >= 0} {
+          lappend spans [list [expr {$g - $size + 1}] $g]
+        }
+        if {$h + $size - 1 < $count} {
+          lappend spans [list $h [expr {$h + $size - 1}]]
+        }
+      }
+      foreach span $spans {
+        lassign $span first last
+        if {$last - $first + 1 >= $count} {
+          continue
+        }
+        set before [expr {$first - 1}]
+        set after [expr {$last + 1 < $count ? $last + 1 : -1}]
+        foreach backwards {0 1} {
+          lassign [repair_run $first $last $backwards] indices removed added
+          lappend removed [list $before $first] [list $last $after]
+          lappend added [list $before $after]
+          set run_delta [repair_delta $removed $added]
+          set run_in [lindex $indices 0]
+          set run_out [lindex $indices end]
+          for {set p -1} {$p < $count} {incr p} {
+            if {$p == $before || ($p >= $first && $p <= $last)} {
+              continue
+            }
+            set q [expr {$p + 1 < $count ? $p + 1 : -1}]
+            set delta [repair_delta [list [list $p $q]] [list [list $p $run_in] [list $run_out $q]]]
+            set delta [lmap a $delta b $run_delta {expr {$a + $b}}]
+            if {[repair_better $delta $best]} {
+              set best [list $delta move $first $last $indices $p]
+            }
+          }
+        }
+      }
+
+      # Run from elsewhere, into the hop
+      for {set first 0} {$first < $count} {incr first} {
+        for {set size 1} {$size <= $longest_run} {incr size} {
+          set last [expr {$first + $size - 1}]
+          if {$last >= $count || ($first <= $h && $last >= $g)} {
+            break
+          }
+          set before [expr {$first - 1}]
+          set after [expr {$last + 1 < $count ? $last + 1 : -1}]
+          foreach backwards {0 1} {
+            lassign [repair_run $first $last $backwards] indices removed added
+            lappend removed [list $before $first] [list $last $after] [list $g $h]
+            lappend added [list $before $after] [list $g [lindex $indices 0]] [list [lindex $indices end] $h]
+            set delta [repair_delta $removed $added]
+            if {[repair_better $delta $best]} {
+              set best [list $delta move $first $last $indices $g]
+            }
+          }
+        }
+      }
+
+      # Reversal from the hop
+      # Inner hops of a reversed stretch run from each segment's tail to the head of the one
+      # before it, which differ from the forward hops where a segment holds several flops.
+      set inner_delta {0 0}
+      for {set last [expr {$h + 1}]} {$last < $count} {incr last} {
+        set inner_delta [lmap a $inner_delta b [repair_delta [list [list [expr {$last - 1}] $last]] \
+          [list [list $last [expr {$last - 1}]]]] {expr {$a + $b}}]
+        set after [expr {$last + 1 < $count ? $last + 1 : -1}]
+        set delta [repair_delta [list [list $g $h] [list $last $after]] [list [list $g $last] [list $h $after]]]
+        set delta [lmap a $delta b $inner_delta {expr {$a + $b}}]
+        if {[repair_better $delta $best]} {
+          set best [list $delta reverse $h $last]
+        }
+      }
+      set inner_delta {0 0}
+      for {set first [expr {$g - 1}]} {$first >= 0} {incr first -1} {
+        set inner_delta [lmap a $inner_delta b [repair_delta [list [list $first [expr {$first + 1}]]] \
+          [list [list [expr {$first + 1}] $first]]] {expr {$a + $b}}]
+        set before [expr {$first - 1}]
+        set delta [repair_delta [list [list $before $first] [list $g $h]] [list [list $before $g] [list $first $h]]]
+        set delta [lmap a $delta b $inner_delta {expr {$a + $b}}]
+        if {[repair_better $delta $best]} {
+          set best [list $delta reverse $first $g]
+        }
+      }
+
+      if {$best ne ""} {
+        break
+      }
+      dict set stuck $key 1
+    }
+    if {$best eq ""} {
+      return $segments
+    }
+
+    # Move or reversal taken
+    incr ::scan::repair_moves
+    if {[lindex $best 1] eq "reverse"} {
+      lassign $best delta kind first last
+      set segments [lreplace $segments $first $last {*}[lreverse [lrange $segments $first $last]]]
+      continue
+    }
+    lassign $best delta kind first last indices p
+    set run {}
+    foreach i $indices {
+      lappend run [lindex $segments $i]
+    }
+    set order {}
+    if {$p < 0} {
+      lappend order {*}$run
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      if {$i >= $first && $i <= $last} {
+        continue
+      }
+      lappend order [lindex $segments $i]
+      if {$i == $p} {
+        lappend order {*}$run
+      }
+    }
+    set segments $order
+  }
+  return $segments
+}
+
 # Chains
 # The clk segments are cut into strips of equal flop count from west to east, one a chain.
 set clk_chains 7
@@ -629,10 +885,9 @@ proc ::scan::pin_center {block name} {
 # Segments of one chain in order
 # Four orders are tried: loops with the port hops weighed 10 and 1, a walk ordered for the flop
 # hops alone and then with the port hops weighed 10, and that walk without the second pass. Of
-# those whose hops all keep the limit after the detours and that change clock-gate group at most
-# 10% more often than the last one, the one with the shortest port hops is taken. Weighing the
-# port hops can leave a hop over the limit that no detour mends (chain 1 of r16, 46 um), and when
-# no order keeps the limit the last one goes on to the FLW-921 stop.
+# those whose hops all keep the limit after the detours and the repair and that change
+# clock-gate group at most 10% more often than the last one, the one with the shortest port hops
+# is taken. When no order keeps the limit the last one goes on to the FLW-921 stop.
 proc ::scan::chain_order {segments pin_in pin_out limit} {
   variable xy
   variable group_of
@@ -640,7 +895,8 @@ proc ::scan::chain_order {segments pin_in pin_out limit} {
   set pieces [pieces $segments]
   set candidates {}
   foreach {shape weights} {loop {10} loop {1} walk {0 10} walk {0}} {
-    set ordered [concat {*}[detour [order $pieces $pin_in $pin_out $shape $weights] $limit]]
+    set ::scan::repair_moves 0
+    set ordered [repair [concat {*}[detour [order $pieces $pin_in $pin_out $shape $weights] $limit]] $limit]
     set flops {}
     foreach segment $ordered {
       lappend flops {*}[lindex $segment 3]
@@ -655,7 +911,7 @@ proc ::scan::chain_order {segments pin_in pin_out limit} {
     }
     set ports [expr {[distance $pin_in $xy([lindex $flops 0])] + [distance $xy([lindex $flops end]) $pin_out]}]
     set valid [expr {[dict get [hop_summary $flops] longest] <= $limit}]
-    lappend candidates [list $valid $ports $changes $ordered "$shape $weights"]
+    lappend candidates [list $valid $ports $changes $ordered "$shape $weights" $::scan::repair_moves]
   }
   set allowed [expr {[lindex $candidates end 2] * 1.1}]
   set best [lindex $candidates end]
@@ -666,10 +922,12 @@ proc ::scan::chain_order {segments pin_in pin_out limit} {
     }
   }
   lappend order_used [lindex $best 4]
+  lappend ::scan::repairs_used [lindex $best 5]
   return [lindex $best 3]
 }
 
 set ::scan::order_used {}
+set ::scan::repairs_used {}
 set chains {}
 for {set index 0} {$index < $clk_chains} {incr index} {
   if {![dict exists $strips $index]} {
@@ -728,6 +986,49 @@ foreach chain $chains {
 # Hop limit
 # Checked on every chain before any net changes. Port hops are left out, because the scan pins
 # sit together on the north edge and most strips lie far from them.
+
+# Flops of a chain that a flop reaches in hops within the limit
+# When that set is not the whole chain, no order of the strip keeps the limit.
+proc ::scan::reachable {flops start limit} {
+  variable xy
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$limit * $dbu}]
+  set cell [expr {max(1, int($reach))}]
+  array set bins {}
+  foreach inst $flops {
+    lassign $xy($inst) x y
+    lappend bins([expr {$x / $cell}],[expr {$y / $cell}]) $inst
+  }
+  set found [dict create $start 1]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lreplace $queue end end]
+    lassign $xy($inst) x y
+    set bin_x [expr {$x / $cell}]
+    set bin_y [expr {$y / $cell}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set near [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+        if {![info exists bins($near)]} {
+          continue
+        }
+        foreach other $bins($near) {
+          if {[dict exists $found $other]} {
+            continue
+          }
+          lassign $xy($other) u v
+          if {abs($x - $u) + abs($y - $v) <= $reach} {
+            dict set found $other 1
+            lappend queue $other
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 set index 0
 foreach chain $chain_flops {
   set over 0
@@ -740,8 +1041,29 @@ foreach chain $chain_flops {
   }
   if {$over} {
     set summary [::scan::hop_summary [lindex $chain 1]]
-    utl::error FLW 921 [format "scan_stitch: chain %d has %d hops over SCAN_HOP_LIMIT (%s um), the longest %.1f um from %s to %s" \
+    set message [format "scan_stitch: chain %d has %d hops over SCAN_HOP_LIMIT (%s um), the longest %.1f um from %s to %s" \
       $index $over $hop_limit [dict get $summary longest] [[dict get $summary from] getName] [[dict get $summary to] getName]]
+    set size [llength [lindex $chain 1]]
+    set stranded ""
+    foreach end [list [dict get $summary from] [dict get $summary to]] {
+      set group [::scan::reachable [lindex $chain 1] $end $hop_limit]
+      if {[llength $group] < $size && ($stranded eq "" || [llength $group] < [llength [lindex $stranded 1]])} {
+        set stranded [list $end $group]
+      }
+    }
+    if {$stranded ne ""} {
+      lassign $stranded end group
+      if {[llength $group] == 1} {
+        append message [format ", and no order keeps the limit, because %s lies more than %s um from every other flop of the strip" \
+          [$end getName] $hop_limit]
+      } else {
+        append message [format ", and no order keeps the limit, because %s and %d flops near it lie more than %s um from the other %d flops of the strip" \
+          [$end getName] [expr {[llength $group] - 1}] $hop_limit [expr {$size - [llength $group]}]]
+      }
+    } else {
+      append message ", though every flop of the strip can be reached within the limit"
+    }
+    utl::error FLW 921 $message
   }
   incr index
 }
@@ -862,6 +1184,7 @@ puts $report ""
 puts $report "[dict size $successor] flops keep their shift-register successor, $links_cut links over the hop limit cut, [dict size $synchronizers] synchronizer stages"
 puts $report "$total_between steps of all chains go from one clock-gate group to another"
 puts $report "orders taken (shape and port hop weights), chain by chain: [join $::scan::order_used {, }]"
+puts $report "repair moves in the orders taken, chain by chain: [join $::scan::repairs_used {, }]"
 close $report
 
 utl::info FLW 919 "scan_stitch: [llength $flops] flops in [llength $chain_flops] chains, see scan_chains.rpt"
