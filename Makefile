@@ -96,6 +96,9 @@ check-clock:
 # Hold gap of the tree and global-routing databases against sign-off's extraction of the final
 # database, in sign-off's modes and in the flow's own, one corner a session
 HOLD_GAP_DIR = build/hold_gap/$(FLOW_VARIANT)
+# The margins in hold_margins.tcl come from run r16, so only its measurement is held to them.
+HOLD_GAP_MARGINS_RUN = r16
+HOLD_GAP_CHECK = $(if $(filter $(HOLD_GAP_MARGINS_RUN),$(FLOW_VARIANT)),--check-margins flow/sdc/hold_margins.tcl)
 HOLD_GAP_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 flow/scripts/hold_gap.tcl
 
 .PHONY: hold-gap
@@ -117,7 +120,7 @@ hold-gap:
 	      || { tail -n 3 $(HOLD_GAP_DIR)/grt_$${c}_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	python3 flow/scripts/hold_gap.py --dumps $(HOLD_GAP_DIR) --report $(SIGNOFF_OUT)/report.json --logs $(LOGS) --check-margins flow/sdc/hold_margins.tcl --out $(HOLD_GAP_DIR)/tables.rst
+	python3 flow/scripts/hold_gap.py --dumps $(HOLD_GAP_DIR) --report $(SIGNOFF_OUT)/report.json --logs $(LOGS) $(HOLD_GAP_CHECK) --out $(HOLD_GAP_DIR)/tables.rst
 
 # The route stage's hold stop alone, on the variant's global-routing database or on GRT_HOLD_ODB
 .PHONY: grt-hold-check
