@@ -1823,7 +1823,7 @@ proc clock_port_registers {block clock} {
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_port_delay_masters 0]] $delay_name]
       $delay setLocation {*}[$buffer getLocation]
       $delay setPlacementStatus PLACED
-      set delay_net [odb::dbNet_create $block $delay_name]
+      set delay_net [odb::dbNet_create $block "clock_port_delayed_$delays"]
       $delay_net setSigType CLOCK
       [$delay findITerm A] connect $tap_net
       [$delay findITerm Y] connect $delay_net
@@ -2270,7 +2270,7 @@ proc clock_split_far {block clock} {
           lassign [$feed_driver getLocation] px py
           $copy setLocation $px $py
           $copy setPlacementStatus PLACED
-          set input [odb::dbNet_create $block "clock_split_feed_$copies"]
+          set input [odb::dbNet_create $block "clock_split_fed_$copies"]
           $input setSigType CLOCK
           [$copy findITerm A] connect $copy_input
           [$copy findITerm Y] connect $input
