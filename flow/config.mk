@@ -114,8 +114,10 @@ export CAP_MARGIN = 15
 export HOLD_SLACK_MARGIN = 0
 export HOLD_MARGINS_TCL = $(PROJECT_DIR)/flow/sdc/hold_margins.tcl
 # Delay cells that only hold repair may use (flow/scripts/hold_cells.tcl); the dont-use list
-# bars them everywhere else.
-export HOLD_REPAIR_CELLS ?=
+# bars them everywhere else. Routed trial t72 with them took 1,772 hold cells against 2,713 with
+# the stock buffers alone at global routing (t71), and sign-off found no DRC, slew, clock-pin slew
+# or port-skew fault (runs/release13_trials.rst).
+export HOLD_REPAIR_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Reports
 # The stock metrics take several minutes a stage at this size. Our hooks print the slack,

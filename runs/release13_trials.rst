@@ -74,10 +74,46 @@ The clock check on t71's global-routing database (placement estimate) read 390.2
 WC, and SRAM leads of 57.2 to 62.3 ps at WC and 27.4 to 35.2 ps at BC. The hold cells in the SRAM channels by the check's
 own count were 117, 22, 48 and 33 for pairs 0 to 3 (r16: 420, 112, 1,059 and 53 on its final database).
 
+Routed trial t72 and the delay cells
+------------------------------------
+
+Trial t72 went on from its global-routing database through detailed routing (68 min at ten threads, 37.9 GB, no
+violation after the last iteration), the swap ECO and the GDS, and then through ``signoff run`` at twelve threads
+(26 min). Before sign-off its final database had nine nets renamed by script: the tree hooks had given the nets of a port
+delay cell and of the eight split feed copies their cells' names, and sign-off's netlist reader stopped on them. The hooks
+now name those nets apart (``clock_port_delayed_N``, ``clock_split_fed_N``).
+
+Sign-off read ``SIGNOFF FAIL dulcimer_sic (not signed off): 28 passed; failed: goals``, on the hold goal alone: +3.14 ps
+at FF from ``scan_in[4]`` to the scan-in of ``u_lane_3/tag_q[2]``, the first flop of chain 4, whose clock arrives 37.6 ps
+after the register that sign-off takes as the port's reference. The flow's global-routing estimate had given that
+endpoint 20.6 ps in sign-off's terms, so its gap was 17.4 ps against the ingest class's 10.9 ps of allowance. Console lines
+are in ``t72_signoff.txt``.
+
+==========================================  ==============================  =====================
+figure                                      t72 (sign-off)                  r16 (sign-off)
+==========================================  ==============================  =====================
+hold at SS / TT / FF, both modes            +17.5 / +13.3 / +3.1 ps         +33.5 / +17.3 / +4.5
+setup at SS / TT / FF, ``func``             +13.2 / +116.0 / +160.3 ps      +16.7 / +126.8 / +180.8
+hold cells on the final database            1,772 (1,649 HB4xp67)           3,983
+standard-cell power at TT                   40.31 mW                        40.30 mW
+clock network, registers, logic, leakage    9.92, 12.02, 18.37, 1.36 mW     9.75, 12.03, 18.53, 1.36
+port skew, ``clk``                          26.7 ps                         35.9 ps
+worst clock-pin slew at TT                  47.4 ps                         47.8 ps
+placed cells                                107,355                         109,599
+DRC, routing, LVS, IR drop                  clean, clean, clean, 0.88%      clean, clean, clean, 0.93%
+==========================================  ==============================  =====================
+
+The delay cells are adopted (``HOLD_REPAIR_CELLS``): the trial routed clean, and sign-off found no DRC, slew, clock-pin
+slew or port-skew fault, with port skew lower than r16's. The trial's hold miss is a margin matter, not one of the cells:
+the new tree moved the gap between the flow's estimates and sign-off beyond the margins measured on r16.
+
 Not done
 --------
 
-- No trial stitched with the final stitcher, which also weighs the port hops; the clean build will.
+- No trial stitched with the final stitcher, which also weighs the port hops and repairs hops over the cap; the clean build
+  will.
+- The routed trial misses two of release 1.3's targets as well as the hold goal: setup at SS (+13.2 ps against +15 ps) and
+  standard-cell power (40.31 mW against r16's 40.30 mW).
 - The port target (every ingest and ``res_tready`` register within 20 ps of the mean at SS and FF) was missed at the tree in
   every trial: the pass leaves ingest registers at -2.4 to +30.4 ps at BC in t71 and t72.
 - Trials t50 and t60 stopped in the tree stage on a script fault that was then mended; t52, t53, t61 and t63 are the other
