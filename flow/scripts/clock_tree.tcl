@@ -1612,7 +1612,7 @@ set ::clock_port_delay_masters {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_
 # it would then move later
 set ::clock_port_tap_slew 60.0
 # Nor once its own sinks switch this many ps later than before the first leaf joined it. In trial
-# t52, without this bound, the net clock_split_feed_0 took leaves up to a fanout of 11, and
+# t52, without this bound, the net clock_split_fed_0 (then named clock_split_feed_0) took leaves up to a fanout of 11, and
 # u_ram/addr_q[57] below it arrived at 412.3 ps at SS against 398.3 ps in trial t51.
 set ::clock_port_tap_push 5.0
 
@@ -1850,7 +1850,7 @@ proc clock_port_registers {block clock} {
         clock_trim_estimate [list $feed $tap_net $delay_net]
         incr delays
         incr retapped
-        lappend taps [list $delay_net [lindex [get_pins -of_objects [get_nets $delay_name] -filter "direction == output"] 0] \
+        lappend taps [list $delay_net [lindex [get_pins -of_objects [get_nets [$delay_net getName]] -filter "direction == output"] 0] \
           {*}[clock_inst_point $delay $dbu]]
         puts [format "clock_port_registers: %s with %d port registers from %s to %s through %s %s (%.1f um), %+.1f to %+.1f ps from the mean" \
           [$buffer getName] [llength $pins] [$feed getName] [$tap_net getName] $delay_master $delay_name $distance $present [lindex $best 0]]
