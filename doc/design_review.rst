@@ -310,7 +310,9 @@ Review of the hold repair (release 1.3)
        stitcher caps hops at 40 um; the run stops after global routing on any endpoint below its margin
      - the gap record; the stitcher stopped with a 5 um cap on r16's placement (``runs/r16_scan_hops.rst``); the stop failed
        on r16's global-routing database (279 endpoints, ``make grt-hold-check``) and passed trial t47 after two more rounds
-       of hold repair; the release build's global-routing figure is open
+       of hold repair; routed trial t72 passed the stop and read +3.14 ps at sign-off on chain 4's first scan-in, whose gap
+       (17.4 ps) outgrew r16's margin, so the margins were measured again on t72 with the scan-in registers as a class of their
+       own (``runs/t72_hold_gap.rst``); the release build's global-routing figure is open
    * - H3
      - one hold margin for the design cannot give a scan-in class its own margin, since D and SI share the clock pin
      - serious
@@ -322,7 +324,8 @@ Review of the hold repair (release 1.3)
      - serious
      - chains stay stitched one group at a time, the ungated group cut in bands, hops capped at 40 um
      - on r16's placement: hops over 40 um 96 to none, group changes 196 to 274 (``runs/r16_scan_hops.rst``); tree trial
-       t46 on that stitch, 3,179 hold buffers against 3,736 on r16's (t45); the release build's buffers by region are open
+       t46 on that stitch, 3,179 hold buffers against 3,736 on r16's (t45); routed trial t72, 1,772 hold cells, 354 of them
+       in the band west of pair 0 against r16's 1,100 (``runs/release13_trials.rst``); the release build's are open
    * - H5
      - skew at SS is set by a spare flop and ``u_lane_3/product_sum_q[121]``, and the ``res_tready`` registers sit up to
        +37.6 ps from the mean, so mending the ingest branch alone leaves about 76 ps and the port target missed
@@ -330,5 +333,6 @@ Review of the hold repair (release 1.3)
      - the tree hooks cover the spare flops' clocking, lane 3's early gate copies, the result side's leaves and the SRAM
        taps; the clock check keeps 80 ps and 70 ps is a target judged on the routed build
      - the causes traced on r16 (``runs/r16_clock_causes.rst``); tree trials t50 to t54 and t60 to t63 on r16's placement;
-       the clock check on the release build's extraction is open
+       the clock check on routed trial t72's sign-off extraction: 361.2 ps of insertion and 60.2 ps of skew at SS, between
+       ``u_lane_0/rd_word[64]`` and ``u_lane_2/step_q[14]``, SRAM leads 55.2 to 61.0 ps; the release build's is open
 

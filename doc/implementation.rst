@@ -193,53 +193,59 @@ Hold margins
 The flow repairs hold on estimated wires, at the tree on placement parasitics and after global routing on the global routes, while
 sign-off times the routed block on its own extraction. The flow's own mode therefore gives every clock pin a margin as hold
 uncertainty over sign-off's 8 ps, and the repair itself takes none (``HOLD_SLACK_MARGIN = 0``), so each register counts its margin
-once. The margin depends on what the register captures from, and on the stage (``flow/sdc/hold_margins.tcl``):
+once. The margin depends on what the register captures from (``flow/sdc/hold_margins.tcl``):
 
-=====================  =======================================================  =========  ==================
-class                  clock pins                                               tree (ps)  global routing (ps)
-=====================  =======================================================  =========  ==================
-ingest port registers  registers that capture from ``grid_tdata``,              19.5       16.9
-                       ``grid_tvalid``, ``grid_tlast`` or ``scan_in``
-``res_tready``         registers that capture from ``res_tready``               11.2       13.9
-SRAMs                  the eight SRAM clock pins                                13.4       14.4
-other registers        every other clock pin                                    16.6       16.7
-=====================  =======================================================  =========  ==================
+=====================  =======================================================  ===========
+class                  clock pins                                               margin (ps)
+=====================  =======================================================  ===========
+ingest port registers  registers that capture from ``grid_tdata``,              21.8
+                       ``grid_tvalid`` or ``grid_tlast``
+scan-in registers      the first flop of each chain, behind ``scan_in``         33.9
+``res_tready``         registers that capture from ``res_tready``               13.6
+SRAMs                  the eight SRAM clock pins                                19.0
+other registers        every other clock pin                                    17.1
+=====================  =======================================================  ===========
 
-For example, an ingest register's clock pin carries 8 + 19.5 = 27.5 ps of hold uncertainty at the tree. A register behind both kinds
-of port takes the larger margin. The swap ECO on the routed block reads the constraints with no margin and judges hold as sign-off
+For example, an ingest register's clock pin carries 8 + 21.8 = 29.8 ps of hold uncertainty. A register behind more than one kind
+of port takes the largest margin. The swap ECO on the routed block reads the constraints with no margin and judges hold as sign-off
 does.
 
-The margins come from run r16 (``runs/r16_hold_gap.rst``, ``make hold-gap``). We timed its tree and global-routing databases again
-with sign-off's constraints in ``func`` and ``shift`` at SS and FF, and set each hold endpoint's slack beside sign-off's slack for the
+A margin is measured with ``make hold-gap`` on a routed build: its tree and global-routing databases are timed again with
+sign-off's constraints in ``func`` and ``shift`` at SS and FF, and each hold endpoint's slack is set beside sign-off's slack for the
 same endpoint on sign-off's extraction of the final database. The difference (stage minus sign-off) then holds only the parasitic
 estimate and the timer's corner handling. A register's D and SI pins share its clock pin, so each register takes the worse of the
 two. A class's margin is its worst difference over the endpoints that have less than 30 ps of hold slack at sign-off, plus the 6 ps
-hold goal. Scan-ins behind a chain hop over 40 um are left out, because the stitcher no longer makes such hops. The one that matters
-in r16 is ``u_ingest/port_last``'s scan-in, which alone would set the ingest margin at the tree to 28.4 ps.
+hold goal. Scan-ins behind a chain hop over 40 um are left out, because the stitcher no longer makes such hops.
 
-The 30 ps window follows from r16's own repair. It repaired to 14 ps of slack, with 6 ps more uncertainty on the SRAM and
-port-register clock pins, so it brought endpoints to at most 20 ps in sign-off's terms and took 3,983 hold buffers. An endpoint that
-the repair set, and whose slack the estimate flattered, therefore reads less than about 30 ps at sign-off. An endpoint with more
-slack was never set by a margin, and its difference says nothing about the margin that the repair needs. The rule first proposed for
-release 1.3, the worst difference over every endpoint of a class plus 6 ps, gives 25.8 to 101.7 ps over the classes and stages. The
-largest are set by endpoints 100 to 240 ps clear at sign-off (the worst are the D pins of ``u_ram/g_pair[2].ing_word_q`` at SS), and a
-margin of that size would add delay to every hold path with less slack, so we do not use that rule. ``make hold-gap`` fails when a
-margin in ``hold_margins.tcl`` is more than 0.05 ps off the measured one. The margins have not yet been used in a release build.
+The 30 ps window follows from how the repair works. It brings an endpoint to its margin in the flow's terms, about 20 ps in
+sign-off's, so an endpoint that the repair set, and whose slack the estimate flattered, reads less than about 30 ps at sign-off. An
+endpoint with more slack was never set by a margin, and its difference says nothing about the margin that the repair needs. The
+rule first proposed for release 1.3, the worst difference over every endpoint of a class plus 6 ps, gave 25.8 to 101.7 ps on run r16.
+The largest are set by endpoints 100 to 240 ps clear at sign-off, and a margin of that size would add delay to every hold path with
+less slack, so we do not use that rule.
 
-The global-routing stage puts its own margins on before its repair (``grt_pre.tcl``). After global routing every hold endpoint must
-clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below it. The stage's repair ends at zero, and the legalization and the
-incremental route after it can leave a few endpoints a fraction of a picosecond short (trial t47: three at -0.20 ps at worst), so
-those get up to three more rounds of hold repair, each with its own incremental route. An endpoint still below its margin then stops
-the run before detailed routing, with the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for reading. Setup is not
-judged there, since it reads 20 to 45 ps worse at global routing than after extraction and the swap ECO mends the rest.
-``make grt-hold-check`` runs the stop alone on a saved global-routing database (``GRT_HOLD_ODB``).
+The first margins came from run r16 (``runs/r16_hold_gap.rst``). Routed trial t72, built with them and with the new tree, missed the
+hold goal by 2.9 ps on chain 4's first scan-in, whose gap had grown to 17.4 ps at FF. The margins now come from t72's route stage
+(``runs/t72_hold_gap.rst``), with the scan-in registers as a class of their own, since their hold is set by the input port's
+reference and a late first flop. The tree repairs to the same margins. Its placement estimate flattered some port paths by up to
+44 ps in t72, while the route stage repairs again on global routes and stops on any endpoint below its margin. These margins have
+not yet been used in a build.
 
-``HOLD_REPAIR_CELLS`` lists delay cells that only hold repair may use. They come off the dont-use list for the hold part of each
-repair (at the tree, after global routing and in the extra rounds), so that setup and electrical repair never insert or size them.
-It is empty by default. The candidates are ``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list bars with every other ``xp``
-cell, and which appear in the design only where the tree hooks place them in the clock tree. They give more delay per area than
-BUFx2, but they go into the list only after a routed trial shows them routing clean and signing off with no new DRC, slew,
-clock-pin slew or port-skew fault.
+The global-routing stage puts the margins on again before its repair (``grt_pre.tcl``). After global routing every hold endpoint
+must clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below
+it. The stage's repair ends at zero, and the legalization and the incremental route after it can leave a few endpoints a fraction of
+a picosecond short (trial t47: three at -0.20 ps at worst), so those get up to three more rounds of hold repair with the stock
+buffers, each with its own incremental route. An endpoint still below its margin then stops the run before detailed routing, with
+the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for reading. Setup is not judged there, since it reads 20 to 45 ps
+worse at global routing than after extraction and the swap ECO mends the rest. ``make grt-hold-check`` runs the stop alone on a
+saved global-routing database (``GRT_HOLD_ODB``).
+
+``HOLD_REPAIR_CELLS`` lists delay cells that only hold repair may use: ``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list
+bars with every other ``xp`` cell. They come off the list for a first hold pass at the tree and at global routing, so that setup and
+electrical repair never insert or size them. The resizer then inserts only the cell it rates best (``HB4xp67``) and passes over
+endpoints without setup room for its delay, so a second pass with the stock buffers follows. Routed trial t72 took 1,772 hold cells
+this way against 2,713 with the stock buffers alone at global routing (t71), and sign-off found no DRC, slew, clock-pin slew or
+port-skew fault (``runs/release13_trials.rst``).
 
 Cycle budgets
 -------------

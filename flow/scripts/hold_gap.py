@@ -14,14 +14,16 @@ MODES = ("func", "shift")
 CLASSES = (
     ("ingest", "ingest port registers"),
     ("ready", "res_tready registers"),
+    ("scan", "scan-in registers"),
     ("sram", "SRAMs"),
     ("register", "other registers"),
 )
 GOAL_PS = 6.0
 
-# Names in hold_margins.tcl
-FLOW_STAGES = {"cts": "tree", "grt": "route"}
-FLOW_CLASSES = {"ingest": "ingest", "ready": "result", "sram": "sram", "register": "other"}
+# Names in hold_margins.tcl, whose single set of margins is the route stage's
+FLOW_CLASSES = {"ingest": "ingest", "ready": "result", "scan": "scan_in", "sram": "sram", "register": "other"}
+MARGIN_STAGE = "grt"
+SCAN_CHAINS = 8
 
 SWEEP_PS = (20.0, 30.0, 45.0, 60.0, None)
 
@@ -74,6 +76,15 @@ def percentile(values, fraction):
     return ordered[index]
 
 
+def scan_in_registers(rows, label):
+    """Registers whose SI is driven from a scan_in port, one per chain."""
+    found = {row["instance"] for row in rows.values()
+             if row["endpoint"].endswith("/SI") and row.get("hop_from") == "port"}
+    if len(found) != SCAN_CHAINS:
+        raise GapError(f"{label}: {len(found)} registers with their SI driven from a port, not {SCAN_CHAINS}")
+    return found
+
+
 def join(stage_rows, signoff_rows, label):
     only_stage = sorted(set(stage_rows) - set(signoff_rows))
     only_signoff = sorted(set(signoff_rows) - set(stage_rows))
@@ -81,6 +92,8 @@ def join(stage_rows, signoff_rows, label):
     if strays:
         raise GapError(f"{label}: {len(only_stage)} endpoints only in the stage's dump, {len(only_signoff)} only in "
                        f"sign-off's (first: {', '.join(strays[:5])})")
+    # Scan-in registers leave the class that hold_gap.tcl gave them (ingest, as scan_in fans out to them).
+    scan_in = scan_in_registers(signoff_rows, label)
     joined = []
     for name, reference in signoff_rows.items():
         if name not in stage_rows:
@@ -89,7 +102,7 @@ def join(stage_rows, signoff_rows, label):
         joined.append({
             "endpoint": name,
             "instance": reference["instance"],
-            "class": reference["class"],
+            "class": "scan" if reference["instance"] in scan_in else reference["class"],
             "stage": stage["slack_ps"],
             "signoff": reference["slack_ps"],
             "difference": stage["slack_ps"] - reference["slack_ps"],
@@ -124,26 +137,30 @@ def window_worst(members, window, hop_limit):
 
 
 def flow_margins(path):
-    """Margins in hold_margins.tcl by stage and class."""
+    """The hold_margins dict's entries "margins" and "routed" in hold_margins.tcl, by class."""
     if not path.is_file():
         raise GapError(f"missing {path}")
     text = path.read_text()
+    start = re.search(r"^\s*set\s+hold_margins\s+\[dict\s+create\b", text, re.M)
+    if not start:
+        raise GapError(f"{path}: no 'set hold_margins [dict create' line")
     found = {}
-    for stage, tcl_stage in FLOW_STAGES.items():
-        match = re.search(rf"^\s*{tcl_stage}\s+\{{([^}}]*)\}}", text, re.M)
-        if not match:
-            raise GapError(f"{path}: no margins for stage {tcl_stage}")
-        words = match.group(1).split()
+    for entry in ("margins", "routed"):
+        matches = re.findall(rf"^\s*{entry}\s+\{{([^}}]*)\}}", text[start.end():], re.M)
+        if len(matches) != 1:
+            raise GapError(f"{path}: {len(matches)} entries {entry} in hold_margins, not 1")
+        words = matches[0].split()
         if len(words) % 2:
-            raise GapError(f"{path}: stage {tcl_stage} margins not in pairs: {match.group(1)}")
+            raise GapError(f"{path}: {entry} not in pairs: {matches[0]}")
         values = dict(zip(words[::2], words[1::2]))
+        if set(values) != set(FLOW_CLASSES.values()):
+            raise GapError(f"{path}: {entry} holds classes {' '.join(sorted(values))}, not "
+                           f"{' '.join(sorted(FLOW_CLASSES.values()))}")
         for name, tcl_name in FLOW_CLASSES.items():
-            if tcl_name not in values:
-                raise GapError(f"{path}: stage {tcl_stage} has no margin {tcl_name}")
             try:
-                found[stage, name] = float(values[tcl_name])
+                found[entry, name] = float(values[tcl_name])
             except ValueError:
-                raise GapError(f"{path}: stage {tcl_stage} margin {tcl_name} '{values[tcl_name]}' is not a number")
+                raise GapError(f"{path}: {entry} {tcl_name} '{values[tcl_name]}' is not a number")
     return found
 
 
@@ -202,7 +219,7 @@ def main():
     parser.add_argument("--hop-limit", type=float, default=40.0,
                         help="leave out scan-ins behind a chain hop longer than this, um (default 40)")
     parser.add_argument("--check-margins", type=Path,
-                        help="hold_margins.tcl to compare with the margins, to 0.1 ps")
+                        help="hold_margins.tcl, whose margins are compared with the route stage's, to 0.1 ps")
     args = parser.parse_args()
 
     out = []
@@ -358,23 +375,25 @@ def main():
                       "plan's rule"], sweep_rows))
     out.append("")
 
+    # The flow repairs to the route stage's margins at the tree and at global routing, and to none
+    # on the routed block.
     failed = []
     if args.check_margins:
         taken = flow_margins(args.check_margins)
         check_rows = []
-        for stage in STAGES:
-            for name, class_label in CLASSES:
-                computed = margins[stage, name]
-                agrees = abs(taken[stage, name] - computed) <= 0.05 + 1e-9
-                if not agrees:
-                    failed.append(f"{FLOW_STAGES[stage]} {FLOW_CLASSES[name]} {taken[stage, name]:g} ps against "
-                                  f"{computed:.2f} ps")
-                check_rows.append([stage, class_label, f"{taken[stage, name]:g}", f"{computed:.2f}",
-                                   "yes" if agrees else "NO"])
-        out.append(f"Margins in {args.check_margins.name} against the margins above")
+        for name, class_label in CLASSES:
+            computed = margins[MARGIN_STAGE, name]
+            agrees = abs(taken["margins", name] - computed) <= 0.05 + 1e-9
+            if not agrees:
+                failed.append(f"margins {FLOW_CLASSES[name]} {taken['margins', name]:g} ps against {computed:.2f} ps")
+            if taken["routed", name] != 0:
+                failed.append(f"routed {FLOW_CLASSES[name]} {taken['routed', name]:g} ps, not 0")
+            check_rows.append([class_label, f"{taken['margins', name]:g}", f"{computed:.2f}",
+                               "yes" if agrees else "NO", f"{taken['routed', name]:g}"])
+        out.append(f"Margins in {args.check_margins.name} against the {MARGIN_STAGE} margins above")
         out.append("")
-        out.append(table(["stage", "class", "hold_margins.tcl (ps)", "hold_gap.py (ps)", "equal to 0.1 ps"],
-                         check_rows))
+        out.append(table(["class", "margins (ps)", f"hold_gap.py, {MARGIN_STAGE} (ps)", "equal to 0.1 ps",
+                          "routed (ps)"], check_rows))
         out.append("")
 
     out.append("Endpoints joined, and endpoints in one dump only")

@@ -148,15 +148,39 @@ if {$mode eq "flow"} {
   set ::env(SIGNOFF_MODE) $mode
 }
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # Shift mode with scan_en free
 # With scan_en = 1 the timer drops the clock gates' CLK-to-GCLK rise arc and no gated register gets
 # a clock (see check_clock.tcl, which also checks that scan_en reaches only SE pins). Left free,
 # the gates keep the kit's delay at SE = 1, as in the project's clock check of shift mode.
+# The case is held back while the constraints are read rather than removed afterwards. The port
+# references are chosen during the read, and with scan_en at 1 the mean arrival leaves out the
+# gated registers, which moved t72's port paths by up to 10.7 ps at FF. Sign-off takes the same
+# reference pins in shift as in func.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  rename set_case_analysis sta_set_case_analysis
+  set ::held_cases 0
+  proc set_case_analysis {args} {
+    set objects [lindex $args end]
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      incr ::held_cases
+      return
+    }
+    sta_set_case_analysis {*}$args
+  }
+}
+read_sdc $sdc
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename sta_set_case_analysis set_case_analysis
+  if {$::held_cases != 1} {
+    stop "the constraints set scan_en's case $::held_cases times in shift mode, not once"
+  }
+}
+set_propagated_clock [all_clocks]
+
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "port reference of [string map {, {: }} $key]"
 }
 
 puts "Hold of $database, $corner corner, $mode mode, $source"

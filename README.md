@@ -58,7 +58,7 @@ Closed: every item of sign-off on r16e2 in the ECO configuration, every own chec
 - `check-spares` fails on r16e2, as design review row E5 expects, since `hold11173` lost its buffer cover to the ECO.
 - Run r16's own verdict is SIGNOFF FAIL on the hold goal alone (+4.50 ps at FF). No clean build with spares has met every item by itself.
 - The ECO stage's router check reads only a box around each touched net, and its stops have not been seen to fail.
-- Hold repair took 3,983 buffers in r16 (r14: 2,041), 3,692 at the tree, where the long ingest net `clknet_5_0__leaf_clk_regs` was not split.
+- Hold repair took 3,983 buffers in r16 (r14: 2,041), 3,692 at the tree, where the long ingest net `clknet_5_0__leaf_clk_regs` was not split (causes in `runs/r16_clock_causes.rst`).
 - The spare flops' clock pins draw 187.7 uW, and the clock network drew 9.75 mW in r16 against 9.25 mW in r14.
 - No register was gated in the RTL for power, and operand holding was not tried (design review P3 and P5).
 - No top timing was run, and `signoff help closing` reports hold 4 to 6 ps worse in a top's flat timing.
@@ -67,12 +67,13 @@ Closed: every item of sign-off on r16e2 in the ECO configuration, every own chec
 - Five mutants survive, and the locked bench got no new test.
 - 12 of 44,083 compare points of the RTL check rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were not adopted.
-- Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress and not built.
-- The flow now takes hold margins by register class from the measured gap (`runs/r16_hold_gap.rst`).
-- Those margins use endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gives 25.81 to 101.65 ps at the tree.
-- The scan stitcher caps hops at 40 um (`runs/r16_scan_hops.rst`), and its port hops reach 285.9 um.
-- `runs/r16_clock_causes.rst` traces r16's tree to its hooks, and none of its fixes is built.
-- `make scan-check`, which `make signoff` does not run, fails on r16 and the new chains: 849 `u_seq/pend_q` flops (848 in the new chains) capture another domain and shift into a flop other than their only functional load `u_seq/act_q`, which the stitcher has not linked since chains went by clock-gate group.
+- Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress: no clean build yet, and release 1.2 stays the release.
+- Routed trial t72, on r16's placement stitched again, with every fix of the flow and HB4xp67 cells for hold, got `SIGNOFF FAIL` on the hold goal alone (+3.14 ps at FF on chain 4's first scan-in), with 1,772 hold cells, +13.2 ps of setup at SS, 60.2 ps of skew and 361.2 ps of insertion at SS, 26.7 ps of port skew and 40.31 mW (`runs/release13_trials.rst`).
+- The hold margins now come from t72's measured gap (`runs/t72_hold_gap.rst`), and no build has used them yet. They use endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`).
+- The port target (ingest and `res_tready` registers within 20 ps of the mean) was missed on the estimate in every trial, with ingest registers up to +30 ps at FF.
+- Setup at SS (+15 ps target) and standard-cell power (r16's 40.30 mW) were missed in t72 by 1.8 ps and 0.01 mW.
+- The scan stitcher caps hops at 40 um, and its longest port hop is 177.0 um on r16's placement (`runs/r16_scan_hops.rst`).
+- `hold_gap.py`'s check against sign-off's worst hold passes on t72 at every corner and mode once shift mode's `scan_en` case is held back while the constraints are read; r16's shift dumps were taken the old way and were not measured again.
 
 ## Using it
 
