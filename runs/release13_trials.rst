@@ -107,6 +107,21 @@ The delay cells are adopted (``HOLD_REPAIR_CELLS``): the trial routed clean, and
 slew or port-skew fault, with port skew lower than r16's. The trial's hold miss is a margin matter, not one of the cells:
 the new tree moved the gap between the flow's estimates and sign-off beyond the margins measured on r16.
 
+Trial t73 with the margins from t72
+-----------------------------------
+
+Trial t73 took t72's margins (``t72_hold_gap.rst``) and the final stitcher on r16's placement, at eight threads. The tree put in
+2,013 hold cells (1,806 HB4xp67 and 207 BUFx2) and ended at -7.5 ps in the flow's mode, with +4.6 ps of setup. After global
+routing and three more rounds of hold repair the stop held the run on 25 endpoints below their margin, every one a
+``u_ingest/port_data`` D pin, the worst at -8.39 ps::
+
+    grt_post: hold   -8.39 ps at u_ingest/port_data[39]$_DFF_P_/D
+    Error: global_route.tcl, 121 grt_post: 25 hold endpoints below their margin after global routing
+
+The resizer found no delay it could add there without breaking setup. These inputs carry 650 ps of input delay, and their
+registers still sit up to 30 ps after the mean at FF, so the 21.8 ps ingest margin asks for more hold than the path has setup
+to give. The port pass's shortfall, not the margin, is what has to be mended next.
+
 Not done
 --------
 

@@ -50,7 +50,7 @@ Figures are release 1.2's, from r16e2 (the ECO at commit `7d12adf`, judged in si
 | power at TT | figure | 94.87 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
 | standard-cell power | 41.8 mW at TT | 40.30 mW | `signoff run` |
 | `make signoff` | figure | 4 h 6 min, ECO stage 31.1 min | runs r16 and r16e2 |
-| CI | aim 20 min | 536 s (local run of `0618a29`: 475 s) | CI report and a local run |
+| CI | aim 20 min | 536 s (local run of `069f614`: 634 s) | CI report and a local run |
 
 ## Closed and open
 
@@ -70,7 +70,7 @@ Closed: every item of sign-off on r16e2 in the ECO configuration, every own chec
 - Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress: no clean build yet, and release 1.2 stays the release.
 - Routed trial t72, on r16's placement stitched again, with every fix of the flow and HB4xp67 cells for hold, got `SIGNOFF FAIL` on the hold goal alone (+3.14 ps at FF on chain 4's first scan-in), with 1,772 hold cells, +13.2 ps of setup at SS, 60.2 ps of skew and 361.2 ps of insertion at SS, 26.7 ps of port skew and 40.31 mW (`runs/release13_trials.rst`).
 - The hold margins now come from t72's measured gap (`runs/t72_hold_gap.rst`), and no build has used them yet. They use endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`).
-- The port target (ingest and `res_tready` registers within 20 ps of the mean) was missed on the estimate in every trial, with ingest registers up to +30 ps at FF.
+- The port target (ingest and `res_tready` registers within 20 ps of the mean) was missed on the estimate in every trial, with ingest registers up to +30 ps at FF. With t72's margins, trial t73 stopped after global routing on 25 ingest inputs (-8.39 ps at worst) that have no setup room left for hold delay, so the late ingest branch now blocks the clean build.
 - Setup at SS (+15 ps target) and standard-cell power (r16's 40.30 mW) were missed in t72 by 1.8 ps and 0.01 mW.
 - The scan stitcher caps hops at 40 um, and its longest port hop is 177.0 um on r16's placement (`runs/r16_scan_hops.rst`).
 - `hold_gap.py`'s check against sign-off's worst hold passes on t72 at every corner and mode once shift mode's `scan_en` case is held back while the constraints are read; r16's shift dumps were taken the old way and were not measured again.
