@@ -122,6 +122,43 @@ The resizer found no delay it could add there without breaking setup. These inpu
 registers still sit up to 30 ps after the mean at FF, so the 21.8 ps ingest margin asks for more hold than the path has setup
 to give. The port pass's shortfall, not the margin, is what has to be mended next.
 
+Second attempt at the ingest branch (trials t74 to t77)
+------------------------------------------------------
+
+Each of these trials started from r16's ``3_3_place_gp.odb`` stitched again by the final stitcher, the same start as t73,
+and was stopped by hand in the tree stage once its port pass had been read, since none beat t73's pass. Figures are the
+tree stage's own estimates (flow's mode, both corners loaded), from the ``clock_port_registers`` lines of each trial's log.
+The code of these attempts is not in the flow.
+
+- On t73's tree the ingest registers sit in a box of some 10 by 25 um at the west edge, and hang on leaves of the fifth-level
+  nets ``clknet_5_0__leaf_clk_regs``, ``clknet_5_2__leaf_clk_regs`` and ``clknet_5_3__leaf_clk_regs`` and of two split nets,
+  whose drivers (BUFx24 and the split feed copies) stand near x = 63 um, 55 um from the leaves. After global routing
+  (``estimate_parasitics -global_routing``) they read +3.0 to +30.6 ps from the mean at FF (median +24.3) and -11.4 to
+  +20.2 ps at SS.
+- t74 and t75: whole branches first. A tree net whose sinks were mostly leaves of port registers moved as one, its driver
+  to an earlier tap within 80 um. At a share of one half (t74) only ``clock_split_9`` qualified (+38.7 to +31.0 ps); at a
+  quarter (t75) ``clknet_5_2__leaf_clk_regs`` went to ``clknet_3_0_0_clk_regs`` (+34.3 to +26.5 ps, predicted +11.3) and
+  ``clknet_5_0__leaf_clk_regs`` through a BUFx2 to the root's delay chain (+44.1 to +16.3 ps), but the split branches beside
+  them came out later (``clock_split_9`` +52.3 ps), and the port pass ended at -13.3 to +47.1 ps at SS and +2.7 to +46.5 ps
+  at FF, against t73's -4.1 to +29.8 and +8.0 to +34.6 ps.
+- t76 and t77: one new BUFx12f at the centre of the 15 ingest leaves (128 ingest registers), fed from the best tap within
+  140 um. Every fourth-level tap gave +25 to +28 ps and broke the 5 ps bar on its own sinks' delay; the one tap within the
+  bars (``clock_split_fed_5``) gave +33.9 ps, against +35.8 ps before. A tap one level up lies 65 um or more away, so the
+  wire to it costs what the skipped level gains.
+
+Three attempts at the port target have now missed it (the pass of release 1.3's first version, the branch moves and the
+ingest tap), so the target goes to the README's open list. The ingest inputs are bound by setup at SS as well as by hold at
+FF: on t72 the worst setup at sign-off was +13.2 ps on ``u_ingest/port_data[12]``, and the worst hold on the grid inputs
++10.6 ps at FF.
+
+The stop after global routing, with the stage's setup margin
+------------------------------------------------------------
+
+In t73 the three rounds of hold repair after global routing kept ``SETUP_SLACK_MARGIN`` (10 ps): the 25 ingest inputs at
+up to -8.39 ps of hold read +38.2 ps of setup at SS, and one BUFx2 costs some 30 ps at SS and 12 ps at FF, so the resizer
+added nothing (RSZ-0066). Those rounds now keep no setup margin, since setup is not judged at the stop and sign-off judges it
+at zero. Trial t78 runs t73's tree database through the new global-routing stage.
+
 Not done
 --------
 

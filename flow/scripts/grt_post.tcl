@@ -17,10 +17,13 @@ set below [grt_hold_misses]
 # leave a few endpoints a fraction of a picosecond short (trial t47: three at -0.20 ps at worst,
 # then one at -0.08 ps after a round). Those get up to three more rounds of hold repair with the
 # stock buffers.
+# These rounds keep no setup margin: setup is not judged here, and sign-off judges it at zero.
+# In trial t73 the stage's 10 ps (SETUP_SLACK_MARGIN) barred every further buffer on 25 ingest
+# inputs at -8.39 ps of hold, whose setup at SS read +38.2 ps; one BUFx2 costs some 30 ps there.
 for {set round 1} {$round <= 3 && [llength $below] > 0 && ![info exists ::grt_hold_standalone]} {incr round} {
   puts "grt_post: [llength $below] hold endpoints below their margin, hold repair round $round"
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_round_$round.rpt
   estimate_parasitics -global_routing
