@@ -235,7 +235,14 @@ The global-routing stage puts the margins on again before its repair (``grt_pre.
 must clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below
 it. The stage's repair ends at zero, and the legalization and the incremental route after it can leave a few endpoints a fraction of
 a picosecond short (trial t47: three at -0.20 ps at worst), so those get up to three more rounds of hold repair with the stock
-buffers, each with its own incremental route. An endpoint still below its margin then stops the run before detailed routing, with
+buffers, each with its own incremental route. These rounds keep no setup margin (the stage's repair keeps ``SETUP_SLACK_MARGIN``,
+10 ps): in trial t73 that margin barred every buffer on 25 ingest inputs at up to -8.39 ps of hold with +38.2 ps of setup at SS,
+since one BUFx2 costs some 30 ps at SS for 12 ps at FF. A whole buffer is still too much where setup has less room than that (trial
+t78: 13 ingest inputs at up to -2.45 ps after the rounds, ``u_ingest/port_data[122]`` with +27.3 ps of setup at SS), so up to two
+rounds then give a buffer of fanout one on each such endpoint's hold path a slower cell: its own size at a higher threshold
+voltage, then ``HB1xp67`` to ``HB4xp67``, one swap at a time, keeping the first that clears the endpoint with setup at or above
+zero there, else the one that gains most. Read on t78's database, 15 swaps cleared the 12 ingest inputs. An endpoint still below
+its margin then stops the run before detailed routing, with
 the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for reading. Setup is not judged there, since it reads 20 to 45 ps
 worse at global routing than after extraction and the swap ECO mends the rest. ``make grt-hold-check`` runs the stop alone on a
 saved global-routing database (``GRT_HOLD_ODB``).
