@@ -4,11 +4,18 @@
 # endpoint with negative hold slack here is below its margin. Detailed routing adds no delay, and
 # run r16 reached sign-off from -5.55 ps in the flow's mode and missed the hold goal.
 proc grt_hold_misses {} {
-  # Paths die with the next timing update, so they are read into names at once.
+  # Paths die with the next timing update, so they are read into names at once. The timer's
+  # -slack_max 0 also returns slacks a hair above zero (trial t79 stopped on
+  # u_seq/pend_q[406]$_DFF_P_/SI at +0.0005 ps, printed as 0.00), so only negative slack counts.
   report_worst_slack -min
-  return [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    list [get_property $path slack] [get_full_name [get_property $path endpoint]]
-  }]
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      lappend misses [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $misses
 }
 
 set below [grt_hold_misses]
@@ -126,7 +133,7 @@ for {set round 1} {$round <= 2 && [llength $below] > 0 && ![info exists ::grt_ho
 }
 
 foreach entry [lrange $below 0 49] {
-  puts [format "grt_post: hold %7.2f ps at %s" {*}$entry]
+  puts [format "grt_post: hold %8.3f ps at %s" {*}$entry]
 }
 if {[llength $below] > 50} {
   puts "grt_post: [expr {[llength $below] - 50}] more"
