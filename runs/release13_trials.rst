@@ -157,7 +157,24 @@ The stop after global routing, with the stage's setup margin
 In t73 the three rounds of hold repair after global routing kept ``SETUP_SLACK_MARGIN`` (10 ps): the 25 ingest inputs at
 up to -8.39 ps of hold read +38.2 ps of setup at SS, and one BUFx2 costs some 30 ps at SS and 12 ps at FF, so the resizer
 added nothing (RSZ-0066). Those rounds now keep no setup margin, since setup is not judged at the stop and sign-off judges it
-at zero. Trial t78 runs t73's tree database through the new global-routing stage.
+at zero. Trials t78 and t79 ran t73's tree database (``4_cts.odb``) through the global-routing stage again, at four and eight
+threads:
+
+- t78, the rounds without setup margin: round 1 took the worst from -8.39 to -2.45 ps with 8 buffers, and rounds 2 and 3 added
+  nothing, leaving 12 ingest inputs (-2.45 to -0.36 ps) and ``u_seq/pend_q[406]$_DFF_P_/SI`` at "0.00". On
+  ``u_ingest/port_data[122]`` setup at SS read +27.3 ps, less than a BUFx2 costs there.
+- t79, with the slower cells after the rounds: 15 swaps (13 BUFx2 to HB1xp67 or HB2xp67, one BUFx2 from LVT to RVT, one
+  input buffer to HB1xp67) cleared all 12 ingest inputs, and the stop then held the run on the scan-in alone, whose slack
+  was +0.0005 ps: the timer's ``-slack_max 0`` returns slacks a hair above zero. The stop now counts negative slack only. Run
+  with that, the stop passes on t79's database; r16's global-routing database still fails it (349 endpoints below their
+  margin, ``make grt-hold-check FLOW_VARIANT=r16``).
+
+The stage keeps the tree's port references (its constraints are the tree's written SDC), while the gap behind the margins
+was read with the references chosen again on each database. ``make grt-hold-check`` reads the constraints again, and on t79's
+database it reports 29 endpoints below their margin, the worst ``u_ingest/port_data[62]`` at -3.02 ps: on the route stage's
+own references the ingest inputs clear, on references chosen after global routing they are up to 3 ps short. Choosing the
+references again inside the stage would replace input delays that carry a reference pin, and the port-budget helper that
+the constraints source notes that OpenSTA crashes some time after such a delay is deleted; it was not tried in a build.
 
 Not done
 --------

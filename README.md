@@ -67,10 +67,11 @@ Closed: every item of sign-off on r16e2 in the ECO configuration, every own chec
 - Five mutants survive, and the locked bench got no new test.
 - 12 of 44,083 compare points of the RTL check rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were not adopted.
-- Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress: no clean build yet, and release 1.2 stays the release.
+- Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress: release 1.2 stays the release. Run r19, a `make signoff` from a fresh clone, was under way when this README was written; its checkout moved from `f81602c` to `9c8ee8b` (a change to the stop after global routing alone) during placement, before that stage read it.
 - Routed trial t72, on r16's placement stitched again, with every fix of the flow and HB4xp67 cells for hold, got `SIGNOFF FAIL` on the hold goal alone (+3.14 ps at FF on chain 4's first scan-in), with 1,772 hold cells, +13.2 ps of setup at SS, 60.2 ps of skew and 361.2 ps of insertion at SS, 26.7 ps of port skew and 40.31 mW (`runs/release13_trials.rst`).
 - The hold margins now come from t72's measured gap (`runs/t72_hold_gap.rst`), and no build has used them yet. They use endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`).
-- The port target (ingest and `res_tready` registers within 20 ps of the mean) was missed on the estimate in every trial, with ingest registers up to +30 ps at FF. With t72's margins, trial t73 stopped after global routing on 25 ingest inputs (-8.39 ps at worst) that have no setup room left for hold delay, so the late ingest branch now blocks the clean build.
+- The port target (ingest and `res_tready` registers within 20 ps of the mean at SS and FF) is missed after three attempts: the port pass, whole-branch moves (t74, t75) and one tap for the ingest leaves (t76, t77) (`runs/release13_trials.rst`). On t72's sign-off extraction the ingest registers read -22.1 to +19.4 ps at SS and -2.2 to +28.2 ps at FF (`check-clock`); the `res_tready` registers +7.1 to +15.9 ps at FF.
+- With t72's margins the stop after global routing held trial t73 on 25 ingest inputs. The hold rounds there now keep no setup margin, and buffers on a remaining hold path take slower cells (t78, t79). The stage keeps the tree's port references; with references chosen again after global routing (`make grt-hold-check`) t79's ingest inputs read up to 3.02 ps short of their margin.
 - Setup at SS (+15 ps target) and standard-cell power (r16's 40.30 mW) were missed in t72 by 1.8 ps and 0.01 mW.
 - The scan stitcher caps hops at 40 um, and its longest port hop is 177.0 um on r16's placement (`runs/r16_scan_hops.rst`).
 - `hold_gap.py`'s check against sign-off's worst hold passes on t72 at every corner and mode once shift mode's `scan_en` case is held back while the constraints are read; r16's shift dumps were taken the old way and were not measured again.
