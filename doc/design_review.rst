@@ -312,7 +312,8 @@ Review of the hold repair (release 1.3)
        on r16's global-routing database (279 endpoints, ``make grt-hold-check``) and passed trial t47 after two more rounds
        of hold repair; routed trial t72 passed the stop and read +3.14 ps at sign-off on chain 4's first scan-in, whose gap
        (17.4 ps) outgrew r16's margin, so the margins were measured again on t72 with the scan-in registers as a class of their
-       own (``runs/t72_hold_gap.rst``); the release build's global-routing figure is open
+       own (``runs/t72_hold_gap.rst``); with those margins the stop held trial t73 on 25 ingest inputs and passed t79 once
+       the rounds kept no setup margin and slower cells took the rest; the release build's global-routing figure is open
    * - H3
      - one hold margin for the design cannot give a scan-in class its own margin, since D and SI share the clock pin
      - serious
@@ -334,5 +335,7 @@ Review of the hold repair (release 1.3)
        taps; the clock check keeps 80 ps and 70 ps is a target judged on the routed build
      - the causes traced on r16 (``runs/r16_clock_causes.rst``); tree trials t50 to t54 and t60 to t63 on r16's placement;
        the clock check on routed trial t72's sign-off extraction: 361.2 ps of insertion and 60.2 ps of skew at SS, between
-       ``u_lane_0/rd_word[64]`` and ``u_lane_2/step_q[14]``, SRAM leads 55.2 to 61.0 ps; the release build's is open
+       ``u_lane_0/rd_word[64]`` and ``u_lane_2/step_q[14]``, SRAM leads 55.2 to 61.0 ps, ``res_tready`` registers +7.1 to
+       +15.9 ps at FF; the ingest registers still -2.2 to +28.2 ps at FF after three attempts at their branch (trials t74 to
+       t77, ``runs/release13_trials.rst``), so the port target is open; the release build's figures are open
 
