@@ -67,6 +67,7 @@ r16    sign-off (35)      +16.7       0         +4.5 (5)    0 (6)      0        
 r16e1  ECO (36)           +16.7       0         +8.8 (5)    --         3 (36)     109,599 (8)  15,094
 r16e2  ECO (37)           +16.7       0         +8.8 (5)    --         0 (37)     109,599 (8)  15,094
 t72    sign-off (38)      +13.2       0         +3.1 (5)    0 (6)      0          107,355 (8)  14,983
+r19    sign-off (39)      +25.9       0         +10.1 (5)   0 (6)      0          107,732 (8)  15,013
 =====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -127,5 +128,8 @@ t72    sign-off (38)      +13.2       0         +3.1 (5)    0 (6)      0        
 (38) Routed trial on r16's placement stitched again with the hop cap, with release 1.3's flow so far and HB4xp67 cells for hold
      repair; slack as (5), from ``signoff run`` without ``--record``; SIGNOFF FAIL, 28 passed, failed goals on hold alone (+3.14 ps
      at FF); see ``release13_trials.rst`` and the excerpt ``t72_signoff.txt``.
+(39) One clean ``make signoff`` with ``--record`` from a fresh clone of f81602c, fast-forwarded to 9c8ee8b during placement (the
+     one changed file is first read at global routing); slack as (5); SIGNOFF PASS, 28 passed, every own check passed; see
+     ``r19_clean_run.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``releases.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``releases.rst``.

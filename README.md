@@ -5,13 +5,13 @@ It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stre
 
 The current release, 1.2, is variant r16e2, run r16's build with one metal-only ECO. Its release run from `9b3f223` gave `SIGNOFF PASS dulcimer_sic_eco-r16e2: 30 passed`. `runs/releases.rst` describes every release and its open items.
 
-![routed layout of run r16](runs/images/r16_routed.png)
+![routed layout of run r19](runs/images/r19_routed.png)
 
-Routed layout of run r16, release 1.2's base (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of run r19, release 1.3's candidate (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
 ## Targets and results
 
-Figures are release 1.2's, from r16e2 (the ECO at commit `7d12adf`, judged in sign-off's ECO configuration) and from run r16 (one clean `make signoff` at commit `3639b57`) where the ECO changed nothing. Checks are on r16e2 unless r16 is named. A limit is a maximum unless stated.
+Figures are run r19's: one clean `make signoff` from a fresh clone, started at `f81602c` and fast-forwarded to `9c8ee8b` during placement (the one changed file is first read at global routing; `runs/r19_clean_run.rst`), with no ECO. Its record is in `269acf2`. A limit is a maximum unless stated.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -22,57 +22,53 @@ Figures are release 1.2's, from r16e2 (the ECO at commit `7d12adf`, judged in si
 | testbench on RTL | all runs pass | 16 of 16 | `signoff run` |
 | line and branch coverage | 90% | 99.3%, 98.7% | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff run` |
-| placed cells | about 100,000 (1.5 times allowed) | 109,599 routed | `signoff run` r16e2, `check-cells` r16 |
-| starting utilization | 54% | 53.99% | `check-floorplan`, r16 |
-| outline | about 1.6:1, die 48,700 to 48,780 um2 | 1.60:1, 48,769.8 um2 | `check-floorplan` r16, `signoff run` r16e2 |
-| routed utilization | 70% | 55.49% | `check-cells`, r16 |
-| setup at SS / TT / FF, `func` | not negative | +16.7 / +126.8 / +180.8 ps | `signoff run` |
-| hold at SS / TT / FF, both modes | at least 6 ps | +33.5 / +17.3 / +8.8 ps | `signoff run` |
-| slew | 320 ps | 319.5 ps | `signoff run` |
-| clock-pin slew at TT | 60 ps | 47.8 ps | `signoff run` |
-| port skew, `clk` | 50 ps | 35.9 ps (FF) | `signoff run` |
-| SLVT share | 32% | 22.6% | `check-cells`, r16 |
-| hold buffers | as few as timing allows | 3,983 | `runs/r16_clean_run.rst` |
-| `clk` insertion at SS | 400 ps | 378.6 ps | `check-clock` on sign-off's SPEF |
-| `clk` skew at SS | 80 ps | 76.3 ps | `check-clock` |
-| SRAM clock lead, SS | 40 to 80 ps | 51.3 to 58.1 ps | `check-clock` |
-| slice placement | 1 row or 2 um | passed | `check-slices`, r16 |
-| spare cells | about 90 groups, cover within 20 um | 146 groups, 19.55 um (r16e2: 20.4 um) | `check-spares`, r16 and r16e2 |
+| placed cells | about 100,000 (1.5 times allowed) | 107,732 routed | `signoff run`, `check-cells` |
+| starting utilization | 54% | 54% | `check-floorplan` |
+| outline | about 1.6:1, die 48,700 to 48,780 um2 | 1.60:1, 48,769.8 um2 | `check-floorplan`, `signoff run` |
+| routed utilization | 70% | 55.32% | `check-cells` |
+| setup at SS / TT / FF, `func` | not negative (release 1.3: +15 ps at SS) | +25.9 / +106.8 / +153.7 ps | `signoff run` |
+| hold at SS / TT / FF, both modes | at least 6 ps | +29.5 / +21.3 / +10.1 ps | `signoff run` |
+| slew | 320 ps | 294.0 ps (FF) | `signoff run` |
+| clock-pin slew at TT | 60 ps | 55.7 ps | `signoff run` |
+| port skew, `clk` | 50 ps | 28.0 ps | `signoff run` |
+| SLVT share | 32% | 23.0% | `check-cells` |
+| hold cells | release 1.3: 2,000 | 2,141 (r16: 3,983) | `check-clock` |
+| `clk` insertion at SS | 400 ps | 368.6 ps | `check-clock` on sign-off's SPEF |
+| `clk` skew at SS | 80 ps (release 1.3: 70 ps) | 65.6 ps | `check-clock` |
+| SRAM clock lead, SS | 40 to 80 ps | 55.4 to 62.3 ps | `check-clock` |
+| port registers from the mean `clk` arrival, SS and FF | release 1.3: 20 ps | ingest -10.3 to +29.5 ps, `res_tready` -0.2 to +19.4 ps | `check-clock` |
+| slice placement | 1 row or 2 um | passed | `check-slices` |
+| spare cells | about 90 groups, cover within 20 um | 146 groups, 19.55 um | `check-spares` |
 | scan chains | every chain flushes | 8 of 8 | `scan-flush` on `6_final.v` |
-| detailed routing | no violation | 0 | router, ECO stage and `signoff run` |
+| detailed routing | no violation | 0 | router and `signoff run` |
 | LVS | clean | passed | `signoff run` |
-| static IR drop | 3% per rail | 0.93% (VDD) | `signoff run` |
+| static IR drop | 3% per rail | 0.91% | `signoff run` |
 | DRC | clean | passed | `signoff run` |
 | final netlist against the RTL | proved | passed | `signoff run` |
 | gate-level bench | all pass | 24 of 24 | `signoff run` |
 | equivalence, final against synthesized | proved | passed | `signoff run` |
-| metal-only ECO | base layers frozen, listed nets alone | frozen 11 of 11, 3 of 3 nets | `signoff run` (ECO) |
-| power at TT | figure | 94.87 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
-| standard-cell power | 41.8 mW at TT | 40.30 mW | `signoff run` |
-| `make signoff` | figure | 4 h 6 min, ECO stage 31.1 min | runs r16 and r16e2 |
-| CI | aim 20 min | 536 s (local run of `069f614`: 634 s) | CI report and a local run |
+| metal-only ECO | base layers frozen, listed nets alone | release 1.2's r16e2: frozen 11 of 11, 3 of 3 nets; not rehearsed on r19 | `signoff run` (ECO) |
+| power at TT | figure | 94.81 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
+| standard-cell power | 41.8 mW at TT (release 1.3: r16's 40.30 mW) | 40.24 mW | `signoff run` |
+| `make signoff` | figure | 3 h 17 min at ten threads | run r19 |
+| CI | aim 20 min | 606 s (local run of `bd2b09a`: 795 s) | CI report and a local run |
 
 ## Closed and open
 
-Closed: every item of sign-off on r16e2 in the ECO configuration, every own check on r16 and r16e2 but `check-spares` on r16e2, and release 1.1 (run r14). The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
-- `check-spares` fails on r16e2, as design review row E5 expects, since `hold11173` lost its buffer cover to the ECO.
-- Run r16's own verdict is SIGNOFF FAIL on the hold goal alone (+4.50 ps at FF). No clean build with spares has met every item by itself.
-- The ECO stage's router check reads only a box around each touched net, and its stops have not been seen to fail.
-- Hold repair took 3,983 buffers in r16 (r14: 2,041), 3,692 at the tree, where the long ingest net `clknet_5_0__leaf_clk_regs` was not split (causes in `runs/r16_clock_causes.rst`).
-- The spare flops' clock pins draw 187.7 uW, and the clock network drew 9.75 mW in r16 against 9.25 mW in r14.
+Closed: run r19, one clean `make signoff` with no ECO, gave `SIGNOFF PASS dulcimer_sic: 28 passed`, and every own check of `make signoff` passed (floorplan, slices, cells, scan check, scan flush, views, clock check at SS and FF in both modes, spare check). Release 1.2 (r16e2) stays the release until the release run on r19 is recorded (`runs/releases.rst`). The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
+- Release 1.3's targets missed on r19: hold cells 2,141 against 2,000, and the ingest registers at up to +21.0 ps (SS) and +29.5 ps (FF) from the mean against 20 ps, after three attempts at their branch: the port pass, whole-branch moves (trials t74, t75) and one tap for the ingest leaves (t76, t77) (`runs/release13_trials.rst`).
+- r19's checkout moved from `f81602c` to `9c8ee8b` during placement; the one changed file (`grt_post.tcl`) is first read at global routing, so the run is the build of `9c8ee8b` but was not started from it.
+- The stop after global routing cleared r19's ingest inputs by 15 swaps to slower cells, on the stage's own port references (the tree's written SDC). With references chosen again after global routing (`make grt-hold-check`) the same database reads 29 endpoints up to 3.02 ps short of their margin. Reading the constraints again inside the stage ran without fault in one session on trial t79's database, but no build has done it.
+- The hold margins come from trial t72's measured gap (`runs/t72_hold_gap.rst`) over endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`). r19's own gap was not measured.
+- No metal-only ECO was rehearsed on r19; the ECO stage's router check reads only a box around each touched net, and its stops have not been seen to fail.
+- Pair 0's and pair 2's channels hold 161 and 129 hold cells on r19 (t72: 84 and 36).
+- The spare flops' clock pins drew 187.7 uW in r16; this was not read on r19.
 - No register was gated in the RTL for power, and operand holding was not tried (design review P3 and P5).
 - No top timing was run, and `signoff help closing` reports hold 4 to 6 ps worse in a top's flat timing.
-- The swap ECO's view once printed about -1,100 ps of stale setup. It now invalidates arrivals first.
 - The branch trim runs only with `CLOCK_TRIM=1` (trials t14 and t15) and was not taken through routing.
 - Five mutants survive, and the locked bench got no new test.
 - 12 of 44,083 compare points of the RTL check rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were not adopted.
-- Release 1.3 (hold repair at its cause, one clean build that signs off by itself) is in progress: release 1.2 stays the release. Run r19, a `make signoff` from a fresh clone, was under way when this README was written; its checkout moved from `f81602c` to `9c8ee8b` (a change to the stop after global routing alone) during placement, before that stage read it.
-- Routed trial t72, on r16's placement stitched again, with every fix of the flow and HB4xp67 cells for hold, got `SIGNOFF FAIL` on the hold goal alone (+3.14 ps at FF on chain 4's first scan-in), with 1,772 hold cells, +13.2 ps of setup at SS, 60.2 ps of skew and 361.2 ps of insertion at SS, 26.7 ps of port skew and 40.31 mW (`runs/release13_trials.rst`).
-- The hold margins now come from t72's measured gap (`runs/t72_hold_gap.rst`), and no build has used them yet. They use endpoints under 30 ps of sign-off slack, as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`).
-- The port target (ingest and `res_tready` registers within 20 ps of the mean at SS and FF) is missed after three attempts: the port pass, whole-branch moves (t74, t75) and one tap for the ingest leaves (t76, t77) (`runs/release13_trials.rst`). On t72's sign-off extraction the ingest registers read -22.1 to +19.4 ps at SS and -2.2 to +28.2 ps at FF (`check-clock`); the `res_tready` registers +7.1 to +15.9 ps at FF.
-- With t72's margins the stop after global routing held trial t73 on 25 ingest inputs. The hold rounds there now keep no setup margin, and buffers on a remaining hold path take slower cells (t78, t79). The stage keeps the tree's port references; with references chosen again after global routing (`make grt-hold-check`) t79's ingest inputs read up to 3.02 ps short of their margin.
-- Setup at SS (+15 ps target) and standard-cell power (r16's 40.30 mW) were missed in t72 by 1.8 ps and 0.01 mW.
 - The scan stitcher caps hops at 40 um, and its longest port hop is 177.0 um on r16's placement (`runs/r16_scan_hops.rst`).
 - `hold_gap.py`'s check against sign-off's worst hold passes on t72 at every corner and mode once shift mode's `scan_en` case is held back while the constraints are read; r16's shift dumps were taken the old way and were not measured again.
 
@@ -89,7 +85,7 @@ Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF
     make check-cells check-spares scan-flush   # cell mix, spare cover, scan chains
     make check-clock                  # clock tree on sign-off's extraction, after signoff run
     make views                        # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
-    make signoff NUM_CORES=10         # whole build and sign-off (4 h 6 min in r16)
+    make signoff NUM_CORES=10         # whole build and sign-off (3 h 17 min in r19)
     make eco-metal BASE=r16 FLOW_VARIANT=r16e2 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=4
     make eco-check FLOW_VARIANT=r16e2   # the ECO stage's router check alone
     signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e2 -D base=r16 -D eco_nets=3 \
