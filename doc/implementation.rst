@@ -116,7 +116,10 @@ After the tree is built, ``cts_post.tcl`` reads the constraints with the built t
    and +37.6 ps at FF.
 #. SRAM clocks, the constraints read again, and timing repair, described below.
 
-None of these changes has yet been through a release build.
+Run r19 (``runs/r19_clean_run.rst``) is the first clean build with all of them. On sign-off's extraction it read 368.6 ps of
+insertion and 65.6 ps of skew at SS, SRAM leads of 55.4 to 62.3 ps at SS and 28.0 to 35.3 ps at FF, ``res_tready`` registers
+-0.2 to +19.4 ps from the mean, and ingest registers -10.3 to +21.0 ps at SS and +4.7 to +29.5 ps at FF, which misses the
+20 ps target.
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from a tree net within 40 um below the deepest buffer shared by the
@@ -228,8 +231,8 @@ The first margins came from run r16 (``runs/r16_hold_gap.rst``). Routed trial t7
 hold goal by 2.9 ps on chain 4's first scan-in, whose gap had grown to 17.4 ps at FF. The margins now come from t72's route stage
 (``runs/t72_hold_gap.rst``), with the scan-in registers as a class of their own, since their hold is set by the input port's
 reference and a late first flop. The tree repairs to the same margins. Its placement estimate flattered some port paths by up to
-44 ps in t72, while the route stage repairs again on global routes and stops on any endpoint below its margin. These margins have
-not yet been used in a build.
+44 ps in t72, while the route stage repairs again on global routes and stops on any endpoint below its margin. Run r19 is the
+first build with these margins; its own gap was not measured.
 
 The global-routing stage puts the margins on again before its repair (``grt_pre.tcl``). After global routing every hold endpoint
 must clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below
