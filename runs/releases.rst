@@ -1,9 +1,26 @@
 Releases
 ========
 
-Dulcimer-SIC has had three releases. Release 1.0 brought the block to sign-off, release 1.1 kept its function, outline and
+Dulcimer-SIC has had four releases. Release 1.0 brought the block to sign-off, release 1.1 kept its function, outline and
 frequency and cut the standard-cell power, and release 1.2 kept release 1.1's design and added what chip integration needs for
-late changes. Each was released from one build that gave SIGNOFF PASS in its release run.
+late changes. Release 1.3 kept release 1.2's design and needs no metal-only ECO. Each was released from one build that gave SIGNOFF PASS in its
+release run.
+
+Release 1.3
+-----------
+
+Release 1.3 is run r19, one clean ``make signoff`` with no ECO (``r19_clean_run.rst``), started at ``f81602c`` in a
+fresh clone and fast-forwarded during placement to ``9c8ee8b``, whose one change (``flow/scripts/grt_post.tcl``) is first read at
+global routing. It gave ``SIGNOFF PASS dulcimer_sic: 28 passed`` with ``--record``, and every own check passed. Its record is
+in ``269acf2``. RTL, function, outline, pins, power grid, spare groups, frequency and goals are release 1.2's. Against release
+1.2 it needs no metal-only ECO, takes 2,141 hold cells instead of 3,983, and reads +10.1 ps of hold at FF, +25.9 ps of setup at
+SS, 65.6 ps of ``clk`` skew and 368.6 ps of insertion at SS, and 40.24 mW of standard-cell power at TT. It misses two of the
+release's targets: hold cells (2,000) and the ingest registers' offset from the mean (20 ps; +29.5 ps at FF).
+
+The release run, ``signoff run signoff/dulcimer_sic.toml -D variant=r19 --release -j 14``, from a clone of ``269acf2`` with r19's
+build folder, 02:14 to 02:41, gave ``SIGNOFF PASS dulcimer_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, the record check passing 19 of 19 (excerpt ``r19_release_signoff.txt``). Its open items are in the README: the two
+missed targets, the route stage's port references, r19's hold gap not measured, and no metal-only ECO rehearsed on r19.
 
 Release 1.2
 -----------

@@ -3,11 +3,11 @@
 Dulcimer-SIC is the PRS successive interference canceller of an LTE/NR handset modem's positioning subsystem, built as one ASAP7 hard macro for 1.0 GHz.
 It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stream port, correlates each candidate cell against 32 delay bins in four rotator-MAC lanes, picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream. Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-The current release, 1.2, is variant r16e2, run r16's build with one metal-only ECO. Its release run from `9b3f223` gave `SIGNOFF PASS dulcimer_sic_eco-r16e2: 30 passed`. `runs/releases.rst` describes every release and its open items.
+The current release, 1.3, is run r19, one clean build with no ECO. Its release run from `269acf2` gave `SIGNOFF PASS dulcimer_sic: 29 passed` (`runs/r19_release_signoff.txt`). `runs/releases.rst` describes every release and its open items.
 
 ![routed layout of run r19](runs/images/r19_routed.png)
 
-Routed layout of run r19, release 1.3's candidate (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of run r19, release 1.3 (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ Figures are run r19's: one clean `make signoff` from a fresh clone, started at `
 
 ## Closed and open
 
-Closed: run r19, one clean `make signoff` with no ECO, gave `SIGNOFF PASS dulcimer_sic: 28 passed`, and every own check of `make signoff` passed (floorplan, slices, cells, scan check, scan flush, views, clock check at SS and FF in both modes, spare check). Release 1.2 (r16e2) stays the release until the release run on r19 is recorded (`runs/releases.rst`). The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
+Closed: run r19, one clean `make signoff` with no ECO, gave `SIGNOFF PASS dulcimer_sic: 28 passed`, and every own check of `make signoff` passed (floorplan, slices, cells, scan check, scan flush, views, clock check at SS and FF in both modes, spare check). Its release run from `269acf2` gave `SIGNOFF PASS dulcimer_sic: 29 passed`, so r19 is release 1.3. The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
 - Release 1.3's targets missed on r19: hold cells 2,141 against 2,000, and the ingest registers at up to +21.0 ps (SS) and +29.5 ps (FF) from the mean against 20 ps, after three attempts at their branch: the port pass, whole-branch moves (trials t74, t75) and one tap for the ingest leaves (t76, t77) (`runs/release13_trials.rst`).
 - r19's checkout moved from `f81602c` to `9c8ee8b` during placement; the one changed file (`grt_post.tcl`) is first read at global routing, so the run is the build of `9c8ee8b` but was not started from it.
 - The stop after global routing cleared r19's ingest inputs by 15 swaps to slower cells, on the stage's own port references (the tree's written SDC). With references chosen again after global routing (`make grt-hold-check`) the same database reads 29 endpoints up to 3.02 ps short of their margin. Reading the constraints again inside the stage ran without fault in one session on trial t79's database, but no build has done it.
