@@ -51,7 +51,7 @@ Figures are run r19's: one clean `make signoff` from a fresh clone, started at `
 | power at TT | figure | 94.81 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
 | standard-cell power | 41.8 mW at TT (release 1.3: r16's 40.30 mW) | 40.24 mW | `signoff run` |
 | `make signoff` | figure | 3 h 17 min at ten threads | run r19 |
-| CI | aim 20 min | 606 s (local run of `bd2b09a`: 795 s) | CI report and a local run |
+| CI | aim 20 min | 606 s (local run of `c43685b`: 645 s) | CI report and a local run |
 
 ## Closed and open
 
