@@ -188,7 +188,9 @@ module sic_seq
 
   // candidate order
   // The candidate of the next operation and the one after it are registered in S_SELECT, ahead of the bank
-  // lookup in S_FETCH.
+  // lookup in S_FETCH. During the last first-pass detection the one after it is the strongest candidate of
+  // the earlier detections, so that the first cancellation finds its sequence in a bank whichever candidate
+  // ranks first: the last one detected is in the other bank.
   logic [3:0]       cand_index_q;
   logic [3:0]       rank_index_q;
   logic             ranked_q;
@@ -197,14 +199,20 @@ module sic_seq
   logic [4:0]       ahead_index;
   logic             ahead_valid;
   logic [3:0]       ahead;
+  logic [3:0]       cur_index_q;
 
   assign ahead_index = ranked_q ? ({1'b0, rank_index_q} + 5'd1) : ({1'b0, cand_index_q} + 5'd1);
 
   always_ff @(posedge clk) begin
     if (state_q == S_SELECT) begin
       target <= ranked_q ? order_q[rank_index_q] : cand_index_q;
-      ahead <= ranked_q ? order_q[ahead_index[3:0]] : ahead_index[3:0];
-      ahead_valid <= ahead_index < act_q.ncand;
+      if (ranked_q || (ahead_index < act_q.ncand)) begin
+        ahead <= ranked_q ? order_q[ahead_index[3:0]] : ahead_index[3:0];
+        ahead_valid <= ahead_index < act_q.ncand;
+      end else begin
+        ahead <= cur_index_q;
+        ahead_valid <= cand_index_q != 4'd0;
+      end
     end
   end
 
@@ -423,7 +431,6 @@ module sic_seq
   // It holds the best first-pass detection until the ranking, and then each redetection.
   logic             cur_clk;
   logic             cur_load;
-  logic [3:0]       cur_index_q;
   logic [2:0]       cur_tap_count_q;
   logic [3:0][4:0]  cur_tap_bin_q;
   logic [3:0][15:0] cur_gain_i_q;

@@ -1161,6 +1161,7 @@ module dulcimer_sic_tb;
     longint      detect_max;
     longint      cancel_max;
     longint      sum_max;
+    longint      spacing_max;
 
     records = case_records[WORKLOAD];
     ready_mode = READY_ALWAYS;
@@ -1200,6 +1201,7 @@ module dulcimer_sic_tb;
     detect_max = 0;
     cancel_max = 0;
     sum_max = 0;
+    spacing_max = 0;
     for (int occasion = 0; occasion < 2; occasion++) begin
       for (int k = 0; k < records; k++) begin
         serial = first[occasion] + k;
@@ -1221,12 +1223,18 @@ module dulcimer_sic_tb;
             fail($sformatf("records %0d and %0d are %0d cycles apart, but report %0d + %0d cycles", serial - 1, serial,
                            spacing, cancel, detect));
           end
+          if (spacing > spacing_max) begin
+            spacing_max = spacing;
+          end
         end
       end
     end
+    // The pair figure is the time between two reports at the port, which takes in everything that the
+    // cancellation and the redetection wait for, not only the spans that beat 1 counts.
+    note($sformatf("largest cancellation plus redetection as counted in beat 1: %0d cycles", sum_max));
     $display("FIGURE detect_cycles %0d", detect_max);
     $display("FIGURE cancel_cycles %0d", cancel_max);
-    $display("FIGURE cancel_redetect_cycles %0d", sum_max);
+    $display("FIGURE cancel_redetect_cycles %0d", spacing_max);
   endtask
 
   // ---------------------------------------------------------------------------
