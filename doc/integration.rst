@@ -178,6 +178,7 @@ Clocks
 
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz. They are asynchronous to each other, and every path between them stays inside the block,
 where the block's SDC bounds it. The top must not time the two clocks against each other at the macro.
+``ring_clk`` may stop in its low phase while the core runs. The ring node then holds its state, and STATUS is refreshed again once ``ring_clk`` restarts.
 ``clk`` feeds one tree for the registers and the eight SRAMs, and ``ring_clk`` a small tree of its own.
 
 The top balances the macro's clock pins against its own sinks with the block's mean register arrival, because the port budgets below count from the mean arrival of each clock at the block's registers.
@@ -225,41 +226,19 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low and asynchronous at the pins, and either may be applied alone or both together, in any order.
-No flop resets asynchronously. Each reset passes a two-flop synchronizer on its own clock, so that clock must run while the reset is low, and the block may see the reset up to three cycles late.
-The handshakes at the ports go low one cycle before the logic behind them is reset, and on release they may rise one cycle after it, so no port completes a transfer on a reset edge.
+No flop resets asynchronously. Each reset passes a two-flop synchronizer on its own clock, so that clock must run while the reset is low.
+The interface specification gives under Resets each reset's minimum length, what the ports and STATUS show during and after it,
+the edge at which the first transfer can move, and the commits that a reset loses.
+Its section Register ring gives the idle cycle that the ring master sends after power-up and after every ring reset.
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - ports while it is low
-     - ports after it
-   * - ``rst_n``
-     - 4 ``clk`` cycles, with ``clk`` running
-     - ``grid_tready``, ``res_tvalid`` and ``res_tlast`` are low, and ``res_tdata`` keeps its last value.
-       The ring keeps forwarding and executing frames.
-     - The handshakes may rise from the fourth ``clk`` cycle after ``rst_n`` rises. Both halves are empty, so ``grid_tready`` rises.
-       STATUS shows the core unconfigured, and occasion numbers start again at 0.
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
-     - Every word still goes from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later, and no frame is executed. The streams carry on.
-     - The shadow and STATUS read 0, and the node executes nothing until it has seen an idle ring cycle. The core is not affected.
-   * - both
-     - each its own, as above
-     - as for each reset alone
-     - as for each reset alone
-
-A core reset ends any record in progress and any grid being ingested, and it clears both configuration sets, so the host must commit again.
-A commit that the core copied before or during the reset is lost. A ring reset drops a commit request that the core has not yet seen, while one that the core has copied stays pending.
-The first beat of every record has bit 63 set, so the positioning engine can drop a record cut short by a core reset.
+A core reset leaves the ring node forwarding and executing frames, and a ring reset leaves both streams and the core running.
 
 The demodulator's grid stream must restart with the block's core reset. The top resets the demodulator's output, or holds it and starts a fresh grid, whenever it asserts ``rst_n``.
 The block counts the beats of every grid, but after a reset it takes the tail of a cut grid as a new grid. For example, if a 1,024-beat grid is cut after 924 beats,
 its last 100 beats arrive as a grid of their own, and they are accepted when the next configuration happens to describe a 400-element grid.
 
 After power-up the outputs are unknown until each domain has been reset, so the top applies both resets with both clocks running.
-The ring forwarding register has no reset, and ``ring_out`` shows the input of two ``ring_clk`` cycles before. The ring master sends at least one idle cycle after power-up and after every ring reset.
+The ring forwarding register has no reset, and ``ring_out`` shows the input of two ``ring_clk`` cycles before.
 
 Port budgets and timing models
 ------------------------------

@@ -60,7 +60,10 @@ Ingest fills them in turn, A first after a core reset, and writes beat ``b`` int
 It counts the beats written into the half and stops writing at 1,024.
 A beat that arrives after 1,024 have been written is dropped, and the half's overrun flag is set.
 The beat with ``grid_tlast`` closes the grid and marks the half full.
-``grid_tready`` is low while the half next in turn is still full or in use, and while the core is in reset.
+``grid_tready`` is high except while the core is in reset and while the half next in turn is still full or in use.
+It falls one cycle after the beat with ``grid_tlast`` that leaves no free half, so one more beat can move, and the block holds that beat until its half is free.
+For example, when halves A and B hold grids that wait for a commit and a third grid follows at full rate, the third grid's first beat moves at the edge after B's last beat.
+It waits in the block until A is released and then goes into A as the grid's beat 0, unless a core reset drops it first.
 
 When an occasion starts on a full half, the sequencer checks the grid against the shape of the pending configuration.
 The grid is accepted when the beat count equals ``N / 4``, the overrun flag is clear, and the configuration is valid:
@@ -122,7 +125,8 @@ A detection is counted from its first residual read to the cycle in which its ta
 A cancellation is counted from its first residual read to its last write-back.
 
 ``res_tready`` drives the load enable of the output register directly. ``res_tvalid``, ``res_tdata`` and ``res_tlast`` come from that register.
-Back-pressure holds the record in the block, and the occasion pauses at its next report until the record has gone.
+Back-pressure holds up to eight beats of records in the block's result buffer, behind the beat in the output register, and the occasion pauses in a report while that buffer is full.
+An occasion whose last records are short can therefore end while they are still held.
 
 Register ring
 -------------
@@ -151,6 +155,7 @@ A frame is refused when its register address is not in the table, when it writes
 when it writes a configuration register or ``COMMIT`` while a commit is in progress (``COMMIT`` bit 0 reads 1),
 and when either of its words arrives while the ring node is in reset.
 After a ring reset the node executes nothing until it has seen an idle cycle, so a data word is never taken for a header.
+An idle cycle at or after the release of ``ring_rst_n`` counts, even while the node still sees the reset, so the master's one idle cycle right after the release is enough.
 
 =======  ===========  ======  ========================================================
 address  name         access  contents
@@ -183,10 +188,10 @@ STATUS, refreshed from the core about every 8 ``ring_clk`` cycles:
 bits      field
 ========  =====================================================
 0         a committed configuration is pending
-1         an occasion is running
+1         an occasion is running, until its last record has entered the result buffer
 2         configured: a commit has been copied since the last core reset
 7:4       grid error count, modulo 16
-15:8      occasions run since the last core reset, modulo 256, those with ``NCAND = 0`` included (rejected grids count in bits 7:4)
+15:8      occasions ended since the last core reset, modulo 256, those with ``NCAND = 0`` included (rejected grids count in bits 7:4)
 ========  =====================================================
 
 STATUS reads 0 after a ring reset until the first refresh, and after a core reset it shows the core unconfigured.
@@ -222,6 +227,13 @@ a cancellation and the next detection   37,000
 residual read to write-back             6
 ======================================  =======
 
+Before its first detection an occasion prepares the first candidate's sequence, which takes ``P = 12 + NSYM * (27 + m0 / 32 + m0 mod 32)`` cycles,
+and after the first pass the ranking takes ``NCAND * NCAND`` cycles. Each further candidate's sequence is prepared during the detection before it,
+so the first-pass detections follow each other every ``8 * N + 27`` cycles, or every ``P + 3`` cycles where that is longer (only on grids of fewer than 180 elements).
+With ``8 * N + 27`` cycles per detection, and with the configuration already pending and no occasion running, the first beat of the first record can move at
+rising ``clk`` edge ``12 + P + NCAND * (8 * N + 27) + NCAND * NCAND`` after the one at which the beat with ``grid_tlast`` moved.
+For example, a 4,096-element grid of 8 symbols with ``m0 = 2047`` takes ``P = 980`` cycles, and with 16 candidates the first record can move at the 525,968th edge.
+
 The residual buffer serves requests that meet on one SRAM as follows.
 Ingest writes only the half that no occasion uses. In the occasion's half, a cancellation write-back takes the SRAM port ahead of a detection read in the same cycle,
 and a detection read of a word that the cancellation read within the last 6 cycles waits until that word has been written back.
@@ -233,13 +245,16 @@ Resets
 Each reset is synchronized in its own clock domain. The block may see it up to three cycles late.
 
 ``rst_n`` low for at least 4 ``clk`` cycles resets the core.
-``grid_tready`` and ``res_tvalid`` go low first, and the core's datapath is reset one cycle later.
-On release the datapath leaves reset first, and the handshakes may rise from the fourth ``clk`` cycle after ``rst_n`` rises.
+``grid_tready``, ``res_tvalid`` and ``res_tlast`` go low first, and the core's datapath is reset one cycle later.
+They stay low while the reset lasts, and ``res_tdata`` can change meanwhile.
+On release the datapath leaves reset first. The first transfer after a core reset can move at the sixth rising ``clk`` edge after ``rst_n`` rises,
+or at the seventh when the synchronizer resolves late.
 A core reset ends any record in progress and any grid being ingested, empties both halves, clears the pending and active sets,
 and the status then shows the core unconfigured. The tail of a grid cut by the reset is taken as a new grid. The occasion check rejects it when its length differs from the shape of the next configuration,
 but a tail that happens to match is accepted, so the demodulator's stream must be restarted with the block's core reset (see the integration notes).
 The core side of the commit and status handshakes is not reset, so a handshake in flight always completes its four phases.
-A commit copied before or during a core reset is lost with the pending set. STATUS bit 2 then reads 0, and the host commits again.
+A commit copied before ``rst_n`` rises, or at one of the first four rising ``clk`` edges after it, can be lost with the pending set.
+STATUS bit 2 then reads 0, and the host commits again.
 
 ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles resets the ring node.
 It clears the shadow to zeros and STATUS, and drops a commit request.
