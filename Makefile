@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global-place place cts route finish
-.PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck clean-flow
+.PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck report-spacing clean-flow
 .PHONY: check-cells check-clock scan-flush views signoff signoff-checks signoff-run image
 
 all: place
@@ -196,6 +196,10 @@ model-test:
 
 xcheck:
 	tb/run_xcheck.sh
+
+# Time between the reports of one occasion, against the specification's bound
+report-spacing:
+	tb/run_report_spacing.sh
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/dulcimer_sic/$(FLOW_VARIANT)

@@ -350,11 +350,15 @@ def signed16(value):
 
 
 def test_cases_round_trip():
-    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-    names = [name[:-len(".meta.hex")] for name in sorted(os.listdir(folder)) if name.endswith(".meta.hex")]
-    assert len(names) == 11, f"expected 11 cases, found {names}"
+    tests = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests")
+    cases = []
+    for subfolder, count in (("cases", 11), ("own_cases", 1)):
+        folder = os.path.join(tests, subfolder)
+        names = [name[:-len(".meta.hex")] for name in sorted(os.listdir(folder)) if name.endswith(".meta.hex")]
+        assert len(names) == count, f"expected {count} cases in tests/{subfolder}, found {names}"
+        cases += [(folder, name) for name in names]
     staggered = 0
-    for name in names:
+    for folder, name in cases:
         grid_count, record_beats, record_count, write_count = read_hex(os.path.join(folder, f"{name}.meta.hex"))
         writes = read_hex(os.path.join(folder, f"{name}.cfg.hex"))
         beats = read_hex(os.path.join(folder, f"{name}.grid.hex"))
