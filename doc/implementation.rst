@@ -265,8 +265,15 @@ operation (4,096 elements)               limit      plan at four lanes
 =======================================  =========  ========================================
 detection                                32,800     8 passes x 4,096 = 32,768, plus at most 32
 four-tap cancellation                    4,200      4,096 plus the pipeline fill
-cancellation and the next redetection    37,000     the sum of the two
+cancellation and the next redetection    37,000     the two, plus the sequencing between them
 residual read to write-back              6          3
 =======================================  =========  ========================================
+
+The pair is measured as the time between two reports at the port, so it takes in what the two counts leave out: the bank lookup,
+the tap setup, the generator's lead, the pipeline fill and the hand-over of the record. On the workload case these come to 96 cycles
+(4,084 + 32,791 + 96 = 36,971). The generator adds nothing on a 4,096-element grid. The next candidate's sequence is prepared into
+the free bank during the operation before, and a preparation takes at most 1,464 cycles (12 symbols, m0 = 2047). During the last
+first-pass detection the free bank takes the strongest candidate detected so far, so the first cancellation finds its sequence in a
+bank whichever candidate ranks first.
 
 Four is the only lane count from 3 to 6 that divides 32 bins evenly. Three lanes would need 4,096 x 4 / 3 = 5,461 cycles for a four-tap cancellation.

@@ -76,9 +76,10 @@ Closed: run r19, one clean `make signoff` with no ECO, gave `SIGNOFF PASS dulcim
 
 Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF PASS counts as signed off), OpenROAD with ORFS at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
-    python3 model/test_model.py && python3 model/gen_cases.py   # model self-tests, regenerate tests/cases
+    python3 model/test_model.py && python3 model/gen_cases.py   # model self-tests, regenerate tests/cases and tests/own_cases
     signoff run signoff/dulcimer_sic.toml --only lock,design,bench   # testbench on RTL
     make xcheck                       # four-state check in Icarus
+    make report-spacing               # time between reports on a full grid, own bench in Verilator
     make place                        # synthesis through placement into build/flow
     make check-floorplan check-slices   # floorplan, scan and slice targets
     make finish                       # clock tree, routing, swap-only ECO, GDS
@@ -86,11 +87,14 @@ Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF
     make check-clock                  # clock tree on sign-off's extraction, after signoff run
     make views                        # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make signoff NUM_CORES=10         # whole build and sign-off (3 h 17 min in r19)
+    bash .ci/run                      # what CI runs
+
+Release 1.2's metal-only ECO (`flow/eco/r16_hold.txt`) stays in the tree for the record, outside the build and CI. It runs at commit `7d12adf` on run r16's build of `3639b57`, and the current layout does not need it:
+
     make eco-metal BASE=r16 FLOW_VARIANT=r16e2 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=4
     make eco-check FLOW_VARIANT=r16e2   # the ECO stage's router check alone
     signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e2 -D base=r16 -D eco_nets=3 \
         -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497   # the ECO's sign-off
-    bash .ci/run                      # what CI runs
 
 `build/` is kept outside the checkout (a link to a cache folder is fine), and every result is rebuilt from the committed files. The detailed route took 39 GB at ten threads in r16, so run nothing large beside it.
 
@@ -99,9 +103,10 @@ Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dulcimer_sic` |
-| `tb/` | top-level testbench, four-state check, scan flush, cell model for our own simulations |
+| `tb/` | top-level testbench (locked), report-spacing bench, four-state check, scan flush, cell model for our own simulations |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | generated testbench cases (`MANIFEST.txt`) |
+| `tests/cases/` | generated testbench cases (locked, `MANIFEST.txt`) |
+| `tests/own_cases/` | generated cases of the own benches (`MANIFEST.txt`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, slice placement, scan, clock tree, ECO and check scripts |
 | `signoff/` | sign-off configuration, locked limits, and `pending` while an item is open |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
