@@ -79,6 +79,16 @@ check-cells:
 check-spares:
 	ODB_FILE=$${ODB_FILE:-$(FINAL_ODB)} SIGNOFF_DIR=$${SIGNOFF_DIR:-build/signoff/dulcimer_sic-$(FLOW_VARIANT)} FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -no_splash -threads 1 flow/scripts/check_spares.tcl
 
+# The spare script again on a variant's saved global placement, then the cover check on the result
+SPARES_OUT = build/spares_again/$(FLOW_VARIANT).odb
+.PHONY: spares-again
+spares-again:
+	@test -f $(RESULTS)/3_3_place_gp.odb || { echo "spares-again: $(FLOW_VARIANT) has no global placement"; exit 1; }
+	mkdir -p $(dir $(SPARES_OUT))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spares_again.tcl RUN_LOG_NAME_STEM=spares_again \
+	  SPARES_BASE=$(RESULTS)/3_3_place_gp.odb SPARES_OUT=$(CURDIR)/$(SPARES_OUT)
+	ODB_FILE=$(SPARES_OUT) SIGNOFF_DIR=none $(MAKE) --no-print-directory check-spares FLOW_VARIANT=$(FLOW_VARIANT)
+
 # Both modes; slow corner against the targets, fast corner for the record. The parasitics are
 # sign-off's extraction of the variant, SS.spef at WC and FF.spef at BC, or those in SIGNOFF_PARASITICS.
 SIGNOFF_OUT = build/signoff/dulcimer_sic-$(FLOW_VARIANT)

@@ -403,12 +403,28 @@ foreach point $points {
   lassign $point x y column row kind
   set fit [spare_fit [expr {$x - [lindex $grid_widths 1] / 2}] [expr {$y - $row_height}] $grid_widths 400 \
     {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8}]
+  set name_x $x
+  set name_y $y
+
+  # A point in an SRAM's halo gets the nearest rows clear of it, up to 40 rows away, and is named
+  # where it lands, so that it takes no other point's name.
+  if {$fit eq {}} {
+    set row_steps {}
+    for {set step 9} {$step <= 40} {incr step} {
+      lappend row_steps $step [expr {-$step}]
+    }
+    set fit [spare_fit [expr {$x - [lindex $grid_widths 1] / 2}] [expr {$y - $row_height}] $grid_widths 40 $row_steps]
+    if {$fit ne {}} {
+      set name_x [expr {[lindex $fit 0] + [lindex $grid_widths 1] / 2}]
+      set name_y [expr {[lindex $fit 1] + $row_height}]
+    }
+  }
   if {$fit eq {}} {
     incr dropped
     continue
   }
   lassign $fit left bottom orients
-  set prefix [spare_name $x $y]
+  set prefix [spare_name $name_x $name_y]
   if {$prefix eq ""} {
     incr dropped
     continue
