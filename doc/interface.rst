@@ -227,6 +227,9 @@ a cancellation and the next detection   37,000
 residual read to write-back             6
 ======================================  =======
 
+The pair's bound is the time between the first beats of two consecutive records at the port, with ``res_tready`` high, so it
+includes the bank lookup, the tap setup and the pipeline fill that the counts in beat 1 leave out.
+
 Before its first detection an occasion prepares the first candidate's sequence, which takes ``P = 12 + NSYM * (27 + m0 / 32 + m0 mod 32)`` cycles,
 and after the first pass the ranking takes ``NCAND * NCAND`` cycles. Each further candidate's sequence is prepared during the detection before it,
 so the first-pass detections follow each other every ``8 * N + 27`` cycles, or every ``P + 3`` cycles where that is longer (only on grids of fewer than 180 elements).

@@ -6,6 +6,16 @@ frequency and cut the standard-cell power, and release 1.2 kept release 1.1's de
 late changes. Release 1.3 kept release 1.2's design and needs no metal-only ECO. Each was released from one build that gave SIGNOFF PASS in its
 release run.
 
+After release 1.3
+-----------------
+
+The sequencer was changed after release 1.3 (``4b34023``), so that an occasion's first cancellation no longer waits for a
+sequence preparation. On release 1.3's RTL two reports can come up to 37,954 cycles apart on a 4,096-element grid, against the
+37,000 cycles of the statement of work; on the current RTL they come at most 36,971 cycles apart. Run r20 built the current
+RTL from a clean checkout and gave ``SIGNOFF PASS dulcimer_sic: 28 passed``, but its own spare check failed (24.54 um against 20
+um, ``r20_clean_run.rst``), so it is not a release. Release 1.3 stays the last release until a build of the current RTL passes
+every check.
+
 Release 1.3
 -----------
 

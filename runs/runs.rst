@@ -68,6 +68,7 @@ r16e1  ECO (36)           +16.7       0         +8.8 (5)    --         3 (36)   
 r16e2  ECO (37)           +16.7       0         +8.8 (5)    --         0 (37)     109,599 (8)  15,094
 t72    sign-off (38)      +13.2       0         +3.1 (5)    0 (6)      0          107,355 (8)  14,983
 r19    sign-off (39)      +25.9       0         +10.1 (5)   0 (6)      0          107,732 (8)  15,013
+r20    sign-off (40)      +15.6       0         +11.4 (5)   0 (6)      0          107,354 (8)  14,975
 =====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -131,5 +132,8 @@ r19    sign-off (39)      +25.9       0         +10.1 (5)   0 (6)      0        
 (39) One clean ``make signoff`` with ``--record`` from a fresh clone of f81602c, fast-forwarded to 9c8ee8b during placement (the
      one changed file is first read at global routing); slack as (5); SIGNOFF PASS, 28 passed, every own check passed; see
      ``r19_clean_run.rst``.
+(40) One clean ``make signoff`` with ``--record`` from a fresh clone of 4b34023 (the sequencer's fix for the first
+     cancellation's wait); slack as (5); SIGNOFF PASS, 28 passed; the own spare check failed (24.54 um against 20 um); see
+     ``r20_clean_run.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``releases.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``r20_clean_run.rst`` (with the excerpt ``r20_release_signoff.txt``), ``releases.rst``.
