@@ -56,7 +56,7 @@ Figures are run r20's: one clean `make signoff` from a fresh clone of `4b34023`,
 ## Closed and open
 
 Closed: run r20, one clean `make signoff` from `4b34023` with no ECO, gave `SIGNOFF PASS dulcimer_sic: 28 passed`. Its own checks passed except the spare check: floorplan, slices, cells, scan check, scan flush, views and the clock check at SS and FF in both modes. On the current RTL an occasion's reports come at most 36,971 cycles apart on a 4,096-element grid, measured at the port by the testbench's workload run and by the own bench on a grid whose strongest candidate is detected first (`make report-spacing`, which fails on the RTL before `4b34023` with 37,954 cycles). The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
-- r20 is not signed off in full: its spare check failed (`signoff/pending`). 142 function cells just above SRAM b1, in the square from x = 120 to 140 um and y = 80 to 100 um, lie more than 20 um from the nearest spare of some kind, up to 24.54 um. The spare script drops the grid point at x = 133 um, y = 78 um, which lies in the SRAM's halo, because it searches only 8 rows (2.2 um) up and down from a point, and the cover points count that point as placed. The script now looks for such a point's group up to 40 rows away and names the group where it lands. That change was tried only on r20's global placement, where it placed the missing group, and it needs a new run, so release 1.3 (r19) stays the last release, with the first cancellation's wait.
+- r20 is not signed off in full: its spare check failed. The locked pending list admits only its own row, so the miss is listed here and not in `signoff/pending`. 142 function cells just above SRAM b1, in the square from x = 120 to 140 um and y = 80 to 100 um, lie more than 20 um from the nearest spare of some kind, up to 24.54 um. The spare script drops the grid point at x = 133 um, y = 78 um, which lies in the SRAM's halo, because it searches only 8 rows (2.2 um) up and down from a point, and the cover points count that point as placed. The script now looks for such a point's group up to 40 rows away and names the group where it lands. That change was tried only on r20's global placement, where it placed the missing group, and it needs a new run, so release 1.3 (r19) stays the last release, with the first cancellation's wait.
 - Release 1.3's targets missed on r20: hold cells 2,102 against 2,000, and the port registers at up to +30.7 ps (ingest, FF) and +39.2 ps (`res_tready`, FF) from the mean against 20 ps. On r19 the ingest registers missed the target after three attempts at their branch (`runs/release13_trials.rst`), and the `res_tready` registers met it.
 - Port skew rose from r19's 28.0 ps to 37.5 ps (limit 50 ps), and setup at SS from +25.9 ps to +15.6 ps (release 1.3's target +15 ps).
 - The stop after global routing cleared r20's ingest inputs by 9 swaps to slower cells, on the stage's own port references (the tree's written SDC). On r19's database, references chosen again after global routing (`make grt-hold-check`) read 29 endpoints up to 3.02 ps short of their margin; r20's was not read that way.
