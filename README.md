@@ -51,7 +51,7 @@ Figures are run r20's: one clean `make signoff` from a fresh clone of `4b34023`,
 | power at TT | figure | 94.64 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
 | standard-cell power | 41.8 mW at TT (release 1.3: r16's 40.30 mW) | 40.07 mW | `signoff run` |
 | `make signoff` | figure | 3 h 23 min at ten threads | run r20 |
-| CI | aim 20 min | 687 s (last CI report); local run of `baf0d7c` beside run r20: 7 of 7 in 1,048 s | CI report and a local run |
+| CI | aim 20 min | 687 s (last CI report); local run of `600143b` in a fresh clone with an empty home and environment: 7 of 7 in 652 s | CI report and a local run |
 
 ## Closed and open
 
