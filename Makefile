@@ -106,8 +106,8 @@ check-clock:
 # Hold gap of the tree and global-routing databases against sign-off's extraction of the final
 # database, in sign-off's modes and in the flow's own, one corner a session
 HOLD_GAP_DIR = build/hold_gap/$(FLOW_VARIANT)
-# The margins in hold_margins.tcl come from trial t72's route stage, so only its measurement is
-# held to them.
+# The margins in hold_margins.tcl come from this variant's route stage (runs/t72_hold_gap.rst),
+# so only its measurement is held to them.
 HOLD_GAP_MARGINS_RUN = t72
 HOLD_GAP_CHECK = $(if $(filter $(HOLD_GAP_MARGINS_RUN),$(FLOW_VARIANT)),--check-margins flow/sdc/hold_margins.tcl)
 HOLD_GAP_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 flow/scripts/hold_gap.tcl

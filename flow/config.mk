@@ -42,8 +42,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_post.tcl
-# Longest hop (um, cell centre to cell centre) between two chained flops; the stitcher stops on a
-# longer one. Run r16's 77 um bare hop into u_ingest/port_last's scan-in missed the hold goal.
+# Longest hop (um, cell centre to cell centre) between two chained flops. The stitcher stops on a
+# longer one, because a 77 um bare hop into a scan-in misses the hold goal (runs/r16_scan_hops.rst).
 # Port hops are reported and not capped.
 export SCAN_HOP_LIMIT = 40
 
@@ -68,55 +68,41 @@ export BLOCK_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Strong buffers shorten every level of the tree: trial r05c gave 563 ps of insertion and 91 ps
-# of skew against 616 ps and 159 ps with BUFx4 to BUFx12. SLVT buffers took r07's placement from
-# 566 ps and 152 ps to 414 ps and 99 ps, with 1,598 hold buffers at the tree against 2,873
-# (trials t3 and t7). With the builder's own choice every buffer was a BUFx24, and the branches
-# that run in every cycle drew 17.9 mW in run r12. Leaves are now BUFx4f and the upper levels
-# BUFx12f, with the BUFx24 only at the root: on r12's placement that took the running branches
-# from 18.5 mW to 14.4 mW at the tree (trial t19, runs/r13_power_trials.rst). CTS_ARGS replaces
-# the flow's flags.
+# SLVT buffers shorten every level of the tree. Left to itself the builder makes every buffer a
+# BUFx24, so we set BUFx4f leaves and BUFx12f upper levels, which cut the branches that run in
+# every cycle from 18.5 mW to 14.4 mW (runs/r13_power_trials.rst). CTS_ARGS replaces the flow's
+# flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL -sink_clustering_buffer BUFx4f_ASAP7_75t_SL -buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
-# Below the clock gates the builder still puts a BUFx24 at every level (7.8 mW under the run
-# gates in r12). cts_post.tcl sets them to CTS_GATED_BUFFER and gives each branch the root from
-# CTS_GATED_ROOTS that keeps its arrival nearest the builder's, so the mean that the port
-# budgets count from stays where it was (trials t20 and t25).
+# Below the clock gates the builder keeps a BUFx24 at every level despite these flags.
+# cts_post.tcl sets them to CTS_GATED_BUFFER and gives each branch the root from CTS_GATED_ROOTS
+# that keeps its arrival nearest the builder's, so the mean that the port budgets count from
+# does not move.
 # CTS_GATED_TO_MEAN = 1 aims a branch that the builder left ahead of the mean register arrival at
-# the mean instead. Run r13 (without it) read 89.6 ps of skew at SS after routing, its earliest
-# registers behind a run gate, and on the same placement this took the tree from 84.4 ps to
-# 61.4 ps (trial t29). t29 then lost ingest setup after global routing, which was first blamed on
-# this step; the cause was the long fifth-level net that clock_split_far now splits. With the split,
-# trial t34 read 71.9 ps of skew at SS on its database after global routing (placement
-# estimates), against 95.0 ps without the step (t33), with +19.2 ps of ingest setup.
+# the mean instead. The earliest registers sit behind the run gates, and this takes some 23 ps off
+# the skew at SS (runs/r13_power_trials.rst).
 export CTS_GATED_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_GATED_TO_MEAN ?= 1
 export CTS_GATED_ROOTS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 # Clock gates are split into copies of at most 48 registers each, placed at their registers'
-# centre (cts_pre.tcl). On r04's placement that took the tree from 563 ps of insertion and
-# 91 ps of skew to 504 ps and 74 ps (trial k1, runs/r07_clock_gates.rst).
+# centre (cts_pre.tcl). That takes the skew from 91 ps to 74 ps (runs/r07_clock_gates.rst).
 export CTS_GATE_REGISTERS = 48
-# Branch trim after the tree (clock_trim in clock_tree.tcl), off unless CLOCK_TRIM = 1. On run
-# r11's placement it took clk from 425.4 ps of insertion and 103.2 ps of skew to 392.2 ps and
-# 70.2 ps at SS at the tree (trial t13), but in trial t14 one move overshot, and the routed block
-# read 99.8 ps of skew against r11's 85.1 ps (runs/r11_clock_trim.rst). With a bar on moves that
-# widen the spread it read 414.8 ps and 89.4 ps at the tree against 414.8 ps and 92.6 ps without it
-# (trial t15); that was not taken through routing. The far-register move in cts_post.tcl runs in
-# either case, and run r12 met 80 ps of skew with it alone.
+# Branch trim after the tree (clock_trim in clock_tree.tcl), off unless CLOCK_TRIM = 1, and not
+# taken through routing (runs/r11_clock_trim.rst). The far-register move in cts_post.tcl runs in
+# either case.
 export CLOCK_TRIM ?= 0
 export SETUP_SLACK_MARGIN = 10
-# Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits: run r04,
-# repaired to the limit itself on estimated wires, left 33 pins over it on extracted ones.
+# Electrical repair aims 15% under Liberty's 320 ps slew and its capacitance limits, because a
+# repair to the limit on estimated wires leaves pins over it once extracted.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 # Hold margins are clock-pin uncertainty in the flow's mode, by capturing register and stage
-# (flow/sdc/hold_margins.tcl), so the repair itself takes none. Run r16 repaired to 14 ps on top of
-# 14 ps of uncertainty at the port registers and SRAMs and took 3,983 hold buffers.
+# (flow/sdc/hold_margins.tcl), so the repair itself takes none. A repair margin on top would
+# count it twice (runs/r16_hold_gap.rst).
 export HOLD_SLACK_MARGIN = 0
 export HOLD_MARGINS_TCL = $(PROJECT_DIR)/flow/sdc/hold_margins.tcl
-# Delay cells that only hold repair may use (flow/scripts/hold_cells.tcl); the dont-use list
-# bars them everywhere else. Routed trial t72 with them took 1,772 hold cells against 2,713 with
-# the stock buffers alone at global routing (t71), and sign-off found no DRC, slew, clock-pin slew
-# or port-skew fault (runs/release13_trials.rst).
+# Delay cells that only hold repair may use (flow/scripts/hold_cells.tcl). The dont-use list
+# bars them everywhere else. They need about a third fewer hold cells than the stock buffers
+# alone (runs/release13_trials.rst).
 export HOLD_REPAIR_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Reports
@@ -128,7 +114,7 @@ export SKIP_REPORT_METRICS = 1
 # floorplan.tcl sizes the core itself from the synthesized cell area at this utilization and
 # aspect ratio (height over width), so ORFS's first outline is only a starting point.
 export CORE_UTILIZATION = 54
-# Outline frozen at RTL freeze (run r04's core; die 278.748 x 174.960 um)
+# Outline frozen at RTL freeze (die 278.748 x 174.960 um)
 export FIXED_CORE_SIZE = 276.588 172.800
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
@@ -161,5 +147,4 @@ export ECO_SWAP_SETUP_ROOM = 60
 export ECO_SWAP_HOLD_TARGET = 10
 
 # Changes that need new connections go through the metal-only stage, `make eco-metal`, which
-# routes only the nets that it touches (runs/eco_metal_stage.rst). The rerouting ECO of trials e1
-# and e2 routed every net again (runs/r07_eco_trials.rst) and is gone.
+# routes only the nets that it touches (runs/eco_metal_stage.rst).

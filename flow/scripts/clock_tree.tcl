@@ -9,16 +9,16 @@ set ::sram_clock_slow_corner WC
 set ::sram_clock_fast_corner BC
 
 # Farthest tree buffer that may feed a pair's SRAM clock buffer, in um
-# At 120 um run r16 hung pair 2 on a net 72.5 um away in pair 1's channel.
+# A wider reach lets a pair hang on a net in its neighbour's channel.
 set ::sram_clock_reach 40.0
 
 # Most loads below a tree net that may feed a pair's SRAM clock buffer
-# A pair's buffer and its wire on an upper level of the H-tree delayed half of the registers by
-# 9 ps and took the skew from 121 to 152 ps at the tree (trial t3).
+# A pair's buffer and its wire on an upper level of the H-tree would delay half of the registers
+# by some 9 ps.
 set ::sram_clock_tap_loads 1000
 
 # SRAM clock buffers to choose from, and the delay buffer put ahead of one that is early
-# Run r07's BUFx4 drove the pair's 52 fF so slowly that no tap within reach hit the target.
+# A BUFx4 drives the pair's 52 fF too slowly for any tap within reach to hit the target.
 set ::sram_clock_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set ::sram_clock_delay_master BUFx2_ASAP7_75t_SL
 
@@ -134,7 +134,7 @@ proc clock_net_loads {net memo_name} {
 
 # Mean arrival at each corner over the registers that launch into a pair's wd_in, the lane's
 # wr_word_q and the pair's ing_word_q: dict pair -> corner -> ps
-# The read registers stay out. In run r16 lane 0's arrived 19 ps after its write registers at SS.
+# The read registers stay out, since they can arrive 19 ps after the write registers at SS.
 proc clock_channel_means {block clock} {
   clock_update
   set arrivals [dict create]
@@ -224,18 +224,15 @@ proc clock_inputs {inst} {
 }
 
 # Each detached spare flop on the ungated leaf with the nearest register clock pin
-# Leaves that feed only clock gates run some 140 ps ahead of the registers (trial t39), so only
-# the registers' leaves count, and the distance is to a register's clock pin, where the wire would
+# Leaves that feed only clock gates run some 140 ps ahead of the registers, so only the
+# registers' leaves count, and the distance is to a register's clock pin, where the wire would
 # join. Spares within clock_spare_reach join the leaf itself. The others share BUFx4f buffers fed
 # from the leaf's input net, so that they switch with the leaf's registers and the leaf carries no
-# long wire. Trial t41 hung spares up to 25 um away on the leaves and far ones through buffers
-# beside them: one leaf then carried 20 fF against 6 fF and slewed 60 ps at SS.
+# long wire (runs/r15_spare_trials.rst).
 # A buffer serves at most clock_spare_fanout spares and sits at the corner of their bounding box
-# nearest the leaf driver, with no spare more than clock_spare_span um (Manhattan) from it. In run
-# r16 the buffers stood at their leaf buffer and drove up to 85 um to their spares, and
-# spare_c23_r05_dff_1 at the end of a 64 um wire set the latest arrival (378.6 ps at SS on
-# sign-off's extraction). In run r15 one buffer fed all eleven far spares of its leaf, spread over
-# 44 by 55 um, and its furthest flop's clock slewed 69 ps at TT on sign-off's extraction.
+# nearest the leaf driver, with no spare more than clock_spare_span um (Manhattan) from it. A
+# buffer beside its leaf buffer, or one for all far spares of a leaf, drives wires long enough to
+# set the latest arrival or break sign-off's 60 ps clock slew at TT.
 set ::clock_spare_reach 8.0
 set ::clock_spare_master BUFx4f_ASAP7_75t_SL
 set ::clock_spare_fanout 4
@@ -448,8 +445,7 @@ proc clock_driver_chain {net} {
 
 # Deepest tree buffer that every register launching into a pair's wd_in passes: dict pair -> name
 # A tap below it shares the launch clock's path down to that buffer, so reconvergence pessimism
-# gives that much back. In run r16 pair 2 hung on the gate tree's other half and got 5.6 ps of it
-# at FF, against 15 to 17 ps in the other pairs.
+# gives that much back (15 to 17 ps at FF, against 6 ps for a tap on the gate tree's other half).
 proc clock_sram_anchors {block} {
   set chains [dict create]
   foreach register [slice_registers $block] {
@@ -816,7 +812,7 @@ proc clock_report_srams {block clock} {
 
 # Clock gate cloning
 # A gate with hundreds of registers grows a branch four or five levels deep under it, and the
-# builder then delays the ungated tree to match (run r05). Each gate is split into copies that
+# builder then delays the ungated tree to match. Each gate is split into copies that
 # drive at most `limit` registers of one compact cluster, every copy at its cluster's centre,
 # so every gated branch is one or two levels deep, like the ungated leaves.
 proc clock_split_sinks {sinks limit} {
@@ -906,11 +902,10 @@ proc clock_clone_gates {block limit} {
 # Buffers below the clock gates, sized for their load
 # The builder gives a gate copy's small tree (a root and two leaves for about 30 registers) its
 # root buffer at every level, BUFx24, and the run gates are open almost all the time, so these
-# buffers drew 7.8 mW in run r12. Small buffers load the gate less, so the branch arrives earlier
-# than the builder balanced it (17 ps in trial t20, which widened the skew from 77.5 ps to 95.0 ps).
-# Each branch therefore gets back its arrival from a slower root: the root master that comes
-# closest to the branch's mean arrival before the change. Buffers that drive nothing (dummy loads)
-# keep their size, since they only balance the load of their net.
+# buffers draw some 7.8 mW. Small buffers load the gate less, so the branch arrives up to 17 ps
+# earlier than the builder balanced it. Each branch therefore gets back its arrival from a slower
+# root, the root master that comes closest to the branch's mean arrival before the change. Buffers
+# that drive nothing (dummy loads) keep their size, since they only balance the load of their net.
 proc clock_gated_branches {block} {
   set branches {}
   foreach inst [$block getInsts] {
@@ -969,12 +964,11 @@ proc clock_branch_means {branches clock} {
 
 # Early gated branches on later taps
 # A branch that its slowest root still leaves more than clock_gate_early ps ahead of the mean
-# register arrival moves its gate copy's clock pin to a later net of the tree. In run r16 lane 3's
-# run-gate copies 16, 17, 18 and 20 hung on leaves fed straight from clkbuf_3_5_0_clk, so they
-# missed a level that their siblings pass (delaybuf_4_clk) and read 15.8 ps early at the tree and
-# 27.7 ps at sign-off, and delay-cell roots gained only 5 to 8 ps. The siblings' own leaf took
-# copy 17 46 ps past the mean, so a tap is taken only within clock_gate_tap_window ps after the
-# present one, and a move that ends past the mean is undone.
+# register arrival moves its gate copy's clock pin to a later net of the tree. A copy on a leaf
+# that skips a level of the tree can read almost 30 ps early at sign-off, far more than a
+# delay-cell root makes up. Its siblings' leaf can take it 46 ps past the mean, so a tap is taken
+# only within clock_gate_tap_window ps after the present one, and a move that ends past the mean
+# is undone (runs/r16_clock_causes.rst).
 set ::clock_gate_early 10.0
 set ::clock_gate_tap_window 25.0
 # Leaf nets only. On a trunk net the copy's wire would delay every register below it.
@@ -1074,8 +1068,8 @@ proc clock_retap_gated {block clock branches} {
       lappend ranked [list [expr {$mean - $predicted + 0.05 * $distance}] $tap $predicted]
     }
     # A try must raise the earliest branch left on the present net, since the copies that stay
-    # there switch earlier once this one leaves. In trial t61, three of four gates moved off
-    # clknet_leaf_47_clk and left the fourth 28.6 ps early, the block's earliest.
+    # there switch earlier once this one leaves, and the last one left can become the block's
+    # earliest.
     set siblings [clock_gates_on $block $branches [$net getName]]
     set siblings [lsearch -all -inline -not -exact -index 0 $siblings $name]
     set floor [tcl::mathfunc::min $now {*}[clock_branch_means $siblings $clock]]
@@ -1089,8 +1083,8 @@ proc clock_retap_gated {block clock branches} {
       clock_trim_estimate [list $net $tap]
       set after [lindex [clock_branch_means [list $branch] $clock] 0]
       set left [tcl::mathfunc::min $after {*}[clock_branch_means $siblings $clock]]
-      # The gates already on the tap net may slip by 1 ps under the new wire. In trial t62 a
-      # stricter test kept lane 3's copy 17 on its early leaf.
+      # The gates already on the tap net may slip by 1 ps under the new wire. A stricter test
+      # keeps early copies on their leaf.
       set pushed 0
       foreach time [clock_branch_means $neighbours $clock] before $was {
         if {$time > max($mean, $before) + 1.0} {
@@ -1200,10 +1194,9 @@ proc clock_size_gated {block clock master_name root_names {to_mean 0}} {
 }
 
 # Branch trim after the tree
-# The builder balances gated against ungated branches coarsely: on run r07's placement (trial t8)
-# 12 registers on one leaf sat at 413.6 ps behind a 37 ps wire, and the 28 registers of one gate
-# copy, hung on an upper level, at 308.1 ps, while most registers lay between 320 and 400 ps.
-# Such a branch is moved to another tap of the ungated tree: its leaf buffer's input, or its
+# The builder balances gated against ungated branches coarsely, so a leaf behind a long wire or a
+# gate copy hung on an upper level can land 10 to 15 ps outside the band where most registers
+# arrive. Such a branch is moved to another tap of the ungated tree: its leaf buffer's input, or its
 # clock gate's clock pin.
 
 # Farthest tap for a moved branch, in um, and most loads below that tap
@@ -1268,8 +1261,8 @@ proc clock_trim_branches {block clock} {
   return $branches
 }
 
-# Parasitics of the two nets that a move touches, estimated again on their own: on t8's tree
-# this gave the same arrivals as estimating the whole block, in 0.2 s against 30 s.
+# Parasitics of the two nets that a move touches, estimated again on their own. This gives the
+# same arrivals as estimating the whole block, in 0.2 s against 30 s.
 proc clock_trim_estimate {nets} {
   foreach net $nets {
     set sta_net [get_nets -quiet [$net getName]]
@@ -1425,9 +1418,9 @@ proc clock_trim {block clock insertion skew steps} {
       lassign [dict get $try_spans $pick] n_early n_late
       puts [format "clock_trim:   %s on %s: predicted %.1f, branch %.1f-%.1f, all %.1f-%.1f, excess %.1f ps" \
         $pick [$tap getName] $predicted $n_early $n_late $t_early $t_late $try_excess]
-      # A try must lower the excess and must not widen the spread of all arrivals. In trial t14
-      # the excess alone took a branch of 12 registers from 414.4 to 294.7 ps, below the band
-      # where most registers arrive, since the latest arrival fell more than the spread grew.
+      # A try must lower the excess and must not widen the spread of all arrivals. On the excess
+      # alone a late branch can land far below the band where most registers arrive, since the
+      # latest arrival falls more than the spread grows.
       if {$try_excess < $excess - 0.5 && $t_late - $t_early <= $late - $early + 0.5 \
           && ($best eq "" || $try_excess < [lindex $best 0])} {
         set best [list $try_excess $tap]
@@ -1447,9 +1440,8 @@ proc clock_trim {block clock insertion skew steps} {
     lassign [clock_trim_spans $branches $clock] new_spans new_all
     lassign $new_all new_early new_late new_mean
     set new_excess [clock_trim_excess $new_early $new_late $insertion $skew]
-    # In trial t12 one kept move read 4.9 ps worse once made than in its try (1.6 against 6.5 ps of
-    # excess); such a move, or one that widens the spread once made, is undone, and the branch
-    # stays on its tap.
+    # A move can read several ps worse once made than in its try. Such a move, or one that widens
+    # the spread once made, is undone, and the branch stays on its tap.
     if {$new_excess > $excess || $new_late - $new_early > $late - $early + 0.5} {
       puts [format "clock_trim: %s on %s read %.1f ps of excess once made, against %.1f ps in its try; undone" \
         $pick [$tap getName] $new_excess $try_excess]
@@ -1472,21 +1464,19 @@ proc clock_trim {block clock insertion skew steps} {
 }
 
 # Far registers on the ungated tree
-# The builder's sink clustering can hang a register on a leaf buffer far away: in run r11,
-# u_prs_gen/select_q[15] sat 116 um from clkbuf_leaf_218_clk_regs, which it shared with two SRAM
-# channel registers, and its clock pin slewed 64.8 ps at TT against sign-off's 60 ps. Each
+# The builder's sink clustering can hang a register on a leaf buffer over 100 um away, where its
+# clock pin slews past sign-off's 60 ps at TT. Each
 # register on the ungated tree whose leaf driver lies more than limit um away (Manhattan) moves
 # to the leaf net of the ungated tree whose driver is within half that distance and whose output
 # arrival comes nearest the present driver's. Only nets of the ungated tree, which carry the
 # plain clock through buffers alone, are taken, so no register changes its clock gate.
 set ::clock_far_leaf_loads 40
-# The new leaf's driver must switch within this many ps of the present one. Without this bound, in
-# trial t14, u_ingest/port_last (a port register) went to a trunk net 112 ps earlier.
+# The new leaf's driver must switch within this many ps of the present one, or a port register
+# can land on a trunk net some 100 ps earlier.
 set ::clock_far_arrival_window 25.0
 
 # A far register with no such leaf gets a buffer of its own beside it, so that the long wire ends
-# at a buffer input rather than at its clock pin. In run r13 u_ingest/port_last hung 123 um from a
-# BUFx24 of the tree's fifth level and its clock pin slewed 70.3 ps at TT against sign-off's 60 ps.
+# at a buffer input rather than at its clock pin.
 set ::clock_far_buffer_master BUFx4f_ASAP7_75t_SL
 
 proc clock_rehang_far {block clock limit} {
@@ -1596,8 +1586,7 @@ proc clock_rehang_far {block clock limit} {
 
 # Port registers toward the mean
 # An input port's budget counts from the mean register arrival, so a late port register costs its
-# paths that much hold or setup. In run r16 the ingest registers read +7.3 to +26.4 ps at SS and
-# the res_tready registers up to +34.3 ps at SS and +37.6 ps at FF on sign-off's extraction.
+# paths that much hold or setup, and the builder can leave them over 30 ps after the mean.
 # Each register that captures from one of these ports on the ungated tree and lies more than
 # clock_port_window ps from the mean at a loaded corner moves to the ungated leaf within
 # clock_port_reach um (Manhattan, to the leaf driver) whose registers arrive nearest the mean at
@@ -1611,9 +1600,8 @@ set ::clock_port_delay_masters {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_
 # A tap takes no further leaf once its worst sink slews over this, since every leaf already on
 # it would then move later
 set ::clock_port_tap_slew 60.0
-# Nor once its own sinks switch this many ps later than before the first leaf joined it. In trial
-# t52, without this bound, the net clock_split_fed_0 (then named clock_split_feed_0) took leaves up to a fanout of 11, and
-# u_ram/addr_q[57] below it arrived at 412.3 ps at SS against 398.3 ps in trial t51.
+# Nor once its own sinks switch this many ps later than before the first leaf joined it. Without
+# this bound one split net can take 11 leaves and delay the block's latest register by 14 ps.
 set ::clock_port_tap_push 5.0
 
 # Worst distance from the mean over the corners
@@ -1723,8 +1711,8 @@ proc clock_port_registers {block clock} {
   }
 
   # Leaves of late or early port registers first, each leaf buffer to another tap of the
-  # ungated tree. On run r16's tree every leaf within reach of the ingest registers hung on the
-  # same late fifth-level net, so a move of one register at a time gained 1 to 2 ps.
+  # ungated tree. Every leaf within reach of the ingest registers can hang on the same late
+  # fifth-level net, where a move of one register at a time gains only 1 to 2 ps.
   set taps {}
   foreach candidate [clock_tree_buffers $root] {
     lassign $candidate driver driver_pin net
@@ -1815,8 +1803,8 @@ proc clock_port_registers {block clock} {
 
     # An earlier tap through a delay cell
     # One level of the register tree is some 50 ps at SS, so a leaf one level up overshoots. The
-    # delay cell also makes the branch scale with the corner as the gated branches do: on run
-    # r16's tree the port registers lay 10 to 15 ps later against the mean at FF than at SS.
+    # delay cell also makes the branch scale with the corner as the gated branches do. Without it
+    # the port registers lie 10 to 15 ps later against the mean at FF than at SS.
     if {$early ne "" && ($best eq "" || abs([lindex $best 0]) > $::clock_port_window)} {
       lassign $early - tap_net distance
       set delay_name "clock_port_delay_$delays"
@@ -1978,28 +1966,24 @@ proc clock_port_registers {block clock} {
   return [list [llength $ports] $skipped $retapped $moved [join $ranges ", "]]
 }
 
-# Long nets of the ungated tree, split. The builder's fifth level can reach far: in run r13's
-# tree clknet_5_2__leaf_clk_regs ran from its BUFx24 at (62, 40) to u_ingest/port_last at (6, 107),
-# clkbuf_leaf_40 at (56, 100) and clkbuf_leaf_23 at (3, 53), and its sinks slewed up to 134 ps at
-# SS on placement estimates. After global routing the same net read 94 ps at FF in r13 and 192 ps
-# in trial t31, whose clkbuf_leaf_40 then switched 40 ps later and moved the port registers'
-# reference, which cost the ingest 55 ps of setup against r13 at that stage.
+# Long nets of the ungated tree, split. A net of the builder's fifth level can run over 100 um
+# from its BUFx24 to leaves at the ingest edge. Its sink slew then depends on the global route,
+# and a slow one moves the port registers' reference and can cost the ingest 55 ps of setup
+# (runs/r13_power_trials.rst).
 # A net is taken when its worst sink slews over clock_split_slew at a loaded corner, or, for a net
 # that feeds register leaves, when every sink lies beyond clock_split_reach um (Manhattan) from the
 # driver, or when its box with the driver spans over clock_split_span um of half-perimeter and a
-# sink lies beyond reach. Gate-tree nets are taken on slew alone. Run r16's
-# clknet_5_0__leaf_clk_regs held every sink 69 to 78 um from its driver at 92 um of half-perimeter
-# and read 99 ps before the spare buffers joined it, and 127 ps after, so the slew bar alone let
-# its ingest leaves run 38 ps after the mean.
+# sink lies beyond reach. Gate-tree nets are taken on slew alone. A net whose sinks all lie 70 to
+# 80 um from its driver can pass the slew bar and still hold its ingest leaves almost 40 ps after
+# the mean.
 set ::clock_split_slew 100.0
 set ::clock_split_reach 60.0
 set ::clock_split_span 90.0
 set ::clock_split_master BUFx12f_ASAP7_75t_SL
 # A group of more sinks than this gets a buffer of the long net's own driver master
 set ::clock_split_group 4
-# Farthest sink of a group from its buffer, in um. In trial t52 a group of two leaves and four
-# spare buffers spread 66 um from its buffer at the corner of their box, and clkbuf_leaf_414_clk_regs
-# switched 45 ps after the buffer and held the latest arrival (412.4 ps at SS).
+# Farthest sink of a group from its buffer, in um. A leaf 66 um from its split buffer switches
+# 45 ps after it and sets the block's latest arrival.
 set ::clock_split_group_reach 40.0
 # A feed copy that drives further than clock_split_reach to its split buffer is this strong
 set ::clock_split_feed_master BUFx24_ASAP7_75t_SL
@@ -2162,9 +2146,8 @@ proc clock_split_far {block clock} {
     # Every sink of a net that feeds register leaves out of reach, or nearly every one: the driver
     # moves to the far sinks' box, at the point nearest its own driver, so that its input wire
     # grows by as little as the move allows.
-    # In trial t51 the spare buffers near clkbuf_5_0__f_clk_regs kept it in place, and the split
-    # gave 14 of its 17 sinks to a buffer of its own, fed through a copy of clkbuf_4_0_0_clk_regs,
-    # which left the ingest leaves' input slewing 84 ps at FF.
+    # Giving nearly every sink to a split buffer behind a feed copy instead leaves the ingest
+    # leaves' input slewing 84 ps at FF.
     set far_sinks {}
     foreach sink $sinks {
       if {[lindex $sink 4] > $::clock_split_reach} {
@@ -2221,10 +2204,9 @@ proc clock_split_far {block clock} {
     # Each group of far sinks gets a buffer at the point of its box nearest the feed. The buffer
     # is fed from a copy of the feed's driver, placed beside that driver and fed from its input,
     # so that its sinks pass as many buffers as their neighbours and the feed net keeps its short
-    # wires. In run r16 the split buffer hung on the feed net clknet_4_14_0_clk_regs itself, 154 um
-    # away, and that net's sinks slewed 122 ps at SS on sign-off's extraction. Fed from the long
-    # net itself, as in run r15, the buffer added a level, and the registers behind the two split
-    # buffers held the block's latest arrival and 93.5 ps of the 98.7 ps skew.
+    # wires. Hung on the feed net itself, some 150 um away, the buffer slows that net's sinks to
+    # 122 ps of slew at SS. Fed from the long net, it adds a level, and its registers set the
+    # block's latest arrival.
     set source $feed
     set fx $dx
     set fy $dy
@@ -2248,9 +2230,8 @@ proc clock_split_far {block clock} {
         }
       }
       set far $rest
-      # At the group's centre (trial t33) the wire ran from the driver past clkbuf_leaf_40 to the
-      # centre and back, 134 um against 67 um, and the ingest registers below clkbuf_leaf_40 and
-      # clkbuf_leaf_23 arrived up to 48.7 ps after the mean at SS, against sign-off's 50 ps.
+      # A buffer at the group's centre doubles the wire, which runs past the near leaves and back,
+      # and brings the ingest registers within 2 ps of sign-off's 50 ps port skew at SS.
       lassign [clock_box_nearest [clock_points_box [lmap sink $group {lrange $sink 1 2}]] $fx $fy] cx cy
       set input $source
       set via ""

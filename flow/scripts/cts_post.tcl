@@ -12,9 +12,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Spare flops
-# They join the tree ahead of the long-net split, so that the split sees their buffers' load. In
-# run r16 the seven spare buffers on clknet_5_0__leaf_clk_regs took its worst sink slew from 99 ps
-# to 127 ps at the tree after the split had passed it by.
+# They join the tree ahead of the long-net split, so that the split sees their buffers' load.
+# Seven spare buffers can take a leaf net from 99 ps to 127 ps of sink slew.
 lassign [clock_attach_spares $block] spares buffered farthest longest
 puts [format "cts_post: %d spare flops on the ungated tree, %d buffers (at most %d spares, %.1f um from the buffer at most) for those further than %.0f um, the others at most %.1f um from a register of their leaf" \
   $spares $buffered $::clock_spare_fanout $longest $::clock_spare_reach $farthest]
@@ -26,7 +25,7 @@ lassign [clock_split_far $block clk] split buffers moved over
 puts "cts_post: $split long tree nets split with $buffers buffers, $moved drivers moved to their sinks, $over net and corner slews over $::clock_split_slew ps"
 
 # Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
-# ungated tree (run r11: one register 116 um from its leaf broke sign-off's clock slew at TT).
+# ungated tree, since such a wire breaks sign-off's clock slew at TT.
 lassign [clock_rehang_far $block clk 60.0] moved buffered
 puts "cts_post: $moved far registers moved to a near leaf, $buffered given a buffer of their own"
 
@@ -41,7 +40,7 @@ if {[info exists ::env(CTS_GATED_BUFFER)] && $::env(CTS_GATED_BUFFER) ne ""} {
 # Branches moved to other taps until the latest register arrival and the spread of arrivals lie
 # 10 ps inside the clock check's limits at SS (400 ps and 80 ps), at most 16 steps. This goes
 # ahead of the SRAM attach, which measures the launch registers' arrival. Only with
-# CLOCK_TRIM = 1, which trial t14 ran and run r11 did not (runs/r11_clock_trim.rst).
+# CLOCK_TRIM = 1, which is off by default (runs/r11_clock_trim.rst).
 if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
   lassign [clock_trim $block clk 390.0 70.0 16] branches moved early late
   puts [format "cts_post: clock trim moved %d of %d branches, registers at %.1f to %.1f ps" $moved $branches $early $late]
@@ -62,8 +61,8 @@ puts "cts_post: SRAM clock arrivals before repair"
 clock_report_srams $block clk
 
 # Constraints again before repair
-# The port references were chosen before the steps above moved registers and branches. In run
-# r16 the stale reference read 9 ps early at FF, and the input ports got 9 ps of needless hold.
+# The port references were chosen before the steps above moved registers and branches. A stale
+# reference can read 9 ps early at FF and give the input ports that much needless hold.
 estimate_parasitics -placement
 source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]

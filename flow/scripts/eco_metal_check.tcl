@@ -1,10 +1,9 @@
 # Metal-only ECO: the router's rule check on the spliced database, around each touched net
 
 # The scratch session holds the untouched nets as special wires, and the router's checker does not
-# judge rules against special wires there: on r16e1 its check_drc found nothing in the scratch
-# session, where the same check on the spliced database, with every net regular, found the three
-# corner-spacing markers that sign-off's routing check reported. So each round of the stage checks
-# the spliced database here, in a session of its own, in a box around each touched net's wire.
+# judge rules against special wires there, so it misses corner-spacing markers that sign-off's
+# routing check reports. Each round of the stage therefore checks the spliced database, with every
+# net regular, in a session of its own, in a box around each touched net's wire.
 # Markers that name a touched net are the ECO's; they go to the blocks file, where the next round's
 # scratch route finds them as obstructions on their layer. Markers that name no touched net lie in
 # wiring that the stage did not change. The round and the markers go to the check report; the

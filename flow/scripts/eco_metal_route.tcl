@@ -3,7 +3,7 @@
 # The router moves the wires of every net that it may touch, clock trunks included, and marking
 # wires FIXED does not stop it. Here every net that the change list leaves alone becomes a special
 # net whose shapes are special wires, so only the touched nets are routed. Reading the .odb here
-# crashed the router on sky130, so the scratch session starts from the DEF.
+# can crash the router, so the scratch session starts from the DEF.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set top_layer $::env(ECO_TOP_LAYER)

@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 
 # The stage has already copied 5_route.odb to 6_1_fill.odb. Removed here, so that a failed ECO
-# leaves no target behind for make to take as built (run r07 finished from such a copy).
+# leaves no target behind for make to take as built.
 file delete $::env(RESULTS_DIR)/6_1_fill.odb
 set ::eco_ladder {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 
@@ -60,9 +60,7 @@ proc eco_path_outputs {path_end} {
 }
 
 # Swap through the timer
-# Swaps go through the timer's own cell replacement, so that its delays follow them. Run r07's
-# -945.6 ps after swaps made in the database alone was once blamed on that, but it looks like the
-# stale worst slack that eco_summary now clears; r07 was not read again.
+# Swaps go through the timer's own cell replacement, so that its delays follow them.
 proc eco_swap {pin twin} {
   replace_cell [get_cells -of_objects $pin] [$twin getName]
 }
@@ -83,9 +81,8 @@ proc eco_slew_pins {} {
 }
 
 # The timer's incremental worst slack can keep an endpoint's slack from an update that had its
-# arrival but no required time yet. Run r14 read -1,118.55 ps there (minus port_data[127]'s
-# arrival) after three hold swaps, where the path reads +99.54 ps. Arrivals are invalidated
-# first, so the summary reads a fresh search.
+# arrival but no required time yet, and then reads minus the arrival where the path has ample
+# slack. Arrivals are invalidated first, so the summary reads a fresh search.
 proc eco_summary {title} {
   sta::arrivals_invalid
   puts "eco: $title"
@@ -104,9 +101,9 @@ source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extraction in a session of its own
-# OpenRCX rewrites the wires of the database that it extracts, and the database written after it
-# in run r09 had lost the router's patch shapes: 31,899 V1 enclosure markers and 10 missing M2
-# pieces in the GDS. The routed database here stays as the router left it.
+# OpenRCX rewrites the wires of the database that it extracts, and a database written after it
+# loses the router's patch shapes, which leaves thousands of V1 enclosure markers in the GDS
+# (runs/r09_clean_run.rst). The routed database here stays as the router left it.
 set extract [open $::env(RESULTS_DIR)/6_eco_extract.tcl w]
 puts $extract "read_db $::env(RESULTS_DIR)/5_route.odb"
 puts $extract "define_process_corner -ext_model_index 0 X"

@@ -1,6 +1,6 @@
 # Global routing layers and capacity
 
-# Pin access crowds M2: most of the first detailed-routing pass's violations were there (r04).
+# Pin access crowds M2, where the first detailed-routing pass finds most of its violations.
 # Less of M2 for global routes sends the long horizontal segments to M4, which is a fifth used.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25

@@ -142,8 +142,8 @@ proc place_edge_pins {names edge layer from to} {
   set step [expr {($to - $from) / double([llength $names])}]
   set depth 0.384
 
-  # Pins take the layer's minimum width. At 0.048 um, twice the minimum on M4 and M5, the deck's
-  # M4.W.3 and M5.W.3 flagged 58 of them (run r04).
+  # Pins take the layer's minimum width, since the deck's M4.W.3 and M5.W.3 flag pins of twice
+  # the minimum (0.048 um) on M4 and M5.
   set width [um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
   set index 0
   foreach name $names {

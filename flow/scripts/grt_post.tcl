@@ -1,12 +1,12 @@
 # Hold after global routing, before detailed routing
 
 # The flow's mode carries each register class's hold margin as clock-pin uncertainty, so an
-# endpoint with negative hold slack here is below its margin. Detailed routing adds no delay, and
-# run r16 reached sign-off from -5.55 ps in the flow's mode and missed the hold goal.
+# endpoint with negative hold slack here is below its margin. Detailed routing adds no delay, so
+# an endpoint left below its margin here misses the hold goal at sign-off.
 proc grt_hold_misses {} {
   # Paths die with the next timing update, so they are read into names at once. The timer's
-  # -slack_max 0 also returns slacks a hair above zero (trial t79 stopped on
-  # u_seq/pend_q[406]$_DFF_P_/SI at +0.0005 ps, printed as 0.00), so only negative slack counts.
+  # -slack_max 0 also returns slacks a hair above zero (+0.0005 ps, printed as 0.00), so only
+  # negative slack counts.
   report_worst_slack -min
   set misses {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
@@ -21,12 +21,11 @@ proc grt_hold_misses {} {
 set below [grt_hold_misses]
 
 # The stage's repair ends at zero, and the legalization and the incremental route after it can
-# leave a few endpoints a fraction of a picosecond short (trial t47: three at -0.20 ps at worst,
-# then one at -0.08 ps after a round). Those get up to three more rounds of hold repair with the
-# stock buffers.
-# These rounds keep no setup margin: setup is not judged here, and sign-off judges it at zero.
-# In trial t73 the stage's 10 ps (SETUP_SLACK_MARGIN) barred every further buffer on 25 ingest
-# inputs at -8.39 ps of hold, whose setup at SS read +38.2 ps; one BUFx2 costs some 30 ps there.
+# leave a few endpoints a fraction of a picosecond short. Those get up to three more rounds of
+# hold repair with the stock buffers.
+# These rounds keep no setup margin, because setup is not judged here and sign-off judges it at
+# zero. The stage's 10 ps (SETUP_SLACK_MARGIN) would bar a buffer on ingest inputs with less than
+# 40 ps of setup at SS, since one BUFx2 costs some 30 ps there.
 for {set round 1} {$round <= 3 && [llength $below] > 0 && ![info exists ::grt_hold_standalone]} {incr round} {
   puts "grt_post: [llength $below] hold endpoints below their margin, hold repair round $round"
   global_route -start_incremental
@@ -40,8 +39,8 @@ for {set round 1} {$round <= 3 && [llength $below] > 0 && ![info exists ::grt_ho
 
 # Slower cells on the path for what the rounds leave
 # A hold buffer is a whole BUFx2, some 30 ps at SS for 12 ps at FF, and the resizer adds none
-# where setup at SS has less room than that. In trial t78 the rounds left 13 ingest inputs at up
-# to -2.45 ps of hold, u_ingest/port_data[122] with +27.3 ps of setup at SS. There each buffer of
+# where setup at SS has less room than that, so the rounds can leave ingest inputs a few ps short
+# of hold with some 27 ps of setup at SS. There each buffer of
 # fanout one on the endpoint's hold path may take a slower cell (its own size at a higher
 # threshold voltage, then HB1xp67 to HB4xp67), one swap at a time: the first swap that clears
 # the endpoint with setup at or above zero there is kept, else the one that gains most, and the

@@ -14,7 +14,7 @@ proc repair_timing_split {repair} {
   $repair -hold
   set_dont_use $cells
 
-  # The resizer inserts only the delay cell it rates best (HB4xp67 in trial t70) and passes over
+  # The resizer inserts only the delay cell it rates best (HB4xp67) and passes over
   # endpoints whose setup has no room for its delay, so those get the stock buffers after it.
   $repair -hold
 }

@@ -155,7 +155,7 @@ set ::clock_tree_built 1
 # the gates keep the kit's delay at SE = 1, as in the project's clock check of shift mode.
 # The case is held back while the constraints are read rather than removed afterwards. The port
 # references are chosen during the read, and with scan_en at 1 the mean arrival leaves out the
-# gated registers, which moved t72's port paths by up to 10.7 ps at FF. Sign-off takes the same
+# gated registers, which moves the port paths by up to 10.7 ps at FF. Sign-off takes the same
 # reference pins in shift as in func.
 if {$mode eq "shift"} {
   rename set_case_analysis sta_set_case_analysis

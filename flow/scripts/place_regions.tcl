@@ -183,7 +183,8 @@ proc ::place_regions::release {} {
 # step. The first pass runs inside the fences without timing or routability and stops at 30%
 # overflow. The second is the flow's own, started from there without fences, so that its
 # timing repair buffers, which join no group, can go anywhere. With the fences held through
-# timing repair (trial f1 of run r08) the top level stopped converging.
+# timing repair the top level, where those buffers go, does not converge
+# (runs/r08_placement_regions.rst).
 rename ::global_placement ::place_regions::global_placement
 
 proc ::global_placement {args} {

@@ -3,9 +3,9 @@
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk, so no chain crosses clocks. Inside a
 # chain, the flops of one clock-gate group (the flops behind one clock gate, or the ungated ones)
 # follow each other where they lie together: a step between two groups crosses two branches of
-# the tree, whose arrivals differ, and every such step needs hold buffers. Run r04, stitched by
-# location alone, crossed branches at most steps and took 8,613 hold buffers, mostly on scan-in
-# pins. No hop between two chained flops may exceed SCAN_HOP_LIMIT (um, cell centre to cell
+# the tree, whose arrivals differ, and every such step needs hold buffers. Stitched by location
+# alone, the chains cross branches at most steps and need some 8,600 hold buffers, mostly on
+# scan-in pins. No hop between two chained flops may exceed SCAN_HOP_LIMIT (um, cell centre to cell
 # centre), because the placement estimate of a long bare wire strays furthest from sign-off's
 # extraction and no later repair step delays such a wire. A flop whose output feeds only the next flop of a
 # shift register (a synchronizer above all) keeps that flop as its successor in the chain, so a
@@ -192,7 +192,7 @@ proc ::scan::root {parents_name index} {
 # Pieces of a strip
 # A piece holds segments of one clock-gate group that lie together. The ungated group spreads
 # over the whole strip, and kept whole its segments would step over the gated groups between
-# them (77 um into u_ingest/port_last in run r16), so it is cut into bands of 20 um first.
+# them (77 um into a port register), so it is cut into bands of 20 um first.
 # Each group or band then splits into clusters of segments less than 20 um apart, a cluster is
 # ordered along rows of 2 um, and the order is cut wherever a step is longer than 15 um.
 proc ::scan::pieces {segments} {

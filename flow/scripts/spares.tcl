@@ -319,9 +319,9 @@ proc spare_group {prefix left bottom orients layout} {
 # up to a few um beyond the placed logic, so the area to cover is every 2 um square that holds a
 # cell or lies within SPARE_COVER_MARGIN of one, outside the SRAMs. Each square left uncovered
 # gets the nearest node of the half-pitch lattice as a point of its own. The lattice starts on
-# the core's edges, so a node lies within half a pitch (Manhattan) of every square: with the
-# first node half a pitch inside the core, as in run r15, a cell in the very corner stayed
-# 20.7 um from the nearest spare flop.
+# the core's edges, so a node lies within half a pitch (Manhattan) of every square. With the
+# first node half a pitch inside the core, a cell in the very corner would lie 20.7 um from the
+# nearest spare flop.
 set cover_radius $keep_radius
 set square [expr {2 * $dbu}]
 set reach [expr {round($::env(SPARE_COVER_MARGIN) * $dbu) / $square}]

@@ -64,11 +64,10 @@ source /opt/signoff/sdc.tcl
 
 # Port references in the flow's own mode
 # Sign-off times one corner at a time, each with the register nearest that corner's mean. The
-# flow times both corners in one session, where the register nearest both means misled it in
-# run r07: grid_tdata[124] read +2.9 ps of setup in the flow against -6.7 ps at sign-off, and
-# the flow put five hold buffers on that input where sign-off read +42 ps of hold at FF. In
-# its own mode the flow takes the slow corner's register for setup and the fast corner's for
-# hold.
+# flow times both corners in one session, where the register nearest both means can read an
+# ingest input some 10 ps better in setup than sign-off does and buffer it for hold it already
+# has (runs/r07_closure_run.rst). In its own mode the flow takes the slow corner's register for
+# setup and the fast corner's for hold.
 proc flow_reference {clock side} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {[dict size $means] < 2} {

@@ -1,10 +1,10 @@
 # Hold margins of the flow's own mode, by capturing register
 
 # Each class's margin is the worst difference between the global-routing stage's estimate and
-# sign-off's extraction in routed trial t72, over the class's endpoints within 30 ps of sign-off's
+# sign-off's extraction on a routed block, over the class's endpoints within 30 ps of sign-off's
 # slack, plus the 6 ps goal (runs/t72_hold_gap.rst). Scan-ins behind hops over the stitcher's
-# 40 um cap are left out. The tree repairs to the same margins: its placement estimate flattered
-# some port paths by up to 44 ps in t72, and the route stage repairs again on global routes and
+# 40 um cap are left out. The tree repairs to the same margins, because its placement estimate
+# flatters some port paths by up to 44 ps. The route stage repairs again on global routes and
 # stops on any endpoint below its margin. A margin rides on the clock pins as hold uncertainty
 # above sign-off's 8 ps, and the repair itself runs with no margin, so no register counts one
 # twice. Output ports and registers outside the classes take the clock's own uncertainty. On the
