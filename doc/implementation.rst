@@ -2,31 +2,33 @@ Dulcimer-SIC implementation plan
 ================================
 
 The block is hardened flat as one ASAP7 macro. Synthesis keeps the module hierarchy, so that register names carry their unit and lane
-(``u_lane_2/acc_i_q[31]``), which the slice placement script needs. This page derives the outline, the clocking, the power grid and the
-timing budgets. Figures measured on the layout are in ``runs/`` and are quoted there with the run that made them.
+(``u_lane_2/acc_i_q[31]``), which the slice placement script needs. Figures measured on the layout are in the run records under ``runs/``.
 
 Outline
 -------
 
 The outline comes from 54% starting utilization (standard cells, taps and macros over the core) at an aspect ratio of about 1.6 to 1,
-wider than tall so that data flows from west to east. The plan's estimate of 50,000 cells at about 0.12 um2 each gives 6,000 um2 of logic.
+wider than tall so that data flows from west to east. The estimate of 50,000 cells at about 0.12 um2 each gives 6,000 um2 of logic.
 The eight SRAMs add 8 x 16.72 x 84.0 = 11,236 um2, so the core needs about 17,240 / 0.54 = 31,900 um2, or about 226 x 141 um.
-The floorplan script repeats this sum with the synthesized cell area and snaps the result to the row and site grid.
-The synthesized netlist came out at about twice the plan's cell count (``runs/r01_trial_synthesis.rst``), so at 54% the core of run r03 is 276.6 x 172.8 um.
-The SRAM row keeps its 189.8 um, the strips on either side grow to about 43 um, and the north band to about 89 um.
-The outline is fixed at RTL freeze.
+The synthesized netlist holds about twice the estimated cell count (record ``runs/r01_trial_synthesis.rst``). The floorplan script
+repeats the sum with the synthesized cell area, counting each flop at its scan twin's area, and snaps the result to the row and site
+grid. At RTL freeze the sum gave a core of 276.6 x 172.8 um at 54%. That outline is fixed, so the script only reports the sum and
+takes the core from ``FIXED_CORE_SIZE`` (276.588 x 172.800 um).
 
-======================  ============  ======================================================================
-region                  size          contents
-======================  ============  ======================================================================
-SRAM row                84 um high    four pairs side by side, flush with the south core edge, pair p under lane p
-pair channel            14 um wide    the pair's read and write slices, half select, subtract and saturate
-north band              about 59 um   lane arithmetic above its own pair, generator and descrambler in the middle, sequencer and ring node near the north pins
-west strip              about 20 um   ingest flops, skid buffer, write bus to the idle half
-east strip              about 19 um   peak detector, result formatter
-======================  ============  ======================================================================
+======================  ==============  ======================================================================
+region                  size            contents
+======================  ==============  ======================================================================
+SRAM row                84 um high      four pairs side by side, flush with the south core edge, pair p under lane p
+pair channel            14.08 um wide   the pair's read, write and ingest slices, half select, subtract and saturate
+north band              88.8 um high    lane arithmetic above its own pair, generator and descrambler in the middle, sequencer and ring node near the north pins
+west strip              about 43 um     ingest flops, skid buffer, write bus to the idle half
+east strip              about 43 um     peak detector, result formatter
+======================  ==============  ======================================================================
 
-A pair is 16.72 + 14 + 16.72 = 47.44 um wide, so four pairs take 189.8 um, and with the two strips the core is about 229 um wide.
+A pair is 16.72 + 14.04 + 16.72 = 47.48 um wide at the channel width that the flow sets (``SRAM_CHANNEL_WIDTH``). The macro script
+widens the channel to a whole number of 0.054 um sites, so that every pair starts on the same site phase. A pair is then 880 sites,
+or 47.52 um with a 14.08 um channel, and the four pairs take 190.08 um. The SRAM row is centred, which leaves
+(276.588 - 190.08) / 2 = 43.254 um for each strip, and the north band is 172.8 - 84.0 = 88.8 um high.
 In each pair the left SRAM (half A) is placed S and the right one (half B) FS. Both then face the channel with ``rd_out`` at the top, near the lane arithmetic,
 and bit i of both SRAMs' ``rd_out`` sits at the same height. Address, enable and clock pins end up at the south end of the channel.
 
@@ -36,9 +38,11 @@ Slices
 The SRAM pins are 0.288 um apart and the rows 0.27 um, so the 128 pins of a bus span 36.9 um, or about 137 rows.
 A fixed step of one row per bit would drift 0.018 um a bit and leave bits 111 to 127 more than 2 um from their pins.
 The slice placement script therefore reads each pin's shape from the placed macro and puts bit i in the row that holds the centre of that pin.
-Lane p's read register ``rd_word_q`` and write-back register ``wr_word_q`` sit in pair p's channel, and its accumulators and phase registers
-form bit-ordered columns in the north band above the channel. The registers are found by bus and bit name, placed and fixed before global placement,
-and checked again after clock tree synthesis, repair and any ECO: no sliced register may sit more than one row or 2 um from its slot.
+Lane p's read register ``rd_word_q`` sits in the middle of pair p's channel, its write-back register ``wr_word_q`` to the west of it and
+the pair's ingest register ``ing_word_q`` to the east. The lane's accumulators and phase registers form bit-ordered columns in the north
+band above the channel, bit 0 at the bottom. The registers are found by bus and bit name, placed and fixed before global placement,
+and checked again on the final database, after clock tree synthesis, repair and the swap ECO. No sliced register may sit more than one row
+or 2 um from its slot.
 
 Pins
 ~~~~
@@ -51,6 +55,10 @@ ports                                                             edge
 ring, clocks, resets and scan                                     north
 ================================================================  =====
 
+The side pins are on M4 in bit order from south to north. The ingest pins are spread over the whole west edge, and the result pins over
+the east edge above the SRAM row. The north pins are on M5, with ``clk`` in the middle, the ring input to its west, the ring output to
+its east and the scan pins at both ends.
+
 Signals route on M2 to M7. M8 and M9 belong to the chip's power grid.
 
 Clocks
@@ -61,78 +69,89 @@ The SRAM view is typical only, and its 50 ps hold on ``wd_in``, ``addr_in``, ``w
 A write register within 2 um of its pin gives only 30 to 40 ps of data delay, so we schedule the SRAM clock pins about 60 ps ahead of the channel registers.
 This costs setup margin on the write path, which has most of a cycle to spare, and adds it to the read path.
 
+Tree
+~~~~
+
+Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that share a load enable, such as a
+lane's run, residual, read and write groups. Before the tree is built, each gate is split into copies that drive at most 48 registers
+of one compact cluster (``CTS_GATE_REGISTERS``), each copy at its cluster's centre. A gate with hundreds of registers would otherwise
+grow a branch four or five levels deep, and the builder would delay the ungated tree to match.
+
 The tree builder gets small buffers for the leaves (BUFx4f, SLVT) and BUFx12f for the upper levels, with a BUFx24 at the root only.
 Most of a clock buffer's power is its own internal power in every cycle, and a leaf of about 17 registers needs no more than a BUFx4f.
 Below each clock gate the builder still puts its root buffer at every level, so the flow sets those buffers to BUFx4f after the tree is
 built. A small buffer loads the gate less and the branch would then arrive up to 17 ps earlier, which moves the mean arrival that the
 port budgets count from. Each gated branch therefore gets the root (BUFx4f, BUFx3, BUFx2 or an HB delay buffer) that keeps its mean
-arrival nearest to the builder's. On r12's placement this took the branches that run in every cycle from 18.5 mW to 8.8 mW
-(``runs/r13_power_trials.rst``). Run r13 read 89.6 ps of skew after routing, with its earliest registers behind a run gate.
-The early branches are therefore aimed at the mean arrival instead (``CTS_GATED_TO_MEAN=1``, the default since commit be5a7e4): with the
-long tree nets split as below, this took the skew after global routing from 94.2 ps to 71.2 ps at SS on placement estimates (trials t35
-and t36).
+arrival nearest to the builder's. With these sizes the branches that run in every cycle draw 8.8 mW at the tree, against 18.5 mW with
+the builder's own choice of a BUFx24 at every level.
 
-After the tree is built, ``cts_post.tcl`` reads the constraints with the built tree and corrects what the builder leaves, in this order:
+A gated branch that the builder leaves ahead of the mean register arrival is aimed at the mean instead (``CTS_GATED_TO_MEAN=1``, the
+default), because the block's earliest registers would otherwise sit behind a run gate and set the skew. With the long tree nets split
+as below, this takes the skew after global routing from 94.2 ps to 71.2 ps at SS on placement estimates (record
+``runs/r13_power_trials.rst``).
+
+Corrections after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree is built, ``cts_post.tcl`` reads the constraints with the built tree and corrects what the builder leaves, in this order
+(record ``runs/r16_clock_causes.rst``):
 
 #. Spare flops. They are taken off the clock net before the tree, because the builder would give each lone flop a leaf buffer of
    its own, and afterwards join the ungated leaf with the nearest register clock pin. A spare within 8 um of that pin hangs on the
    leaf itself. The others share BUFx4f buffers, at most four spares to a buffer, fed from the leaf's input net and placed at the
-   corner of their spares' box nearest the leaf driver, with no spare more than 15 um away. In run r16 these buffers stood at the
-   leaf buffer and drove up to 85 um, and ``spare_c23_r05_dff_1`` at the end of a 64 um wire set the latest arrival (378.6 ps at
-   SS on sign-off's extraction). The spares now go in first so that the long-net split sees their load.
+   corner of their spares' box nearest the leaf driver, with no spare more than 15 um away. A buffer that stands at the leaf buffer
+   instead drives up to 85 um, and a spare at the end of a 64 um wire then sets the block's latest arrival (378.6 ps at SS on
+   sign-off's extraction). The spares go in first so that the long-net split sees their load.
 #. Long-net split. A net of the ungated tree is split when its worst sink slews over 100 ps at either corner. A net that feeds
    register leaves is also split when every sink lies more than 60 um (Manhattan) from its driver, or when its box with the driver
-   spans more than 90 um of half-perimeter and a sink lies beyond 60 um. Gate-tree nets are split on slew alone. Each group of far
-   sinks gets a buffer (BUFx12f, or the long net's own driver master for more than four sinks) at the point of its box nearest the
-   feed, with no sink more than 40 um away. The new buffer is fed from a copy of the feed net's driver, placed beside that driver
-   and fed from its input, so that the moved sinks pass as many buffers as their neighbours and the feed net keeps its short wires.
-   Where three quarters of a net's sinks or more lie beyond reach, the driver itself moves to the corner of their box nearest its
-   input instead. Run r16 had both faults (``runs/r16_clock_causes.rst``). Its split buffer hung on the feed net
-   ``clknet_4_14_0_clk_regs`` 154 um away, and the registers behind that net were the block's latest. The ingest net
-   ``clknet_5_0__leaf_clk_regs``, with every sink 69 to 78 um from its driver, read 99 ps when the split looked at it and was left
-   alone, and its seven spare buffers then took it to 127 ps. The split first went in after trials t29 to t31, where
-   ``clknet_5_2__leaf_clk_regs`` on r12's placement reached 123 um and its global route moved the ingest's port reference by up to
-   40 ps (``runs/r13_power_trials.rst``).
+   spans more than 90 um of half-perimeter and a sink lies beyond 60 um. Gate-tree nets are split on slew alone. Where three
+   quarters of a net's sinks or more lie beyond reach, the driver first moves to the corner of their box nearest its own feed.
+   Each group of sinks still beyond reach gets a buffer (BUFx12f, or the long net's own driver master for more than four sinks) at
+   the point of its box nearest the feed, with no sink more than 40 um away. The new buffer is fed from a copy of the feed net's
+   driver, placed beside that driver and fed from its input, so that the moved sinks pass as many buffers as their neighbours and
+   the feed net keeps its short wires. The builder's fifth level can reach 123 um, and the global route of such a net can move the
+   ingest's port reference by up to 40 ps. A net whose sinks all lie 69 to 78 um from its driver can read
+   99 ps before its spare buffers join it and 127 ps after, so the split does not rely on slew alone. A split buffer hung on the feed net itself can sit 154 um
+   from that net's driver, and the registers behind the net then arrive latest in the block.
 #. Far registers. A register of the ungated tree that hangs more than 60 um from its leaf buffer moves to a leaf within 30 um whose
-   driver switches within 25 ps of the old one (run r11 had one at 116 um, whose clock pin broke sign-off's clock slew). Where no
-   such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a buffer input (run r13's
-   ``u_ingest/port_last`` hung 123 um from a BUFx24 of the tree's fifth level and slewed 70.3 ps at TT).
+   driver switches within 25 ps of the old one, because a register 116 um from its leaf breaks sign-off's clock-pin slew. Where no
+   such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a buffer input (a clock pin
+   123 um from a BUFx24 of the tree's fifth level slews 70.3 ps at TT).
 #. Gated branches. The buffers below the clock gates are set to BUFx4f and each branch gets its root, as described above. A gate
    copy whose branch is still more than 10 ps ahead of the mean register arrival on its slowest root moves its clock pin to a later
-   leaf net, at most 25 ps later than its present tap, and a move that ends past the mean is undone. In run r16 lane 3's run-gate
-   copies 16, 17, 18 and 20 hung on leaves that skip a level of their siblings' path and held the block's earliest registers
-   (``u_lane_3/product_sum_q[121]``, 33.2 ps ahead of the mean at SS on sign-off's extraction). The siblings' own leaf took copy 17
-   46 ps past the mean, hence the 25 ps window.
+   leaf net, at most 25 ps later than its present tap, and a move that ends past the mean is undone. Copies on leaves that skip a
+   level of their siblings' path otherwise hold the block's earliest registers (``u_lane_3/product_sum_q[121]``, 33.2 ps ahead of
+   the mean at SS on sign-off's extraction). The siblings' own leaf takes such a copy 46 ps past the mean, hence the 25 ps window.
 #. Branch trim, only with ``CLOCK_TRIM=1``. Up to 16 steps move whole branches (a clock gate's input, or a leaf buffer's input) to
    other taps of the ungated tree, taking the latest or earliest branch each time, until the latest arrival and the spread lie
-   10 ps inside the targets below. In trial t14 it made the routed skew worse, and with a bar on moves that widen the spread
-   (trial t15) it gained 3 ps at the tree (``runs/r11_clock_trim.rst``). Run r12 ran without it.
+   10 ps inside the targets below. The trim is off by default, because it made the routed skew worse, and with a bar on moves that
+   widen the spread it gained only 3 ps at the tree.
 #. Port registers. An input port's budget counts from the mean register arrival, so a late port register costs its paths the
-   same amount of hold. Every ingest and ``res_tready`` register on the ungated tree that lies more than 12 ps from the mean at
-   either corner is moved toward it. Whole leaves of port registers move first, to another tap of the ungated tree, through a
-   delay cell (BUFx2, HB1xp67 or HB2xp67) where one level up would overshoot. Single registers then move to the ungated leaf
-   within 30 um whose registers arrive nearest the mean at both corners. A move that does not bring its register nearer the mean
-   is undone. In run r16 the ingest registers read +7.3 to +26.4 ps at SS, and the ``res_tready`` registers up to +34.3 ps at SS
-   and +37.6 ps at FF.
+   same amount of hold. Every register on the ungated tree that captures from an ingest input, ``res_tready`` or a ``scan_in`` pin
+   and lies more than 12 ps from the mean at either corner is moved toward it. Whole leaves of port registers move first, to
+   another tap of the ungated tree, through a delay cell (BUFx2, HB1xp67 or HB2xp67) where one level up would overshoot. Single
+   registers then move to the ungated leaf within 30 um whose registers arrive nearest the mean at both corners. A move that does
+   not bring its register nearer the mean is undone.
 #. SRAM clocks, the constraints read again, and timing repair, described below.
 
-Run r19 (``runs/r19_clean_run.rst``) is the first clean build with all of them. On sign-off's extraction it read 368.6 ps of
-insertion and 65.6 ps of skew at SS, SRAM leads of 55.4 to 62.3 ps at SS and 28.0 to 35.3 ps at FF, ``res_tready`` registers
--0.2 to +19.4 ps from the mean, and ingest registers -10.3 to +21.0 ps at SS and +4.7 to +29.5 ps at FF, which misses the
-20 ps target.
+SRAM clocks
+~~~~~~~~~~~
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced against nothing, so the flow takes their clock pins off the net
 before the tree is built. Afterwards each pair gets one buffer in its channel, fed from a tree net within 40 um below the deepest buffer shared by the
 registers that launch into its ``wd_in`` (the lane's ``wr_word_q`` and the pair's ``ing_word_q``), so that launch and capture share
-their clock path down to that buffer. Tap and strength are chosen from the arrivals at both corners: the SRAM clocks aim at 60 ps ahead
+their clock path down to that buffer. Tap and strength are chosen from the arrivals at both corners. The SRAM clocks aim at 60 ps ahead
 of those registers' mean at SS and must lead by at least 25 ps at FF, where the pair's hold binds. Where a pair comes out early on its
 latest tap, a second buffer goes in series. The constraints are then read again, so that the port budgets
 count from the built tree, and timing is repaired at both corners.
 
 The constraints must be read again after the hooks have edited the tree. When they are first read, each port's hold reference is
-the register nearest the mean at FF, and the steps above then move registers and branches under it. In run r16 the reference
-(``u_ingest/skid_data[78]``) ended up 10 ps ahead of the finished tree's mean at FF, so every input port got about 9 ps of hold
-repair that it did not need (``runs/r16_hold_gap.rst``).
+the register nearest the mean at FF, and the steps above then move registers and branches under it. A stale reference can sit 10 ps
+ahead of the finished tree's mean at FF, which gives every input port about 9 ps of hold repair that it does not need (record
+``runs/r16_hold_gap.rst``).
+
+Targets
+~~~~~~~
 
 The tree is held to these targets at the slow corner (SS, 0.63 V, 100 C), measured by the project's clock check on the final layout.
 The SRAM lead's floor at FF is the one figure taken at the fast corner.
@@ -147,20 +166,23 @@ SRAM clock lead over the launch registers   40 to 80 ps at SS, at least 25 ps at
 
 The SDC sets no slew limit on clock paths (no ``set_max_transition -clock_path``). The sign-off command holds clock pins to 60 ps of slew at TT, and data pins to the Liberty limits.
 
-Clock gates (``ICGx1`` behind ``sic_clock_gate``, test enable on ``scan_en``) sit on register groups that load rarely.
+The figures of the release build against these targets are in the README's table of targets.
 
-Flops are swapped to scan flops and stitched after global placement into eight chains, seven on ``clk`` and one on ``ring_clk``, so
-that no chain crosses clocks. The ``clk`` flops are cut into seven strips of equal flop count from west to east, one to a chain.
-Inside a strip the flops of one clock-gate group follow each other, because a location order alone gave run r04 8,613 hold buffers,
-against 3,510 in r07 with group stitching. The ungated group spreads over the whole strip, so it is cut
-into bands 20 um high, and its segments no longer step across gated groups. In run r16 one such step fed ``u_ingest/port_last``'s
-scan-in through a bare 77.7 um wire that no repair delayed (``runs/r16_scan_hops.rst``). The pieces are ordered by a walk from the
-chain's ``scan_in`` pin.
+Scan chains
+~~~~~~~~~~~
+
+Flops are swapped for scan flops at the end of the floorplan step and stitched after global placement into eight chains, seven on
+``clk`` and one on ``ring_clk``, so that no chain crosses clocks. The ``clk`` flops are cut into seven strips of equal flop count from
+west to east, one to a chain. Inside a strip the flops of one clock-gate group follow each other, because a step between two groups
+crosses two branches of the tree and needs hold buffers. Stitched by location alone, the block took 8,613 hold buffers, against 3,510
+with group stitching. The ungated group spreads over the whole strip, so it is cut into bands 20 um high, and its segments do not
+step across gated groups. One such step would feed ``u_ingest/port_last``'s scan-in through a bare 77.7 um wire that no repair delays
+(record ``runs/r16_scan_hops.rst``). The pieces are ordered from the chain's ``scan_in`` pin to its ``scan_out`` pin.
 
 No hop between two chained flops may be longer than ``SCAN_HOP_LIMIT`` (40 um, Manhattan, cell centre to cell centre). If one is,
 the stitcher stops with FLW-921 before it changes any net. A shift-register link over the cap is cut, except inside a synchronizer,
 whose stages stay together. The hops from the ``scan_in`` pin to the first flop and from the last flop to
-``scan_out`` are reported and not capped, because the 16 scan pins sit together on the north edge between x = 83 um and x = 191 um
+``scan_out`` are reported and not capped, because the 16 scan pins lie on the north edge between x = 83 um and x = 191 um
 and most strips cannot reach them within 40 um. The scan report and the scan check give each chain's longest hop and both port hops,
 and the check fails on a hop over the cap. No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` is held at 1
 and both clocks run at 10.0 ns.
@@ -187,8 +209,8 @@ ring ports                                 5.0 ns of the 10.0 ns ``ring_clk`` pe
 SRAM hold                                  50 ps at every corner, met by scheduling the SRAM clocks early
 =========================================  ==============================================================
 
-One cycle holds the SRAM read and the pair's half select into the read register, no more: 1,000 - 240 - 30 leaves about 700 ps for the mux,
-the wire to the channel register and its setup.
+One cycle holds the SRAM read and the pair's half select into the read register, and no more. After the derated read and the setup
+uncertainty, 1,000 - 240 - 30 leaves about 700 ps for the mux, the wire to the channel register and its setup.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -213,49 +235,50 @@ For example, an ingest register's clock pin carries 8 + 21.8 = 29.8 ps of hold u
 of port takes the largest margin. The swap ECO on the routed block reads the constraints with no margin and judges hold as sign-off
 does.
 
-A margin is measured with ``make hold-gap`` on a routed build: its tree and global-routing databases are timed again with
+A margin is measured with ``make hold-gap`` on a routed build. Its tree and global-routing databases are timed again with
 sign-off's constraints in ``func`` and ``shift`` at SS and FF, and each hold endpoint's slack is set beside sign-off's slack for the
 same endpoint on sign-off's extraction of the final database. The difference (stage minus sign-off) then holds only the parasitic
 estimate and the timer's corner handling. A register's D and SI pins share its clock pin, so each register takes the worse of the
 two. A class's margin is its worst difference over the endpoints that have less than 30 ps of hold slack at sign-off, plus the 6 ps
-hold goal. Scan-ins behind a chain hop over 40 um are left out, because the stitcher no longer makes such hops.
+hold goal. Scan-ins behind a chain hop over 40 um are left out, because the stitcher makes no such hops.
 
 The 30 ps window follows from how the repair works. It brings an endpoint to its margin in the flow's terms, about 20 ps in
 sign-off's, so an endpoint that the repair set, and whose slack the estimate flattered, reads less than about 30 ps at sign-off. An
-endpoint with more slack was never set by a margin, and its difference says nothing about the margin that the repair needs. The
-rule first proposed for release 1.3, the worst difference over every endpoint of a class plus 6 ps, gave 25.8 to 101.7 ps on run r16.
-The largest are set by endpoints 100 to 240 ps clear at sign-off, and a margin of that size would add delay to every hold path with
-less slack, so we do not use that rule.
+endpoint with more slack was never set by a margin, and its difference says nothing about the margin that the repair needs. Taken
+over every endpoint of a class, the worst difference plus 6 ps comes to 25.8 to 101.7 ps. The largest are set by endpoints 100 to
+240 ps clear at sign-off, and a margin of that size would add delay to every hold path with less slack, so we keep the window.
 
-The first margins came from run r16 (``runs/r16_hold_gap.rst``). Routed trial t72, built with them and with the new tree, missed the
-hold goal by 2.9 ps on chain 4's first scan-in, whose gap had grown to 17.4 ps at FF. The margins now come from t72's route stage
-(``runs/t72_hold_gap.rst``), with the scan-in registers as a class of their own, since their hold is set by the input port's
-reference and a late first flop. The tree repairs to the same margins. Its placement estimate flattered some port paths by up to
-44 ps in t72, while the route stage repairs again on global routes and stops on any endpoint below its margin. Run r19 is the
-first build with these margins; its own gap was not measured.
+The margins in the table are the global-routing stage's, measured on a routed build (records
+``runs/t72_hold_gap.rst`` and ``runs/r16_hold_gap.rst``). The tree repairs to the same margins. Its placement estimate flatters some
+port paths by up to 44 ps, but the route stage repairs again on global routes and stops on any endpoint below its margin. The
+scan-in registers are a class of their own, since their hold is set by the input port's reference and a late first flop. Counted
+with the ingest registers, a chain's first flop missed the hold goal by 2.9 ps at FF, where its gap is 17.4 ps. The gap has not been
+measured on a build that uses these margins.
+
+Hold repair after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The global-routing stage puts the margins on again before its repair (``grt_pre.tcl``). After global routing every hold endpoint
 must clear its margin, and since the margins ride on the clock pins, an endpoint with negative hold slack in the flow's mode is below
 it. The stage's repair ends at zero, and the legalization and the incremental route after it can leave a few endpoints a fraction of
-a picosecond short (trial t47: three at -0.20 ps at worst), so those get up to three more rounds of hold repair with the stock
-buffers, each with its own incremental route. These rounds keep no setup margin (the stage's repair keeps ``SETUP_SLACK_MARGIN``,
-10 ps): in trial t73 that margin barred every buffer on 25 ingest inputs at up to -8.39 ps of hold with +38.2 ps of setup at SS,
-since one BUFx2 costs some 30 ps at SS for 12 ps at FF. A whole buffer is still too much where setup has less room than that (trial
-t78: 13 ingest inputs at up to -2.45 ps after the rounds, ``u_ingest/port_data[122]`` with +27.3 ps of setup at SS), so up to two
-rounds then give a buffer of fanout one on each such endpoint's hold path a slower cell: its own size at a higher threshold
-voltage, then ``HB1xp67`` to ``HB4xp67``, one swap at a time, keeping the first that clears the endpoint with setup at or above
-zero there, else the one that gains most. Read on t78's database, 15 swaps cleared the 12 ingest inputs. An endpoint still below
-its margin then stops the run before detailed routing, with
-the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for reading. Setup is not judged there, since it reads 20 to 45 ps
-worse at global routing than after extraction and the swap ECO mends the rest. ``make grt-hold-check`` runs the stop alone on a
-saved global-routing database (``GRT_HOLD_ODB``).
+a picosecond short (for example three endpoints at up to -0.20 ps). Those get up to three more rounds of hold repair with the stock
+buffers, each with its own incremental route. These rounds keep no setup margin, unlike the stage's repair, which keeps
+``SETUP_SLACK_MARGIN`` (10 ps). Kept in the rounds, that margin barred every buffer on 25 ingest inputs at up to -8.39 ps of hold
+with +38.2 ps of setup at SS, since one BUFx2 costs some 30 ps at SS for 12 ps at FF. A whole buffer is still too much where setup has less room than that (ingest
+inputs at up to -2.45 ps after the rounds, ``u_ingest/port_data[122]`` with +27.3 ps of setup at SS). Up to two rounds therefore give
+a buffer of fanout one on each such endpoint's hold path a slower cell, first its own size at a higher threshold voltage and then
+``HB1xp67`` to ``HB4xp67``, one swap at a time. The first swap that clears the endpoint with setup at or above zero there is kept,
+else the one that gains most. On a database whose rounds left 12 ingest inputs short, 15 swaps cleared them. An endpoint still below
+its margin then stops the run before detailed routing, with the worst 50 named and the database kept as ``5_1_grt-hold.odb`` for
+reading. Setup is not judged there, since it reads 20 to 45 ps worse at global routing than after extraction and the swap ECO mends
+the rest. ``make grt-hold-check`` runs the stop alone on a saved global-routing database (``GRT_HOLD_ODB``).
 
 ``HOLD_REPAIR_CELLS`` lists delay cells that only hold repair may use: ``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list
 bars with every other ``xp`` cell. They come off the list for a first hold pass at the tree and at global routing, so that setup and
 electrical repair never insert or size them. The resizer then inserts only the cell it rates best (``HB4xp67``) and passes over
-endpoints without setup room for its delay, so a second pass with the stock buffers follows. Routed trial t72 took 1,772 hold cells
-this way against 2,713 with the stock buffers alone at global routing (t71), and sign-off found no DRC, slew, clock-pin slew or
-port-skew fault (``runs/release13_trials.rst``).
+endpoints without setup room for its delay, so a second pass with the stock buffers follows. With the delay cells a routed build took
+1,772 hold cells, against 2,713 with the stock buffers alone at global routing, and sign-off found no DRC, slew, clock-pin slew or
+port-skew fault on it (record ``runs/release13_trials.rst``).
 
 Cycle budgets
 -------------
