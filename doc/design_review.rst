@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes. A fourth review, of the power recovery for release 1.1, read the plan's section on it with release 1.0's sign-off figures. A fifth found the rows E1 to E5 in the plan's section on release 1.2's spare cells, metal-only ECO path and hold margin, and a sixth the rows H1 to H5 in its section on release 1.3's hold repair.
+The plan was reviewed three times, each time by reviewers who had no part in it and who read only the requirements and the plan. The first two reviews came before any design work. The third read the specification while the RTL was being written, and the RTL and the model took up its fixes. A fourth review, of the power recovery for release 1.1, read the plan's section on it with release 1.0's sign-off figures. A fifth found the rows E1 to E5 in the plan for release 1.2's spare cells, metal-only ECO path and hold margin, and a sixth the rows H1 to H5 in the plan for release 1.3's hold repair.
 Each row below was shown on a worked case. The fix is in the plan or the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review of the architecture
