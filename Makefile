@@ -200,6 +200,32 @@ signoff-checks: finish
 signoff-run: finish
 	signoff run signoff/dulcimer_sic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
+# A release with a metal-only ECO, after make signoff of its base: the ECO stage, then the own
+# checks and sign-off of the ECO configuration on the ECO variant, and the checks that read
+# sign-off's output once it is written.
+#   make signoff FLOW_VARIANT=r21
+#   make signoff-eco BASE=r21 FLOW_VARIANT=r21e1 ECO_CHANGES=flow/eco/r21_skew.txt ECO_NETS=2
+ECO_SIGNOFF_OUT = build/signoff/dulcimer_sic_eco-$(FLOW_VARIANT)
+ECO_NETS ?= unset
+
+.PHONY: signoff-eco eco-signoff eco-signoff-run
+signoff-eco: eco-metal
+	$(MAKE) --no-print-directory eco-signoff
+
+eco-signoff:
+	@test -f $(FINAL_ODB) -a -f $(RESULTS)/6_eco_nets.txt || { echo "eco-signoff: $(FLOW_VARIANT) has no ECO database"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 -o finish signoff-checks eco-signoff-run || status=1; \
+	for check in $(AFTER_SIGNOFF); do \
+	  ODB_FILE=$(FINAL_ODB) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-signoff-run:
+	signoff run signoff/dulcimer_sic_eco.toml -D variant=$(FLOW_VARIANT) -D base=$(BASE) -D eco_nets=$(ECO_NETS) \
+	  -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+
 # Reference model and four-state check
 model-test:
 	python3 model/test_model.py
