@@ -208,17 +208,27 @@ signoff-run: finish
 ECO_SIGNOFF_OUT = build/signoff/dulcimer_sic_eco-$(FLOW_VARIANT)
 ECO_NETS ?= unset
 
-.PHONY: signoff-eco eco-signoff eco-signoff-run
+.PHONY: signoff-eco eco-signoff eco-signoff-checks eco-signoff-run
 signoff-eco: eco-metal
 	$(MAKE) --no-print-directory eco-signoff
 
 eco-signoff:
 	@test -f $(FINAL_ODB) -a -f $(RESULTS)/6_eco_nets.txt || { echo "eco-signoff: $(FLOW_VARIANT) has no ECO database"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 -o finish signoff-checks eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j2 -o finish eco-signoff-checks eco-signoff-run || status=1; \
 	for check in $(AFTER_SIGNOFF); do \
 	  ODB_FILE=$(FINAL_ODB) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# The ECO variant has no floorplan or placement databases of its own, and the frozen check holds
+# its cells and pins to the base's, so the floorplan check reads the base.
+eco-signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 check-floorplan FLOW_VARIANT=$(BASE) || { echo "FAILED: check-floorplan"; status=1; }; \
+	for check in $(filter-out check-floorplan $(AFTER_SIGNOFF),$(OWN_CHECKS)); do \
+	  ODB_FILE=$(FINAL_ODB) $(MAKE) --no-print-directory -j1 $$check FLOW_VARIANT=$(FLOW_VARIANT) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -35,3 +35,21 @@ dulcimer_sic_eco-r16e2,standard_cell_power_mw,40.3018
 dulcimer_sic_eco-r16e2,synth_cells,104362
 dulcimer_sic_eco-r16e2,timed_endpoints,59250
 dulcimer_sic_eco-r16e2,wire_length_um,588595
+dulcimer_sic_eco-r21e1,bench_cancel_cycles,4084
+dulcimer_sic_eco-r21e1,bench_cancel_redetect_cycles,36971
+dulcimer_sic_eco-r21e1,bench_detect_cycles,32791
+dulcimer_sic_eco-r21e1,cell_area_um2,15003.3
+dulcimer_sic_eco-r21e1,core_area_um2,47794.4
+dulcimer_sic_eco-r21e1,die_area_um2,48769.8
+dulcimer_sic_eco-r21e1,excepted_endpoints,3484
+dulcimer_sic_eco-r21e1,exceptions,8
+dulcimer_sic_eco-r21e1,hold_slack_ns,0.007588
+dulcimer_sic_eco-r21e1,max_delays_ns,1
+dulcimer_sic_eco-r21e1,nets_rerouted_less_listed,0
+dulcimer_sic_eco-r21e1,period_ns,1
+dulcimer_sic_eco-r21e1,power_mw,94.8313
+dulcimer_sic_eco-r21e1,setup_slack_ns,0.002626
+dulcimer_sic_eco-r21e1,standard_cell_power_mw,40.261
+dulcimer_sic_eco-r21e1,synth_cells,104024
+dulcimer_sic_eco-r21e1,timed_endpoints,59250
+dulcimer_sic_eco-r21e1,wire_length_um,580443
