@@ -4,19 +4,19 @@ Dulcimer-SIC integration notes
 .. The tables between ".. generated:" and ".. end generated:" come from one build's views and sign-off output.
    For the next release, run from the checkout, with BUILD the build folder of that run:
    python3 flow/scripts/integration_figures.py RUN BUILD [--signoff NAME]
-   (release 1.3: python3 flow/scripts/integration_figures.py r19 build; release 1.2 used r16e2 with --signoff release-eco-r16e2)
+   (release 1.4: python3 flow/scripts/integration_figures.py r21e1 BUILD --signoff dulcimer_sic_eco-r21e1)
    The generator stops without writing if a view, a report or a figure is missing. It reads the spare groups from the
    final DEF and writes their full list to views/RUN/dulcimer_sic_spares.txt. Check the prose that refers to the tables,
    and the clock check's row under the clock table, by hand.
 
 ``dulcimer_sic`` is the PRS successive interference canceller of the positioning subsystem, delivered as one ASAP7 hard macro with eight 256x128 SRAMs,
 built for 1.0 GHz at SS (0.63 V, 100 C). The modem top carries one instance between the OFDM demodulator, which sends it the grid, and the positioning engine, which takes its results.
-This page gives what the top must provide and what it can rely on, for release 1.3.
-Release 1.3 is run r19: one ``make signoff`` from an empty build folder with no ECO (record ``runs/r19_clean_run.rst``), started at commit f81602c
-and fast-forwarded during placement to 9c8ee8b, whose one change is first read at global routing; it passed ``signoff run --release`` from commit 269acf2.
-Every figure from a build on this page is read from r19's views or from its sign-off output (``--record``), unless a line names another run.
-Release 1.3 keeps release 1.2's function, outline, pins, power grid and spare cells.
-``runs/releases.rst`` compares the four releases.
+This page gives what the top must provide and what it can rely on, for release 1.4.
+Release 1.4 is variant r21e1, the clean build r21 from commit 56c75e5 with one metal-only ECO that moves a register's clock pin (record ``runs/r21_clean_run.rst``).
+Every figure from a build on this page is read from r21e1's views or from its ECO configuration's sign-off output (``--record``), unless a line names another run.
+Release 1.4 keeps release 1.3's outline, pins and power grid. Its sequencer prepares the strongest candidate during the last first-pass detection, so that an occasion's first cancellation
+never waits for a sequence preparation, and it has 155 spare groups.
+``runs/releases.rst`` compares the five releases.
 
 Hand-off views
 --------------
@@ -36,7 +36,7 @@ file                                           contents
 ``dulcimer_sic_func.sdc``, ``_shift.sdc``      the block's constraints in each mode, as sign-off reads them
 =============================================  ==================================================================================
 
-The GDS of r19's views is the file that sign-off judged (the SHA-256 that sign-off records for its input).
+The GDS of r21e1's views is the file that sign-off judged (the SHA-256 that sign-off records for its input).
 Each timing model is written in a session with only its own corner loaded, from the ``func`` constraints on the built tree.
 The models carry the block's derates but not its clock uncertainty, which the top applies itself.
 They are written without the SDC's driving cells, so every arc starts from an ideal edge at the pin and the top's own drivers and wires are timed at the top.
@@ -47,23 +47,23 @@ Their port delays refer to the register nearest the mean clock arrival (``-refer
 The table compares each file with the constraints that sign-off reported at SS for the same run, line by line once the units are made equal.
 In ``shift`` the timer picks other reference registers than sign-off does, so those lines differ.
 
-.. generated: constraints, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: constraints, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 .. list-table::
    :header-rows: 1
 
-   * - view SDC (run r19)
+   * - view SDC (run r21e1)
      - lines
      - lines unlike sign-off's at SS
      - reference registers
    * - ``func``
      - 773
      - 0
-     - ``u_peak/g_part[1].gain_digit[3][28]$_DFF_P_/CLK``, ``u_ring/g_candidate[10].inc0[9]$_DFF_P_/CLK``
+     - ``u_lane_1/regen_i_q[2][4]$_DFFE_PP_/CLK``, ``u_ring/g_candidate[15].step[6]$_DFF_P_/CLK``
    * - ``shift``
      - 773
      - 500
-     - ``u_peak/tap_power[29]$_DFFE_PP_/CLK``, ``u_ring/ring_out_data[12]$_DFF_P_/CLK``; sign-off's: ``u_peak/g_part[1].gain_digit[3][28]$_DFF_P_/CLK``, ``u_ring/g_candidate[10].inc0[9]$_DFF_P_/CLK``
+     - ``u_ring/in_word[6]$_DFF_P_/CLK``, ``u_seq/tap_inc_q[12]$_DFFE_PP_/CLK``; sign-off's: ``u_lane_1/regen_i_q[2][4]$_DFFE_PP_/CLK``, ``u_ring/g_candidate[15].step[6]$_DFF_P_/CLK``
 
 .. end generated: constraints
 
@@ -74,10 +74,10 @@ The macro is a rectangle whose core is inset four rows on every side.
 The SRAM row lies along the south edge, 84 um high, with the logic above it. The ingest port is on the west edge, towards the demodulator,
 and the result stream is on the east edge, towards the positioning engine. The register ring, the clocks, the resets and the scan ports are on the north edge.
 
-.. generated: outline, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: outline, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 ==================  ==========================================================
-figure (run r19)    value
+figure (run r21e1)  value
 ==================  ==========================================================
 die (LEF)           278.748 um by 174.960 um, 48,769.8 um2
 core (sign-off)     276.588 um by 172.800 um, inset 1.080 um from the die edge
@@ -94,7 +94,7 @@ and a rotation would also turn the M7 supply straps parallel to the chip's M8 st
 Signals use M2 to M7 inside the block, and the LEF obstructs M1 to M7 over the whole outline. M8 and M9 over the macro belong to the chip's power grid.
 Each pin is a shape at the die edge, and the top reaches it from outside the outline on the pin's own layer.
 
-.. generated: pins, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: pins, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ Each pin is a shape at the die edge, and the top reaches it from outside the out
    * - edge
      - layer
      - ports, in order
-     - position (um, run r19)
+     - position (um, run r21e1)
      - mean pitch
    * - west
      - M4
@@ -125,21 +125,22 @@ Each pin is a shape at the die edge, and the top reaches it from outside the out
 ``clk`` sits in the middle of the north edge, with ``ring_clk`` to the west of it.
 The result pins start above the SRAM row, so the east edge has no pin beside the SRAMs.
 The floorplan script places the pins by these rules in every run, but the exact centres follow the die, so the top must take the pin shapes from the LEF of the run it integrates.
-Release 1.3's LEF (r19) is the same file byte for byte as release 1.2's (r16e2, itself run r16's), which differs from that of releases 1.0 and 1.1 (runs r12 and r14, identical to each other) only in the lower edge of the 13 obstruction rectangles, at y = 0.139 um instead of 0.091 um; the pins and the supply straps are the same, so a top that placed release 1.1 keeps its pin and strap connections.
+The LEF's pins and supply straps are the same in every release since 1.0, so a top that placed an earlier release keeps its pin and strap connections.
+Only the lower edge of the 13 obstruction rectangles follows the build, at y = 0.091 um in release 1.4 (and in releases 1.0 and 1.1) and 0.139 um in releases 1.2 and 1.3.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are vertical M7 straps across the whole core, and the straps of the two nets alternate.
 
-.. generated: supply, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: supply, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
-=============  ===========  ======  ==========  ================  =================  ==========  ================================  ==========================
-net (run r19)  layer (LEF)  straps  width (um)  y (um)            west edges x (um)  pitch (um)  static drop at 0.70 V (sign-off)  worst point
-=============  ===========  ======  ==========  ================  =================  ==========  ================================  ==========================
-``VDD``        M7           25      0.544       1.071 to 173.889  8.908 to 268.108   10.800      0.86% (200 points)                ``clkbuf_5_1__f_clk_regs``
-``VSS``        M7           26      0.544       1.071 to 173.889  3.508 to 273.508   10.800      0.91% (208 points)                ``clkbuf_5_1__f_clk_regs``
-=============  ===========  ======  ==========  ================  =================  ==========  ================================  ==========================
+===============  ===========  ======  ==========  ================  =================  ==========  ================================  ===================
+net (run r21e1)  layer (LEF)  straps  width (um)  y (um)            west edges x (um)  pitch (um)  static drop at 0.70 V (sign-off)  worst point
+===============  ===========  ======  ==========  ================  =================  ==========  ================================  ===================
+``VDD``          M7           25      0.544       1.071 to 173.889  8.908 to 268.108   10.800      0.86% (200 points)                ``delaybuf_16_clk``
+``VSS``          M7           26      0.544       1.071 to 173.889  3.508 to 273.508   10.800      0.97% (208 points)                ``delaybuf_16_clk``
+===============  ===========  ======  ==========  ================  =================  ==========  ================================  ===================
 
 .. end generated: supply
 
@@ -157,19 +158,19 @@ Each SRAM is counted at the power of the fakeram's Liberty, which is the interna
 accessed or not, and its leakage, and sign-off adds the statement of work's 4 mW for an access in every cycle on top. The static IR analysis above
 draws the same figure from each SRAM. The SRAM figures are estimates, because they rest on the fakeram's abstract, typical-only model.
 
-.. generated: power, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: power, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
-==============================  =======  ========================================================================================
-group (TT, func, workload), mW  run r19  note
-==============================  =======  ========================================================================================
-total                           94.8     estimate, since it holds the SRAMs
-SRAMs, 8                        54.6     estimate, 6.82 mW each: 2.82 mW from the fakeram's Liberty and 4.00 mW added by sign-off
-clock network                   9.8      tree buffers, dummy loads and clock gates
+==============================  =========  ========================================================================================
+group (TT, func, workload), mW  run r21e1  note
+==============================  =========  ========================================================================================
+total                           94.8       estimate, since it holds the SRAMs
+SRAMs, 8                        54.6       estimate, 6.82 mW each: 2.82 mW from the fakeram's Liberty and 4.00 mW added by sign-off
+clock network                   9.8        tree buffers, dummy loads and clock gates
 registers                       12.0
 combinational logic             18.4
-standard cells                  40.2     the three rows above
-leakage                         1.4      1.0 mW of it in the SRAMs (estimate)
-==============================  =======  ========================================================================================
+standard cells                  40.3       the three rows above
+leakage                         1.4        1.0 mW of it in the SRAMs (estimate)
+==============================  =========  ========================================================================================
 
 .. end generated: power
 
@@ -188,31 +189,31 @@ For ``clk`` these arrivals include the SRAM clock pins, which are scheduled ahea
 Sign-off's mean register arrival counts from the clock source with the driving cell of the block's SDC on the pin, so it contains that cell's delay.
 Its port skew is the widest offset of a port register from that mean, with sign-off's limit in the row.
 
-.. generated: clocks, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: clocks, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 ==================================================================================  =====  =====  =====
-figure (run r19, ``func`` and ``shift``, ps)                                        SS     TT     FF
+figure (run r21e1, ``func`` and ``shift``, ps)                                      SS     TT     FF
 ==================================================================================  =====  =====  =====
-``clk``, earliest clock-pin arrival inside (views)                                  215.8  170.3  143.7
-``clk``, latest clock-pin arrival inside (views)                                    318.3  260.3  231.6
-``clk``, mean register arrival, BUFx4 on the pin (sign-off)                         313.2  239.1  200.7
-``clk``, port registers' widest offset from that mean (sign-off, limit 50.0)        21.3   24.5   28.0
-``ring_clk``, earliest clock-pin arrival inside (views)                             154.0  117.5  97.9
-``ring_clk``, latest clock-pin arrival inside (views)                               197.1  151.8  133.8
-``ring_clk``, mean register arrival, BUFx4 on the pin (sign-off)                    204.5  153.0  126.5
-``ring_clk``, port registers' widest offset from that mean (sign-off, limit 500.0)  5.7    11.1   15.3
-worst clock-pin slew (sign-off, limit 60.0)                                                55.7
+``clk``, earliest clock-pin arrival inside (views)                                  222.7  175.6  150.4
+``clk``, latest clock-pin arrival inside (views)                                    335.6  259.6  223.8
+``clk``, mean register arrival, BUFx4 on the pin (sign-off)                         314.3  240.2  201.8
+``clk``, port registers' widest offset from that mean (sign-off, limit 50.0)        38.7   28.8   28.7
+``ring_clk``, earliest clock-pin arrival inside (views)                             154.1  118.1  99.1
+``ring_clk``, latest clock-pin arrival inside (views)                               185.3  147.9  129.8
+``ring_clk``, mean register arrival, BUFx4 on the pin (sign-off)                    189.9  141.8  117.0
+``ring_clk``, port registers' widest offset from that mean (sign-off, limit 500.0)  15.8   18.2   20.8
+worst clock-pin slew (sign-off, limit 60.0)                                                46.8
 ==================================================================================  =====  =====  =====
 
 .. end generated: clocks
 
-.. Filled from the project's clock check (make check-clock) on sign-off's extraction of r19 (--record).
+.. Filled from the project's clock check (make check-clock) on sign-off's extraction of r21e1 (--record).
 
 ===========================================================================================  ===============  ===============
-figure (r19, ps)                                                                             SS               FF
+figure (r21e1, ps)                                                                           SS               FF
 ===========================================================================================  ===============  ===============
-``clk`` insertion and skew on sign-off's extraction, every register (check-clock)            368.6 and 65.6   255.3 and 68.6
-``clk`` insertion and skew without the 146 spare flops                                       368.5 and 65.4   255.2 and 68.5
+``clk`` insertion and skew on sign-off's extraction, every register (check-clock)            385.9 and 78.8   247.9 and 61.3
+``clk`` insertion and skew without the 155 spare flops                                       385.9 and 76.3   247.9 and 61.3
 ``ring_clk`` insertion and skew                                                              232.7 and 31.7   151.5 and 31.3
 ===========================================================================================  ===============  ===============
 
@@ -261,51 +262,51 @@ The timing models give setup, hold and clock-to-output against the edge at the `
 A negative setup means that data may reach the pin that long after the clock edge reaches it.
 The table gives the worst figure of each port group in the views, with outputs loaded by 3 fF as in the block's SDC.
 
-.. generated: ports, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: ports, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r19 views, ps)
+   * - figure (run r21e1 views, ps)
      - pins
      - SS
      - TT
      - FF
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, setup
      - latest of 130
-     - -44.3
-     - -63.1
-     - -66.1
+     - -35.2
+     - -54.4
+     - -60.1
    * - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``, hold
      - latest of 130
-     - 196.6
-     - 157.6
-     - 142.9
+     - 185.2
+     - 159.3
+     - 151.1
    * - ``grid_tready``, clock to output
      - latest edge
-     - 497.4
-     - 377.9
-     - 316.5
+     - 534.6
+     - 400.7
+     - 330.4
    * - ``res_tready``, setup
      - latest edge
-     - 108.2
-     - 45.6
-     - 16.8
+     - 57.6
+     - 11.5
+     - -4.9
    * - ``res_tready``, hold
      - latest edge
-     - 154.7
-     - 138.7
-     - 132.9
+     - 168.8
+     - 149.2
+     - 141.6
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - latest of 66
-     - 499.3
-     - 371.4
-     - 303.0
+     - 518.5
+     - 382.3
+     - 313.2
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, clock to output
      - earliest of 66
-     - 443.9
-     - 334.7
-     - 274.6
+     - 439.3
+     - 336.6
+     - 281.5
 
 .. end generated: ports
 
@@ -314,22 +315,22 @@ The next table gives its worst slack for each port group, for the paths into the
 Sign-off keeps only the worst path of each endpoint, so the figure of an input port covers the endpoints whose worst path starts at that port.
 The hold slack of the inputs holds for a top whose paths into the macro take at least the 0 ps minimum input delay of the block's SDC.
 
-.. generated: slack, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: slack, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
 ===============================================  ==================  ========  ========  =======  =======
-endpoint or port (run r19, ``func``)             inside budget (ps)  setup SS  setup FF  hold SS  hold FF
+endpoint or port (run r21e1, ``func``)           inside budget (ps)  setup SS  setup FF  hold SS  hold FF
 ===============================================  ==================  ========  ========  =======  =======
-``grid_tdata``, ``grid_tvalid``, ``grid_tlast``  320                 25.9      153.7     36.5     10.1
-``grid_tready``                                  320                 96.2      190.2     181.7    106.0
-``res_tready``                                   520                 60.0      272.3     84.0     23.3
-``res_tdata``, ``res_tvalid``, ``res_tlast``     520                 305.6     409.8     126.9    65.9
-SRAM inputs                                                          86.7      425.6     78.9     16.9
-every path in the block                                              25.9      153.7     29.5     10.1
+``grid_tdata``, ``grid_tvalid``, ``grid_tlast``  320                 2.6       147.1     63.9     7.6
+``grid_tready``                                  320                 61.2      175.7     222.0    119.6
+``res_tready``                                   520                 108.8     294.8     66.1     14.6
+``res_tdata``, ``res_tvalid``, ``res_tlast``     520                 289.6     399.1     127.3    70.9
+SRAM inputs                                                          164.7     451.0     72.0     17.6
+every path in the block                                              2.6       147.1     23.6     7.6
 ===============================================  ==================  ========  ========  =======  =======
 
 .. end generated: slack
 
-Flat timing of a block inside a top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes for ASAP7), so release 1.2 keeps at least 6 ps of hold inside the block at every corner in both modes as a goal of its sign-off; the last row's +8.8 ps at FF is above it.
+Flat timing of a block inside a top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes for ASAP7), so the block keeps at least 6 ps of hold at every corner in both modes as a goal of its sign-off. The last row's +7.6 ps at FF is above it.
 
 Scan
 ----
@@ -337,15 +338,15 @@ Scan
 The netlist holds eight scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses clocks.
 The chains below are traced in the netlist of the views, from each ``scan_in`` pin through the scan inputs of the flops to the ``scan_out`` pin.
 
-.. generated: scan, by flow/scripts/integration_figures.py from run r19's views and sign-off output; rerun it, do not edit
+.. generated: scan, by flow/scripts/integration_figures.py from run r21e1's views and sign-off output; rerun it, do not edit
 
-================  ============  ==========  ====================
-chains (run r19)  clock         scan flops  data at ``scan_out``
-================  ============  ==========  ====================
-0, 2, 4           ``clk``       1,874       as shifted in
-1, 3, 5, 6        ``clk``       1,873       inverted
-7                 ``ring_clk``  922         as shifted in
-================  ============  ==========  ====================
+==================  ============  ==========  ====================
+chains (run r21e1)  clock         scan flops  data at ``scan_out``
+==================  ============  ==========  ====================
+0, 2, 4             ``clk``       1,874       as shifted in
+1, 3, 5, 6          ``clk``       1,873       inverted
+7                   ``ring_clk``  922         as shifted in
+==================  ============  ==========  ====================
 
 .. end generated: scan
 
@@ -366,61 +367,61 @@ From release 1.2 the base layers carry spare cells, so that a late fix inside th
 can be made in metal only, with the base layers, pins and outline left as they are. The spares come in groups of one fixed mix, and the instance names of a group
 start with ``spare_c<CC>_r<RR>``, the node of the spare lattice that the group is named after. The gates' inputs and the flop's data, set and reset sit on the
 group's own TIEHI, the outputs are open, and the gates and the tie are dont_touch. Each spare flop is clocked from the ``clk`` tree, the ones far from a register through
-a BUFx4f that feeds only spare flops (``clock_spare_buffer_<n>``), and is in no scan chain. The spares draw leakage and the flops clock-pin power, which the power figures include: 6.2 uW of leakage at TT by Liberty (r19), and 187.7 uW in the spare flops' clock pins in sign-off's power on run r16 (not read on r19).
+a BUFx4f that feeds only spare flops (``clock_spare_buffer_<n>``), and is in no scan chain. The spares draw leakage and the flops clock-pin power, which the power figures include: 6.6 uW of leakage and 199.0 uW in the spare flops' clock pins at TT in sign-off's power on r21e1.
 
-The top connects nothing to the spares. On release 1.3's build (r19) every function cell must have a free spare of each function within 20 um (Manhattan, centre to centre),
+The top connects nothing to the spares. On release 1.4's build every function cell must have a free spare of each function within 20 um (Manhattan, centre to centre),
 as the project's spare check (``make check-spares``) measures it, so that a fix finds every function it needs close to the logic it changes.
 An ECO takes the nearest free spares, and its record lists the groups that it used and the cells that lost their cover, so a later fix starts from the groups still free.
 
-.. generated: spares, by flow/scripts/integration_figures.py from run r19's DEF, views and sign-off output; rerun it, do not edit
+.. generated: spares, by flow/scripts/integration_figures.py from run r21e1's DEF, views and sign-off output; rerun it, do not edit
 
-==============  ==================================  =======================  ====  =========  ==============
-cell (run r19)  function                            master                   Vt    per group  size (um, LEF)
-==============  ==================================  =======================  ====  =========  ==============
-``inv``         inverter                            INVx1_ASAP7_75t_SL       SLVT  2          0.162 by 0.270
-``nand2``       2-input NAND                        NAND2x1_ASAP7_75t_L      LVT   2          0.324 by 0.270
-``nor2``        2-input NOR                         NOR2x1_ASAP7_75t_L       LVT   2          0.324 by 0.270
-``aoi22``       AND-OR-invert, 2 and 2              AOI22x1_ASAP7_75t_L      LVT   1          0.540 by 0.270
-``oai22``       OR-AND-invert, 2 and 2              OAI22x1_ASAP7_75t_L      LVT   1          0.540 by 0.270
-``xor2``        2-input XOR                         XOR2x1_ASAP7_75t_L       LVT   1          0.648 by 0.270
-``buf``         buffer                              BUFx4_ASAP7_75t_SL       SLVT  1          0.378 by 0.270
-``dff``         D flop, asynchronous set and reset  DFFASRHQNx1_ASAP7_75t_L  LVT   1          1.404 by 0.270
-``tie``         tie-high of the group's inputs      TIEHIx1_ASAP7_75t_L      LVT   1          0.162 by 0.270
-group                                                                              12
-==============  ==================================  =======================  ====  =========  ==============
+================  ==================================  =======================  ====  =========  ==============
+cell (run r21e1)  function                            master                   Vt    per group  size (um, LEF)
+================  ==================================  =======================  ====  =========  ==============
+``inv``           inverter                            INVx1_ASAP7_75t_SL       SLVT  2          0.162 by 0.270
+``nand2``         2-input NAND                        NAND2x1_ASAP7_75t_L      LVT   2          0.324 by 0.270
+``nor2``          2-input NOR                         NOR2x1_ASAP7_75t_L       LVT   2          0.324 by 0.270
+``aoi22``         AND-OR-invert, 2 and 2              AOI22x1_ASAP7_75t_L      LVT   1          0.540 by 0.270
+``oai22``         OR-AND-invert, 2 and 2              OAI22x1_ASAP7_75t_L      LVT   1          0.540 by 0.270
+``xor2``          2-input XOR                         XOR2x1_ASAP7_75t_L       LVT   1          0.648 by 0.270
+``buf``           buffer                              BUFx4_ASAP7_75t_SL       SLVT  1          0.378 by 0.270
+``dff``           D flop, asynchronous set and reset  DFFASRHQNx1_ASAP7_75t_L  LVT   1          1.404 by 0.270
+``tie``           tie-high of the group's inputs      TIEHIx1_ASAP7_75t_L      LVT   1          0.162 by 0.270
+group                                                                                12
+================  ==================================  =======================  ====  =========  ==============
 
 ===========================================================  =======================================
-figure (run r19, final DEF)                                  value
+figure (run r21e1, final DEF)                                value
 ===========================================================  =======================================
-groups on the grid, two rows high                            114, each 2.970 um by 0.540 um
+groups on the grid, two rows high                            123, each 2.970 um by 0.540 um
 groups in the SRAM channels, one cell wide and 12 rows high  32, each 1.404 um by 3.240 um
-spare cells                                                  1,752
-cell area (LEF sizes)                                        208.6 um2, 0.44% of the core (sign-off)
+spare cells                                                  1,860
+cell area (LEF sizes)                                        221.5 um2, 0.46% of the core (sign-off)
 spare cells whose output drives a net (views' netlist)       none
 ===========================================================  =======================================
 
-=============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
-row (run r19)  y (um)  00  01  02  03  04  05  06  07  08  09  10  11  12  13  14  15  16  17  18  19  20  21  22  23  24  25
-=============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
-15             166.08  g                       g   g   g   g   g   g   g   g   g   g   g   g   g   g   g       g       g   g
-14             155.08
-13             144.08  g           g   g   g   g   g   g   g   g   g       g       g       g       g       g       g       g
-12             133.08  g   g
-11             122.08      g   g   g   g   g   g   g   g   g   g       g   g   g   g   g   g   g   g   g   g   g       g   g
-10             111.08  g
-09             100.08      g   g   g   g   g   g   g   g   g   g   g   g   g       g   g   g   g   g   g   g   g   g       g
-08             89.08   g
-07             78.08       g   g   g   g       c               c               c                   c   g   g   g   g   g   g
-06             67.08   g                           c               c               c                   c
-05             56.08       g       g       g   c               c               c                   c       g       g       g
-04             45.08                               c               c               c                   c
-03             34.08   g       g       g       c               c               c                   c   g
-02             23.08       g                       c               c               c                   c
-01             12.08   g   g       g       g   c   c           c   c           c   c               c   c
-00             1.08    g       g
-=============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+===============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+row (run r21e1)  y (um)  00  01  02  03  04  05  06  07  08  09  10  11  12  13  14  15  16  17  18  19  20  21  22  23  24  25
+===============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+15               166.08  g   g               g   g   g   g   g   g   g   g   g   g   g   g   g   g   g   g       g   g   g   g
+14               155.08  g                   g
+13               144.08      g       g   g   g   g   g   g   g   g   g       g       g       g       g       g       g       g
+12               133.08  g
+11               122.08      g   g   g   g   g   g   g   g   g   g       g   g   g   g   g   g   g   g   g   g   g       g   g
+10               111.08  g
+09               100.08      g   g   g   g   g   g   g   g   g   g   g       g       g   g   g   g   g   g   g   g   g       g
+08               89.08   g                       g       g       g       g       g       g       g
+07               78.08       g   g   g   g       c               c               c                   c   g   g   g   g   g   g
+06               67.08   g                           c               c               c                   c
+05               56.08       g       g       g   c               c               c                   c       g       g   g   g
+04               45.08                               c               c               c                   c
+03               34.08   g       g       g       c               c               c                   c   g
+02               23.08   g                           c               c               c                   c
+01               12.08       g       g       g   c   c           c   c           c   c               c   c
+00               1.08    g
+===============  ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
-Column CC is at x = 1.08 + 11 CC um. A ``g`` marks a group on the grid and a ``c`` one in an SRAM channel, and the group named ``spare_cCC_rRR`` has its centre within 16.1 um (Manhattan) of its node. ``dulcimer_sic_spares.txt`` beside run r19's views lists every spare cell with its place.
+Column CC is at x = 1.08 + 11 CC um. A ``g`` marks a group on the grid and a ``c`` one in an SRAM channel, and the group named ``spare_cCC_rRR`` has its centre within 16.1 um (Manhattan) of its node. ``dulcimer_sic_spares.txt`` beside run r21e1's views lists every spare cell with its place.
 
 .. end generated: spares
 
@@ -431,8 +432,8 @@ The views have not yet been used at the top, and no placement, routing or timing
 Nothing has compared the timing models with the block's own timing of the same paths, path by path. The LEF obstructs M1 to M7 over the pin shapes as well,
 and whether the top's router reaches the signal pins and the M7 supply pins through that obstruction has not been tried.
 
-The SRAM clock leads are in neither the views nor sign-off's output. The clock check on sign-off's extraction of r19
-reads them at 55.4 to 62.3 ps at SS and 28.0 to 35.3 ps at FF.
+The SRAM clock leads are in neither the views nor sign-off's output. The clock check on sign-off's extraction of r21e1
+reads them at 51.8 to 61.1 ps at SS and 27.4 to 31.8 ps at FF.
 Sign-off times the ``func`` and ``shift`` modes only. The capture cycles of a scan test and the changes of ``scan_en`` between the modes are outside both,
 and the rule above rests on the flow's own constraints for ``scan_en``.
 

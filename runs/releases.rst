@@ -1,20 +1,40 @@
 Releases
 ========
 
-Dulcimer-SIC has had four releases. Release 1.0 brought the block to sign-off, release 1.1 kept its function, outline and
+Dulcimer-SIC has had five releases. Release 1.0 brought the block to sign-off, release 1.1 kept its function, outline and
 frequency and cut the standard-cell power, and release 1.2 kept release 1.1's design and added what chip integration needs for
-late changes. Release 1.3 kept release 1.2's design and needs no metal-only ECO. Each was released from one build that gave SIGNOFF PASS in its
-release run.
+late changes. Release 1.3 kept release 1.2's design and needs no metal-only ECO. Release 1.4 changes the sequencer so that an
+occasion's first cancellation never waits for a sequence preparation. Each was released from one build that gave SIGNOFF PASS in
+its release run.
 
-After release 1.3
------------------
+Release 1.4
+-----------
 
-The sequencer was changed after release 1.3 (``4b34023``), so that an occasion's first cancellation no longer waits for a
-sequence preparation. On release 1.3's RTL two reports can come up to 37,954 cycles apart on a 4,096-element grid, against the
-37,000 cycles of the statement of work; on the current RTL they come at most 36,971 cycles apart. Run r20 built the current
-RTL from a clean checkout and gave ``SIGNOFF PASS dulcimer_sic: 28 passed``, but its own spare check failed (24.54 um against 20
-um, ``r20_clean_run.rst``), so it is not a release. Release 1.3 stays the last release until a build of the current RTL passes
-every check.
+Release 1.4 is variant r21e1: run r21, one clean ``make signoff`` from ``56c75e5``, with one metal-only ECO
+(``r21_clean_run.rst``). Its RTL differs from release 1.3's in ``rtl/sic_seq.sv`` alone (``4b34023``). During the last
+first-pass detection the sequencer now prepares the strongest candidate detected so far, so the first cancellation finds its
+sequence whichever candidate ranks first. On release 1.3's RTL two reports could come up to 37,954 cycles apart on a
+4,096-element grid, against the 37,000 cycles of the statement of work. On release 1.4 they come at most 36,971 cycles apart.
+Every record is bit-exact as before. Outline, pins, power grid, frequency and goals are release 1.3's. The spare script now
+finds room for a grid point that lies in an SRAM's halo, which gives 155 spare groups instead of 146.
+
+Run r21 gave ``SIGNOFF PASS dulcimer_sic: 28 passed`` with ``--record`` and passed every own check except the clock check, on
+92.7 ps of ``clk`` skew at SS against 80 ps. One register, ``u_ram/pair_rvalid[3]``, hung directly on a fifth-level net whose
+buffer the tree step's long-net split had moved next to it, and it was clocked 14 ps before every other register. The ECO
+(``flow/eco/r21_skew.txt``, ``make eco-metal``) moves its clock pin to its neighbours' leaf net. No cell was added, moved or
+resized, and two nets were routed again on M1 to M5. With ``--record``, ``make eco-signoff`` gave ``SIGNOFF PASS
+dulcimer_sic_eco-r21e1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` (record ``98dcbaf``), and every own
+check passed, the clock check at 78.8 ps of skew at SS. The floorplan check of that first ``make eco-signoff`` looked for the
+variant's own floorplan database and failed. It now reads the base's, and it passed on r21 in a second run of the checks
+(``make eco-signoff-checks``).
+
+The release run, ``signoff run signoff/dulcimer_sic_eco.toml -D variant=r21e1 -D base=r21 -D eco_nets=2 --release -j 12``,
+from a clone of ``98dcbaf`` with r21's build folder, 02:19 to 02:47, gave ``SIGNOFF PASS dulcimer_sic_eco-r21e1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the record check passing 20 of 20 (excerpt ``r21e1_release_signoff.txt``).
+
+Against release 1.3, release 1.4 reads +2.6 ps of setup at SS (release target +15 ps), +7.6 ps of hold at FF, 2,245 hold
+cells, 78.8 ps of ``clk`` skew and 385.9 ps of insertion at SS, and 40.26 mW of standard-cell power at TT. It misses four
+release targets: setup at SS, hold cells (2,000), skew (70 ps) and the port registers' offset from the mean (20 ps). Its open
+items are in the README.
 
 Release 1.3
 -----------

@@ -3,15 +3,15 @@
 Dulcimer-SIC is the PRS successive interference canceller of an LTE/NR handset modem's positioning subsystem, built as one ASAP7 hard macro for 1.0 GHz.
 It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stream port, correlates each candidate cell against 32 delay bins in four rotator-MAC lanes, picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream. Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-The current RTL is built by run r20, one clean `make signoff` from `4b34023` with no ECO. Sign-off gave `SIGNOFF PASS dulcimer_sic: 28 passed`, and 29 passed with the release bars (`runs/r20_release_signoff.txt`), but the own spare check failed, so r20 is not signed off in full and is not a release. The last release, 1.3, is run r19. It was built from the RTL before the sequencer's fix, so on it the first cancellation of an occasion can wait for a sequence preparation and two reports can come up to 37,954 cycles apart. `runs/releases.rst` describes every release and its open items.
+Release 1.4 is signed off. It is variant r21e1: run r21, one clean `make signoff` from `56c75e5`, with one metal-only ECO (`flow/eco/r21_skew.txt`) that moves a single register's clock pin to a leaf net of the tree. The ECO configuration gave `SIGNOFF PASS dulcimer_sic_eco-r21e1: 29 passed` with `--record` (record `98dcbaf`), and `SIGNOFF PASS dulcimer_sic_eco-r21e1: 30 passed` with the release bars (`runs/r21e1_release_signoff.txt`), and every own check passed on r21e1. `runs/r21_clean_run.rst` is the run record and `runs/releases.rst` describes every release.
 
-![routed layout of run r20](runs/images/r20_routed.png)
+![routed layout of release 1.4](runs/images/r21e1_routed.png)
 
-Routed layout of run r20 (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
+Routed layout of release 1.4 (supplies hidden): SRAM pairs along the south edge, the read (green), write and ingest (yellow, cyan) slices in the channels, accumulator and phase columns (magenta, red) above them.
 
 ## Targets and results
 
-Figures are run r20's: one clean `make signoff` from a fresh clone of `4b34023`, with no ECO (`runs/r20_clean_run.rst`). Its record is in `cdf3558`. Later commits change the documents, the own bench for the time between reports, CI and the spare script (`flow/scripts/spares.tcl`, not yet through a build), not the RTL. A limit is a maximum unless stated.
+Figures are release 1.4's, read on r21e1 by `signoff run` with `--record` and by the own checks of `make eco-signoff` at `a833280` and `98dcbaf` (`runs/r21_clean_run.rst`). Later commits change documents only. A limit is a maximum unless stated. Release targets are goals that the project set for a release beyond the specification's limits.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -22,56 +22,53 @@ Figures are run r20's: one clean `make signoff` from a fresh clone of `4b34023`,
 | testbench on RTL | all runs pass | 16 of 16 | `signoff run` |
 | line and branch coverage | 90% | 99.3%, 98.7% | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff run` |
-| placed cells | about 100,000 (1.5 times allowed) | 107,354 routed | `signoff run`, `check-cells` |
+| placed cells | about 100,000 (1.5 times allowed) | 107,594 routed | `signoff run`, `check-cells` |
 | starting utilization | 54% | 54% | `check-floorplan` |
 | outline | about 1.6:1, die 48,700 to 48,780 um2 | 1.60:1, 48,769.8 um2 | `check-floorplan`, `signoff run` |
-| routed utilization | 70% | 55.24% | `check-cells` |
-| setup at SS / TT / FF, `func` | not negative (release 1.3: +15 ps at SS) | +15.6 / +101.7 / +151.7 ps | `signoff run` |
-| hold at SS / TT / FF, both modes | at least 6 ps | +23.5 / +18.3 / +11.4 ps | `signoff run` |
-| slew | 320 ps | 307.3 ps (SS) | `signoff run` |
-| clock-pin slew at TT | 60 ps | 50.1 ps | `signoff run` |
-| port skew, `clk` | 50 ps | 37.5 ps | `signoff run` |
+| routed utilization | 70% | 55.30% | `check-cells` |
+| setup at SS / TT / FF, `func` | not negative (release target: +15 ps at SS) | +2.6 / +98.2 / +147.1 ps | `signoff run` |
+| hold at SS / TT / FF, both modes | at least 6 ps | +23.6 / +20.9 / +7.6 ps | `signoff run` |
+| slew | 320 ps | 315.9 ps (SS) | `signoff run` |
+| clock-pin slew at TT | 60 ps | 46.8 ps | `signoff run` |
+| port skew, `clk` | 50 ps | 38.7 ps | `signoff run` |
 | SLVT share | 32% | 22.8% | `check-cells` |
-| hold cells | release 1.3: 2,000 | 2,102 (r16: 3,983) | `check-clock` |
-| `clk` insertion at SS | 400 ps | 382.9 ps | `check-clock` on sign-off's SPEF |
-| `clk` skew at SS | 80 ps (release 1.3: 70 ps) | 67.3 ps | `check-clock` |
-| SRAM clock lead, SS | 40 to 80 ps | 56.1 to 65.8 ps | `check-clock` |
-| port registers from the mean `clk` arrival, SS and FF | release 1.3: 20 ps | ingest +5.1 to +30.7 ps, `res_tready` +1.0 to +39.2 ps | `check-clock` |
+| hold cells | release target: 2,000 | 2,245 | `check-clock` |
+| `clk` insertion at SS | 400 ps | 385.9 ps | `check-clock` on sign-off's SPEF |
+| `clk` skew at SS | 80 ps (release target: 70 ps) | 78.8 ps | `check-clock` |
+| SRAM clock lead | 40 to 80 ps at SS, at least 25 ps at FF | 51.8 to 61.1 ps, 27.4 to 31.8 ps | `check-clock` |
+| port registers from the mean `clk` arrival, SS and FF | release target: 20 ps | ingest -14.5 to +25.4 ps, `res_tready` -2.1 to +31.2 ps | `check-clock` |
 | slice placement | 1 row or 2 um | passed | `check-slices` |
-| spare cells | about 90 groups, cover within 20 um | 148 groups, 24.54 um (missed: 142 cells) | `check-spares` |
-| scan chains | every chain flushes | 8 of 8 | `scan-flush` on `6_final.v` |
+| spare cells | about 90 groups, cover within 20 um | 155 groups, 18.93 um | `check-spares` |
+| scan chains | every chain flushes | 8 of 8 | `scan-flush` on the final netlist |
 | detailed routing | no violation | 0 | router and `signoff run` |
 | LVS | clean | passed | `signoff run` |
-| static IR drop | 3% per rail | 1.15% | `signoff run` |
+| static IR drop | 3% per rail | 0.97% | `signoff run` |
 | DRC | clean | passed | `signoff run` |
 | final netlist against the RTL | proved | passed | `signoff run` |
 | gate-level bench | all pass | 24 of 24 | `signoff run` |
 | equivalence, final against synthesized | proved | passed | `signoff run` |
-| metal-only ECO | base layers frozen, listed nets alone | release 1.2's r16e2: frozen 11 of 11, 3 of 3 nets; not rehearsed on r19 or r20 | `signoff run` (ECO) |
-| power at TT | figure | 94.64 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
-| standard-cell power | 41.8 mW at TT (release 1.3: r16's 40.30 mW) | 40.07 mW | `signoff run` |
-| `make signoff` | figure | 3 h 23 min at ten threads | run r20 |
-| CI | aim 20 min | 687 s (last CI report); local run of `600143b` in a fresh clone with an empty home and environment: 7 of 7 in 652 s | CI report and a local run |
+| metal-only ECO | base layers and masks from V5 up frozen, listed nets alone | frozen 11 of 11, 2 of 2 nets, no cell added, moved or resized | `signoff run` (ECO configuration) |
+| power at TT | figure | 94.83 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
+| standard-cell power | 41.8 mW at TT (release target: 40.30 mW) | 40.26 mW | `signoff run` |
+| `make signoff` | figure | 3 h 6 min at ten threads (r21), then 17 min for the ECO stage and 35 min for `make eco-signoff` | runs r21 and r21e1 |
+| CI | aim 20 min | 725 s (last CI report) | CI report |
 
 ## Closed and open
 
-Closed: run r20, one clean `make signoff` from `4b34023` with no ECO, gave `SIGNOFF PASS dulcimer_sic: 28 passed`. Its own checks passed except the spare check: floorplan, slices, cells, scan check, scan flush, views and the clock check at SS and FF in both modes. On the current RTL an occasion's reports come at most 36,971 cycles apart on a 4,096-element grid, measured at the port by the testbench's workload run and by the own bench on a grid whose strongest candidate is detected first (`make report-spacing`, which fails on the RTL before `4b34023` with 37,954 cycles). The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
-- r20 is not signed off in full: its spare check failed. The locked pending list admits only its own row, so the miss is listed here and not in `signoff/pending`. 142 function cells just above SRAM b1, in the square from x = 120 to 140 um and y = 80 to 100 um, lie more than 20 um from the nearest spare of some kind, up to 24.54 um. The spare script drops the grid point at x = 133 um, y = 78 um, which lies in the SRAM's halo, because it searches only 8 rows (2.2 um) up and down from a point, and the cover points count that point as placed. The script now looks for such a point's group up to 40 rows away and names the group where it lands. That change was tried only on r20's global placement, where it placed the missing group, and it needs a new run, so release 1.3 (r19) stays the last release, with the first cancellation's wait.
-- Release 1.3's targets missed on r20: hold cells 2,102 against 2,000, and the port registers at up to +30.7 ps (ingest, FF) and +39.2 ps (`res_tready`, FF) from the mean against 20 ps. On r19 the ingest registers missed the target after three attempts at their branch (`runs/release13_trials.rst`), and the `res_tready` registers met it.
-- Port skew rose from r19's 28.0 ps to 37.5 ps (limit 50 ps), and setup at SS from +25.9 ps to +15.6 ps (release 1.3's target +15 ps).
-- The stop after global routing cleared r20's ingest inputs by 9 swaps to slower cells, on the stage's own port references (the tree's written SDC). On r19's database, references chosen again after global routing (`make grt-hold-check`) read 29 endpoints up to 3.02 ps short of their margin; r20's was not read that way.
-- The hold margins come from trial t72's measured gap (`runs/t72_hold_gap.rst`), as the plan's rule over every endpoint gave 25.8 to 101.7 ps on r16 (`runs/r16_hold_gap.rst`). The gaps of r19 and r20 were not measured.
-- No metal-only ECO was rehearsed on r19 or r20; the ECO stage's router check reads only a box around each touched net, and its stops have not been seen to fail.
-- The spare flops' clock pins drew 190.4 uW in r20.
-- No register was gated in the RTL for power, and operand holding was not tried (design review P3 and P5).
+Closed: release 1.4 (r21e1) gives SIGNOFF PASS with and without the release bars, and every own check passes on it: floorplan (on its base r21), slices, cells, the scan check, scan flush, views, spares and the clock check at SS and FF in both modes. On this RTL an occasion's reports come at most 36,971 cycles apart on a 4,096-element grid, measured at the port by the testbench's workload run and by the own bench `make report-spacing` on a grid whose strongest candidate is detected first. The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
+- Release targets missed on r21e1: setup at SS (+2.6 ps against +15 ps), hold cells (2,245 against 2,000), `clk` skew at SS (78.8 ps against 70 ps) and the port registers' offset from the mean (up to +25.4 ps for ingest and +31.2 ps for `res_tready`, both at FF, against 20 ps). The specification's limits are met.
+- The clean build alone, r21, misses the clock check's 80 ps of skew at SS (92.7 ps). The tree step's long-net split can move a fifth-level buffer next to a register that the net drives directly, which then arrives 14 ps before every other register. The ECO fixes it on r21. The flow does not yet keep registers off fifth-level nets, so a new build can meet the same miss.
+- The route stage's hold stop uses the tree's port references. References chosen again after global routing (`make grt-hold-check`) were last read on r19 (29 endpoints up to 3.02 ps short of their margin) and not on r21.
+- The hold margins come from trial t72's measured gap (`runs/t72_hold_gap.rst`). The gap of r21 was not measured.
+- The ECO stage's router check reads only a box around each touched net. Its stops on router violations and on unrouted nets have not been seen to fail.
+- The spare flops' clock pins draw 199.0 uW (sign-off's power on r21e1).
+- No register is gated in the RTL for power, and operand holding was not tried (design review P3 and P5).
 - No top timing was run, and `signoff help closing` reports hold 4 to 6 ps worse in a top's flat timing.
-- The branch trim runs only with `CLOCK_TRIM=1` (trials t14 and t15) and was not taken through routing.
-- Five mutants survive the testbench and the own bench together (`signoff run --only coverage,mutants`).
-- 12 of 44,083 compare points of the RTL check rest on 20,000 random cycles.
+- The branch trim runs only with `CLOCK_TRIM=1` and was not taken through routing.
+- Five mutants survive the testbench and the own bench together.
+- 13 of 44,083 compare points of the RTL check rest on 20,000 random cycles.
 - Placement fences for the lanes and strips (record r08) were not adopted.
-- The scan stitcher caps hops at 40 um, and its longest port hop is 177.0 um on r16's placement (`runs/r16_scan_hops.rst`).
-- `hold_gap.py`'s check against sign-off's worst hold passes on t72 at every corner and mode once shift mode's `scan_en` case is held back while the constraints are read; r16's shift dumps were taken the old way and were not measured again.
-- The integration notes' tables come from release 1.3's views (r19); r20's views were written but the notes were not regenerated from them.
+- The scan stitcher caps hops at 40 um between flops. Port hops are not capped, and the longest on r21e1 is 147.1 um (chain 3's `scan_out`, from the scan check).
 
 ## Using it
 
@@ -88,17 +85,23 @@ Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF
     make spares-again FLOW_VARIANT=r20   # spare groups placed again on a saved global placement, then the spare check
     make check-clock                  # clock tree on sign-off's extraction, after signoff run
     make views                        # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
-    make signoff NUM_CORES=10         # whole build and sign-off (3 h 17 min in r19)
+    make signoff NUM_CORES=10         # whole build and sign-off (3 h 6 min in r21)
     bash .ci/run                      # what CI runs
 
-Release 1.2's metal-only ECO (`flow/eco/r16_hold.txt`) stays in the tree for the record, outside the build and CI. It runs at commit `7d12adf` on run r16's build of `3639b57`, and the current layout does not need it:
+Release 1.4 is rebuilt from a clean checkout in two steps. The first ends with status 2 on the clock check's skew, which the ECO mends:
+
+    make signoff NUM_CORES=10 FLOW_VARIANT=r21 SIGNOFF_ARGS=--record
+    make signoff-eco BASE=r21 FLOW_VARIANT=r21e1 ECO_CHANGES=flow/eco/r21_skew.txt ECO_NETS=2 NUM_CORES=12 SIGNOFF_ARGS=--record
+    signoff run signoff/dulcimer_sic_eco.toml -D variant=r21e1 -D base=r21 -D eco_nets=2 --release -j 12 --out build/signoff/release-eco-r21e1
+
+Release 1.2's metal-only ECO (`flow/eco/r16_hold.txt`) stays in the tree for the record, outside the build and CI. It runs at commit `7d12adf` on run r16's build of `3639b57`, and no later layout needs it:
 
     make eco-metal BASE=r16 FLOW_VARIANT=r16e2 ECO_CHANGES=flow/eco/r16_hold.txt NUM_CORES=4
     make eco-check FLOW_VARIANT=r16e2   # the ECO stage's router check alone
     signoff run signoff/dulcimer_sic_eco.toml -D variant=r16e2 -D base=r16 -D eco_nets=3 \
         -D gain_figure=hold_slack_ns -D base_slack_ns=0.004497   # the ECO's sign-off
 
-`build/` is kept outside the checkout (a link to a cache folder is fine), and every result is rebuilt from the committed files. The detailed route took 39 GB at ten threads in r16, so run nothing large beside it.
+`build/` is kept outside the checkout (a link to a cache folder is fine), and every result is rebuilt from the committed files. The detailed route took 38.6 GB at ten threads in r21, so run nothing large beside it.
 
 ## Layout of the repository
 
@@ -110,6 +113,6 @@ Release 1.2's metal-only ECO (`flow/eco/r16_hold.txt`) stays in the tree for the
 | `tests/cases/` | generated testbench cases (locked, `MANIFEST.txt`) |
 | `tests/own_cases/` | generated cases of the own benches (`MANIFEST.txt`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, slice placement, scan, clock tree, ECO and check scripts |
-| `signoff/` | sign-off configuration, locked limits, and `pending` while an item is open |
+| `signoff/` | sign-off configurations of the block and of its metal-only ECOs, locked limits, and `pending` while an item is open |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table, records, releases |
