@@ -51,7 +51,7 @@ Figures are release 1.4's, read on r21e1 by `signoff run` with `--record` and by
 | power at TT | figure | 94.83 mW (SRAMs 54.57 mW, estimate) | `signoff run` |
 | standard-cell power | 41.8 mW at TT (release target: 40.30 mW) | 40.26 mW | `signoff run` |
 | `make signoff` | figure | 3 h 6 min at ten threads (r21), then 17 min for the ECO stage and 35 min for `make eco-signoff` | runs r21 and r21e1 |
-| CI | aim 20 min | 725 s (last CI report) | CI report |
+| CI | aim 20 min | 725 s (last CI report); local run of `c20a3ea` in a fresh clone with an empty home and environment: 7 of 7 in 642 s | CI report and a local run |
 
 ## Closed and open
 
