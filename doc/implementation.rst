@@ -113,6 +113,14 @@ After the tree is built, ``cts_post.tcl`` reads the constraints with the built t
    ingest's port reference by up to 40 ps. A net whose sinks all lie 69 to 78 um from its driver can read
    99 ps before its spare buffers join it and 127 ps after, so the split does not rely on slew alone. A split buffer hung on the feed net itself can sit 154 um
    from that net's driver, and the registers behind the net then arrive latest in the block.
+#. Registers above the leaf level. A register or spare flop that hangs directly on a tree net which also drives tree buffers
+   moves to the leaf net of the same tree (the ungated tree, or the tree below its clock gate) whose nearest register clock pin lies
+   nearest its own, within 30 um. A leaf net here is one that drives no tree buffer. Where no such leaf exists, the register gets a
+   BUFx4f of its own beside it, fed from its present net. Such a register switches a buffer ahead of its neighbours, and once the
+   split moves its net's driver beside it, ahead of every register in the block: a register on a fifth-level net whose driver the
+   split moved 60 um arrived 14 ps before every other register at SS and set the skew at 92.7 ps (``runs/r21_clean_run.rst``).
+   The step runs again after the port registers, and the far-register and port-register moves take only leaf nets, so that no
+   register ends above the leaf level.
 #. Far registers. A register of the ungated tree that hangs more than 60 um from its leaf buffer moves to a leaf within 30 um whose
    driver switches within 25 ps of the old one, because a register 116 um from its leaf breaks sign-off's clock-pin slew. Where no
    such leaf exists, the register gets a BUFx4f of its own beside it, so that the long wire ends at a buffer input (a clock pin

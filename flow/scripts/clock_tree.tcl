@@ -1467,7 +1467,8 @@ proc clock_trim {block clock insertion skew steps} {
 # The builder's sink clustering can hang a register on a leaf buffer over 100 um away, where its
 # clock pin slews past sign-off's 60 ps at TT. Each
 # register on the ungated tree whose leaf driver lies more than limit um away (Manhattan) moves
-# to the leaf net of the ungated tree whose driver is within half that distance and whose output
+# to the leaf net of the ungated tree (one that drives no tree buffer) whose driver is within half
+# that distance and whose output
 # arrival comes nearest the present driver's. Only nets of the ungated tree, which carry the
 # plain clock through buffers alone, are taken, so no register changes its clock gate.
 set ::clock_far_leaf_loads 40
@@ -1498,7 +1499,7 @@ proc clock_rehang_far {block clock limit} {
         incr registers
       }
     }
-    if {$registers == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+    if {$registers == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads || [clock_drives_buffer $net]} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -1677,7 +1678,7 @@ proc clock_port_registers {block clock} {
         lappend registers $sta_pin
       }
     }
-    if {[llength $registers] == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads} {
+    if {[llength $registers] == 0 || [llength [$net getITerms]] > $::clock_far_leaf_loads || [clock_drives_buffer $net]} {
       continue
     }
     dict set leaves [$net getName] [list $net {*}[clock_inst_point $driver $dbu] $registers]
@@ -2307,4 +2308,149 @@ proc clock_split_far {block clock} {
     puts "clock_split_far: $over net and corner figures over the $::clock_split_slew ps bar"
   }
   return [list $split $count $moved $over]
+}
+
+# Registers above the leaf level
+# A register hung directly on a tree net that also drives tree buffers switches one buffer ahead
+# of the registers of its neighbours' leaves, and further ahead once the long-net split moves that
+# net's driver beside it (runs/r21_clean_run.rst: 14 ps before every other register). Each register
+# or spare flop on such a net, in the ungated tree or below a clock gate, moves to the leaf net of
+# the same tree whose nearest register clock pin lies nearest its own, within clock_lower_reach um
+# (Manhattan), so that no register changes its clock gate. One with no such leaf gets a buffer of
+# its own beside it, fed from the present net, which puts it one level down like a leaf register.
+# A buffer counts when it drives a net; the builder's dummy loads do not.
+set ::clock_lower_reach 30.0
+set ::clock_lower_buffer_master BUFx4f_ASAP7_75t_SL
+
+proc clock_drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUFx|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Register and spare flop clock pins of a net
+proc clock_register_iterms {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Nets of each tree: the clock net and every clock gate's output net, each with the nets below it
+# through plain buffers: list of {root_net nets}
+proc clock_trees {block clock} {
+  set roots [list [[$block findBTerm $clock] getNet]]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend roots [$output getNet]
+    }
+  }
+  set trees {}
+  foreach root $roots {
+    set nets [list $root]
+    foreach candidate [clock_tree_buffers $root] {
+      lappend nets [lindex $candidate 2]
+    }
+    lappend trees [list $root $nets]
+  }
+  return $trees
+}
+
+proc clock_lower_registers {block clock} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  clock_update
+  set moved 0
+  set buffered 0
+  set upper_nets 0
+  foreach tree [clock_trees $block $clock] {
+    lassign $tree root nets
+    set leaves {}
+    set upper {}
+    foreach net $nets {
+      set name [$net getName]
+      if {[string match sram_clock* $name]} {
+        continue
+      }
+      set registers [clock_register_iterms $net]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      if {[clock_drives_buffer $net]} {
+        lappend upper [list $net $registers]
+      } elseif {![string match clock_spare* $name]} {
+        lappend leaves $net
+      }
+    }
+    foreach entry $upper {
+      lassign $entry net registers
+      incr upper_nets
+      foreach iterm $registers {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set before [clock_pin_arrival $pin_name $clock]
+        lassign [clock_iterm_centre $iterm] rx ry
+        set rx [expr {$rx / $dbu}]
+        set ry [expr {$ry / $dbu}]
+        set best ""
+        foreach leaf $leaves {
+          if {[llength [$leaf getITerms]] > $::clock_far_leaf_loads} {
+            continue
+          }
+          foreach other [clock_register_iterms $leaf] {
+            if {[string match spare_* [[$other getInst] getName]]} {
+              continue
+            }
+            lassign [clock_iterm_centre $other] ox oy
+            set distance [expr {abs($ox / $dbu - $rx) + abs($oy / $dbu - $ry)}]
+            if {$distance <= $::clock_lower_reach && ($best eq "" || $distance < [lindex $best 0])} {
+              set best [list $distance $leaf]
+            }
+          }
+        }
+        if {$best ne ""} {
+          lassign $best distance leaf
+          $iterm disconnect
+          $iterm connect $leaf
+          clock_trim_estimate [list $net $leaf]
+          incr moved
+          puts [format "clock_lower_registers: %s from %s, which drives tree buffers (register at %s ps), to the leaf %s, %.1f um to its nearest register, register at %.1f ps" \
+            $pin_name [$net getName] [expr {$before eq "" ? "-" : [format %.1f $before]}] [$leaf getName] $distance [clock_pin_arrival $pin_name $clock]]
+          continue
+        }
+        set name "clock_lower_buffer_$buffered"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_lower_buffer_master] $name]
+        lassign [[$iterm getInst] getLocation] ix iy
+        $buffer setLocation $ix $iy
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "clock_lower_$buffered"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm Y] connect $output
+        clock_trim_estimate [list $net $output]
+        incr buffered
+        puts [format "clock_lower_registers: %s on %s, which drives tree buffers, has no leaf register within %.1f um; %s beside it, register at %.1f ps against %s ps" \
+          $pin_name [$net getName] $::clock_lower_reach $name [clock_pin_arrival $pin_name $clock] [expr {$before eq "" ? "-" : [format %.1f $before]}]]
+      }
+    }
+  }
+  return [list $upper_nets $moved $buffered]
 }

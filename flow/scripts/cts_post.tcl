@@ -24,6 +24,10 @@ estimate_parasitics -placement
 lassign [clock_split_far $block clk] split buffers moved over
 puts "cts_post: $split long tree nets split with $buffers buffers, $moved drivers moved to their sinks, $over net and corner slews over $::clock_split_slew ps"
 
+# Registers on nets above the leaf level, the split's moved drivers' nets included, move to a leaf
+lassign [clock_lower_registers $block clk] upper moved buffered
+puts "cts_post: $upper tree nets above the leaf level drove registers; $moved registers moved to a leaf, $buffered given a buffer of their own"
+
 # Registers that the builder hung on a leaf buffer more than 60 um away move to a near leaf of the
 # ungated tree, since such a wire breaks sign-off's clock slew at TT.
 lassign [clock_rehang_far $block clk 60.0] moved buffered
@@ -51,6 +55,10 @@ if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "1"} {
 # Port registers toward the mean
 lassign [clock_port_registers $block clk] ports skipped retapped moved ranges
 puts "cts_post: $retapped leaves of port registers moved to another tap, $moved of $ports port registers to another leaf ($skipped gated or on a spare buffer left), $ranges from the mean"
+
+# No register on a net above the leaf level once every register move is made
+lassign [clock_lower_registers $block clk] upper moved buffered
+puts "cts_post: after the register moves, $upper tree nets above the leaf level drove registers; $moved registers moved to a leaf, $buffered given a buffer of their own"
 
 # SRAM clocks
 if {![info exists ::sram_clock_pins]} {
