@@ -71,6 +71,7 @@ r19    sign-off (39)      +25.9       0         +10.1 (5)   0 (6)      0        
 r20    sign-off (40)      +15.6       0         +11.4 (5)   0 (6)      0          107,354 (8)  14,975
 r21    sign-off (41)      +5.6        0         +7.8 (5)    0 (6)      0          107,594 (8)  15,003
 r21e1  ECO (42)           +2.6        0         +7.6 (5)    --         0          107,594 (8)  15,003
+r22    sign-off (43)      +11.1       0         +8.7 (5)    0 (6)      0          107,600 (8)  15,004
 =====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -143,5 +144,9 @@ r21e1  ECO (42)           +2.6        0         +7.6 (5)    --         0        
 (42) Metal-only ECO on r21 (``flow/eco/r21_skew.txt``): one register's clock pin moved to a leaf net, two nets re-routed;
      slack as (5), from the ECO configuration's sign-off with ``--record`` (SIGNOFF PASS, 29 passed); every own check passed;
      release 1.4; see ``r21_clean_run.rst``.
+(43) One clean ``make signoff`` with ``--record`` from a fresh clone of 75b9c7a (the tree step's register move off nets
+     above the leaf level); slack as (5); SIGNOFF FAIL on electrical: 20 pins of one 89-load net in lane 1's table slew up to
+     334.1 ps at FF against 320 ps; the own clock check failed (90.0 ps of ``clk`` skew at SS against 80 ps); see
+     ``r22_clean_run.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``r20_clean_run.rst`` (with the excerpt ``r20_release_signoff.txt``), ``r21_clean_run.rst`` (with the excerpts ``r21e1_eco_report.txt`` and ``r21e1_release_signoff.txt``), ``releases.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``r20_clean_run.rst`` (with the excerpt ``r20_release_signoff.txt``), ``r21_clean_run.rst`` (with the excerpts ``r21e1_eco_report.txt`` and ``r21e1_release_signoff.txt``), ``r22_clean_run.rst``, ``releases.rst``.

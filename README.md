@@ -3,7 +3,7 @@
 Dulcimer-SIC is the PRS successive interference canceller of an LTE/NR handset modem's positioning subsystem, built as one ASAP7 hard macro for 1.0 GHz.
 It takes a positioning occasion's de-staggered PRS grid over a 128-bit AXI4-Stream port, correlates each candidate cell against 32 delay bins in four rotator-MAC lanes, picks up to four taps per cell, cancels the strongest cells from the grid in turn, and returns each cell's ID, taps and power on a 64-bit stream. Cell lists, windows and thresholds come in over a daisy-chained register ring. The residual buffer is eight 256x128 SRAMs in two ping-pong halves.
 
-Release 1.4 is variant r21e1: run r21, one clean `make signoff` from `56c75e5`, with one metal-only ECO (`flow/eco/r21_skew.txt`) made outside `make signoff` that moves a single register's clock pin to a leaf net of the tree. The ECO configuration gave `SIGNOFF PASS dulcimer_sic_eco-r21e1: 29 passed` with `--record` (record `98dcbaf`), and `SIGNOFF PASS dulcimer_sic_eco-r21e1: 30 passed` with the release bars (`runs/r21e1_release_signoff.txt`), and every own check passed on r21e1. The block is not signed off: no single `make signoff` has given that result, since the clean build r21 misses the clock check, which `signoff/pending` lists under `check-clock` with its figure. The tree step now moves every register off tree nets above the leaf level; no clean `make signoff` of that flow has run yet. `runs/r21_clean_run.rst` is the run record and `runs/releases.rst` describes every release.
+Release 1.4 is variant r21e1: run r21, one clean `make signoff` from `56c75e5`, with one metal-only ECO (`flow/eco/r21_skew.txt`) made outside `make signoff` that moves a single register's clock pin to a leaf net of the tree. The ECO configuration gave `SIGNOFF PASS dulcimer_sic_eco-r21e1: 29 passed` with `--record` (record `98dcbaf`), and `SIGNOFF PASS dulcimer_sic_eco-r21e1: 30 passed` with the release bars (`runs/r21e1_release_signoff.txt`), and every own check passed on r21e1. The block is not signed off: no single `make signoff` has given that result, since the clean build r21 misses the clock check, which `signoff/pending` lists under `check-clock` with its figure. The tree step now moves every register off tree nets above the leaf level. Run r22, one clean `make signoff` of that flow (`75b9c7a`), still fails: `SIGNOFF FAIL dulcimer_sic` on slew (20 pins of one net in lane 1's table at up to 334.1 ps at FF against 320 ps), and the clock check on 90.0 ps of `clk` skew at SS (`runs/r22_clean_run.rst`). `runs/r21_clean_run.rst` is the run record and `runs/releases.rst` describes every release.
 
 ![routed layout of release 1.4](runs/images/r21e1_routed.png)
 
@@ -57,7 +57,9 @@ Figures are release 1.4's, read on r21e1 by `signoff run` with `--record` and by
 
 Closed: release 1.4 (r21e1) gives SIGNOFF PASS with and without the release bars in the ECO configuration, and every own check passes on it: floorplan (on its base r21), slices, cells, the scan check, scan flush, views, spares and the clock check at SS and FF in both modes. On this RTL an occasion's reports come at most 36,971 cycles apart on a 4,096-element grid, measured at the port by the testbench's workload run and by the own bench `make report-spacing` on a grid whose strongest candidate is detected first. The design is flat, so flat timing across a hierarchy does not apply. Open, or thin:
 - Release targets missed on r21e1: setup at SS (+2.6 ps against +15 ps), hold cells (2,245 against 2,000), `clk` skew at SS (78.8 ps against 70 ps) and the port registers' offset from the mean (up to +25.4 ps for ingest and +31.2 ps for `res_tready`, both at FF, against 20 ps). The specification's limits are met.
-- The clean build alone, r21, misses the clock check's 80 ps of skew at SS (92.7 ps), listed in `signoff/pending`. The tree step's long-net split moved a fifth-level buffer next to a register that the net drives directly, which then arrived 14 ps before every other register. The ECO fixes it on r21. The tree step now moves registers off nets above the leaf level (`clock_lower_registers` in `flow/scripts/clock_tree.tcl`); no clean `make signoff` of it has run.
+- No clean `make signoff` passes. r21 missed the clock check (92.7 ps of skew at SS, one register on a fifth-level net); the tree step now moves registers off nets above the leaf level (`clock_lower_registers` in `flow/scripts/clock_tree.tcl`). r22, the clean build of that flow, still misses the clock check, listed in `signoff/pending` with its figure: 90.0 ps at SS, from a spare flop at 303.9 ps to lane 2's read registers at 393.9 ps; the function registers alone span 82.6 ps. This was the first attempt of three that the issue allows.
+- r22 also fails sign-off's slew at FF: the 89 loads of `u_lane_1/u_table/net5728`, at the west edge, reach 334.1 ps behind one BUFx10 while the driver itself slews 20.2 ps, so the wire sets it. The route stage's repair saw no violation on the global-routing estimate, and the swap ECO cannot add a buffer. Not fixed.
+- `flow/eco/r21_skew.txt` runs on r21 at `c20a3ea` (the release 1.4 commands below); it is outside the build and CI.
 - The route stage's hold stop uses the tree's port references. References chosen again after global routing (`make grt-hold-check`) were last read on r19 (29 endpoints up to 3.02 ps short of their margin) and not on r21.
 - The hold margins come from trial t72's measured gap (`runs/t72_hold_gap.rst`). The gap of r21 was not measured.
 - The ECO stage's router check reads only a box around each touched net. Its stops on router violations and on unrouted nets have not been seen to fail.
@@ -88,7 +90,7 @@ Tools: the installed `signoff` command, the project's sign-off (only its SIGNOFF
     make signoff NUM_CORES=10         # whole build and sign-off (3 h 6 min in r21)
     bash .ci/run                      # what CI runs
 
-Release 1.4 is rebuilt from a clean checkout in two steps. The first ends with status 2 on the clock check's skew, which the ECO mends:
+Release 1.4 is rebuilt from a clean checkout of `c20a3ea` (the head's tree step builds a different tree) in two steps. The first ends with status 2 on the clock check's skew, which the ECO mends:
 
     make signoff NUM_CORES=10 FLOW_VARIANT=r21 SIGNOFF_ARGS=--record
     make signoff-eco BASE=r21 FLOW_VARIANT=r21e1 ECO_CHANGES=flow/eco/r21_skew.txt ECO_NETS=2 NUM_CORES=12 SIGNOFF_ARGS=--record
