@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global-place place cts route finish
-.PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck report-spacing clean-flow
+.PHONY: synth-timing scan-check check-floorplan check-slices model-test xcheck report-spacing quarter-wave clean-flow
 .PHONY: check-cells check-clock scan-flush views signoff signoff-checks signoff-run image
 
 all: place
@@ -246,6 +246,10 @@ xcheck:
 # Time between the reports of one occasion, against the specification's bound
 report-spacing:
 	tb/run_report_spacing.sh
+
+# Quarter-wave table probe at the ports, on the same bench
+quarter-wave:
+	tb/run_report_spacing.sh --out build/bench/quarter_wave +case=table
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/dulcimer_sic/$(FLOW_VARIANT)

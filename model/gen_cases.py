@@ -212,13 +212,68 @@ def case_spacing():
     return config, build_grid(config, cells, 60, 23), "full grid, strongest candidate detected first, m0 = 2047, four-tap cancellations, comb 3"
 
 
+# A probe of the rotator's quarter-wave table. One candidate with step 0 gives 32 equal bins, so bin 0
+# is the only tap. The phase step 37 * 64 on a comb of 2 visits every 10-bit phase four times. Each
+# element's descrambled value has full-scale components whose signs make every use of a table entry
+# move accumulator I the same way, so one LSB of any entry moves it by 15 or 16 per use (16 or 32 uses).
+# The sign of each pair of entries Q(i), Q(256 - i) is then picked to keep both accumulators near
+# zero, and half of the elements at index 128 cancel their own use of Q(128), which offsets the
+# Q(0) and Q(256) elements on accumulator Q. GAIN_SCALE 65535 reports the accumulators to 256.
+TABLE_STEP = 37 * 64
+
+
+def case_table():
+    config = model.Config(m=512, nsym=8, m0=0, n_slot=0, l_start=0, thr=0, gain_scale=65535,
+                          candidates=[model.Candidate(300, TABLE_STEP, 0)], comb=2, koff=[0, 1] * 4)
+    full_scale = 32767
+    phase = model.element_phases(config, TABLE_STEP)
+    sine, cosine = model.sin_cos(phase)
+    quadrant = (phase >> 14) & 3
+    index = (phase >> 6) & 0xFF
+
+    # entries of sine and cosine
+    sine_entry = np.where(quadrant % 2 == 0, index, 256 - index)
+    cosine_entry = np.where(quadrant % 2 == 0, 256 - index, index)
+    sine_negative = quadrant >= 2
+    cosine_negative = (quadrant == 1) | (quadrant == 2)
+    d_i = full_scale * np.where(cosine_negative, -1, 1) * np.where(cosine_entry <= 128, 1, -1)
+    d_q = full_scale * np.where(sine_negative, -1, 1) * np.where(sine_entry <= 128, 1, -1)
+    d_q[np.flatnonzero(index == 128)[::2]] *= -1
+
+    # pair signs
+    pair = np.minimum(index, 256 - index)
+    p_i = (d_i * cosine + d_q * sine) / 2048
+    p_q = (d_q * cosine - d_i * sine) / 2048
+    sums = {g: np.array([p_i[pair == g].sum(), p_q[pair == g].sum()]) for g in np.unique(pair)}
+    sign = {}
+    total = np.zeros(2)
+    for g in sorted(sums, key=lambda g: (-np.hypot(*sums[g]), g)):
+        sign[g] = 1 if np.hypot(*(total + sums[g])) <= np.hypot(*(total - sums[g])) else -1
+        total += sign[g] * sums[g]
+    flip = np.array([sign[g] for g in pair])
+
+    units = model.qpsk_units(*model.prs_bits(config, 300))
+    grid_i, grid_q = model.rotate_by_unit(d_i * flip, d_q * flip, units)
+    grid = (grid_i.astype(np.int64), grid_q.astype(np.int64), 0)
+    return config, grid, "quarter-wave table probe, one LSB of any entry moves the reported gain, comb 2"
+
+
+def table_changes():
+    """Every entry one LSB down and up, within 15 bits, and each of its 15 bits inverted."""
+    table = model.QUARTER_WAVE
+    changes = [(entry, int(table[entry]) + step) for entry in range(257) for step in (-1, 1)
+               if 0 <= int(table[entry]) + step <= 32767]
+    changes += [(entry, int(table[entry]) ^ (1 << bit)) for entry in range(257) for bit in range(15)]
+    return changes
+
+
 CASES = [("small_a", case_small_a), ("small_b", case_small_b), ("small_c", case_small_c),
          ("tiny", case_tiny), ("notap", case_notap), ("gain", case_gain),
          ("workload", case_workload), ("saturate", case_saturate), ("badshape", case_badshape),
          ("crowd_a", case_crowd_a), ("crowd_b", case_crowd_b)]
 
 # Cases of the project's own benches. The testbench's cases above are locked, so these go to a folder of their own.
-OWN_CASES = [("spacing", case_spacing)]
+OWN_CASES = [("spacing", case_spacing), ("table", case_table)]
 
 
 # output
@@ -299,6 +354,23 @@ def check_case(name, config, grid, played):
         assert order == [0, 1, 2], f"spacing: ranked {order}"
         for record in occasion.records:
             assert sorted(b for b, _, _ in record.taps) == SPACING_BINS, f"spacing: candidate {record.index} taps {record.taps}"
+    if name == "table":
+        taps = occasion.records[0].taps
+        assert len(occasion.records) == 1 and len(taps) == 1 and taps[0][0] == 0, f"table: records {occasion.records}"
+        assert occasion.saturated_bins == 0 and occasion.saturated_gains == 0, "table: saturation"
+        reported = [(record.taps, record.peak) for record in occasion.records]
+        table = model.QUARTER_WAVE.copy()
+        missed = []
+        try:
+            for entry, value in table_changes():
+                model.QUARTER_WAVE[:] = table
+                model.QUARTER_WAVE[entry] = value
+                changed = model.run_occasion(config, grid_i, grid_q)
+                if [(record.taps, record.peak) for record in changed.records] == reported:
+                    missed.append((entry, value))
+        finally:
+            model.QUARTER_WAVE[:] = table
+        assert not missed, f"table: records unchanged with entries {missed[:8]}"
     if name == "gain":
         bin_index, gain_i, gain_q = occasion.records[0].taps[0]
         reported = complex(gain_i, gain_q)
@@ -334,6 +406,10 @@ def describe(name, config, grid, played, purpose):
         f"    saturation: accumulator bins {occasion.saturated_bins}, gains {occasion.saturated_gains}, "
         f"residual components {occasion.saturated_residual}, grid components clipped at synthesis {clipped}",
     ]
+    if name == "table":
+        _, gain_i, gain_q = occasion.records[0].taps[0]
+        lines.append(f"    reported gain ({gain_i}, {gain_q}); every one of {len(table_changes())} single-entry table changes "
+                     "(one LSB down or up, or one bit inverted) changes the record in the model")
     if name == "gain":
         _, gain_i, gain_q = occasion.records[0].taps[0]
         lines.append(f"    channel gain {GAIN_CHANNEL:.1f} at subcarrier 0, reported ({gain_i}, {gain_q})")

@@ -352,7 +352,7 @@ def signed16(value):
 def test_cases_round_trip():
     tests = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests")
     cases = []
-    for subfolder, count in (("cases", 11), ("own_cases", 1)):
+    for subfolder, count in (("cases", 11), ("own_cases", 2)):
         folder = os.path.join(tests, subfolder)
         names = [name[:-len(".meta.hex")] for name in sorted(os.listdir(folder)) if name.endswith(".meta.hex")]
         assert len(names) == count, f"expected {count} cases in tests/{subfolder}, found {names}"

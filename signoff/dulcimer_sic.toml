@@ -56,12 +56,13 @@ output_ns = [0.0, 0.5]
 [[macro]]
 name = "fakeram_256x128"
 
-# Own bench: time between the reports of a 4,096-element occasion whose strongest candidate is detected first
+# Own bench: time between the reports of a 4,096-element occasion whose strongest candidate is detected
+# first, and the quarter-wave table probe
 [[extra_bench]]
 top = "report_spacing_tb"
 files = ["tb/report_spacing_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=spacing"]
+plusargs = ["+case=spacing", "+case=table"]
 
 # Release 1.1: standard cells 15% under release 1.0's 49.21 mW at TT on the workload (run r12)
 [[goal]]

@@ -125,7 +125,7 @@ module report_spacing_tb;
     records = int'(meta[2]);
     write_count = int'(meta[3]);
     if (grid_beats < 1 || grid_beats > MAX_BEATS || result_beats < 2 || result_beats > MAX_RESULT
-        || records < 2 || write_count < 1 || write_count >= MAX_WRITES) begin
+        || records < 1 || write_count < 1 || write_count >= MAX_WRITES) begin
       fail($sformatf("case %s: meta.hex gives %0d grid beats, %0d result beats, %0d records and %0d writes",
                      case_name, grid_beats, result_beats, records, write_count));
       return 1'b0;
