@@ -47,6 +47,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_post.tcl
 # Port hops are reported and not capped.
 export SCAN_HOP_LIMIT = 40
 
+# Placement repair
+# The repair after global placement splits signal nets of more than 40 loads (resize_pre.tcl).
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/resize_pre.tcl
+
 # Spare cells
 # Groups sit on a staggered grid of SPARE_PITCH (um) where at least SPARE_KEEP_CELLS cells lie
 # within three quarters of a pitch, with points between them where the lanes, the sequencer and
