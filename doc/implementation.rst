@@ -288,6 +288,16 @@ endpoints without setup room for its delay, so a second pass with the stock buff
 1,772 hold cells, against 2,713 with the stock buffers alone at global routing, and sign-off found no DRC, slew, clock-pin slew or
 port-skew fault on it (record ``runs/release13_trials.rst``).
 
+Fanout cap
+~~~~~~~~~~
+
+The electrical repair after global placement splits every signal net of more than 40 loads. ``resize_pre.tcl`` sets the cap for
+that step alone, so the SDC carries no fanout limit and later stages and sign-off see none, and clock nets are left to the tree.
+Without the cap the placement keeps nets of up to about 100 loads. Routed on M2 and M3, the far loads of such a net can slew past
+the 320 ps slew limit at FF on sign-off's extraction, while the global-routing estimate reads about a fifth lower and stays under the
+272 ps at which the repair's 15% margin acts. On r21's global placement (trial t82) the capped repair inserts 660 buffers in 454
+nets, and the worst estimated slew at FF after global routing is 230 ps, on a scan-enable net of the peak detector.
+
 Cycle budgets
 -------------
 
