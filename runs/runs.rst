@@ -72,6 +72,9 @@ r20    sign-off (40)      +15.6       0         +11.4 (5)   0 (6)      0        
 r21    sign-off (41)      +5.6        0         +7.8 (5)    0 (6)      0          107,594 (8)  15,003
 r21e1  ECO (42)           +2.6        0         +7.6 (5)    --         0          107,594 (8)  15,003
 r22    sign-off (43)      +11.1       0         +8.7 (5)    0 (6)      0          107,600 (8)  15,004
+t81    global route (44)  +10.2 (44)  --        --          --         --         --           --
+t82    global route (44)  +10.4 (44)  --        --          --         --         --           --
+r23    sign-off (45)      +24.8       0         +9.9 (5)    0 (6)      0          108,656 (8)  15,189
 =====  =================  ==========  ========  ==========  =========  =========  ===========  ==========
 
 (1) Ideal clocks and no wires, on the floorplan database.
@@ -148,5 +151,12 @@ r22    sign-off (43)      +11.1       0         +8.7 (5)    0 (6)      0        
      above the leaf level); slack as (5); SIGNOFF FAIL on electrical: 20 pins of one 89-load net in lane 1's table slew up to
      334.1 ps at FF against 320 ps; the own clock check failed (90.0 ps of ``clk`` skew at SS against 80 ps); see
      ``r22_clean_run.rst``.
+(44) Trials on 0ea8d8b's flow: t81 rebuilt to global routing at ten threads (r22's placement), t82 the placement repair again on
+     t81's global placement with signal nets capped at 40 loads, then to global routing at four threads; WNS is the route
+     stage's setup repair's final figure (flow mode, both corners, global-routing parasitics, 10 ps setup margin); worst
+     estimated slew at FF after global routing 259.8 ps (t81) and 230.4 ps (t82); see ``r23_clean_run.rst``.
+(45) One clean ``make signoff`` with ``--record`` from a fresh clone of bdcc9fd (the fanout cap of placement repair); slack as
+     (5); SIGNOFF PASS, 28 passed; the own clock check failed at FF (SRAM clock lead of pair 0 at 23.2 and 21.7 ps against at
+     least 25 ps); see ``r23_clean_run.rst``.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``r20_clean_run.rst`` (with the excerpt ``r20_release_signoff.txt``), ``r21_clean_run.rst`` (with the excerpts ``r21e1_eco_report.txt`` and ``r21e1_release_signoff.txt``), ``r22_clean_run.rst``, ``releases.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``, ``r03_placement.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree_trials.rst``, ``r06_strong_tree.rst``, ``r07_clock_gates.rst``, ``r07_eco_trials.rst``, ``r07_ir_feed_points.rst``, ``r08_placement_regions.rst``, ``r07_closure_run.rst``, ``r09_clean_run.rst``, ``r09_flow_trials.rst``, ``r09_mutant_survivors.rst``, ``r11_clean_run.rst``, ``r11_clock_trim.rst``, ``r12_clean_run.rst``, ``r12_power_baseline.rst``, ``r13_power_trials.rst``, ``r13_clean_run.rst``, ``r14_clean_run.rst``, ``r15_spare_trials.rst``, ``r15_clean_run.rst``, ``r16_clean_run.rst``, ``eco_metal_stage.rst`` (with the excerpts ``r16e2_eco_report.txt`` and ``r16e2_release_signoff.txt``), ``r16_hold_gap.rst``, ``r16_scan_hops.rst``, ``r16_clock_causes.rst``, ``release13_trials.rst`` (with the excerpt ``t72_signoff.txt``), ``t72_hold_gap.rst``, ``r19_clean_run.rst``, ``r20_clean_run.rst`` (with the excerpt ``r20_release_signoff.txt``), ``r21_clean_run.rst`` (with the excerpts ``r21e1_eco_report.txt`` and ``r21e1_release_signoff.txt``), ``r22_clean_run.rst``, ``r23_clean_run.rst``, ``releases.rst``.

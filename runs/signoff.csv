@@ -2,20 +2,20 @@ name,figure,value
 dulcimer_sic,bench_cancel_cycles,4084
 dulcimer_sic,bench_cancel_redetect_cycles,36971
 dulcimer_sic,bench_detect_cycles,32791
-dulcimer_sic,cell_area_um2,15003.3
+dulcimer_sic,cell_area_um2,15188.8
 dulcimer_sic,core_area_um2,47794.4
 dulcimer_sic,die_area_um2,48769.8
 dulcimer_sic,excepted_endpoints,3484
 dulcimer_sic,exceptions,8
-dulcimer_sic,hold_slack_ns,0.007834
+dulcimer_sic,hold_slack_ns,0.00988
 dulcimer_sic,max_delays_ns,1
 dulcimer_sic,period_ns,1
-dulcimer_sic,power_mw,94.8302
-dulcimer_sic,setup_slack_ns,0.005576
-dulcimer_sic,standard_cell_power_mw,40.2598
+dulcimer_sic,power_mw,95.0671
+dulcimer_sic,setup_slack_ns,0.024771
+dulcimer_sic,standard_cell_power_mw,40.4968
 dulcimer_sic,synth_cells,104024
 dulcimer_sic,timed_endpoints,59250
-dulcimer_sic,wire_length_um,580430
+dulcimer_sic,wire_length_um,586759
 dulcimer_sic_eco-r16e2,bench_cancel_cycles,4084
 dulcimer_sic_eco-r16e2,bench_cancel_redetect_cycles,36875
 dulcimer_sic_eco-r16e2,bench_detect_cycles,32791
